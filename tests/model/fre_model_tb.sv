@@ -1,0 +1,376 @@
+// Self-test of the transaction model against hand-computed cases
+// Every check widens its operands to 64 bits on purpose.
+/* verilator lint_off WIDTHEXPAND */
+module fre_model_tb;
+  import fre_model_pkg::*;
+
+  localparam logic [23:0] ALL_ONES = 24'hFF_FFFF;
+
+  int checks = 0;
+  int failures = 0;
+
+  function automatic void check(string what, logic [63:0] got, logic [63:0] want);
+    checks++;
+    if (got !== want) begin
+      failures++;
+      $display("MISMATCH %s: got %0d (0x%0h), expected %0d (0x%0h)", what, got, got, want, want);
+    end
+  endfunction
+
+  function automatic logic [63:0] make_descriptor(logic [14:0] tag, logic [16:0] length, logic [31:0] hash);
+    return {tag, length, hash};
+  endfunction
+
+  function automatic logic [63:0] make_entry(bit valid, logic [7:0] drops, logic [10:0] ftag, logic [19:0] stamp,
+                                             logic [23:0] rate);
+    return {valid, drops, ftag, stamp, rate};
+  endfunction
+
+  // Reciprocal
+  task automatic test_recip();
+    logic [17:0] r;
+    logic [4:0] lz;
+
+    fre_model::recip(24'd1, r, lz);
+    check("recip(1) R", r, 131072);
+    check("recip(1) lz", lz, 23);
+    fre_model::recip(24'd0, r, lz);
+    check("recip(0) R", r, 131072);
+    check("recip(0) lz", lz, 23);
+    for (int k = 0; k < 24; k++) begin
+      fre_model::recip(24'(1 << k), r, lz);
+      check($sformatf("recip(2^%0d) R", k), r, 131072);
+      check($sformatf("recip(2^%0d) lz", k), lz, 23 - k);
+    end
+
+    // Segment 64 start, A(64) = floor(2^24 / 192)
+    fre_model::recip(24'(3 << 20), r, lz);
+    check("recip(3 x 2^20) R", r, 87381);
+    check("recip(3 x 2^20) lz", lz, 2);
+
+    // Segment 0 at g = 256: 131072 - floor(1017 x 256 / 512)
+    fre_model::recip(24'd257, r, lz);
+    check("recip(257) R", r, 130564);
+    check("recip(257) lz", lz, 15);
+  endtask
+
+  // Rate update
+  task automatic test_rate_update();
+    logic [23:0] rate;
+    logic [23:0] expected[8];
+
+    for (int k = 8; k <= 18; k++)
+      check($sformatf("q at elapsed 0, k = %0d", k), fre_model::window_factor(20'd0, k), 65536);
+    check("q at elapsed W", fre_model::window_factor(20'd65536, 16), 32768);
+    check("q at elapsed W / 2", fre_model::window_factor(20'd32768, 16), 43690);
+    check("q at elapsed 1, k = 8", fre_model::window_factor(20'd1, 8), 65282);
+
+    // A new flow gets L / W
+    check("new flow L = 1500, W = 2^16", fre_model::rate_update(24'd0, 20'd0, 17'd1500, 16), 1500);
+    check("new flow L = 1500, W = 2^8", fre_model::rate_update(24'd0, 20'd0, 17'd1500, 8), 384000);
+    check("new flow L = 65535, W = 2^8", fre_model::rate_update(24'd0, 20'd0, 17'd65535, 8), 16776960);
+    check("new flow L = 65536, W = 2^8 saturates", fre_model::rate_update(24'd0, 20'd0, 17'd65536, 8),
+          ALL_ONES);
+
+    // Old rate 1000, L = 1000 after W / 2: 666 + 666
+    check("second descriptor after W / 2", fre_model::rate_update(24'd1000, 20'd32768, 17'd1000, 16), 1332);
+
+    // Eight 9,000-byte descriptors one cycle apart at W = 2^8
+    expected = '{2304000, 4590140, 6867419, 9135872, 11395533, 13646436, 15888616, ALL_ONES};
+    rate = fre_model::rate_update(24'd0, 20'd0, 17'd9000, 8);
+    check("9000-byte burst, descriptor 1", rate, expected[0]);
+    for (int n = 1; n < 8; n++) begin
+      rate = fre_model::rate_update(rate, 20'd1, 17'd9000, 8);
+      check($sformatf("9000-byte burst, descriptor %0d", n + 1), rate, expected[n]);
+    end
+    check("saturated rate in bin 31", fre_model::bin_of(rate), 31);
+  endtask
+
+  // Drop test and random values
+  task automatic test_drop();
+    check("threshold at rate 2f, f = 1.0", fre_model::drop_threshold(24'h2_0000, 24'h1_0000), 32768);
+    check("threshold at rate 2f, f = 0.75", fre_model::drop_threshold(24'd98304, 24'd49152), 32769);
+    check("threshold at rate f", fre_model::drop_threshold(24'h1_0000, 24'h1_0000), 0);
+    check("threshold at f = 0", fre_model::drop_threshold(24'h1_0000, 24'h0), 65536);
+    check("drop below threshold", fre_model::drop_decision(1, 24'h2_0000, 24'h1_0000, 16'd32767), 1);
+    check("pass at threshold", fre_model::drop_decision(1, 24'h2_0000, 24'h1_0000, 16'd32768), 0);
+    check("pass when disabled", fre_model::drop_decision(0, 24'h2_0000, 24'h1_0000, 16'd0), 0);
+    check("pass at rate = f", fre_model::drop_decision(1, 24'h1_0000, 24'h1_0000, 16'd0), 0);
+    check("drop at f = 0", fre_model::drop_decision(1, ALL_ONES, 24'h0, 16'hFFFF), 1);
+
+    check("seed slice 0 lane 0", fre_model::lfsr_seed(0, 0), 16'hACE1);
+    check("seed slice 1 lane 1", fre_model::lfsr_seed(1, 1), 16'hCCE1);
+    check("seed slice 2 lane 1", fre_model::lfsr_seed(2, 1), 16'h0CE1);
+    check("seed slice 3 lane 0", fre_model::lfsr_seed(3, 0), 16'h6CE1);
+    check("random 1 from ACE1", fre_model::lfsr_advance(16'hACE1), 16'hE455);
+    check("random 2 from ACE1", fre_model::lfsr_advance(16'hE455), 16'hDD17);
+    check("random 3 from ACE1", fre_model::lfsr_advance(16'hDD17), 16'hE30B);
+    check("random 1 from CCE1", fre_model::lfsr_advance(16'hCCE1), 16'h044D);
+  endtask
+
+  // Bins and increments
+  task automatic test_histogram_arithmetic();
+    check("bin of 0", fre_model::bin_of(24'd0), 0);
+    check("bin of 255", fre_model::bin_of(24'd255), 0);
+    check("bin of 383", fre_model::bin_of(24'd383), 0);
+    check("bin of 384", fre_model::bin_of(24'd384), 1);
+    check("bin of 511", fre_model::bin_of(24'd511), 1);
+    check("bin of 512", fre_model::bin_of(24'd512), 2);
+    check("bin of 767", fre_model::bin_of(24'd767), 2);
+    check("bin of 768", fre_model::bin_of(24'd768), 3);
+    check("bin of 1.0", fre_model::bin_of(24'h1_0000), 16);
+    check("bin of 2^23 - 1", fre_model::bin_of(24'h7F_FFFF), 29);
+    check("bin of 2^23", fre_model::bin_of(24'h80_0000), 30);
+    check("bin of 3 x 2^22 - 1", fre_model::bin_of(24'hBF_FFFF), 30);
+    check("bin of 3 x 2^22", fre_model::bin_of(24'hC0_0000), 31);
+    check("bin of all ones", fre_model::bin_of(ALL_ONES), 31);
+    for (int bin = 1; bin < 32; bin++) begin
+      check($sformatf("lower edge of bin %0d", bin), fre_model::bin_of(fre_model::bin_low(bin)), bin);
+      check($sformatf("below lower edge of bin %0d", bin), fre_model::bin_of(fre_model::bin_low(bin) - 1), bin - 1);
+    end
+    check("upper edge of bin 0", fre_model::bin_high(0), 384);
+    check("upper edge of bin 16", fre_model::bin_high(16), 98304);
+    check("upper edge of bin 30", fre_model::bin_high(30), 24'hC0_0000);
+    check("upper edge of bin 31", fre_model::bin_high(31), ALL_ONES);
+
+    check("sum increment L = 64", fre_model::sum_increment(17'd64), 4096);
+    check("sum increment L = 2^17 - 1", fre_model::sum_increment(17'h1_FFFF), 8388544);
+    check("count increment L = 64 at 32.0", fre_model::count_increment(17'd64, 24'h20_0000), 128);
+    check("count increment L = 1024 at 1.0", fre_model::count_increment(17'd1024, 24'h1_0000), 65536);
+    check("count increment L = 1500 at 1.5", fre_model::count_increment(17'd1500, 24'd98304), 63999);
+    check("count increment L = 8192 at 1.0", fre_model::count_increment(17'd8192, 24'h1_0000), 524288);
+    check("count increment L = 8193 at 1.0 clamps", fre_model::count_increment(17'd8193, 24'h1_0000), 524288);
+    check("count increment at rate 0 clamps", fre_model::count_increment(17'd9000, 24'd0), 524288);
+  endtask
+
+  // Water-filling on hand-made tables
+  task automatic test_waterfill();
+    logic [30:0] count[32];
+    logic [37:0] sum[32];
+
+    foreach (count[bin]) begin
+      count[bin] = '0;
+      sum[bin] = '0;
+    end
+    check("empty table, capacity 0", fre_model::waterfill(count, sum, 25'd0), 0);
+    check("empty table, capacity 64", fre_model::waterfill(count, sum, 25'(64 << 16)), ALL_ONES);
+
+    // One flow at 0.125 in bin 10 against 64
+    count[10] = 31'(1 << 16);
+    sum[10] = 38'd8192;
+    check("no congestion", fre_model::waterfill(count, sum, 25'(64 << 16)), ALL_ONES);
+    check("capacity 0 with flows", fre_model::waterfill(count, sum, 25'd0), 0);
+    count[10] = '0;
+    sum[10] = '0;
+
+    // Four flows at 32.0 against 64 stop at bin 23 (upper edge 16.0)
+    count[26] = 31'(4 << 16);
+    sum[26] = 38'(4 << 21);
+    check("four flows at 32.0, capacity 64", fre_model::waterfill(count, sum, 25'(64 << 16)), 24'h10_0000);
+    count[26] = '0;
+    sum[26] = '0;
+
+    // One flow at 200 against 256 is not congested
+    count[31] = 31'(1 << 16);
+    sum[31] = 38'(200 << 16);
+    check("one flow at 200, capacity 256", fre_model::waterfill(count, sum, 25'(256 << 16)), ALL_ONES);
+    count[31] = '0;
+    sum[31] = '0;
+
+    // Sum of bin 5 alone reaches the capacity at k = 6, with nothing at or above
+    count[5] = 31'd256;
+    sum[5] = 38'h1_0000;
+    check("stop with no flow at or above", fre_model::waterfill(count, sum, 25'h1_0000), ALL_ONES);
+    count[20] = 31'(1 << 16);
+    check("stop with the sum below at capacity", fre_model::waterfill(count, sum, 25'h1_0000), 0);
+    count[5] = '0;
+    sum[5] = '0;
+    count[20] = '0;
+
+    // Two flows at 8.0 and two at 64.0 against 100: stop at bin 26, (100 - 16) / 2
+    count[22] = 31'(2 << 16);
+    sum[22] = 38'(16 << 16);
+    count[28] = 31'(2 << 16);
+    sum[28] = 38'(128 << 16);
+    check("two levels, capacity 100", fre_model::waterfill(count, sum, 25'(100 << 16)), 24'(42 << 16));
+    count[22] = '0;
+    sum[22] = '0;
+
+    // Three flows at 64.0 against 100 truncate to 6553600 / 3
+    count[28] = 31'(3 << 16);
+    sum[28] = 38'(192 << 16);
+    check("three flows, capacity 100", fre_model::waterfill(count, sum, 25'(100 << 16)), 2184533);
+  endtask
+
+  // Hash fold and flow entries through the descriptor path
+  task automatic test_flows();
+    fre_model model;
+    bit drop;
+    logic [14:0] tag;
+
+    check("fold index", fre_model::fold_index(32'h1234_5678), 12'h65C);
+    check("fold tag", fre_model::fold_tag(32'h1234_5678), 11'h345);
+    check("fold index, top bits", fre_model::fold_index(32'hFF80_0001), 12'h1FE);
+    check("fold tag, top bits", fre_model::fold_tag(32'hFF80_0001), 11'h000);
+
+    model = new();
+    check("lane of 0x12345678", model.lane_of(make_descriptor(15'h0, 17'd64, 32'h1234_5678)), 0);
+    check("lane of 0x00000001", model.lane_of(make_descriptor(15'h0, 17'd64, 32'h0000_0001)), 1);
+    check("empty entry", model.probe(0, 12'h65C), 0);
+
+    model.descriptor(0, 100, make_descriptor(15'h1234, 17'd1000, 32'h1234_5678), drop, tag);
+    check("first descriptor drop", drop, 0);
+    check("first descriptor tag", tag, 15'h1234);
+    check("new flow entry", model.probe(0, 12'h65C), make_entry(1, 0, 11'h345, 20'd100, 24'd1000));
+
+    model.descriptor(0, 100 + 32768, make_descriptor(15'h0042, 17'd1000, 32'h1234_5678), drop, tag);
+    check("second descriptor tag", tag, 15'h0042);
+    check("second descriptor entry", model.probe(0, 12'h65C), make_entry(1, 0, 11'h345, 20'd32868, 24'd1332));
+
+    // Same index with another flow tag starts afresh
+    model.descriptor(0, 40000, make_descriptor(15'h0, 17'd500, 32'h1234_4678), drop, tag);
+    check("shared index, new flow", model.probe(0, 12'h65C), make_entry(1, 0, 11'h344, 20'd40000, 24'd500));
+
+    // Ports keep their own tables
+    model.descriptor(1, 40001, make_descriptor(15'h0, 17'd700, 32'h1234_5678), drop, tag);
+    check("port 1 entry", model.probe(1, 12'h65C), make_entry(1, 0, 11'h345, 20'd40001, 24'd700));
+    check("port 0 entry kept", model.probe(0, 12'h65C), make_entry(1, 0, 11'h344, 20'd40000, 24'd500));
+    check("port 0 descriptors", model.desc_count[0], 3);
+    check("port 1 descriptors", model.desc_count[1], 1);
+    check("port 0 drops", model.drop_count[0], 0);
+
+    // Core reset clears the table and restarts stamp time
+    model.core_reset();
+    check("entry after reset", model.probe(0, 12'h65C), 0);
+    check("descriptors after reset", model.desc_count[0], 0);
+    check("fair rate after reset", model.fair_rate(), ALL_ONES);
+    model.descriptor(0, 5, make_descriptor(15'h0, 17'd1000, 32'h1234_5678), drop, tag);
+    check("new flow after reset", model.probe(0, 12'h65C), make_entry(1, 0, 11'h345, 20'd5, 24'd1000));
+  endtask
+
+  // Parameter sets by stamp, configuration epoch
+  task automatic test_parameter_sets();
+    fre_model model;
+    bit drop;
+    logic [14:0] tag;
+
+    model = new();
+    model.set_config(0, 8, 0);
+    check("config epoch after reset", model.config_epoch(), 0);
+    model.advance_to(1151);
+    check("fair rate before epoch 1", model.fair_rate(), ALL_ONES);
+    check("config epoch before epoch 1", model.config_epoch(), 0);
+    model.advance_to(1152);
+    check("fair rate at capacity 0", model.fair_rate(), 0);
+    check("config epoch at epoch 1", model.config_epoch(), 1);
+
+    // The first set applies from stamp 1536, W = 2^16 before it
+    model.descriptor(0, 1535, make_descriptor(15'h0, 17'd256, 32'h0000_0010), drop, tag);
+    check("rate at stamp 1535", model.probe(0, 12'h010), make_entry(1, 0, 11'h0, 20'd1535, 24'd256));
+    model.descriptor(0, 1536, make_descriptor(15'h0, 17'd256, 32'h0000_0020), drop, tag);
+    check("rate at stamp 1536", model.probe(0, 12'h020), make_entry(1, 0, 11'h0, 20'd1536, 24'd65536));
+
+    // Epoch 1 holds 8.0 flows in bin 0 and 0.25 in bin 16, far from a capacity of 64
+    model.advance_to(2000);
+    model.set_config(0, 8, 64 << 16);
+    model.advance_to(2175);
+    check("config epoch before the next latch", model.config_epoch(), 1);
+    model.advance_to(2176);
+    check("config epoch at epoch 2", model.config_epoch(), 2);
+    check("merged count of bin 0", model.merged_count[0], 524288);
+    check("merged count of bin 16", model.merged_count[16], 16384);
+    check("merged sum of bin 0", model.merged_sum[0], 16384);
+    check("merged sum of bin 16", model.merged_sum[16], 16384);
+    check("fair rate without congestion", model.fair_rate(), ALL_ONES);
+
+    // Writing the same configuration again keeps the epoch
+    model.advance_to(3300);
+    model.set_config(0, 8, 64 << 16);
+    model.advance_to(4224);
+    check("config epoch after an equal write", model.config_epoch(), 2);
+  endtask
+
+  // Drop count saturation and the per-port counters
+  task automatic test_drop_counts();
+    fre_model model;
+    bit drop;
+    logic [14:0] tag;
+    int drops_seen;
+
+    model = new();
+    model.set_config(1, 16, 0);
+    drops_seen = 0;
+    for (int n = 0; n < 10; n++) begin
+      model.descriptor(2, 1000 + 2 * n, make_descriptor(15'(n), 17'd64, 32'h0000_0777), drop, tag);
+      drops_seen += int'(drop);
+    end
+    check("no drop before the first set", drops_seen, 0);
+    for (int n = 0; n < 300; n++) begin
+      model.descriptor(2, 1536 + 2 * n, make_descriptor(15'(n), 17'd64, 32'h0000_0777), drop, tag);
+      drops_seen += int'(drop);
+    end
+    check("every descriptor dropped at fair rate 0", drops_seen, 300);
+    check("port 2 descriptors", model.desc_count[2], 310);
+    check("port 2 drops", model.drop_count[2], 300);
+    check("entry drop count saturates", model.probe(2, 12'h777) >> 55 & 64'hFF, 255);
+  endtask
+
+  // One flow of 64-byte frames every two cycles on each port against a capacity of 64
+  task automatic test_four_ports(bit drop_enable);
+    fre_model model;
+    bit drop;
+    logic [14:0] tag;
+    int decided;
+    int dropped;
+
+    model = new();
+    model.set_config(drop_enable, 8, 64 << 16);
+    decided = 0;
+    dropped = 0;
+    for (longint unsigned now = 0; now < 5632; now += 2) begin
+      for (int port = 0; port < 4; port++) begin
+        model.descriptor(port, now, make_descriptor(15'(now), 17'd64, 32'h0001_0000 * (port + 1) + 32'h11),
+                         drop, tag);
+        if (now >= 4608) begin
+          decided++;
+          dropped += int'(drop);
+        end
+      end
+      if (now == 2176 || now == 3200 || now == 4224)
+        $display("four ports, drop enable %0d: fair rate 0x%06h at stamp %0d, rate 0x%06h in bin %0d",
+                 drop_enable, model.fair_rate(), now, model.last_rate, model.last_bin);
+      if (now == 4224) begin
+        check("four ports: merged count of bin 25", model.merged_count[25], 4 << 16);
+        check("four ports: merged sum of bin 25", model.merged_sum[25], 128 << 16);
+        check("four ports: fair rate 16.0", model.fair_rate(), 24'h10_0000);
+      end
+    end
+
+    // At 31.9 against 16.0 about half of the descriptors are dropped
+    $display("four ports, drop enable %0d: %0d of %0d dropped", drop_enable, dropped, decided);
+    if (drop_enable)
+      check("four ports: drop share near one half", dropped > 921 && dropped < 1126, 1);
+    else
+      check("four ports: no drops when disabled", dropped, 0);
+  endtask
+
+  initial begin
+    test_recip();
+    test_rate_update();
+    test_drop();
+    test_histogram_arithmetic();
+    test_waterfill();
+    test_flows();
+    test_parameter_sets();
+    test_drop_counts();
+    test_four_ports(0);
+    test_four_ports(1);
+
+    if (failures != 0) begin
+      $display("MODEL FAIL: %0d of %0d checks", failures, checks);
+      $fatal(1, "model self-test failed");
+    end
+    $display("MODEL PASS: %0d checks", checks);
+    $finish;
+  end
+endmodule
