@@ -13,7 +13,35 @@ The block is built as four copies of one hardened slice, ``fre_slice``
 (instances ``u_slice0`` to ``u_slice3``, one per port), around the top level
 ``fre_top``. The top holds the spine between the ports and the slices, the
 timestamp counter, the epoch scheduler, the water-filling unit, the per-port
-counters and the AHB-Lite registers.
+counters and the AHB-Lite registers. Port ``p`` is served by ``u_slice<p>``.
+
+What is seen at the ports and registers, resets included, is given in
+Interface. The stage offsets are in Lane pipeline and Top datapath, the
+crossings between ``clk`` and ``hclk`` in Clock-domain crossings, and the
+layout in Floorplan and clocking.
+
+Operation
+---------
+
+A descriptor arrives at port ``p`` on a valid/ready handshake and is stamped
+with the timestamp counter in the cycle it is accepted. The spine carries it to
+slice ``p``, which hashes the flow into one of 4,096 flow entries, updates the
+flow's rate from its length and the time since its last arrival, and compares
+the new rate with the fair rate. If the flow is above its fair share, the
+descriptor is dropped with probability 1 - fair rate / rate. The decision
+(drop or pass, with the descriptor's tag) leaves on the port's decision outputs
+28 cycles after acceptance when nothing waits ahead of it.
+
+Every descriptor also adds its length, and a fraction of one flow, to a bin of
+a 32-bin histogram in its slice. Once per epoch the top collects the four
+histograms, finds the fair rate by water-filling against the configured
+capacity, and sends it to all four slices with the stamp from which it applies.
+All slices therefore change their fair rate at the same stamp, and each
+decision follows from what was seen at the ports and the registers.
+
+The host sets the capacity, the window and the drop enable over AHB-Lite, reads
+the fair rate and per-port counters, and can read any flow entry while traffic
+runs.
 
 Units and formats
 -----------------
@@ -29,10 +57,10 @@ integers with the stated number of fraction bits.
    * - Descriptor (64 bits)
      - ``[31:0]`` flow hash, ``[48:32]`` length in bytes (17 bits), ``[63:49]`` tag (15 bits)
    * - Decision
-     - valid, drop, tag (15 bits, the descriptor's own); no backpressure
+     - valid, drop and tag (15 bits, the descriptor's own), with no backpressure
    * - Stamp
-     - 20-bit count of ``clk`` cycles; the epoch number is ``stamp[19:10]``
-       and the epoch offset ``stamp[9:0]``
+     - 20-bit count of ``clk`` cycles, whose epoch number is ``stamp[19:10]``
+       and epoch offset ``stamp[9:0]``
    * - Rate
      - 24 bits, 16 fraction bits, in bytes per cycle (largest 255.99998)
    * - Fair rate
@@ -48,7 +76,8 @@ integers with the stated number of fraction bits.
      - 36 bits, 16 fraction bits, in bytes per cycle
 
 Every result that can exceed its format saturates at all ones and never wraps.
-Every division and every right shift truncates toward zero.
+Every division and every right shift truncates toward zero, except the two
+rounded products of the rate update.
 
 Flow entry
 ~~~~~~~~~~
@@ -71,6 +100,44 @@ Each flow entry is one 64-bit SRAM word.
    * - ``[63]``
      - valid
 
+Slice
+-----
+
+A descriptor enters the slice through its input register, together with its
+stamp. The slice folds the flow hash into a lane, a bank, a row and a flow tag,
+picks the parameter set in force at the stamp, and writes the descriptor into
+its lane's FIFO (eight entries). When that FIFO is full the input register
+holds the descriptor and ``desc_ready`` stays low. Descriptors are not
+reordered or lost at the input, and one busy lane also stops the other.
+
+Each of the two lanes owns eight ``fre_sram_256x64`` banks (2,048 flows) and
+issues at most one slot every two cycles. Lane 0 issues in even cycles and
+lane 1 in odd cycles of a phase that the slice starts at reset. A slot
+goes to a descriptor from the FIFO, a flow read or the ager. A lane reads the
+entry in its issue cycle and writes it back an odd number of cycles later,
+which gives each single-port bank reads and writes in alternate cycles.
+Nothing after issue stalls, and each stage has a fixed offset from issue (see
+Lane pipeline).
+
+Descriptors of one index can be in flight together. Each lane keeps the indices
+that have been read and not yet written back, and at issue it finds the
+youngest older slot of the same index. At fixed stages the lane then takes that
+slot's rate, stamp, flow tag, drop count and valid bit in place of the SRAM
+data. The tag compare comes after this forwarding, so an index shared by two
+flows behaves as if the descriptors ran one at a time.
+
+Each lane has one pipelined reciprocal, used twice per descriptor: once for
+1 / (1 + elapsed / W) in the rate update and once for 1 / rate' in the drop
+test and the histogram weight. The two uses sit at stage offsets of opposite
+parity, and a lane needs the unit at most once per cycle. This is also why a
+lane serves one descriptor in two cycles.
+
+Because the lanes issue in alternate cycles, their decisions and histogram
+updates also land in alternate cycles. The decision merge is then a plain
+select into one output register, and the histogram takes at most one update per
+cycle. The decisions of one lane leave in their FIFO order, and the decisions of
+the two lanes interleave by issue time.
+
 Hash fold
 ~~~~~~~~~
 
@@ -85,7 +152,7 @@ row (``index[11:4]``). With ``LANES`` = 1 there is one lane, and ``index[0]``
 is XORed into ``ftag[0]`` instead.
 
 Rate update
------------
+~~~~~~~~~~~
 
 A descriptor with stamp ``s``, length ``L`` and flow tag ``t`` reads the entry
 at its index, as left by every earlier descriptor of that index (forwarding
@@ -98,13 +165,22 @@ elapsed time count as 0. Otherwise::
 
 With the window exponent ``k`` of the parameter set in force at ``s``::
 
-    d1    = elapsed + 2^k                        (21 bits)
-    q     = recip(d1) >> (24 - k - lz(d1))        (17 bits, 16 fraction bits, at most 1.0)
-    c     = min(2^24 - 1, (L * q) >> k)
-    rate' = min(2^24 - 1, ((rate * q) >> 16) + c)
+    d1    = elapsed + 2^k                                  (21 bits)
+    p     = (elapsed * R1) >> (16 - lz(d1))                 (24 bits)
+    q     = 2^24 - p                                        (25 bits, 24 fraction bits)
+    c     = min(2^24 - 1, (L * q + 2^(k + 7)) >> (k + 8))
+    rate' = min(2^24 - 1, ((rate * q + 2^23) >> 24) + c)
 
-Here ``q`` = W / (elapsed + W), and ``rate'`` = (rate x W + L) / (elapsed + W)
-in the rate format. A new flow gets ``q`` = 1.0 exactly and ``rate'`` = L / W.
+where ``R1`` and ``lz(d1)`` come from ``recip(d1)``. Here ``p`` = elapsed /
+(elapsed + W) and ``q`` = 1 - p = W / (elapsed + W), both with 24 fraction
+bits, and ``rate'`` = (rate x W + L) / (elapsed + W) in the rate format. A new
+flow gets ``p`` = 0, so ``q`` = 1.0 exactly and ``rate'`` = L / W.
+
+We compute ``q`` as 1 - p rather than from W / d1 directly, because the
+reciprocal's relative error then applies to the small term. With ``q`` taken
+from W / d1 in 16 fraction bits, ``q`` rounded up to 1.0 at k = 17 and 18 for
+gaps of a few cycles, and such a flow's rate never decayed. The two products
+round to nearest, so the update has no bias.
 
 Reciprocal
 ~~~~~~~~~~
@@ -122,8 +198,7 @@ Let ``lz(x)`` be the number of leading zeros of ``x`` as a 24-bit value (0 to
     R   = A(i) - ((D(i) * g) >> 9) (18 bits, 2^16 < R <= 2^17)
 
 so that 1 / x is about R x 2^(lz(x) - 40). A(0) = 2^17 and A(128) = 2^16. The
-chord lies above the curve, so R overestimates 2^17 / (m / 2^16) by at most
-about 2^-16 of its value. The unit returns ``R`` and ``lz(x)``.
+unit returns ``R`` and ``lz(x)``. Its error is given under Margins.
 
 Drop test
 ~~~~~~~~~
@@ -162,7 +237,7 @@ The descriptor writes back ``rate'``, its own stamp ``s``, its own flow tag,
 the new drop count and a set valid bit.
 
 Histogram
----------
+~~~~~~~~~
 
 Every descriptor also updates one histogram bin, chosen by ``rate'``. Let ``p``
 be the position of the leading one of ``rate'``::
@@ -186,14 +261,14 @@ to its count, whatever its packet rate. The clamp at 8.0 flows bounds the
 weight of a flow that sends less than one packet every eight epochs. Both bin
 fields add with saturation.
 
-There are two banks of 32 bins, chosen by ``s[10]`` (the parity of the
-descriptor's own epoch). When the slice sees ``hist_req``, it streams the
+There are two banks of 32 bins in flops, chosen by ``s[10]`` (the parity of
+the descriptor's own epoch). When the slice sees ``hist_req``, it streams the
 completed bank (the one whose parity differs from ``time_stamp[10]``) as 32
 beats on ``hist_valid``, ``hist_count`` and ``hist_sum``, bin 0 first, one beat
 per cycle, and clears each bin as it sends it.
 
 Parameter sets
---------------
+~~~~~~~~~~~~~~
 
 A parameter set holds the fair rate, the window exponent, the drop enable and
 the stamp from which it applies. The top sends one set per epoch with
@@ -205,36 +280,99 @@ the current set is a fair rate of all ones, k = 16 and dropping disabled, and
 no next set is held.
 
 Ageing
-------
+~~~~~~
 
-Each lane has an ager that walks its 2,048 entries in order (bank-major:
-bank 0 rows 0 to 255, then bank 1, and so on). It takes every idle issue slot,
-and takes a slot by force when it has had none in the last 63 slots, so it
-visits every entry within 2^18 cycles. An ager slot reads the entry through
-forwarding like a descriptor and writes it back unchanged, except that it
-clears the valid bit when ``(time_stamp - entry.stamp) mod 2^20 >= 2^19``. So
-no entry reaches a true age of 2^20, and a returning flow finds its true
-elapsed time or starts as a new flow. ``time_stamp`` is the top's timestamp
-counter, delivered to every slice with the same delay, so ageing works while a
-port is silent.
+Each lane has an ager that walks its 2,048 entries in order (bank-major, so
+bank 0 rows 0 to 255 come first, then bank 1, and so on). It takes every idle
+issue slot, and takes a slot by force when it has had none in the last 63
+slots, so it visits every entry within 2^18 cycles. An ager slot reads the
+entry through forwarding like a descriptor and writes it back unchanged, except
+that it clears the valid bit when ``(time_stamp - entry.stamp) mod 2^20 >=
+2^19``. So no entry reaches a true age of 2^20, and a returning flow finds its
+true elapsed time or starts as a new flow. ``time_stamp`` is the top's
+timestamp counter, delivered to every slice with the same delay, so ageing
+works while a port is silent.
 
 Flow read
----------
+~~~~~~~~~
 
 A flow read (probe) names a lane, bank and row by a 12-bit index in the layout
 of the hash fold. It takes one issue slot of its lane within four slots of its
 arrival, passes through forwarding without writing, and returns the 64-bit
 entry on ``probe_rvalid`` and ``probe_rdata``. It does not advance the LFSR.
+The top sends at most one flow read at a time.
 
 Initialization
---------------
+~~~~~~~~~~~~~~
 
 After a core reset each slice writes zero to every row of every bank (256
 cycles, all banks in parallel) and then raises ``init_done``. ``desc_ready``
 stays low until then.
 
+Top
+---
+
+Spine
+~~~~~
+
+Each port has two skid stages on the way in. The stamping stage at the north
+edge accepts a descriptor in a cycle with ``p<n>_desc_valid`` and
+``p<n>_desc_ready`` high, and stamps it with the counter value of that cycle.
+``p<n>_desc_ready`` comes straight from a flop. The second skid stage sits next
+to the slice and drives the slice's descriptor inputs. A decision leaves the
+slice from a flop, passes one spine register and one output register at the
+south edge, and appears on ``p<n>_dec_valid``, ``p<n>_dec_drop`` and
+``p<n>_dec_tag``.
+
+The running time ``time_stamp``, the parameter set, ``hist_req`` and the core
+reset reach all four slices through the same number of registers, and the
+slices act on the same cycle.
+
+Timestamp counter
+~~~~~~~~~~~~~~~~~
+
+The 20-bit counter is held at 0 through a core reset and the slices'
+initialization. It reads 0 in the first cycle in which ``desc_ready`` can be
+high, which is the cycle after the top sees all four ``init_done``, and then
+counts up by one every cycle, wrapping at 2^20.
+
+Epoch schedule
+~~~~~~~~~~~~~~
+
+The scheduler reads the epoch offset ``stamp[9:0]`` of the top's counter. For
+epoch e, the events fall in epoch e + 1 at these offsets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Event
+   * - 0
+     - Epoch e is closed, and the slices fill the other histogram bank.
+   * - 128
+     - ``hist_req`` goes to all four slices on the same cycle. The capacity,
+       window exponent and drop enable are latched.
+   * - 128 to about 300
+     - The four streams are merged, the table is scanned and the fair rate is
+       divided out (see Top datapath for the cycles).
+   * - 384
+     - The parameter set goes to all four slices for one cycle of
+       ``par_valid``, with ``par_stamp`` = {current epoch, 10'd512}.
+   * - 512
+     - The new set applies in all four slices, to descriptors stamped from
+       then on.
+
+No request is made in the first epoch after a core reset, which has no
+histogram behind it. The first ``hist_req`` comes at stamp 1,152 (offset 128 of
+epoch 1), and the first set applies from stamp 1,536. After the counter wraps,
+epoch 0 has a request like every other epoch.
+
+Offset 128 leaves time for every descriptor stamped in epoch e to reach its
+histogram stage, and ``par_stamp`` + 64 is when the slices promote the next
+set. Both rest on the bound derived under Margins.
+
 Water-filling
--------------
+~~~~~~~~~~~~~
 
 At epoch offset 128 the top raises ``hist_req`` to all four slices on the same
 cycle. The four streams are added bin by bin into a table of merged counts
@@ -248,7 +386,7 @@ The scan stops at the first k from 0 upwards with::
 
     Sbelow(k) * 2^16 + Nge(k) * hi(k) >= C * 2^16
 
-and the fair rate is, in this order of rules:
+and the fair rate follows from the first of these rules that applies:
 
 1. 0 if C = 0;
 2. all ones if no k stops the scan (no congestion);
@@ -258,3 +396,329 @@ and the fair rate is, in this order of rules:
 
 The new set carries this fair rate, the window exponent and drop enable held
 at offset 128, and applies from offset 512 of the current epoch.
+
+Counters
+~~~~~~~~
+
+The top counts, per port, the descriptors accepted at the port and the drops
+in its decision stream. Both counts are 32 bits, wrap, and restart at 0 after
+a core reset.
+
+Register block
+~~~~~~~~~~~~~~
+
+The AHB-Lite slave runs on ``hclk`` and holds the registers listed in
+Interface. Everything it exchanges with the core crosses as a whole image
+through a four-phase request and acknowledge with the data held, in four
+channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Image
+     - Direction
+     - Sent
+   * - Configuration (drop enable, window exponent, capacity)
+     - ``hclk`` to ``clk``
+     - after every write to CONTROL or CAPACITY, after an AHB reset, and
+       whenever the core becomes ready
+   * - Status (counters, fair rate, epoch, configuration epoch)
+     - ``clk`` to ``hclk``
+     - again and again, one round after the other
+   * - Flow-read request (sequence bit, port, index)
+     - ``hclk`` to ``clk``
+     - on a PROBE_INDEX write
+   * - Flow-read result (sequence bit, entry)
+     - ``clk`` to ``hclk``
+     - when the slice returns the entry
+
+The core keeps its own copy of the configuration, which the epoch scheduler
+latches at offset 128. A flow-read request waits in the core until every slice
+reports ``init_done``, and then goes to the slice of its port. The request
+carries a sequence bit that its result must match, and a result left over
+from before an AHB reset is not taken for a new read. The synchronizers and the
+reset rules of these channels are in Clock-domain crossings.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the register block. Each is asserted
+asynchronously and released through a two-flop reset synchronizer in its own
+domain, and all other flops have a synchronous reset. The synchronized core
+reset reaches the slices through two flops in the top and the slice's input
+register. The enable of each clock gate includes its domain's reset, to clear
+gated registers as well.
+
+During a core reset alone the register block keeps answering and reports the
+core not ready. During an AHB reset alone traffic goes on with the last
+configuration. Interface gives what each reset does at the ports, and each
+reset's minimum length.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Per lane
+     - Per slice
+     - Block
+   * - Flow entries
+     - 2,048
+     - 4,096
+     - 16,384
+   * - ``fakeram_256x64`` macros (256 words of 64 bits)
+     - 8
+     - 16
+     - 64
+   * - FIFO entries
+     - 8
+     - 16
+     - 64
+   * - Histogram flops (2 banks x 32 bins x (29 + 36) bits)
+     -
+     - 4,160
+     - 16,640
+   * - Signals at the slice's spine edge, scan included
+     -
+     - 346
+     - 1,384
+   * - Cells (estimate)
+     - 27,000
+     - 72,000
+     - 320,000
+
+The slice's 72,000 cells are two lanes and 18,000 cells of shared logic
+(input, FIFOs, histogram and decision merge). The top's own logic is about
+32,000 cells (spine stages, water-filling table and divider, register block,
+crossings and counters). These are estimates made before synthesis, and runs/
+holds the synthesized figures.
+
+Margins
+-------
+
+Throughput
+~~~~~~~~~~
+
+A lane serves one slot in two cycles, and the slice's capacity is one
+descriptor per cycle, 1,349.5 million per second at 741 ps. 800GbE at minimum
+frames (64 bytes plus 20 bytes of preamble and gap) needs 1,190 million per
+second. Under uniform hashing a stream offered at one per cycle cannot reach
+the capacity, because the lanes cannot borrow each other's slots. When the
+head descriptor's FIFO is full, the blocking input stops the other lane's
+descriptors too.
+
+We model the slice as two FIFOs of depth D, a saturated source behind the
+blocking input register, a lane chosen at random for each descriptor, and lane
+0 and lane 1 popping in alternate cycles. The Markov chain of the two fill
+levels, the head's lane and the phase is solved exactly, and a cycle-by-cycle
+simulation adds the ager, which takes a descriptor slot when it has had no
+slot for 63 slots. The figures come from ``tests/cases/slice_throughput.py``
+(seed 1, 2,000,000 cycles for the simulated rows, and 50 runs of 20,000 cycles
+for the lowest of four slices).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Per cycle
+     - Million per second
+   * - Chain, D = 4
+     - 0.8889
+     - 1,199.6
+   * - Chain, D = 8
+     - 0.9412
+     - 1,270.1
+   * - Chain, D = 16
+     - 0.9697
+     - 1,308.6
+   * - Simulation, D = 8, with the ager
+     - 0.9296
+     - 1,254.5
+   * - Lowest of four slices, D = 8, with the ager, worst of 50 runs
+     - 0.9214
+     - 1,243.5
+
+The chain gives 2D / (2D + 1) at each depth we solved. Under
+saturation the lanes are busy for 94% of their slots and busy runs of 63 slots
+are common. The ager forces 0.94% of all slots, which costs 1.2% of the
+throughput. At depth 8 the slice keeps 4.5% above the 1,190 million per second
+that the specification requires, in the worst of the 50 short runs. Depth 4
+would leave no margin. The testbench's workload run measures the same figure on
+the RTL.
+
+Latency
+~~~~~~~
+
+From the acceptance cycle at the port to the cycle in which
+``p<n>_dec_valid`` is high, a descriptor that finds its lane's FIFO empty takes
+at most 28 cycles, against the limit of 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Top input stage and spine
+     - 2
+   * - Slice input register, hash and FIFO write, wait for the lane's phase
+     - 3
+   * - SRAM read, bank-mux register and forwarding select
+     - 3
+   * - Reciprocal of (1 + elapsed / W), c and the multiply-add
+     - 8
+   * - rate' register, reciprocal of rate', ratio multiply, drop test and
+       decision register
+     - 10
+   * - Spine register and south output register
+     - 2
+   * - Total
+     - 28
+
+Under load each slot ahead of the descriptor in its lane adds two cycles.
+Ahead of a stamped descriptor there can be at most 12 descriptors of its lane
+(one more in the north skid stage, two in the slice-side skid stage, one in the
+slice's input register and eight in the FIFO), one forced ager slot and one
+flow read. That is 14 slots, or 28 cycles, and a descriptor reaches its
+histogram stage and its decision register less than 26 + 28 = 54 cycles after
+its stamp. The epoch schedule needs 64 (requests at offset 128 for an epoch
+that closed at offset 0, and promotion at ``par_stamp`` + 64).
+
+Ager bound
+~~~~~~~~~~
+
+The ager gets at least one slot in 64 slots of its lane, that is one in 128
+cycles. It walks 2,048 entries, and visits each of them at least once in
+2,048 x 128 = 2^18 cycles. Take an entry whose true age is below 2^19
+at one visit. At the next visit it is below 2^19 + 2^18, and the first visit at
+which its age is 2^19 or more clears it. Its true age therefore stays below
+3 x 2^18 = 786,432 cycles while it is valid, which leaves 2^18 cycles of
+margin below the 2^20 wrap. Because the true age stays below 2^20, the
+``mod 2^20`` in the elapsed time and in the ager's compare is exact. The few
+tens of cycles between a descriptor's stamp and its write-back, and the delay
+of ``time_stamp`` to the slices, are small against that margin.
+
+Histogram bounds
+~~~~~~~~~~~~~~~~
+
+A slice accepts at most one descriptor per cycle, and each is stamped in one
+epoch, which gives a bank at most 1,024 descriptors. Each adds to one bin only.
+
+The count increment is clamped at 2^19 (8.0 flows), and a bin can reach at most
+1,024 x 2^19 = 2^29 before saturation, and the 29-bit field saturates one LSB
+short of that only when all descriptors of an epoch fall in one bin with a
+clamped weight. The 16 fraction bits are needed for fast flows of small
+frames. A flow of 32 B/cycle in 64-byte frames adds 1/512 of a flow per
+descriptor, which is 128 LSBs at 16 fraction bits but half an LSB at 8, and
+would truncate to nothing. The merged count N(b) is at most 4 x (2^29 - 1),
+which 31 bits hold. The sum of a slice's bins is also at most 2^29, and Nge(k)
+can reach 2^31 and needs 32 bits.
+
+The sum increment is below 2^17 x 2^6 = 2^23, and a slice's bins together stay
+below 2^10 x 2^23 = 2^33 in an epoch, and no bin of 36 bits saturates. The
+merged S(b) and any Sbelow(k) stay below 2^35, inside 38 bits.
+
+As an example, take one flow of 64-byte frames every 2 cycles on each of the
+four ports, with a capacity of 64 B/cycle. Each flow offers 32 B/cycle and
+the fair share is 16. Each port sends 512 descriptors in an epoch, each with
+``sum_inc`` = 64 x 64 = 4,096, and each slice reports a sum of 2^21 (32.0
+B/cycle). With exact arithmetic rate' is 32.0, which has its leading one at bit
+21 and lies in bin 26. ``count_inc`` is then 128 and each slice reports one
+flow (65,536). The merged table has N(26) = 4.0 flows and S(26) = 128 B/cycle,
+and all other bins are empty. The scan runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - hi(k) (B/cycle)
+     - Sbelow(k)
+     - Nge(k) (flows)
+     - Sbelow(k) + Nge(k) x hi(k)
+     - Stops
+   * - 0
+     - 0.0059
+     - 0
+     - 4
+     - 0.023
+     - no
+   * - 16
+     - 1.5
+     - 0
+     - 4
+     - 6
+     - no
+   * - 20
+     - 6
+     - 0
+     - 4
+     - 24
+     - no
+   * - 22
+     - 12
+     - 0
+     - 4
+     - 48
+     - no
+   * - 23
+     - 16
+     - 0
+     - 4
+     - 64
+     - yes
+
+The scan stops at k = 23 with Nge = 4, and rule 5 gives (64 - 0) / 4 = 16.0
+(1,048,576). Each flow is then above the fair rate, the ratio is 0.5, and half
+its descriptors are dropped, which leaves 16 B/cycle per port and 64 in all.
+
+Evaluated with the formulas above from an empty entry at k = 16, the rate
+update settles at rate' = 31.812 (2,084,840), not 32.0. Rounding leaves a dead
+band of half an LSB per update, which the window turns into W / (2 x gap) LSBs
+of rate (0.25 B/cycle here), and a rate that climbs from 0 stops at its lower
+edge. The flow then sits in bin 25, ``count_inc`` is 128, and each slice reports
+exactly 1.0 flow. The scan still stops at k = 23 and the fair rate is exactly
+16.0, so half of each flow's descriptors are dropped.
+
+Saturation
+~~~~~~~~~~
+
+The following cases reach the saturation rules.
+
+* A new flow with length 65,536 at W = 2^8 gets q = 1.0 and
+  c = 65,536 x 2^16 >> 8 = 2^24, which saturates to 2^24 - 1 (255.99998).
+  Its rate' has the leading one at bit 23 and bit 22 set, which is bin 31.
+  Without saturation it would wrap to 0, escape the drop test and count in
+  bin 0.
+* Back-to-back 9,000-byte descriptors of one flow at W = 2^8 (elapsed 1) give
+  rates of 35.2, 70.0, 104.8, 139.4, 173.9, 208.2 and 242.4 B/cycle. The
+  eighth would be 276.5 and saturates to 255.99998, as do all after it.
+* A capacity of 256 B/cycle with one flow at 200 B/cycle (bin 31) does not stop
+  the scan, because hi(31) x 1 = 255.99998 is below 256. Rule 2 gives the
+  all-ones fair rate and nothing is dropped.
+* Rule 5 never reaches its saturation. The stop condition gives
+  (C - Sbelow(k)) x 2^16 <= Nge(k) x hi(k), so the quotient is at most hi(k), and
+  the ``min`` is only a guard. The quotient therefore always fits the
+  24-bit rate format.
+* An empty table, as in the first epoch after a reset, gives all ones when the
+  capacity is above 0 (rule 2), and 0 when it is 0 (rule 1), and 0 / 0 is not
+  divided.
+
+Reciprocal error
+~~~~~~~~~~~~~~~~
+
+We evaluated the formulas above in full and compared ``R`` with 2^33 / m
+for all 2^16 mantissas. The chord alone lies above the curve, but the floors in
+``A(j)`` and in the interpolation pull it down again. The result lies between
+0.92 x 2^-16 below and 1.34 x 2^-16 above the true value, relative (between
+-0.96 and +2.60 LSBs of ``R``). The term ``p`` inherits this relative error plus one LSB (2^-24) of
+truncation, so ``q`` is never above 1.0 and is off by less than 1.4 x 2^-16 of
+1 - q. The drop ratio inherits the same relative error and one LSB of
+truncation, which leaves the drop probability off by less than 3 x 2^-16.
+
+Note that the 16 fraction bits of the stored rate still limit the estimate at
+long windows with short gaps. The rounded update has a dead band of
+W / (2 x gap) LSBs around the true rate (2^-16 B/cycle each), so a flow of
+64-byte frames with a gap of 1 cycle at k = 18 settles anywhere within 2 B/cycle
+of 64. At the reset value k = 16 and a gap of 2 the band is 0.25 B/cycle. The
+model follows the same arithmetic.

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Every fault found came with a failing case, and
+the plan was fixed before the RTL was written. A second review of the fixed
+plan found three more cases, which are fixed as well. The table keeps the
+result and the test or run that covers each fix. Names beginning with ``+test``
+are runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 34 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A flow counted in the histogram only at its first descriptor of an
+       epoch. With 1,000 flows per port in 1,500-byte packets, a flow appears
+       in about 5% of epochs, so the merged histogram showed 14.6 B/cycle of
+       demand against a true 296 and no congestion at a capacity of 148.
+     - serious
+     - Every descriptor adds L / 1024 to its bin's rate sum and
+       L / (1024 x rate') to a fixed-point flow count, so a flow adds its rate
+       and about one flow per epoch.
+     - ``+test=waterfill``, ``+test=workload``
+   * - The flow tag was not forwarded. Back-to-back descriptors of a new flow
+       took the forwarded rate but compared against the tag still in the SRAM,
+       so ten in a row counted as ten new flows, and a flow behind another on
+       its index took that flow's history.
+     - serious
+     - The in-flight descriptor's own tag and valid bit are forwarded, and the
+       tag compare follows forwarding.
+     - ``+test=same_flow``, ``+test=shared_index``
+   * - The 20-bit stamps wrap under an unaged table. A flow idle for
+       2^20 + 1,000 cycles saw an elapsed time of 1,000 and kept 98% of its
+       rate (7.9 instead of 0.47 B/cycle at W = 2^16), so its next packet was
+       dropped with probability 0.5 to 0.75.
+     - serious
+     - An ager in each lane visits every entry within 2^18 cycles and clears
+       entries 2^19 cycles old or more.
+     - unit test ``tests/unit/ager``
+   * - A core reset during a flow read flushed the request, so the register
+       side stayed pending and every later read got ERROR. Its copy of core
+       ready was an image from logic held in reset, and the configuration
+       was not sent again after the reset.
+     - serious
+     - core_ready comes from the core reset through an ``hclk`` reset
+       synchronizer and the slices' ``init_done``, a core reset aborts a
+       pending read, requests wait for ``init_done``, and the configuration
+       is sent again whenever the core becomes ready.
+     - ``+test=reset_core``, ``+test=probe``
+   * - With read A pending, an AHB reset cleared the register side while the
+       core kept A's result, and a read B started after the reset took A's
+       entry as its own.
+     - serious
+     - Each request carries a sequence bit that its result must match, and
+       the core drops results in flight when it sees the synchronized
+       ``hresetn``.
+     - ``+test=reset_ahb``
+   * - A core reset at offset 600 left a histogram bank's counts in place,
+       because its clock gate was closed and a synchronous reset acts only on
+       an edge. Water-filling then counted flows from before the reset.
+       Register banks behind write-strobe gates kept old values through
+       ``hresetn`` in the same way.
+     - serious
+     - Every clock gate's enable includes its domain's reset.
+     - four-state simulation (gated banks cleared), ``+test=reset_core``
+   * - A lane serves one descriptor every two cycles, so a uniformly hashed
+       stream at one per cycle queues without bound and the slice sustains
+       less than one per cycle.
+     - serious
+     - None to the structure, which the requirements fix. The capacity is one
+       descriptor per cycle, and the specification's figure is the sustained
+       rate at saturation, 1,254 million per second with depth-8 FIFOs
+       against 1,190 needed (Sardonyx-FRE specification, Margins).
+     - ``+test=workload`` (its throughput figure)
+   * - Both uses of the reciprocal fell on odd offsets, 8 apart, so
+       descriptors issued four slots apart collided on it.
+     - moderate
+     - One register on rate' before the second use puts the uses on offsets
+       of opposite parity. Latency becomes 28 cycles.
+     - ``+test=workload``, ``+test=latency``
+   * - A new flow of length 65,536 at W = 2^8 gave rate' = 256.0, which
+       wrapped to 0. Eight back-to-back 9,000-byte descriptors at W = 2^8
+       wrapped at 276.5. A capacity of 256 with one flow at 200 B/cycle gave
+       a fair rate of 256, which truncated to 0 and dropped everything.
+     - moderate
+     - rate', the fair rate and every histogram field saturate at all ones,
+       and bin 31's upper edge is the all-ones rate.
+     - ``+test=config``, ``+test=waterfill``
+   * - With capacity 0 and no flow in the epoch, as in every first epoch
+       after a reset, the scan stopped at bin 0 and divided 0 by 0.
+     - moderate
+     - No flow at or above the stopping bin gives the all-ones rate before
+       the division, and a capacity of 0 gives 0.
+     - ``+test=waterfill``, ``+test=reset_core``
+   * - Rows shorter than 14 um beside a macro get no tap cells, so every cell
+       in a 10 to 12 um SRAM channel failed the tap rule.
+     - moderate
+     - Channels are at least 14 um wide (a lane's block is about 95 um of the
+       slice's 147 um), or taps are placed by script.
+     - floorplan check (channel width and tap rule), placed timing of the
+       SRAM read path
+   * - With ``scan_en`` held at 1, no edge passes a clock gate whose test
+       enable is 1, so a flow that repairs hold in the shift mode leaves the
+       gated registers' shift paths unrepaired while sign-off times them.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free, and only sign-off's
+       shift mode holds it at 1.
+     - sign-off hold timing in the shift mode
+   * - A 16-bit LFSR shifted once per descriptor gave a drop probability of
+       0.50 after a drop, at drop probabilities of 1/16 and 1/4, so a heavy
+       flow lost its packets in pairs.
+     - moderate
+     - The LFSR advances 16 steps per descriptor, stated bit-exactly.
+     - ``+test=workload``, ``+test=fair_switch``
+   * - With 8 fraction bits in the flow count, a flow of 32 B/cycle in
+       64-byte frames added half an LSB per descriptor, which truncated to 0,
+       so the flow was never counted. (second review)
+     - serious
+     - The count has 16 fraction bits (29 bits per slice, 31 merged), and
+       each increment is clamped at 8.0 flows.
+     - ``+test=waterfill``
+   * - A reset of the sending side of a crossing could change the held data
+       while the receiver was still able to capture it. (second review)
+     - serious
+     - The crossings' data registers are not reset, the sender loads them
+       only while its request and synchronized acknowledge are both low, and
+       each reset's minimum length covers the receiver's last capture.
+     - ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_both``
+   * - A slice saw time only in descriptor stamps, so on a silent port the
+       ager never aged its entries and the stamps could wrap under them.
+       (second review)
+     - serious
+     - Each slice gets the top's timestamp counter as ``time_stamp``, through
+       the same register depth to all four. The ager, the promotion of
+       parameter sets and the choice of histogram bank use it.
+     - unit test ``tests/unit/ager`` (a flow idle past the 2^20-cycle wrap on
+       a silent port)
+
+The resets are covered further by ``+test=reset_core``, ``+test=reset_ahb``
+and ``+test=reset_both``, which apply each reset at its minimum length from a
+random start state and in each cycle of a crossing transfer, and make an
+access in the first cycle after each reset. ``+test=registers`` covers every
+register and error response, and the reciprocal's unit test covers its table
+and error bound.
