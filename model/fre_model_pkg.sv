@@ -328,11 +328,14 @@ package fre_model_pkg;
     endfunction
 
     // Window factor q = W / (elapsed + W)
-    static function logic [16:0] window_factor(logic [19:0] elapsed, int unsigned window_shift);
+    // q = 1 - elapsed / d1, with 24 fraction bits
+    static function logic [24:0] window_factor(logic [19:0] elapsed, int unsigned window_shift);
       logic [17:0] r;
       logic [4:0] lz;
+      longint unsigned part;
       recip(24'(64'(elapsed) + (64'd1 << window_shift)), r, lz);
-      return 17'(64'(r) >> (24 - window_shift - int'(lz)));
+      part = (64'(elapsed) * 64'(r)) >> (16 - int'(lz));
+      return 25'((64'd1 << 24) - part);
     endfunction
 
     // A new flow is passed with rate and elapsed time at 0.
@@ -341,8 +344,8 @@ package fre_model_pkg;
       longint unsigned q;
       longint unsigned share;
       q = 64'(window_factor(elapsed, window_shift));
-      share = saturate((64'(length) * q) >> window_shift, RATE_MAX);
-      return 24'(saturate(((64'(rate) * q) >> 16) + share, RATE_MAX));
+      share = saturate(((64'(length) * q) + (64'd1 << (window_shift + 7))) >> (window_shift + 8), RATE_MAX);
+      return 24'(saturate((((64'(rate) * q) + (64'd1 << 23)) >> 24) + share, RATE_MAX));
     endfunction
 
     static function logic [16:0] drop_threshold(logic [23:0] rate, logic [23:0] fair);

@@ -60,10 +60,14 @@ module fre_model_tb;
     logic [23:0] expected[8];
 
     for (int k = 8; k <= 18; k++)
-      check($sformatf("q at elapsed 0, k = %0d", k), fre_model::window_factor(20'd0, k), 65536);
-    check("q at elapsed W", fre_model::window_factor(20'd65536, 16), 32768);
-    check("q at elapsed W / 2", fre_model::window_factor(20'd32768, 16), 43690);
-    check("q at elapsed 1, k = 8", fre_model::window_factor(20'd1, 8), 65282);
+      check($sformatf("q at elapsed 0, k = %0d", k), fre_model::window_factor(20'd0, k), 25'h100_0000);
+    check("q at elapsed W", fre_model::window_factor(20'd65536, 16), 25'h80_0000);
+    check("q at elapsed W / 2", fre_model::window_factor(20'd32768, 16), 25'hAA_AAC0);
+    check("q at elapsed 1, k = 8", fre_model::window_factor(20'd1, 8), 25'hFF_00FE);
+
+    // Short gaps at long windows must still decay
+    check("q at elapsed 1, k = 18", fre_model::window_factor(20'd1, 18), 25'hFF_FFC0);
+    check("q at elapsed 3, k = 18", fre_model::window_factor(20'd3, 18), 25'hFF_FF40);
 
     // A new flow gets L / W
     check("new flow L = 1500, W = 2^16", fre_model::rate_update(24'd0, 20'd0, 17'd1500, 16), 1500);
@@ -72,11 +76,11 @@ module fre_model_tb;
     check("new flow L = 65536, W = 2^8 saturates", fre_model::rate_update(24'd0, 20'd0, 17'd65536, 8),
           ALL_ONES);
 
-    // Old rate 1000, L = 1000 after W / 2: 666 + 666
-    check("second descriptor after W / 2", fre_model::rate_update(24'd1000, 20'd32768, 17'd1000, 16), 1332);
+    // Old rate 1000, L = 1000 after W / 2: 667 + 667, both rounded
+    check("second descriptor after W / 2", fre_model::rate_update(24'd1000, 20'd32768, 17'd1000, 16), 1334);
 
     // Eight 9,000-byte descriptors one cycle apart at W = 2^8
-    expected = '{2304000, 4590140, 6867419, 9135872, 11395533, 13646436, 15888616, ALL_ONES};
+    expected = '{2304000, 4590070, 6867245, 9135559, 11395047, 13645743, 15887681, ALL_ONES};
     rate = fre_model::rate_update(24'd0, 20'd0, 17'd9000, 8);
     check("9000-byte burst, descriptor 1", rate, expected[0]);
     for (int n = 1; n < 8; n++) begin
@@ -225,7 +229,7 @@ module fre_model_tb;
 
     model.descriptor(0, 100 + 32768, make_descriptor(15'h0042, 17'd1000, 32'h1234_5678), drop, tag);
     check("second descriptor tag", tag, 15'h0042);
-    check("second descriptor entry", model.probe(0, 12'h65C), make_entry(1, 0, 11'h345, 20'd32868, 24'd1332));
+    check("second descriptor entry", model.probe(0, 12'h65C), make_entry(1, 0, 11'h345, 20'd32868, 24'd1334));
 
     // Same index with another flow tag starts afresh
     model.descriptor(0, 40000, make_descriptor(15'h0, 17'd500, 32'h1234_4678), drop, tag);
