@@ -1,6 +1,12 @@
-// PORT LIST FIXED; body to be written
+// One lane of a slice, with 2,048 flow entries in eight banks and the pipeline that updates them.
+// Every second cycle (slot) the lane issues one ager slot, probe or descriptor, reads
+// its entry and writes it back 21 cycles after the read, so each bank alternates reads
+// and writes. Entries still in flight are forwarded from the pipeline at fixed stages,
+// and the pipeline never stalls. Stage offsets count cycles from issue, the cycle at
+// whose end the SRAM reads; the choice is made in offset -1.
 module fre_lane
   import fre_pkg::*;
+  import fre_lane_pkg::*;
 #(
   parameter int LANE = 0
 ) (
@@ -47,4 +53,444 @@ module fre_lane
   // Status
   output logic                 init_done
 );
+
+  // Slot choice
+  logic ager_forced;
+  logic [2:0] ager_bank;
+  logic [7:0] ager_row;
+  logic ager_taken;
+  slot_t issued;
+  logic [FTAG_W-1:0] issue_ftag;
+  logic [STAMP_W-1:0] issue_stamp;
+  carry_t issue_carry;
+
+  fre_ager u_ager (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .init_done (init_done),
+    .slot      (slot),
+    .taken     (ager_taken),
+    .forced    (ager_forced),
+    .bank      (ager_bank),
+    .row       (ager_row)
+  );
+
+  fre_lane_issue u_issue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .slot        (slot),
+    .init_done   (init_done),
+    .time_stamp  (time_stamp),
+    .head_valid  (head_valid),
+    .head_bank   (head_bank),
+    .head_row    (head_row),
+    .head_ftag   (head_ftag),
+    .head_length (head_length),
+    .head_tag    (head_tag),
+    .head_stamp  (head_stamp),
+    .head_params (head_params),
+    .head_pop    (head_pop),
+    .probe_valid (probe_valid),
+    .probe_bank  (probe_bank),
+    .probe_row   (probe_row),
+    .probe_taken (probe_taken),
+    .ager_forced (ager_forced),
+    .ager_bank   (ager_bank),
+    .ager_row    (ager_row),
+    .ager_taken  (ager_taken),
+    .issued      (issued),
+    .issue_ftag  (issue_ftag),
+    .issue_stamp (issue_stamp),
+    .issue_carry (issue_carry)
+  );
+
+  // In-flight table
+  slot_t [DEPTH:0] entry;
+  logic [DEPTH:1] match;
+
+  fre_inflight u_inflight (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .slot   (slot),
+    .issued (issued),
+    .entry  (entry),
+    .match  (match)
+  );
+
+  // Slot kinds by offset; entry j holds offset 2j while slot is low and 2j + 1 while it is high
+  localparam int OFFSETS = 2 * DEPTH + 2;
+
+  logic [OFFSETS-1:0] live;
+  logic [OFFSETS-1:0] descriptor;
+  logic [OFFSETS-1:0] ager;
+  logic [OFFSETS-1:0] probe;
+
+  always_comb begin
+    for (int n = 0; n < OFFSETS; n++) begin
+      descriptor[n] = entry[n / 2].descriptor && (slot == n[0]);
+      ager[n] = entry[n / 2].ager && (slot == n[0]);
+      probe[n] = entry[n / 2].probe && (slot == n[0]);
+      live[n] = descriptor[n] || ager[n] || probe[n];
+    end
+  end
+
+  // SRAM channel
+  entry_t read_entry;
+  entry_t written_entry;
+  entry_t write_entry;
+  logic write_valid;
+
+  assign write_valid = descriptor[2 * DEPTH] || ager[2 * DEPTH];
+
+  fre_sram_channel u_channel (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .read_valid    (issued.descriptor || issued.ager || issued.probe),
+    .read_bank     (issued.bank),
+    .read_row      (issued.row),
+    .write_valid   (write_valid),
+    .write_bank    (entry[DEPTH].bank),
+    .write_row     (entry[DEPTH].row),
+    .write_entry   (write_entry),
+    .read_entry    (read_entry),
+    .written_entry (written_entry),
+    .init_done     (init_done)
+  );
+
+  // Descriptor fields from issue, at the odd offsets 1 to 17
+  logic [FTAG_W-1:0] ftag_1;
+  logic [STAMP_W-1:0] stamp_1;
+  carry_t [3:0] carry;
+  late_t [4:0] late;
+
+  fre_lane_stage #(
+    .WIDTH (FTAG_W + STAMP_W + CARRY_W)
+  ) u_carry_1 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (live[1]),
+    .d       ({issue_ftag, issue_stamp, issue_carry}),
+    .q       ({ftag_1, stamp_1, carry[0]})
+  );
+
+  for (genvar s = 1; s < 4; s++) begin : g_carry
+    fre_lane_stage #(
+      .WIDTH (CARRY_W)
+    ) u_carry (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (descriptor[1 + 2 * s]),
+      .d       (carry[s - 1]),
+      .q       (carry[s])
+    );
+  end
+
+  fre_lane_stage #(
+    .WIDTH (LATE_W)
+  ) u_late_9 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (descriptor[9]),
+    .d       ({carry[3].length, carry[3].tag, carry[3].params.fair_rate, carry[3].params.drop_enable}),
+    .q       (late[0])
+  );
+
+  for (genvar s = 1; s < 5; s++) begin : g_late
+    fre_lane_stage #(
+      .WIDTH (LATE_W)
+    ) u_late (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (descriptor[9 + 2 * s]),
+      .d       (late[s - 1]),
+      .q       (late[s])
+    );
+  end
+
+  // Forwarding in offset 2: header of every distance, rate of distances 5 to 10
+  header_t [DEPTH-1:1] header;
+  logic [4:0][RATE_W-1:0] history;
+  header_t header_in;
+  logic [RATE_W-1:0] rate_in;
+  logic [3:0] distance_in;
+
+  always_comb begin
+    header_in = '0;
+    rate_in = '0;
+    distance_in = '0;
+    if (match == '0) begin
+      header_in = {read_entry.valid, read_entry.ftag, read_entry.stamp};
+    end
+    if (match[DEPTH:5] == '0) begin
+      rate_in = read_entry.rate;
+    end
+    for (int d = 1; d < DEPTH; d++) begin
+      if (match[d]) begin
+        header_in = header_in | header[d];
+        distance_in = 4'(d);
+      end
+    end
+    if (match[DEPTH]) begin
+      header_in = header_in | {written_entry.valid, written_entry.ftag, written_entry.stamp};
+      distance_in = 4'(DEPTH);
+    end
+    for (int d = 5; d < DEPTH; d++) begin
+      if (match[d]) begin
+        rate_in = rate_in | history[d - 5];
+      end
+    end
+    if (match[DEPTH]) begin
+      rate_in = rate_in | written_entry.rate;
+    end
+  end
+
+  // New flow, elapsed time and the header this slot will write
+  logic [STAMP_W-1:0] elapsed_in;
+  logic new_flow;
+  header_t header_next;
+
+  assign elapsed_in = stamp_1 - header_in.stamp;
+  assign new_flow = !header_in.valid || header_in.ftag != ftag_1;
+
+  always_comb begin
+    header_next = header_in;
+    if (descriptor[2]) begin
+      header_next = {1'b1, ftag_1, stamp_1};
+    end else if (ager[2] && elapsed_in[STAMP_W-1]) begin
+      header_next.valid = 1'b0;
+    end
+  end
+
+  fre_lane_stage #(
+    .WIDTH (HEADER_W)
+  ) u_header_2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (live[2]),
+    .d       (header_next),
+    .q       (header[1])
+  );
+
+  for (genvar s = 2; s < DEPTH; s++) begin : g_header
+    fre_lane_stage #(
+      .WIDTH (HEADER_W)
+    ) u_header (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (live[2 * s]),
+      .d       (header[s - 1]),
+      .q       (header[s])
+    );
+  end
+
+  // A new flow starts from rate 0, drop count 0 and elapsed time 0, and forwards nothing
+  logic is_new;
+  logic [STAMP_W-1:0] elapsed_2;
+  logic [2:0][RATE_W-1:0] rate_early;
+  logic [DEPTH-1:1][DROPS_W-1:0] drops;
+  logic [DEPTH-1:1][3:0] distance;
+
+  assign is_new = descriptor[2] && new_flow;
+
+  fre_lane_stage #(
+    .WIDTH (STAMP_W + RATE_W)
+  ) u_young_2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (live[2]),
+    .d       ({is_new ? '0 : elapsed_in, is_new ? '0 : rate_in}),
+    .q       ({elapsed_2, rate_early[0]})
+  );
+
+  for (genvar s = 1; s < 3; s++) begin : g_rate_early
+    fre_lane_stage #(
+      .WIDTH (RATE_W)
+    ) u_rate_early (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (live[2 + 2 * s]),
+      .d       (rate_early[s - 1]),
+      .q       (rate_early[s])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops <= '0;
+      distance <= '0;
+    end else begin
+      if (live[2]) begin
+        drops[1] <= is_new ? '0 : read_entry.drops;
+        distance[1] <= is_new ? '0 : distance_in;
+      end
+      for (int s = 2; s < DEPTH; s++) begin
+        if (live[2 * s]) begin
+          drops[s] <= drops[s - 1];
+          distance[s] <= distance[s - 1];
+        end
+      end
+    end
+  end
+
+  // First reciprocal in offset 3, second in offset 12
+  logic [20:0] window_elapsed;
+  logic [17:0] recip;
+  logic [4:0] recip_shift;
+
+  assign window_elapsed = 21'(elapsed_2) + (21'd1 << carry[0].params.window_shift);
+
+  fre_recip u_recip (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .valid   (descriptor[3] || descriptor[12]),
+    .x       (descriptor[3] ? 24'(window_elapsed) : history[0]),
+    .recip   (recip),
+    .shift   (recip_shift)
+  );
+
+  // Rate update, offsets 7 to 10
+  fre_rate_update u_rate_update (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .live           (live[10:7]),
+    .history_live   ({live[18], live[16], live[14], live[12]}),
+    .descriptor_7   (descriptor[7]),
+    .descriptor_9   (descriptor[9]),
+    .recip          (recip),
+    .recip_shift    (recip_shift),
+    .window_shift_7 (carry[2].params.window_shift),
+    .length_8       (carry[3].length),
+    .rate_8         (rate_early[2]),
+    .distance_8     (distance[3]),
+    .window_shift_9 (carry[3].params.window_shift),
+    .history        (history)
+  );
+
+  // Rate against the fair rate, and histogram bin, in offset 11
+  logic above;
+  logic [4:0] bin;
+  logic [3:0][5:0] rank;
+
+  assign above = history[0] > late[0].fair_rate;
+
+  always_comb begin
+    bin = '0;
+    for (int b = 8; b < RATE_W; b++) begin
+      if (history[0][b]) begin
+        bin = 5'(2 * (b - 8)) + {4'b0, history[0][b - 1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank <= '0;
+    end else begin
+      if (descriptor[11]) begin
+        rank[0] <= {above, bin};
+      end
+      for (int s = 1; s < 4; s++) begin
+        if (descriptor[11 + 2 * s]) begin
+          rank[s] <= rank[s - 1];
+        end
+      end
+    end
+  end
+
+  // Drop test and histogram weight, offsets 16 to 18
+  logic dropped;
+
+  fre_drop_test #(
+    .LANE (LANE)
+  ) u_drop_test (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .slice_id       (slice_id),
+    .descriptor     (descriptor[18:16]),
+    .recip          (recip),
+    .recip_shift    (recip_shift),
+    .fair_rate_16   (late[3].fair_rate),
+    .length_16      (late[3].length),
+    .drop_enable_18 (late[4].drop_enable),
+    .above_18       (rank[3][5]),
+    .bin_18         (rank[3][4:0]),
+    .epoch_bank_18  (header[8].stamp[10]),
+    .tag_18         (late[4].tag),
+    .length_18      (late[4].length),
+    .dec_valid      (dec_valid),
+    .dec_drop       (dec_drop),
+    .dec_tag        (dec_tag),
+    .hist_valid     (hist_valid),
+    .hist_bank      (hist_bank),
+    .hist_bin       (hist_bin),
+    .hist_count_inc (hist_count_inc),
+    .hist_sum_inc   (hist_sum_inc),
+    .dropped        (dropped)
+  );
+
+  // Drop counts as written, kept until the younger slots that need them reach offset 20
+  logic [DEPTH:2][DROPS_W-1:0] drops_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops_written <= '0;
+    end else if (!slot) begin
+      drops_written <= {drops_written[DEPTH-1:2], written_entry.drops};
+    end
+  end
+
+  // Drop count forwarding and write-back entry in offset 20
+  logic [DROPS_W-1:0] drops_in;
+  logic [DROPS_W-1:0] drops_next;
+
+  always_comb begin
+    drops_in = distance[DEPTH-1] == 4'd1 ? written_entry.drops : drops[DEPTH-1];
+    for (int d = 2; d <= DEPTH; d++) begin
+      if (distance[DEPTH-1] == 4'(d)) begin
+        drops_in = drops_written[d];
+      end
+    end
+  end
+
+  assign drops_next = descriptor[2 * DEPTH] && dropped && drops_in != '1 ? drops_in + 1'b1 : drops_in;
+
+  assign write_entry = {header[DEPTH-1].valid, drops_next, header[DEPTH-1].ftag,
+                        header[DEPTH-1].stamp, history[4]};
+
+  // Flow read result
+  fre_lane_stage #(
+    .WIDTH (64)
+  ) u_probe_data (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (probe[2 * DEPTH]),
+    .d       (write_entry),
+    .q       (probe_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_rvalid <= 1'b0;
+    end else begin
+      probe_rvalid <= probe[2 * DEPTH];
+    end
+  end
+
+  // Offsets rely on strict alternation of slot once the lane runs
+  slot_alternates: assert property (@(posedge clk) disable iff (!rst_n) init_done |-> slot != $past(slot));
+
 endmodule

@@ -1,0 +1,39 @@
+# Lane unit tests: make recip, make lane (or make, for both)
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/lane/unit
+RTL := $(ROOT)/rtl
+MODELS := $(CURDIR)/models/ICGx1_ASAP7_75t_R.sv $(ROOT)/tb/models/fakeram_256x64.v
+THREADS ?= 4
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 -j $(THREADS)
+
+LANE_RTL := $(RTL)/fre_pkg.sv $(RTL)/fre_lane_pkg.sv $(RTL)/fre_clock_gate.sv \
+  $(RTL)/fre_lane_stage.sv $(RTL)/fre_recip.sv $(RTL)/fre_lfsr.sv $(RTL)/fre_ager.sv \
+  $(RTL)/fre_inflight.sv $(RTL)/fre_lane_issue.sv $(RTL)/fre_sram_256x64.sv \
+  $(RTL)/fre_sram_channel.sv $(RTL)/fre_rate_update.sv $(RTL)/fre_drop_test.sv \
+  $(RTL)/fre_lane.sv
+
+.PHONY: all recip lane lint
+
+all: recip lane
+
+recip: $(BUILD)/recip/Vrecip_tb
+	$< $(ARGS)
+
+$(BUILD)/recip/Vrecip_tb: recip_tb.sv $(LANE_RTL)
+	mkdir -p $(BUILD)/recip
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/recip --top-module recip_tb \
+	  $(RTL)/fre_clock_gate.sv $(RTL)/fre_lane_stage.sv $(RTL)/fre_recip.sv $(MODELS) recip_tb.sv
+
+SEEDS ?= 1 2 3 4
+
+lane: $(BUILD)/lane/Vlane_tb
+	for seed in $(SEEDS); do $< +seed=$$seed $(ARGS) || exit 1; done
+
+$(BUILD)/lane/Vlane_tb: lane_tb.sv $(LANE_RTL)
+	mkdir -p $(BUILD)/lane
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/lane --top-module lane_tb \
+	  $(LANE_RTL) $(MODELS) lane_tb.sv
+
+# The shared package holds parameters that only other units read
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module fre_lane $(LANE_RTL) $(MODELS)
