@@ -265,7 +265,8 @@ The status bits are defined as follows.
      - by the next accepted PROBE_INDEX write
 
 config_epoch is the epoch number (``par_stamp[19:10]``) of the first parameter
-set that carried the configuration the core holds now.
+set that carried the configuration the core holds now. Every configuration
+image moves it, so a write of unchanged values also shows when it took effect.
 
 Error responses
 ~~~~~~~~~~~~~~~

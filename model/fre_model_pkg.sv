@@ -64,10 +64,8 @@ package fre_model_pkg;
     protected bit config_drop_enable;
     protected int unsigned config_window_shift;
     protected int unsigned config_capacity;
-    protected bit carried_valid;
-    protected bit carried_drop_enable;
-    protected int unsigned carried_window_shift;
-    protected int unsigned carried_capacity;
+    // Every configuration image moves config_epoch, even one with the same values
+    protected bit image_pending;
 
     function new();
       config_drop_enable = 0;
@@ -109,10 +107,7 @@ package fre_model_pkg;
       next_event = EPOCH_CYCLES + LATCH_OFFSET;
       latest_fair = 24'(RATE_MAX);
       latest_config_epoch = 0;
-      carried_valid = 0;
-      carried_drop_enable = 0;
-      carried_window_shift = 0;
-      carried_capacity = 0;
+      image_pending = 1;
       last_rate = '0;
       last_bin = 0;
     endfunction
@@ -125,6 +120,7 @@ package fre_model_pkg;
       config_drop_enable = drop_enable;
       config_window_shift = window_shift;
       config_capacity = capacity;
+      image_pending = 1;
     endfunction
 
     function void advance_to(longint unsigned now);
@@ -159,15 +155,9 @@ package fre_model_pkg;
       if (sets.size() > 4)
         void'(sets.pop_front());
 
-      if (!carried_valid
-          || carried_drop_enable != config_drop_enable
-          || carried_window_shift != config_window_shift
-          || carried_capacity != config_capacity)
+      if (image_pending)
         latest_config_epoch = int'(epoch % 1024);
-      carried_valid = 1;
-      carried_drop_enable = config_drop_enable;
-      carried_window_shift = config_window_shift;
-      carried_capacity = config_capacity;
+      image_pending = 0;
       latest_fair = set.fair_rate;
     endfunction
 

@@ -287,11 +287,13 @@ module fre_model_tb;
     check("merged sum of bin 16", model.merged_sum[16], 16384);
     check("fair rate without congestion", model.fair_rate(), ALL_ONES);
 
-    // Writing the same configuration again keeps the epoch
+    // Writing the same configuration again still sends an image, which the next set carries
     model.advance_to(3300);
     model.set_config(0, 8, 64 << 16);
     model.advance_to(4224);
-    check("config epoch after an equal write", model.config_epoch(), 2);
+    check("config epoch after an equal write", model.config_epoch(), 4);
+    model.advance_to(5248);
+    check("config epoch with no write", model.config_epoch(), 4);
   endtask
 
   // Drop count saturation and the per-port counters
