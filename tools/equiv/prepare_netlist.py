@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+"""Copy a netlist for the equivalence check, with ports taken off one module."""
+import argparse
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--remove-port", action="append", default=[], dest="ports")
+    args = parser.parse_args()
+
+    with open(args.netlist) as source:
+        text = source.read()
+
+    start = re.search(r"^module\s+%s\s*\(" % re.escape(args.top), text, re.M)
+    if not start:
+        sys.exit(f"prepare_netlist: no module {args.top} in {args.netlist}")
+    end = text.index("endmodule", start.end())
+    header_end = text.index(");", start.end())
+    header = text[start.end():header_end]
+    body = text[header_end:end]
+
+    # Port list and declarations
+    names = [name.strip() for name in header.split(",")]
+    missing = [port for port in args.ports if port not in names]
+    if missing:
+        sys.exit(f"prepare_netlist: {args.top} has no port {', '.join(missing)}")
+    kept = [name for name in names if name not in args.ports]
+    header = ",\n    ".join(kept)
+
+    removed = 0
+    for port in args.ports:
+        declaration = re.compile(r"^(\s*)(input|output|inout)(\s+(\[[^\]]*\]\s*)?)%s\s*;" % re.escape(port), re.M)
+        body, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(3)}{port};", body)
+        if count != 1:
+            sys.exit(f"prepare_netlist: {count} declarations of {port}")
+        removed += 1
+
+    # Tap and other physical cells have no pins, so nothing of the logic is lost with them
+    body, physical = re.subn(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
+
+    with open(args.output, "w") as sink:
+        sink.write(text[:start.end()] + header + body + text[end:])
+    print(f"prepare_netlist: {args.top}: {removed} ports taken off, {physical} cells without pins dropped")
+
+
+if __name__ == "__main__":
+    main()

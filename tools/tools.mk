@@ -1,0 +1,16 @@
+# Tool commands for the Makefile; only this folder names the tools themselves
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Versions go into every stage's stamp, so a new tool redoes the stages it runs
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(PNR_TOOL) --version 2>/dev/null | head -1)
+
+# Synthesis: tools/synth.tcl TOP OUT_DIR SDC FILES..
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Layout: one OpenROAD Tcl script a session
+PNR = $(PNR_TOOL) -exit
