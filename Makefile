@@ -1,0 +1,121 @@
+# Sardonyx-FRE: synthesis and layout of the slice and the top, stage by stage.
+# Each stage keeps a stamp of its inputs' content and reruns only when that changes.
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+export PLATFORM_DIR THREADS
+
+RTL_PACKAGES := rtl/fre_pkg.sv $(filter-out rtl/fre_pkg.sv,$(shell grep -l '^package' rtl/*.sv))
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL ?= $(RTL_FILES)
+TOP_RTL ?= $(RTL_FILES)
+
+SLICE ?= build/fre_slice
+TOP ?= build/fre_top
+
+COMMON_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/report.tcl
+SLICE_SDC := constraints/fre_slice_func.sdc constraints/fre_slice.sdc constraints/fre_slice_drive.sdc
+TOP_SDC := constraints/fre_top_func.sdc constraints/fre_top.sdc constraints/fre_top_drive.sdc
+VIEW_CORNERS := SS FF TT
+
+stamp = STAMP_SETTINGS="$(TOOL_VERSIONS) threads=$(THREADS)" scripts/stamp.sh
+run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+
+.PHONY: all slice top synth-slice floorplan-slice place-slice views-slice \
+        synth-top floorplan-top place-top check-floorplan check-floorplan-cases \
+        early-slice early-top \
+        images clean-slice clean-top FORCE
+
+all: slice top
+slice: place-slice views-slice
+top: place-top
+
+# Slice
+
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+place-slice: $(SLICE)/3_place.odb
+views-slice: $(SLICE)/views/fre_slice.lef
+
+$(SLICE)/synth.stamp: FORCE
+	@$(stamp) $@ $(SLICE_RTL) $(SYNTH_SCRIPT) $(SLICE_SDC)
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(call run_logged,$(SYNTH) fre_slice $(SLICE) constraints/fre_slice_func.sdc $(SLICE_RTL),$(SLICE)/synth.log)
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	@$(stamp) $@ $(SLICE)/synth.v flow/slice/setup.tcl flow/slice/floorplan.tcl flow/slice/power.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/floorplan.tcl,$(SLICE)/floorplan.log)
+
+$(SLICE)/place.stamp: $(SLICE)/2_floorplan.odb FORCE
+	@$(stamp) $@ $(SLICE)/2_floorplan.odb flow/slice/setup.tcl flow/slice/place.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/3_place.odb: $(SLICE)/place.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/place.tcl,$(SLICE)/place.log)
+
+# The top reads one abstract and a timing view for each corner, each view from a session of its own
+$(SLICE)/views.stamp: $(SLICE)/3_place.odb FORCE
+	@$(stamp) $@ $(SLICE)/3_place.odb flow/slice/views.tcl constraints/fre_slice_views.sdc constraints/fre_slice.sdc
+
+$(SLICE)/views/fre_slice.lef: $(SLICE)/views.stamp
+	@mkdir -p $(SLICE)/views
+	$(foreach corner,$(VIEW_CORNERS),$(call run_logged,CORNER=$(corner) BUILD=$(SLICE) $(PNR) flow/slice/views.tcl,$(SLICE)/views_$(corner).log);)
+
+# Top
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+
+$(TOP)/synth.stamp: FORCE
+	@$(stamp) $@ $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC)
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(call run_logged,SYNTH_BLACKBOX=fre_slice $(SYNTH) fre_top $(TOP) constraints/fre_top_func.sdc $(TOP_RTL),$(TOP)/synth.log)
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/views/fre_slice.lef FORCE
+	@$(stamp) $@ $(TOP)/synth.v $(SLICE)/views/fre_slice.lef $(SLICE)/views/fre_slice_SS.lib flow/top/setup.tcl flow/top/floorplan.tcl flow/top/power.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/floorplan.tcl,$(TOP)/floorplan.log)
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
+	@$(stamp) $@ $(TOP)/2_floorplan.odb flow/top/setup.tcl flow/top/place.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/3_place.odb: $(TOP)/place.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/place.tcl,$(TOP)/place.log)
+
+# Checks
+
+check-floorplan: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/check_floorplan.py slice $(SLICE)/3_place.def
+	python3 scripts/check_floorplan.py top $(TOP)/3_place.def --lef $(SLICE)/views/fre_slice.lef
+
+# Each generated bad floorplan must make the check fail
+check-floorplan-cases: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	python3 tests/cases/bad_floorplans.py $(SLICE)/3_place.def $(TOP)/3_place.def build/cases
+	! python3 scripts/check_floorplan.py slice build/cases/slice_rotated_sram.def
+	! python3 scripts/check_floorplan.py slice build/cases/slice_pin_off_edge.def
+	! python3 scripts/check_floorplan.py top build/cases/top_cell_in_keepout.def --lef $(SLICE)/views/fre_slice.lef
+
+early-slice: $(SLICE)/3_place.odb
+	signoff run signoff/fre_slice.toml --early $(SLICE)/3_place.def --out build/signoff_early_slice
+
+early-top: $(TOP)/3_place.odb
+	signoff run signoff/fre_top.toml --early $(TOP)/3_place.def --out build/signoff_early_top
+
+# Pictures of the placed levels, drawn by the open tools
+images: $(SLICE)/3_place.png $(TOP)/3_place.png
+
+%/3_place.png: %/3_place.odb
+	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/image.log 2>&1
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)

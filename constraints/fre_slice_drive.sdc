@@ -1,0 +1,3 @@
+# Spine driver and load seen at the slice pins
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 6 [all_outputs]

@@ -1,0 +1,7 @@
+# Slice timing views for the top: no driving cell, so clock arcs stay clean of it
+set clk_period 741
+source constraints/fre_slice.sdc
+set_load 6 [all_outputs]
+
+# test_mode is tied low outside test and only bypasses reset synchronizers
+set_case_analysis 0 [get_ports test_mode]

@@ -1,0 +1,3 @@
+# Drivers and loads at the die edge of the rate estimator
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

@@ -1,0 +1,284 @@
+Floorplan and clocking
+======================
+
+The die is four copies of the slice around a north-south spine, with a strip along the south
+edge. Descriptors and the clock come in at the north end of the spine, run down it to the four
+slices, and the decisions run on down to the south edge. Every slice has all of its pins on the
+edge that faces the spine, so the two west copies are the east ones mirrored in x, and one
+abstract with one pin order serves all four. The strip holds the AHB-Lite block next to its
+pins on the west edge, the decision output registers west of the process monitor keep-out,
+and the water-filling unit east of it.
+
+The layout scripts are in ``flow/slice`` and ``flow/top``. They derive every size below from
+the synthesized netlist and the slice abstract, so the numbers follow the RTL until it is
+frozen. The figures quoted here come from the run records Slice placement and Top placement
+(run 3).
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The outline is set from the cell and SRAM area of the synthesized netlist at 62% utilization,
+with the height 1.5 times the width. The width is rounded to 0.432 um (the site and the M5
+pitch) and the height to 2.16 um (the row height and the M4 pitch), so that macros and pins
+placed on round numbers land on tracks. For the latest netlist:
+
+.. code-block:: text
+
+   area    = 6,843 um2 of cells + 16 x 16.72 x 42.0 um2 of SRAM = 18,079 um2
+   core    = 18,079 / 0.62 = 29,160 um2
+   width   = sqrt(29,160 / 1.5) = 139.4 um, rounded to 139.536 um
+   height  = 1.5 x 139.536 = 209.3 um, rounded to 209.52 um
+
+The plan expected about 147 x 220 um from an estimate of 72,000 cells. The RTL synthesizes to
+about 41,000 cells, so the outline is smaller, and it will grow again if the RTL does.
+
+SRAM columns
+~~~~~~~~~~~~
+
+Lane 0 takes the north half and lane 1 the south half. Each lane's eight banks stand in four
+columns two macros high, flush with the outer edge of their half, so that the rows next to
+them are never short. The columns form two pairs, and in each pair the west macro is mirrored
+(MY) so that both pin edges face the channel between them. A bank's read mux, read register and
+write-data drivers are placed in that channel, right at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Reason
+   * - Macro
+     - 16.72 x 42.0 um
+     - every pin on the left edge, on M4
+   * - Channel
+     - 15.12 um
+     - rows of 14.04 um after a 0.54 um halo on each side, the shortest that still get taps
+   * - Block of one lane
+     - 4 x 16.72 + 2 x 15.12 = 97.1 um wide, 84 um high
+     - 70% of the width at 139.536 um (65% at the plan's 147 um)
+   * - Middle band
+     - 209.52 - 2 x 84 = 41.5 um, full width
+     - input stage, FIFOs and histogram, next to the spine pins
+   * - Pipeline region
+     - 139.536 - 97.1 = 42.4 um, full height
+     - each lane's pipeline, between the pins and its SRAM channels
+
+Banks 0 to 3 use the inner channel, nearer the pipeline, and banks 4 to 7 the outer one. Even
+banks take the row next to the middle band. The floorplan check (``scripts/check_floorplan.py``)
+fails when a macro is rotated, leaves its lane's half, or faces anything other than a pin
+edge across at least 14 um.
+
+Pins
+~~~~
+
+All 346 signal pins are on M4 on the spine edge (x = 0 in R0), spread from 10 um to 199.5 um,
+which is 0.55 um or 11 tracks apart. MY mirrors x only, so a pin keeps its height in every copy,
+and the one order below serves the east and the west slices alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the edge, north to south
+     - Ports
+     - Pins
+   * - Inputs
+     - ``desc_*`` (``desc_ready`` included), ``time_stamp``, ``par_*``, ``probe_valid``, ``probe_index``
+     - 170
+   * - Middle
+     - ``slice_id``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``clk``, ``scan_out``, ``init_done``
+     - 27
+   * - Outputs
+     - ``hist_*`` (``hist_req`` included), ``probe_rvalid``, ``probe_rdata``, ``dec_*``
+     - 149
+
+The clock pin sits at mid-height, so the slice's tree starts in the middle of its registers.
+
+Power
+~~~~~
+
+The slice uses M1 to M6 for signals and supply. Its grid has the cell rails on M1 and M2, M5
+straps every 5.4 um, and M6 straps every 5.4 um, which are the slice's supply pins. The SRAM
+supply is a set of M4 bars across each macro, which the M5 straps cross with vias, since the
+macro blocks only M1 to M4. The top joins the M6 pins from M7.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Now
+   * - Die
+     - 340 x 500 um
+     - 2 x 139.536 + 46.224 = 325.30 um by 51.84 + 2 x 209.52 + 8.64 = 479.52 um
+   * - Columns
+     - west 0 to 147, spine 147 to 193, east 193 to 340
+     - west 0 to 139.54, spine 139.54 to 185.76, east 185.76 to 325.30
+   * - Rows
+     - south slices 52 to 272, channel 8, north slices 280 to 500
+     - south slices 51.84 to 261.36, channel 8.64, north slices 270.00 to 479.52
+   * - Keep-out
+     - x 170 to 210, y 0 to 40
+     - x 162.65 to 202.65, y 0 to 40 (centerline to 40 um east of it)
+
+Spine, channel and strip are multiples of 0.432 um and 2.16 um, so the slices' pins stay on
+the top's tracks. The keep-out reaches 40 um east of the centerline, 17 um into the column of
+the south-east slice, which is why the south slices stand on the strip rather than on the die
+edge. It is a placement blockage and a routing obstruction on M1 to M7, and the rows under it
+are cut, so that no rail crosses it. The supply straps on M8 and M9 pass over it.
+
+The spine is 46.2 um wide. It holds, for each port, the stamping skid stage at the north edge,
+the skid stage next to the slice and the decision spine register, together with the
+timestamp, the epoch scheduler and the counters, about 2,500 cells. The north edge of the
+spine also carries every descriptor pin, which sets its width:
+
+.. code-block:: text
+
+   north pins = 4 x 66 + clk + rst_n = 266
+   pitch      = 44.2 um / 265 = 0.167 um, alternating on M5 and M7
+
+so pins on the same layer are 0.33 um apart, seven M5 or five M7 tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+   * - North, within the spine
+     - ``clk``, ``rst_n``, ``p0_desc_*`` to ``p3_desc_*``, ports 0 to 3 from west to east
+     - 266
+     - 44 um
+   * - South, west of the keep-out
+     - ``p0_dec_*`` to ``p3_dec_*``, ports 0 to 3 from west to east
+     - 68
+     - 68 um
+   * - West, in the strip
+     - AHB-Lite, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 182
+     - 50 um, on M4 and M6
+
+Regions
+~~~~~~~
+
+The AHB block is fenced into the west 60 um of the strip, because ``hreadyout`` and ``hresp``
+depend on ``hwdata`` within the same ``hclk`` cycle, and the limits leave only 178 ps of it
+(2,000 - 900 - 900 - 22). Without the fence the placer spread the block over the spine and
+that path missed by 280 ps (run record Top placement, run 2). The water-filling unit is fenced into
+the strip east of the keep-out, which leaves the strip west of it free for the decision
+output registers under their pins.
+
+Power
+~~~~~
+
+The top's grid has the rails and M5 and M6 straps every 5.4 um where the top has cells, M7
+straps every 21.6 um over the whole die, and M8 and M9 straps of 1.6 um every 21.6 um, with
+the supply pins on M9. Over each slice the M7 straps meet the slice's M6 pins. The vias
+between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 one of
+0.114 um, because the default arrays break the kit's cut spacing there.
+
+Port budgets
+------------
+
+Every slice input is registered next to its pin and every output comes from a flop, so a
+spine path runs from a flop in the top to a flop in the slice, or back. The slice's budget
+counts from the mean clock arrival at its own registers, and the top balances its tree to the
+slice's insertion delay, so the budget is a split of one cycle:
+
+.. code-block:: text
+
+   741 ps - 22 ps uncertainty = 719 ps
+   top side   = 400 ps - 22 ps = 378 ps   (spine flop, up to 50 um of wire, a buffer)
+   slice side = 719 - 400      = 319 ps   (port buffer, wire to the pin register, setup)
+
+Either side needs about 100 to 150 ps at SS, so each has 2 to 3 times its need, and the same
+numbers hold in all four contexts: a pin sits at the same height and the same distance from
+the spine in every copy, north or south, mirrored or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Input delay (ps)
+     - Output delay (ps)
+     - Reason
+   * - All but ``clk`` and ``scan_en``
+     - max 400, min 20
+     - max 400, min -30
+     - the split above; the top's earliest change is a clock-to-output of 20 ps, and its flop
+       needs 30 ps of hold after the edge
+   * - ``scan_en``
+     - max 450, min 20
+     -
+     - not registered; the slice keeps 269 ps for its tree to 12,000 scan flops and clock gates,
+       and the top 400 ps to bring it across the die
+
+Neither split of ``scan_en`` closes both levels yet at placement: with 350 ps the top missed by
+51 ps, and with 450 ps the slice misses by 50 ps at its histogram's scan flops. The clock trees
+and a better buffer tree across the top decide where it ends.
+
+The top's own ports take the specification's delays (descriptors 300 ps, decisions 370 ps,
+AHB-Lite 900 ps). ``scan_en`` and ``test_mode`` get 50 ps and the scan data 100 ps, because they
+only move in shift, at 100 MHz. The two raw resets get no port delay at all: they assert
+asynchronously, so only a bound of one core period on their wiring is kept, with no hold check.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` at both levels, the buffer that drives long wires in
+the spine. A slice output sees 6 fF (about 25 um of M4 at 0.19 fF/um to the spine flop, plus its
+pin), and a top output 10 fF (about 50 um to the neighbouring block's input buffer). The slice's
+timing views are written without the driving cell, since it would be counted into every clock
+arc of the view.
+
+Clocking
+--------
+
+``clk`` enters at the north edge of the spine and runs down it as a trunk, with one tap to each
+slice's clock pin at mid-height of the slice and leaf trees for the top's registers in the
+spine and the strip. The top's tree must allow for each slice's own insertion delay, taken from
+its timing views, so that both ends of every spine path are balanced.
+
+Inside a slice the SRAM clock pins hang on the register tree, and are clocked 30 to 50 ps ahead
+of the flops that drive their inputs, because the macro needs 50 ps of hold on every input.
+Hanging them on the register tree, rather than on a separate macro tree, keeps that offset
+under control.
+
+``hclk`` enters on the west edge of the strip and reaches only the AHB block, which is fenced
+there. Scan shift uses the same trees at 100 MHz.
+
+The clock trees are not built yet. Every timing figure in this document and in the run records
+is from placement with ideal clocks, so it is an estimate.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by location after
+the first global placement. The ASAP7 scan flop has only an inverted output, so every chain
+inverts at each flop. The first stages of synchronizers stay plain flops, so no chain can end
+on one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length
+   * - Slice
+     - 10 on ``clk``, ports ``scan_in[9:0]`` to ``scan_out[9:0]``
+     - 1,221 or 1,222 flops
+   * - Top
+     - 40 through the slices (bits 10n to 10n + 9 are slice n's), 5 on ``clk``, 1 on ``hclk``
+     - 1,032 or 1,033 flops on ``clk``, 480 on ``hclk``
+
+The limit is about 1,500 flops a chain. The floorplan check traces every chain from its input
+to its output port, through the buffers that repair adds.

@@ -1,0 +1,107 @@
+Runs
+====
+
+Each row is one flow run on the full design (two lanes a slice), at the slow corner (SS) with
+5% derates and the clock uncertainty, before the clock tree, so clocks are ideal and every
+figure rests on placement estimates of the wires. Hold is read at the same corner with ideal
+clocks and only shows that nothing is grossly short. No run has reached global routing yet, so
+overflow means the placer's density overflow and no DRC count exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `slice_first_synthesis <slice_first_synthesis.rst>`_
+     - fre_slice
+     - synthesis
+     - 35,239
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,905
+   * - `top_first_synthesis <top_first_synthesis.rst>`_
+     - fre_top
+     - synthesis
+     - 16,583
+     - -231 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,672
+   * - `slice_place <slice_place.rst>`_
+     - fre_slice
+     - placement
+     - 43,946
+     - +23.0
+     - 0
+     - +30.5
+     - 0.099
+     - not run
+     - 27,924 (core), 66.4% used
+   * - `top_place <top_place.rst>`_ run 1
+     - fre_top
+     - placement
+     - not kept
+     - -404.0
+     - -576,931
+     - +32.3
+     - 0.099
+     - not run
+     - 148,142 (die)
+   * - `top_place <top_place.rst>`_ run 2
+     - fre_top
+     - placement
+     - not kept
+     - -280.5
+     - -1,029
+     - +31.4
+     - 0.099
+     - not run
+     - 149,920 (die)
+   * - `top_place <top_place.rst>`_ run 3
+     - fre_top
+     - placement
+     - 25,218
+     - -8.6
+     - -18.5
+     - +35.3
+     - 0.099
+     - not run
+     - 149,920 (die)
+
+   * - `latest <latest.rst>`_
+     - fre_slice
+     - placement
+     - 50,846
+     - -96.1
+     - -80,100
+     - +30.5
+     - 0.099
+     - not run
+     - 29,236 (core)
+   * - `latest <latest.rst>`_
+     - fre_top
+     - placement
+     - 25,206
+     - -94.8
+     - -384.2
+     - +39.9
+     - 0.099
+     - not run
+     - 155,986 (die)
+
+Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
+DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
+The area of a synthesis row is that of the cells and SRAMs, which sets the slice outline.

@@ -1,0 +1,38 @@
+# Rate-estimator slice, signed off where it stands in the top's testbench
+include = "signoff/fre_slice.limits.toml"
+design = "designs/fre_slice.json"
+
+[files]
+synth = "build/fre_slice/synth.v"
+def = "build/fre_slice/3_place.def"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_slice_shift.sdc"]
+
+# The slice's own port budgets against the spine (Floorplan and clocking, Port budgets)
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.020, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.020, 0.400]
+output_ns = [-0.030, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,56 @@
+# Rate-estimator top with its four hardened slices
+include = "signoff/fre_top.limits.toml"
+design = "designs/fre_top.json"
+
+[files]
+synth = "build/fre_top/synth.v"
+def = "build/fre_top/3_place.def"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fre_slice"
+lef = "build/fre_slice/views/fre_slice.lef"
+gds = "build/fre_slice/6_final.gds"
+lib = { slow = "build/fre_slice/views/fre_slice_SS.lib", typical = "build/fre_slice/views/fre_slice_TT.lib", fast = "build/fre_slice/views/fre_slice_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_top_shift.sdc"]
+
+# Test ports, and every port in the shift mode (Floorplan and clocking, Port budgets)
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released by a two-flop synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test pins, held constant by the tester outside scan shift and tied low in the system"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
