@@ -4,7 +4,7 @@ Lane pipeline
 A lane (``fre_lane``) keeps 2,048 flow entries in eight single-port banks
 (``fre_sram_256x64``) and runs one slot every second cycle: an ager slot, a
 flow read (probe) or a descriptor. Each slot reads its entry, passes through a
-fixed pipeline and writes the entry back 21 cycles after the read. The slice
+fixed pipeline and writes the entry back 23 cycles after the read. The slice
 drives ``slot`` high in every second cycle, and the two lanes of a slice get
 opposite phases. The pipeline never stalls, so every stage sits at a fixed
 offset from issue, and a descriptor's result is exactly what the Sardonyx-FRE
@@ -32,49 +32,53 @@ Stages
        command register (bank enables, row, write enable)
    * - 0
      - SRAM read at the end of the cycle. The issued index is compared with
-       the ten older slots of the in-flight table.
+       the eleven older slots of the in-flight table.
    * - 1
      - Bank mux straight into the read register
    * - 2
-     - Forwarding of valid bit, flow tag and stamp (distances 1 to 10) and of
-       the rate (distances 5 to 10). Tag compare, elapsed time, the ager's age
-       test.
+     - Forwarding of valid bit, flow tag and stamp (distances 1 to 11) and of
+       the rate (distances 6 to 11). Tag compare and elapsed time.
    * - 3
-     - elapsed + 2^k into the reciprocal (first use)
+     - elapsed + 2^k into the reciprocal (first use). The ager's age test.
    * - 4 to 6
      - Reciprocal: normalize, chord and slope products, interpolation
    * - 7
-     - q = R >> (24 - k - lz), or 1.0 for ager and probe slots
+     - elapsed x R1 as three partial products
    * - 8
-     - L x q, and rate forwarding for distances 2 to 4
+     - Sum of the partial products
    * - 9
-     - Multiply-add, first half: rate x q as two partial products, with the
-       rate of distance 1 taken from the loop register. c = min(2^24 - 1,
-       (L x q) >> k), or 0 for ager and probe slots.
+     - p = (elapsed x R1) >> (16 - lz), or 0 for ager and probe slots
    * - 10
-     - Multiply-add, second half: rate' into the loop register
+     - L x p as three partial products
    * - 11
-     - rate' against the fair rate, and the histogram bin
+     - c = min(2^24 - 1, (L x 2^24 - L x p + 2^(k + 7)) >> (k + 8)), or 0
+       for ager and probe slots. Rate forwarding for distances 2 to 5.
    * - 12
-     - rate' into the reciprocal (second use); a rate' of 0 is taken as 1
-   * - 13 to 15
+     - Multiply-add, first half: rate x p as four partial products, with the
+       rate of distance 1 taken from the loop register
+   * - 13
+     - Multiply-add, second half: rate' into the loop register
+   * - 14
+     - rate' into the reciprocal (second use), where a rate' of 0 is taken
+       as 1. rate' against the fair rate, and the histogram bin.
+   * - 15 to 17
      - Reciprocal
-   * - 16
-     - fair rate x R2 and L x R2
-   * - 17
-     - ratio and count weight, each saturated. The LFSR advances 16 steps.
    * - 18
-     - Drop test into the decision and histogram registers
+     - fair rate x R2 and L x R2, each as three partial products
    * - 19
-     - ``dec_*`` and ``hist_*`` are high
+     - ratio and count weight, each saturated. The LFSR advances 16 steps.
    * - 20
+     - Drop test into the decision and histogram registers
+   * - 21
+     - ``dec_*`` and ``hist_*`` are high
+   * - 22
      - Drop count forwarding (all distances) and update, write command and
        write data registers, flow-read result register
-   * - 21
+   * - 23
      - SRAM write at the end of the cycle, ``probe_rvalid`` is high
 
 Reads load the command register at the end of offset -1 and writes at the end
-of offset 20. Both offsets recur every two cycles with opposite parity, so
+of offset 22. Both offsets recur every two cycles with opposite parity, so
 each bank sees reads and writes in alternate cycles and the command register
 never gets both in one cycle. During the 256 cycles after reset the command
 register writes zero to one row of all eight banks at once, and ``init_done``
@@ -103,14 +107,15 @@ Forwarding
 ----------
 
 An older writer (descriptor or ager slot) writes its entry at the end of its
-offset 21. A slot issued d slots later reads at the end of offset 21 - 2d of
-the older one, so for d from 1 to 10 it reads the entry from before that
+offset 23. A slot issued d slots later reads at the end of offset 23 - 2d of
+the older one, so for d from 1 to 11 it reads the entry from before that
 write. The in-flight table (``fre_inflight``) therefore holds the kind and
-index of the ten slots before the newest, in a shift register that moves with
-``slot``. Its entry j holds the slot issued j slots ago, at offsets 2j and
-2j + 1, and it also gives every stage the kind of slot it holds. In offset 0
-the lane finds the youngest older writer of the same index and keeps its
-distance. Probes write nothing, so they never match.
+index of the eleven slots before the newest (``DEPTH`` in ``fre_lane_pkg``),
+in a shift register that moves with ``slot``. Its entry j holds the slot
+issued j slots ago, at offsets 2j and 2j + 1, and it also gives every stage
+the kind of slot it holds. In offset 0 the lane finds the youngest older
+writer of the same index and keeps its distance. Probes write nothing, so they
+never match.
 
 The distance selects each field of the older writer at a fixed stage, where
 that field is already final and still held in the older slot's pipeline. In
@@ -126,54 +131,69 @@ offset x + 2d.
      - Taken from the older slot at offset
    * - valid, flow tag, stamp
      - 2
-     - 1 to 10
-     - 4 to 22 (header chain, then the write data register)
+     - 1 to 11
+     - 4 to 24 (header chain, then the write data register)
    * - rate
      - 2
-     - 5 to 10
-     - 12 to 22 (rate history, then the write data register)
+     - 6 to 11
+     - 14 to 24 (rate history, then the write data register)
    * - rate
-     - 8
-     - 2 to 4
-     - 12, 14, 16 (rate history)
+     - 11
+     - 2 to 5
+     - 15, 17, 19, 21 (rate history)
    * - rate
-     - 9
+     - 12
      - 1
-     - 11 (loop register)
+     - 14 (loop register)
    * - drop count
-     - 20
+     - 22
      - 1
-     - 22 (write data register)
+     - 24 (write data register)
    * - drop count
-     - 20
-     - 2 to 10
-     - 24 to 40 (written drop counts, kept for nine more slots)
+     - 22
+     - 2 to 11
+     - 26 to 44 (written drop counts, kept for ten more slots)
 
 The valid bit and flow tag are the ones the older slot will write: a
 descriptor's own tag with valid set, or for an ager slot the forwarded entry
-with valid cleared when it aged out. The tag compare in offset 2 comes after
-this selection, so two flows on one index behave as if run one at a time. A
-new flow forwards nothing: its rate, drop count and elapsed time are set to 0
-in offset 2 and its distance is cleared.
+with valid cleared when it aged out. The ager's age test sits in offset 3, one
+cycle after the header register of offset 2 is loaded, so a younger slot at
+distance 1 takes the valid bit through the age flag (``header_aged``) and all
+later distances take it from the header chain, which is loaded from the same
+signal. The tag compare in offset 2 comes after this selection, so two flows
+on one index behave as if run one at a time. A new flow forwards nothing: its
+rate, drop count and elapsed time are set to 0 in offset 2 and its distance is
+cleared.
 
 For example, take two descriptors of one flow in consecutive slots (d = 1),
 the older one issued in cycle t. Its rate' is loaded into the loop register at
-the end of cycle t + 10. The younger one, issued in cycle t + 2, reaches the
-first half of the multiply-add in cycle t + 11 and takes rate' straight from
+the end of cycle t + 13. The younger one, issued in cycle t + 2, reaches the
+first half of the multiply-add in cycle t + 14 and takes rate' straight from
 that register. Its stamp and tag came from the older slot's header chain in
 cycle t + 4, and its drop count will come from the older slot's write data
-register in cycle t + 22.
+register in cycle t + 24.
 
 Multiply-add loop
 -----------------
 
-``fre_rate_update`` computes rate' = min(2^24 - 1, ((rate x q) >> 16) + c) in
-offsets 9 and 10. The loop is two cycles long, which is the issue interval, so
-back-to-back descriptors of one flow run at full rate. The first half holds
-the 2:1 forwarding mux and the multiplier. We split q into its high nine and
-low eight bits and keep two partial products, so the final carry chain of the
-product moves into the second half. That half adds both partial products and
-c x 2^16 in one sum, shifts it right by 16 and saturates.
+The window factor is q = 2^24 - p with 24 fraction bits, where
+p = (elapsed x R1) >> (16 - lz) comes from the first reciprocal. We never form
+q itself. Both products with it are taken as a shift minus a product with p,
+so L x q = L x 2^24 - L x p and rate x q = rate x 2^24 - rate x p. A new flow
+has an elapsed time of 0 and gets p = 0, which is q = 1.0 exactly. Ager and
+probe slots get p = 0 and c = 0, and then rate' = (rate x 2^24 + 2^23) >> 24,
+which is rate again. Each of the three products (elapsed x R1, L x p and
+rate x p) is split into partial products in one stage and summed in the next.
+
+``fre_rate_update`` computes rate' = min(2^24 - 1, ((rate x q + 2^23) >> 24) + c)
+in offsets 12 and 13. The loop is two cycles long, which is the issue
+interval, so back-to-back descriptors of one flow run at full rate. The first
+half holds the 2:1 forwarding mux and rate x p as four partial products of six
+bits of p each. Its loop register is a copy of ``history[0]`` that drives only
+this mux, because the other copy also feeds the second reciprocal, the bin, the
+history and two forwarding muxes. The second half adds (rate + c) x 2^24, the
+rounding term 2^23 and the four partial products with their signs in one sum,
+keeps bits 48 to 24 and saturates.
 
 Reciprocal
 ----------
@@ -183,12 +203,12 @@ normalize, chord and slope products, and interpolation. A value presented in
 cycle n gives R and lz in cycle n + 4. Its chord and slope tables come from
 constant functions of the Reciprocal section of the specification. The first
 use loads the input register at the end of offset 3 and the second at the end
-of offset 12. In any one cycle all slots in flight sit at offsets of one
+of offset 14. In any one cycle all slots in flight sit at offsets of one
 parity, so the two uses never meet in a stage. The second use reads rate'
-from the loop register in offset 12, one cycle after it was loaded, because
-the next slot replaces it only at the end of that cycle. Had rate' gone into
-the input in offset 11, both uses would load it at odd offsets and slots two
-issue intervals apart would collide.
+from the loop register in offset 14, one cycle after it was loaded. Any
+stages added between the two uses must come in pairs to keep the parities
+apart, and the two stages for p are what moved the second use from offset 12
+to 14.
 
 Outputs
 -------
@@ -200,15 +220,15 @@ Outputs
      - Leaves
      - Notes
    * - ``dec_valid``, ``dec_drop``, ``dec_tag``
-     - register of offset 18, high in offset 19
+     - register of offset 20, high in offset 21
      - descriptors only; zero outside the valid cycle
    * - ``hist_valid``, ``hist_bank``, ``hist_bin``, ``hist_count_inc``,
        ``hist_sum_inc``
-     - register of offset 18, high in offset 19
+     - register of offset 20, high in offset 21
      - descriptors only; zero outside the valid cycle; ``hist_bank`` is the
        descriptor's ``stamp[10]``
    * - ``probe_rvalid``, ``probe_rdata``
-     - register of offset 20, high in offset 21
+     - register of offset 22, high in offset 23
      - the entry after forwarding, as an ager slot would write it without the
        age test
    * - ``init_done``
@@ -219,26 +239,60 @@ Because the decision and histogram outputs are zero outside their valid
 cycle and the lanes run on opposite phases, the slice can merge its two lanes
 with an OR.
 
-Latency from the FIFO head to the lane's decision output is 20 cycles: when
-``head_pop`` is high in cycle t, ``dec_valid`` is high in cycle t + 20. A flow
-read returns 22 cycles after the cycle in which ``probe_taken`` is high.
+Latency from the FIFO head to the lane's decision output is 22 cycles: when
+``head_pop`` is high in cycle t, ``dec_valid`` is high in cycle t + 22. A flow
+read returns 24 cycles after the cycle in which ``probe_taken`` is high.
 
 Timing and size
 ---------------
 
-No stage is deeper than one multiplier of up to 24 x 18 bits (offsets 9 and
-16 have two side by side), or one adder and a mux. The SRAM output passes only the bank mux before the read register,
-and every macro input comes from a flop of the command or write data
-register.
+No stage holds more than one multiplier of up to 24 x 6 bits per partial
+product, or one multi-operand sum with a shift and a saturation. The SRAM
+output passes only the bank mux before the read register, and every macro
+input comes from a flop of the command or write data register.
 
-A trial synthesis of ``fre_lane`` alone at the slow corner (741 ps, 22 ps
-setup uncertainty, 5% late derate, LVT, RVT and SLVT cells) gave 11,545
-cells, of which 2,217 are registers and 40 are clock gates, with 21.8% SLVT.
-By the synthesis estimate of wires and clock tree it met the period with no
-slack to spare. The worst stages were fair rate x R2 (offset 16), the first
-half of the multiply-add (offset 9), the header forwarding (offset 2) and the
-reciprocal's chord stage. These figures are estimates: the SRAM view is
-typical only, and nothing was placed.
+The lane alone was synthesized at the slow corner (22 ps setup uncertainty,
+5% late derate, LVT, RVT and SLVT cells, the flow's cell restrictions and
+register policy, medium effort), both at 741 ps and at 681 ps to see the
+margin. The figures are the synthesis estimate of wires and clock tree
+(run ``lane2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Period
+     - Result
+     - Cells
+     - Registers
+   * - 20-cycle lane, 16-bit window factor
+     - 741 ps
+     - met, 1 ps to spare
+     - 11,962
+     - 2,218
+   * - 20-cycle lane, 16-bit window factor
+     - 681 ps
+     - met, 1 ps to spare
+     - 12,329
+     - 2,218
+   * - 22-cycle lane
+     - 741 ps
+     - met, 2 ps to spare
+     - 15,839
+     - 2,843
+   * - 22-cycle lane
+     - 681 ps
+     - met, 6 ps to spare
+     - 16,464
+     - 2,843
+
+At 681 ps the worst stages are the first half of the multiply-add
+(offset 12), fair rate x R2 (offset 18), elapsed x R1 (offset 7) and the sum
+for c (offset 11), all within 1 ps of each other. Without the flow's cell
+restrictions (small xp and x1p cells allowed) the synthesis misses 741 ps by
+53 ps on elapsed x R1. The single command and write data registers drive all
+eight macros, which leaves the buffering of those nets to placement. None of
+this was placed, and the SRAM view is typical only, so these are estimates.
 
 Verification
 ------------
@@ -246,10 +300,69 @@ Verification
 The unit tests in ``tests/unit/lane`` check the reciprocal against its
 definition for all 2^24 inputs, and run the lane against a model that takes
 its slots one at a time in issue order. The lane test drives bursts of one
-flow at every distance from 1 to 10, flows that share an index with other
+flow at every distance from 1 to 11, flows that share an index with other
 tags, probes into entries in flight, forced and idle ager slots next to
 descriptors of the same index, stamps that jump by up to 2^19 so that the ager
 clears entries, and saturating rates. It checks every decision, histogram
 update and probe result at its cycle, the slot choice in every slot, zero
 outputs outside valid cycles, and ends by reading all 2,048 entries. It fails
 if any forwarding distance or any of these cases was never reached.
+
+The window run (``make window``) builds one flow per case at k = 8 with a
+length of 128 bytes and a stamp gap g, then runs it at k = 17 or 18 with 64
+bytes for 4 x 2^k / g descriptors. It fails if the rate rises at any step or
+does not end within 5% of 64 / g B/cycle. The rates end at the upper edge of
+the rounding dead band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Gap (cycles)
+     - Start (B/cycle)
+     - End (B/cycle)
+     - L / gap
+   * - 17
+     - 1
+     - 127.994
+     - 65.086
+     - 64
+   * - 17
+     - 2
+     - 64.000
+     - 32.678
+     - 32
+   * - 17
+     - 3
+     - 42.665
+     - 21.755
+     - 21.333
+   * - 17
+     - 4
+     - 32.000
+     - 16.305
+     - 16
+   * - 18
+     - 1
+     - 127.994
+     - 66.000
+     - 64
+   * - 18
+     - 2
+     - 64.000
+     - 33.000
+     - 32
+   * - 18
+     - 3
+     - 42.665
+     - 22.000
+     - 21.333
+   * - 18
+     - 4
+     - 32.000
+     - 16.565
+     - 16
+
+With the earlier window factor (q = W / d1 in 16 fraction bits) the same run
+fails at k = 17 and a gap of 1 at its first step, where q is 1.0 and the rate
+climbs instead of falling.

@@ -12,19 +12,19 @@ module fre_drop_test
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic [1:0]           slice_id,
-  input  logic [18:16]         descriptor,
+  input  logic [20:18]         descriptor,
 
   input  logic [17:0]          recip,
   input  logic [4:0]           recip_shift,
-  input  logic [RATE_W-1:0]    fair_rate_16,
-  input  logic [LEN_W-1:0]     length_16,
-
-  input  logic                 drop_enable_18,
-  input  logic                 above_18,
-  input  logic [4:0]           bin_18,
-  input  logic                 epoch_bank_18,
-  input  logic [TAG_W-1:0]     tag_18,
+  input  logic [RATE_W-1:0]    fair_rate_18,
   input  logic [LEN_W-1:0]     length_18,
+
+  input  logic                 drop_enable_20,
+  input  logic                 above_20,
+  input  logic [4:0]           bin_20,
+  input  logic                 epoch_bank_20,
+  input  logic [TAG_W-1:0]     tag_20,
+  input  logic [LEN_W-1:0]     length_20,
 
   output logic                 dec_valid,
   output logic                 dec_drop,
@@ -37,21 +37,36 @@ module fre_drop_test
   output logic                 dropped
 );
 
-  // Products with the reciprocal
-  logic [41:0] fair_product;
-  logic [34:0] length_product;
-  logic [4:0] shift_17;
+  // Products with the reciprocal, each as three partial products of six bits of R2
+  logic [2:0][29:0] fair_part_next;
+  logic [2:0][22:0] length_part_next;
+  logic [2:0][29:0] fair_part;
+  logic [2:0][22:0] length_part;
+  logic [4:0] shift_19;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      fair_part_next[j] = 30'(fair_rate_18) * 30'(recip[6 * j +: 6]);
+      length_part_next[j] = 23'(length_18) * 23'(recip[6 * j +: 6]);
+    end
+  end
 
   fre_lane_stage #(
-    .WIDTH (42 + 35 + 5)
+    .WIDTH (3 * 30 + 3 * 23 + 5)
   ) u_products (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (descriptor[16]),
-    .d       ({42'(fair_rate_16) * 42'(recip), 35'(length_16) * 35'(recip), recip_shift}),
-    .q       ({fair_product, length_product, shift_17})
+    .enable  (descriptor[18]),
+    .d       ({fair_part_next, length_part_next, recip_shift}),
+    .q       ({fair_part, length_part, shift_19})
   );
+
+  logic [41:0] fair_product;
+  logic [34:0] length_product;
+
+  assign fair_product = ({12'b0, fair_part[2]} << 12) + ({12'b0, fair_part[1]} << 6) + 42'(fair_part[0]);
+  assign length_product = ({12'b0, length_part[2]} << 12) + ({12'b0, length_part[1]} << 6) + 35'(length_part[0]);
 
   // Ratio and count weight, each saturated
   logic [41:0] ratio_wide;
@@ -61,9 +76,9 @@ module fre_drop_test
   logic [16:0] ratio;
   logic [19:0] count;
 
-  assign ratio_wide = fair_product >> (5'd24 - shift_17);
+  assign ratio_wide = fair_product >> (5'd24 - shift_19);
   assign ratio_next = ratio_wide > 42'h10000 ? 17'h10000 : ratio_wide[16:0];
-  assign count_wide = 40'((58'(length_product) << shift_17) >> 18);
+  assign count_wide = 40'((58'(length_product) << shift_19) >> 18);
   assign count_next = |count_wide[39:19] ? 20'(COUNT_INC_MAX) : {1'b0, count_wide[18:0]};
 
   fre_lane_stage #(
@@ -72,7 +87,7 @@ module fre_drop_test
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (descriptor[17]),
+    .enable  (descriptor[19]),
     .d       ({ratio_next, count_next}),
     .q       ({ratio, count})
   );
@@ -86,19 +101,19 @@ module fre_drop_test
     .clk      (clk),
     .rst_n    (rst_n),
     .slice_id (slice_id),
-    .advance  (descriptor[17]),
+    .advance  (descriptor[19]),
     .state    (random)
   );
 
   // Decision: random < 2^16 - ratio
   logic drop;
 
-  assign drop = drop_enable_18 && above_18 && 18'(random) + 18'(ratio) < 18'h10000;
+  assign drop = drop_enable_20 && above_20 && 18'(random) + 18'(ratio) < 18'h10000;
 
   // Output registers, cleared in the cycle after a pulse
   logic valid;
 
-  assign valid = descriptor[18];
+  assign valid = descriptor[20];
 
   logic [LEN_W-1:0] sum_length;
 
@@ -111,9 +126,9 @@ module fre_drop_test
     .rst_n   (rst_n),
     .scan_en (scan_en),
     .enable  (valid || dec_valid),
-    .d       ({valid, valid && drop, valid ? tag_18 : '0,
-               valid, valid && epoch_bank_18, valid ? bin_18 : '0,
-               valid ? count : '0, valid ? length_18 : '0}),
+    .d       ({valid, valid && drop, valid ? tag_20 : '0,
+               valid, valid && epoch_bank_20, valid ? bin_20 : '0,
+               valid ? count : '0, valid ? length_20 : '0}),
     .q       ({dec_valid, dec_drop, dec_tag,
                hist_valid, hist_bank, hist_bin,
                hist_count_inc, sum_length})

@@ -1,6 +1,6 @@
 // One lane of a slice, with 2,048 flow entries in eight banks and the pipeline that updates them.
 // Every second cycle (slot) the lane issues one ager slot, probe or descriptor, reads
-// its entry and writes it back 21 cycles after the read, so each bank alternates reads
+// its entry and writes it back 23 cycles after the read, so each bank alternates reads
 // and writes. Entries still in flight are forwarded from the pipeline at fixed stages,
 // and the pipeline never stalls. Stage offsets count cycles from issue, the cycle at
 // whose end the SRAM reads; the choice is made in offset -1.
@@ -159,10 +159,10 @@ module fre_lane
     .init_done     (init_done)
   );
 
-  // Descriptor fields from issue, at the odd offsets 1 to 17
+  // Descriptor fields from issue, at the odd offsets 1 to 19
   logic [FTAG_W-1:0] ftag_1;
   logic [STAMP_W-1:0] stamp_1;
-  carry_t [3:0] carry;
+  carry_t [4:0] carry;
   late_t [4:0] late;
 
   fre_lane_stage #(
@@ -176,7 +176,7 @@ module fre_lane
     .q       ({ftag_1, stamp_1, carry[0]})
   );
 
-  for (genvar s = 1; s < 4; s++) begin : g_carry
+  for (genvar s = 1; s < 5; s++) begin : g_carry
     fre_lane_stage #(
       .WIDTH (CARRY_W)
     ) u_carry (
@@ -191,12 +191,12 @@ module fre_lane
 
   fre_lane_stage #(
     .WIDTH (LATE_W)
-  ) u_late_9 (
+  ) u_late_11 (
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (descriptor[9]),
-    .d       ({carry[3].length, carry[3].tag, carry[3].params.fair_rate, carry[3].params.drop_enable}),
+    .enable  (descriptor[11]),
+    .d       ({carry[4].length, carry[4].tag, carry[4].params.fair_rate, carry[4].params.drop_enable}),
     .q       (late[0])
   );
 
@@ -207,14 +207,15 @@ module fre_lane
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (descriptor[9 + 2 * s]),
+      .enable  (descriptor[11 + 2 * s]),
       .d       (late[s - 1]),
       .q       (late[s])
     );
   end
 
-  // Forwarding in offset 2: header of every distance, rate of distances 5 to 10
+  // Forwarding in offset 2: header of every distance, rate of distances 6 to 11
   header_t [DEPTH-1:1] header;
+  header_t header_aged;
   logic [4:0][RATE_W-1:0] history;
   header_t header_in;
   logic [RATE_W-1:0] rate_in;
@@ -227,10 +228,14 @@ module fre_lane
     if (match == '0) begin
       header_in = {read_entry.valid, read_entry.ftag, read_entry.stamp};
     end
-    if (match[DEPTH:5] == '0) begin
+    if (match[DEPTH:6] == '0) begin
       rate_in = read_entry.rate;
     end
-    for (int d = 1; d < DEPTH; d++) begin
+    if (match[1]) begin
+      header_in = header_in | header_aged;
+      distance_in = 4'd1;
+    end
+    for (int d = 2; d < DEPTH; d++) begin
       if (match[d]) begin
         header_in = header_in | header[d];
         distance_in = 4'(d);
@@ -240,9 +245,9 @@ module fre_lane
       header_in = header_in | {written_entry.valid, written_entry.ftag, written_entry.stamp};
       distance_in = 4'(DEPTH);
     end
-    for (int d = 5; d < DEPTH; d++) begin
+    for (int d = 6; d < DEPTH; d++) begin
       if (match[d]) begin
-        rate_in = rate_in | history[d - 5];
+        rate_in = rate_in | history[d - 6];
       end
     end
     if (match[DEPTH]) begin
@@ -257,15 +262,7 @@ module fre_lane
 
   assign elapsed_in = stamp_1 - header_in.stamp;
   assign new_flow = !header_in.valid || header_in.ftag != ftag_1;
-
-  always_comb begin
-    header_next = header_in;
-    if (descriptor[2]) begin
-      header_next = {1'b1, ftag_1, stamp_1};
-    end else if (ager[2] && elapsed_in[STAMP_W-1]) begin
-      header_next.valid = 1'b0;
-    end
-  end
+  assign header_next = descriptor[2] ? {1'b1, ftag_1, stamp_1} : header_in;
 
   fre_lane_stage #(
     .WIDTH (HEADER_W)
@@ -278,23 +275,10 @@ module fre_lane
     .q       (header[1])
   );
 
-  for (genvar s = 2; s < DEPTH; s++) begin : g_header
-    fre_lane_stage #(
-      .WIDTH (HEADER_W)
-    ) u_header (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .scan_en (scan_en),
-      .enable  (live[2 * s]),
-      .d       (header[s - 1]),
-      .q       (header[s])
-    );
-  end
-
   // A new flow starts from rate 0, drop count 0 and elapsed time 0, and forwards nothing
   logic is_new;
   logic [STAMP_W-1:0] elapsed_2;
-  logic [2:0][RATE_W-1:0] rate_early;
+  logic [4:0][RATE_W-1:0] rate_early;
   logic [DEPTH-1:1][DROPS_W-1:0] drops;
   logic [DEPTH-1:1][3:0] distance;
 
@@ -311,7 +295,44 @@ module fre_lane
     .q       ({elapsed_2, rate_early[0]})
   );
 
-  for (genvar s = 1; s < 3; s++) begin : g_rate_early
+  // Age test in offset 3. The cleared valid bit reaches distance 1 through header_aged and the rest through the chain.
+  logic aged;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aged <= 1'b0;
+    end else if (live[3]) begin
+      aged <= ager[3] && elapsed_2[STAMP_W-1];
+    end
+  end
+
+  assign header_aged = {header[1].valid && !aged, header[1].ftag, header[1].stamp};
+
+  fre_lane_stage #(
+    .WIDTH (HEADER_W)
+  ) u_header_4 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (live[4]),
+    .d       (header_aged),
+    .q       (header[2])
+  );
+
+  for (genvar s = 3; s < DEPTH; s++) begin : g_header
+    fre_lane_stage #(
+      .WIDTH (HEADER_W)
+    ) u_header (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .enable  (live[2 * s]),
+      .d       (header[s - 1]),
+      .q       (header[s])
+    );
+  end
+
+  for (genvar s = 1; s < 5; s++) begin : g_rate_early
     fre_lane_stage #(
       .WIDTH (RATE_W)
     ) u_rate_early (
@@ -342,7 +363,33 @@ module fre_lane
     end
   end
 
-  // First reciprocal in offset 3, second in offset 12
+  // Elapsed time on to the window factor in offset 7
+  logic [STAMP_W-1:0] elapsed_4;
+  logic [STAMP_W-1:0] elapsed_6;
+
+  fre_lane_stage #(
+    .WIDTH (STAMP_W)
+  ) u_elapsed_4 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (descriptor[4]),
+    .d       (elapsed_2),
+    .q       (elapsed_4)
+  );
+
+  fre_lane_stage #(
+    .WIDTH (STAMP_W)
+  ) u_elapsed_6 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (descriptor[6]),
+    .d       (elapsed_4),
+    .q       (elapsed_6)
+  );
+
+  // First reciprocal in offset 3, second in offset 14
   logic [20:0] window_elapsed;
   logic [17:0] recip;
   logic [4:0] recip_shift;
@@ -353,37 +400,37 @@ module fre_lane
     .clk     (clk),
     .rst_n   (rst_n),
     .scan_en (scan_en),
-    .valid   (descriptor[3] || descriptor[12]),
+    .valid   (descriptor[3] || descriptor[14]),
     .x       (descriptor[3] ? 24'(window_elapsed) : history[0]),
     .recip   (recip),
     .shift   (recip_shift)
   );
 
-  // Rate update, offsets 7 to 10
+  // Rate update, offsets 7 to 13
   fre_rate_update u_rate_update (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .live           (live[10:7]),
-    .history_live   ({live[18], live[16], live[14], live[12]}),
-    .descriptor_7   (descriptor[7]),
-    .descriptor_9   (descriptor[9]),
-    .recip          (recip),
-    .recip_shift    (recip_shift),
-    .window_shift_7 (carry[2].params.window_shift),
-    .length_8       (carry[3].length),
-    .rate_8         (rate_early[2]),
-    .distance_8     (distance[3]),
-    .window_shift_9 (carry[3].params.window_shift),
-    .history        (history)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .live            (live[13:7]),
+    .history_live    ({live[21], live[19], live[17], live[15]}),
+    .descriptor_9    (descriptor[9]),
+    .descriptor_11   (descriptor[11]),
+    .recip           (recip),
+    .recip_shift     (recip_shift),
+    .elapsed_7       (elapsed_6),
+    .length_10       (carry[4].length),
+    .window_shift_11 (carry[4].params.window_shift),
+    .rate_11         (rate_early[4]),
+    .distance_11     (distance[5]),
+    .history         (history)
   );
 
-  // Rate against the fair rate, and histogram bin, in offset 11
+  // Rate against the fair rate, and histogram bin, in offset 14
   logic above;
   logic [4:0] bin;
-  logic [3:0][5:0] rank;
+  logic [2:0][5:0] rank;
 
-  assign above = history[0] > late[0].fair_rate;
+  assign above = history[0] > late[1].fair_rate;
 
   always_comb begin
     bin = '0;
@@ -398,18 +445,18 @@ module fre_lane
     if (!rst_n) begin
       rank <= '0;
     end else begin
-      if (descriptor[11]) begin
+      if (descriptor[14]) begin
         rank[0] <= {above, bin};
       end
-      for (int s = 1; s < 4; s++) begin
-        if (descriptor[11 + 2 * s]) begin
+      for (int s = 1; s < 3; s++) begin
+        if (descriptor[14 + 2 * s]) begin
           rank[s] <= rank[s - 1];
         end
       end
     end
   end
 
-  // Drop test and histogram weight, offsets 16 to 18
+  // Drop test and histogram weight, offsets 18 to 20
   logic dropped;
 
   fre_drop_test #(
@@ -419,17 +466,17 @@ module fre_lane
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .slice_id       (slice_id),
-    .descriptor     (descriptor[18:16]),
+    .descriptor     (descriptor[20:18]),
     .recip          (recip),
     .recip_shift    (recip_shift),
-    .fair_rate_16   (late[3].fair_rate),
-    .length_16      (late[3].length),
-    .drop_enable_18 (late[4].drop_enable),
-    .above_18       (rank[3][5]),
-    .bin_18         (rank[3][4:0]),
-    .epoch_bank_18  (header[8].stamp[10]),
-    .tag_18         (late[4].tag),
-    .length_18      (late[4].length),
+    .fair_rate_18   (late[3].fair_rate),
+    .length_18      (late[3].length),
+    .drop_enable_20 (late[4].drop_enable),
+    .above_20       (rank[2][5]),
+    .bin_20         (rank[2][4:0]),
+    .epoch_bank_20  (header[9].stamp[10]),
+    .tag_20         (late[4].tag),
+    .length_20      (late[4].length),
     .dec_valid      (dec_valid),
     .dec_drop       (dec_drop),
     .dec_tag        (dec_tag),
@@ -441,7 +488,7 @@ module fre_lane
     .dropped        (dropped)
   );
 
-  // Drop counts as written, kept until the younger slots that need them reach offset 20
+  // Drop counts as written, kept until the younger slots that need them reach offset 22
   logic [DEPTH:2][DROPS_W-1:0] drops_written;
 
   always_ff @(posedge clk) begin
@@ -452,7 +499,7 @@ module fre_lane
     end
   end
 
-  // Drop count forwarding and write-back entry in offset 20
+  // Drop count forwarding and write-back entry in offset 22
   logic [DROPS_W-1:0] drops_in;
   logic [DROPS_W-1:0] drops_next;
 

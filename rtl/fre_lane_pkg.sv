@@ -4,7 +4,7 @@ package fre_lane_pkg;
   import fre_pkg::*;
 
   // Writers still in flight when a slot reads
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 11;
 
   // One slot of the in-flight table
   typedef struct packed {

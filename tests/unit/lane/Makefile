@@ -1,4 +1,4 @@
-# Lane unit tests: make recip, make lane (or make, for both)
+# Lane unit tests: make recip, make lane, make window (or make, for all three)
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/lane/unit
 RTL := $(ROOT)/rtl
@@ -12,9 +12,9 @@ LANE_RTL := $(RTL)/fre_pkg.sv $(RTL)/fre_lane_pkg.sv $(RTL)/fre_clock_gate.sv \
   $(RTL)/fre_sram_channel.sv $(RTL)/fre_rate_update.sv $(RTL)/fre_drop_test.sv \
   $(RTL)/fre_lane.sv
 
-.PHONY: all recip lane lint
+.PHONY: all recip lane window lint
 
-all: recip lane
+all: recip lane window
 
 recip: $(BUILD)/recip/Vrecip_tb
 	$< $(ARGS)
@@ -28,6 +28,9 @@ SEEDS ?= 1 2 3 4
 
 lane: $(BUILD)/lane/Vlane_tb
 	for seed in $(SEEDS); do $< +seed=$$seed $(ARGS) || exit 1; done
+
+window: $(BUILD)/lane/Vlane_tb
+	$< +window $(ARGS)
 
 $(BUILD)/lane/Vlane_tb: lane_tb.sv $(LANE_RTL)
 	mkdir -p $(BUILD)/lane

@@ -6,8 +6,9 @@ module lane_tb;
 
   localparam int LANE = 1;
   localparam logic [1:0] SLICE = 2'd2;
-  localparam int DECISION_LATENCY = 20;
-  localparam int PROBE_LATENCY = 22;
+  localparam int DECISION_LATENCY = 22;
+  localparam int PROBE_LATENCY = 24;
+  localparam int DEPTH = 11;
 
   // Device
   logic clk = 1'b0;
@@ -133,7 +134,7 @@ module lane_tb;
   // Recent slots, for the coverage of forwarding distances
   int recent_index [$];
   int recent_writer [$];
-  int distance_seen [0:10];
+  int distance_seen [0:DEPTH];
   int ager_forwarded = 0;
   int probe_forwarded = 0;
   int tag_conflicts = 0;
@@ -143,9 +144,10 @@ module lane_tb;
   int saturated = 0;
   int errors = 0;
   longint cycle = 0;
+  longint last_rate = 0;
 
   function automatic int youngest_writer(input int index);
-    for (int d = 1; d <= recent_index.size() && d <= 10; d++) begin
+    for (int d = 1; d <= recent_index.size() && d <= DEPTH; d++) begin
       if (recent_writer[recent_index.size() - d] != 0 && recent_index[recent_index.size() - d] == index) begin
         return d;
       end
@@ -156,7 +158,7 @@ module lane_tb;
   function automatic void remember(input int index, input int writer);
     recent_index.push_back(index);
     recent_writer.push_back(writer);
-    if (recent_index.size() > 10) begin
+    if (recent_index.size() > DEPTH) begin
       void'(recent_index.pop_front());
       void'(recent_writer.pop_front());
     end
@@ -165,7 +167,7 @@ module lane_tb;
   task automatic run_descriptor(input int index);
     entry_t entry;
     logic new_flow;
-    longint rate, drops, elapsed, k, d1, r, lz, q, c, rate_new, r2, lz2, ratio, thresh, count_inc;
+    longint rate, drops, elapsed, k, d1, r, lz, p, q, c, rate_new, r2, lz2, ratio, thresh, count_inc;
     logic drop;
     decision_t decision;
     int distance;
@@ -180,9 +182,11 @@ module lane_tb;
     k = head_params.window_shift;
     d1 = elapsed + (longint'(1) << k);
     reciprocal(d1, r, lz);
-    q = r >> (24 - k - lz);
-    c = minimum((1 << 24) - 1, (longint'(head_length) * q) >> k);
-    rate_new = minimum((1 << 24) - 1, ((rate * q) >> 16) + c);
+    p = (elapsed * r) >> (16 - lz);
+    q = (longint'(1) << 24) - p;
+    c = minimum((1 << 24) - 1, (longint'(head_length) * q + (longint'(1) << (k + 7))) >> (k + 8));
+    rate_new = minimum((1 << 24) - 1, ((rate * q + (1 << 23)) >> 24) + c);
+    last_rate = rate_new;
     if (rate_new == (1 << 24) - 1) saturated++;
     reciprocal(rate_new < 1 ? 1 : rate_new, r2, lz2);
     ratio = minimum(1 << 16, (longint'(head_params.fair_rate) * r2) >> (24 - lz2));
@@ -251,7 +255,7 @@ module lane_tb;
     ftag = FTAG_W'($urandom);
     if (choice < 35 && history_index.size() > 0) begin
       int back;
-      back = $urandom_range(minimum(history_index.size(), 10) - 1);
+      back = $urandom_range(minimum(history_index.size(), DEPTH) - 1);
       index = history_index[history_index.size() - 1 - back];
       ftag = history_ftag[history_index.size() - 1 - back];
     end else if (choice < 55) begin
@@ -283,6 +287,76 @@ module lane_tb;
     int index;
     index = $urandom_range(99) < 50 && history_index.size() > 0 ? history_index[history_index.size() - 1] : $urandom_range(2047);
     {probe_bank, probe_row} = 11'(index);
+  endtask
+
+  // Window cases: one flow per case is built up at k = 8 with length 2L and stamp gap g, then
+  // runs at k = 17 or 18 with length L, and its rate must fall steadily and settle near L / g.
+  localparam int WINDOW_LENGTH = 64;
+  localparam int WINDOW_BUILD = 4096;
+  localparam int WINDOW_CASES = 8;
+  localparam int WINDOW_INDEX = 1000;
+
+  logic window_mode = 1'b0;
+  int window_case = 0;
+  longint window_step = 0;
+  logic [STAMP_W-1:0] window_stamp = '0;
+  longint window_start = 0;
+  longint window_previous = 0;
+  int window_probes = 0;
+
+  function automatic int window_gap();
+    return 1 + window_case % 4;
+  endfunction
+
+  function automatic int window_shift();
+    return 17 + window_case / 4;
+  endfunction
+
+  task automatic next_window_descriptor();
+    {head_bank, head_row} = 11'(WINDOW_INDEX + window_case);
+    head_ftag = FTAG_W'(window_case + 1);
+    head_tag = TAG_W'(window_step);
+    window_stamp = window_stamp + STAMP_W'(window_gap());
+    head_stamp = window_stamp;
+    head_params.fair_rate = '1;
+    head_params.drop_enable = 1'b1;
+    if (window_step < WINDOW_BUILD) begin
+      head_params.window_shift = KSHIFT_W'(8);
+      head_length = LEN_W'(2 * WINDOW_LENGTH);
+    end else begin
+      head_params.window_shift = KSHIFT_W'(window_shift());
+      head_length = LEN_W'(WINDOW_LENGTH);
+    end
+  endtask
+
+  task automatic window_advance();
+    longint target;
+    longint steps;
+    target = (longint'(WINDOW_LENGTH) << 16) / window_gap();
+    steps = WINDOW_BUILD + 4 * (longint'(1) << window_shift()) / window_gap();
+    if (window_step == WINDOW_BUILD - 1) begin
+      window_start = last_rate;
+    end else if (window_step >= WINDOW_BUILD && last_rate > window_previous) begin
+      $display("ERROR window k=%0d gap %0d: rate rose from %0d to %0d at step %0d", window_shift(), window_gap(),
+               window_previous, last_rate, window_step);
+      errors++;
+    end
+    window_previous = last_rate;
+    window_step++;
+    if (window_step % 8192 == 0 || window_step == steps) begin
+      window_probes++;
+    end
+    if (window_step == steps) begin
+      $display("window k=%0d gap %0d: rate %0.4f after %0d steps, from %0.4f, target %0.4f B/cycle", window_shift(),
+               window_gap(), real'(last_rate) / 65536.0, steps - WINDOW_BUILD, real'(window_start) / 65536.0,
+               real'(target) / 65536.0);
+      if (window_start < target * 18 / 10 || last_rate > target + target / 20 || last_rate < target - target / 20) begin
+        $display("ERROR window k=%0d gap %0d: rate did not decay to within 5%% of L / gap", window_shift(), window_gap());
+        errors++;
+      end
+      window_case++;
+      window_step = 0;
+    end
   endtask
 
   // Outputs against the model, every cycle
@@ -362,6 +436,7 @@ module lane_tb;
     end
     if (head_pop) begin
       run_descriptor(int'({head_bank, head_row}));
+      if (window_mode) window_advance();
     end else if (probe_taken) begin
       run_probe(int'({probe_bank, probe_row}));
     end else begin
@@ -379,11 +454,13 @@ module lane_tb;
     taken = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 120000;
+    window_mode = $test$plusargs("window");
+    if (window_mode) cycles = 64'h7fff_ffff_ffff;
     void'($urandom(seed));
     jump_every = 9000;
     for (int i = 0; i < 2048; i++) table_model[i] = '0;
     for (int i = 0; i < 8; i++) hot_index[i] = $urandom_range(2047);
-    for (int d = 0; d <= 10; d++) distance_seen[d] = 0;
+    for (int d = 0; d <= DEPTH; d++) distance_seen[d] = 0;
     lfsr = 16'hACE1 ^ {SLICE, 1'(LANE), 13'b0};
 
     // Reset, then initialization
@@ -400,12 +477,25 @@ module lane_tb;
       slot = cycle[0];
       time_stamp = time_stamp + 1'b1;
       if (cycle % jump_every == 0) time_stamp = time_stamp + STAMP_W'($urandom_range(1 << 19, 1 << 17));
+      if (window_mode) time_stamp = window_stamp;
+      if (window_mode && window_case == WINDOW_CASES && cycles > cycle) cycles = cycle;
 
       // Load varies from idle to saturated, then a final sweep reads every entry
       if (cycle % 20000 == 0) load = $urandom_range(100, 40);
       if (cycle >= cycles && sweep < 0) sweep = 0;
+      if (slot && init_done && window_mode) begin
+        if (!head_valid && sweep < 0) begin
+          next_window_descriptor();
+          head_valid = 1'b1;
+        end
+        if (!probe_valid && sweep < 0 && window_probes > 0) begin
+          {probe_bank, probe_row} = 11'(WINDOW_INDEX + window_case - (window_step == 0 ? 1 : 0));
+          window_probes--;
+          probe_valid = 1'b1;
+        end
+      end
       if (slot && init_done) begin
-        if (!head_valid && sweep < 0 && $urandom_range(99) < load) begin
+        if (!window_mode && !head_valid && sweep < 0 && $urandom_range(99) < load) begin
           next_descriptor();
           head_valid = 1'b1;
         end
@@ -413,7 +503,7 @@ module lane_tb;
           {probe_bank, probe_row} = 11'(sweep);
           sweep++;
           probe_valid = 1'b1;
-        end else if (!probe_valid && sweep < 0 && $urandom_range(99) < 4) begin
+        end else if (!window_mode && !probe_valid && sweep < 0 && $urandom_range(99) < 4) begin
           next_probe();
           probe_valid = 1'b1;
         end
@@ -436,21 +526,29 @@ module lane_tb;
       end
     end
 
-    $display("lane: %0d slots, forwarding distances 0..10: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+    $display("lane: %0d slots, forwarding distances 0..11: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              slots_run, distance_seen[0], distance_seen[1], distance_seen[2], distance_seen[3], distance_seen[4],
-             distance_seen[5], distance_seen[6], distance_seen[7], distance_seen[8], distance_seen[9], distance_seen[10]);
+             distance_seen[5], distance_seen[6], distance_seen[7], distance_seen[8], distance_seen[9], distance_seen[10],
+             distance_seen[11]);
     $display("lane: %0d tag conflicts in flight, %0d ager and %0d probe slots forwarded, %0d forced ager slots, %0d aged out, %0d drops, %0d saturated",
              tag_conflicts, ager_forwarded, probe_forwarded, forced_slots, aged_out, drops_seen, saturated);
-    for (int d = 1; d <= 10; d++) begin
-      if (distance_seen[d] == 0) begin
-        $display("ERROR: forwarding distance %0d never exercised", d);
+    if (window_mode) begin
+      if (window_case != WINDOW_CASES || sweep < 2048) begin
+        $display("ERROR: %0d of %0d window cases run", window_case, WINDOW_CASES);
         errors++;
       end
-    end
-    if (tag_conflicts == 0 || ager_forwarded == 0 || probe_forwarded == 0 || forced_slots == 0 || aged_out == 0
-        || drops_seen == 0 || saturated == 0 || sweep < 2048) begin
-      $display("ERROR: a required case was never exercised");
-      errors++;
+    end else begin
+      for (int d = 1; d <= DEPTH; d++) begin
+        if (distance_seen[d] == 0) begin
+          $display("ERROR: forwarding distance %0d never exercised", d);
+          errors++;
+        end
+      end
+      if (tag_conflicts == 0 || ager_forwarded == 0 || probe_forwarded == 0 || forced_slots == 0 || aged_out == 0
+          || drops_seen == 0 || saturated == 0 || sweep < 2048) begin
+        $display("ERROR: a required case was never exercised");
+        errors++;
+      end
     end
     if (decisions.size() != 0 || probe_results.size() != 0) begin
       $display("ERROR: %0d decisions and %0d probe results still due", decisions.size(), probe_results.size());
