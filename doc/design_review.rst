@@ -80,7 +80,7 @@ are runs of the top-level testbench.
        descriptors issued four slots apart collided on it.
      - moderate
      - One register on rate' before the second use puts the uses on offsets
-       of opposite parity. Latency becomes 28 cycles.
+       of opposite parity. Latency becomes 30 cycles at most.
      - ``+test=workload``, ``+test=latency``
    * - A new flow of length 65,536 at W = 2^8 gave rate' = 256.0, which
        wrapped to 0. Eight back-to-back 9,000-byte descriptors at W = 2^8

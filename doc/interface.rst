@@ -150,7 +150,7 @@ Every transferred descriptor gets exactly one decision, unless a core reset
 comes first. A decision is one cycle with ``p<n>_dec_valid`` high, and
 ``p<n>_dec_drop`` and ``p<n>_dec_tag`` mean nothing in other cycles. Decisions
 have no backpressure, so the queue manager must take one in every cycle. A
-decision comes 28 cycles after its descriptor's transfer when nothing waits
+decision comes 29 or 30 cycles after its descriptor's transfer when nothing waits
 ahead of it in the slice, and never more than 40 in that case. Under load it
 can come later.
 

@@ -30,7 +30,7 @@ flow's rate from its length and the time since its last arrival, and compares
 the new rate with the fair rate. If the flow is above its fair share, the
 descriptor is dropped with probability 1 - fair rate / rate. The decision
 (drop or pass, with the descriptor's tag) leaves on the port's decision outputs
-28 cycles after acceptance when nothing waits ahead of it.
+at most 30 cycles after acceptance when nothing waits ahead of it.
 
 Every descriptor also adds its length, and a fraction of one flow, to a bin of
 a 32-bin histogram in its slice. Once per epoch the top collects the four
@@ -553,35 +553,32 @@ Latency
 
 From the acceptance cycle at the port to the cycle in which
 ``p<n>_dec_valid`` is high, a descriptor that finds its lane's FIFO empty takes
-at most 28 cycles, against the limit of 40.
+29 or 30 cycles, depending on its lane's phase, against the limit of 40.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cycles
-   * - Top input stage and spine
+   * - Top input stage and slice-side skid stage
      - 2
-   * - Slice input register, hash and FIFO write, wait for the lane's phase
-     - 3
-   * - SRAM read, bank-mux register and forwarding select
-     - 3
-   * - Reciprocal of (1 + elapsed / W), c and the multiply-add
-     - 8
-   * - rate' register, reciprocal of rate', ratio multiply, drop test and
-       decision register
-     - 10
+   * - Slice input register and FIFO write, wait for the lane's phase
+     - 2 or 3
+   * - Lane, from ``head_pop`` to its decision output (Lane pipeline)
+     - 22
+   * - Slice decision register
+     - 1
    * - Spine register and south output register
      - 2
    * - Total
-     - 28
+     - 29 or 30
 
 Under load each slot ahead of the descriptor in its lane adds two cycles.
 Ahead of a stamped descriptor there can be at most 12 descriptors of its lane
 (one more in the north skid stage, two in the slice-side skid stage, one in the
 slice's input register and eight in the FIFO), one forced ager slot and one
 flow read. That is 14 slots, or 28 cycles, and a descriptor reaches its
-histogram stage and its decision register less than 26 + 28 = 54 cycles after
+histogram stage and its decision register less than 28 + 28 = 56 cycles after
 its stamp. The epoch schedule needs 64 (requests at offset 128 for an epoch
 that closed at offset 0, and promotion at ``par_stamp`` + 64).
 

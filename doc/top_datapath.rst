@@ -62,17 +62,17 @@ for the slice.
      - 2
      - acceptance in ``t``, slice ``desc_valid`` high in ``t + 2``
    * - Slice
-     - 24
-     - ``desc_valid`` and ``desc_ready`` high in ``t + 2``, ``dec_valid`` high in ``t + 26``
+     - 25 or 26
+     - ``desc_valid`` and ``desc_ready`` high in ``t + 2``, ``dec_valid`` high in ``t + 27`` or ``t + 28``
    * - Top output (spine register, south output register)
      - 2
-     - ``dec_valid`` in ``t + 26``, ``pN_dec_valid`` in ``t + 28``
+     - ``dec_valid`` in ``t + 28``, ``pN_dec_valid`` in ``t + 30``
    * - Total without contention
-     - 28
+     - 29 or 30
      -
 
 The unit test ``tb_top_core`` measures 28 cycles on every decision with a
-stand-in slice of 24 cycles.
+stand-in slice of 24 cycles, so the top's own part is 4.
 
 Timestamp counter
 -----------------
@@ -310,7 +310,7 @@ them fails.
        the slice, decisions 2 cycles later, counter events, a core reset in
        mid-traffic
    * - ``tb_top_core``
-     - start rule, 28-cycle latency, offsets of ``hist_req`` and ``par_valid``
+     - start rule, the top's 4 cycles of latency, offsets of ``hist_req`` and ``par_valid``
        at all four slices, ``par_stamp``, fair rate 16.0 end to end,
        ``config_epoch``, a flow read held until ``init_done``, counters, reset
        depth
