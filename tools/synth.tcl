@@ -34,7 +34,7 @@ read_rtl -top $top {*}$files
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # High effort: at medium the top missed the clock by 2.1% of the period, within what it mends
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
 report_estimate > $out/synth_estimate.txt

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], dest="ports")
+    parser.add_argument("--break-gate", action="store_true",
+                        help="turn the first NAND2 into a NOR2, for a copy that must fail")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -32,20 +34,27 @@ def main():
     kept = [name for name in names if name not in args.ports]
     header = ",\n    ".join(kept)
 
-    removed = 0
     for port in args.ports:
-        declaration = re.compile(r"^(\s*)(input|output|inout)(\s+(\[[^\]]*\]\s*)?)%s\s*;" % re.escape(port), re.M)
+        declaration = re.compile(r"^([ \t]*)(input|output|inout)([ \t]+(\[[^\]]*\][ \t]*)?)%s[ \t]*;" % re.escape(port), re.M)
         body, count = declaration.subn(lambda match: f"{match.group(1)}wire{match.group(3)}{port};", body)
         if count != 1:
             sys.exit(f"prepare_netlist: {count} declarations of {port}")
-        removed += 1
 
     # Tap and other physical cells have no pins, so nothing of the logic is lost with them
-    body, physical = re.subn(r"^\s*\S+\s+\S+\s*\(\s*\)\s*;\n", "", body, flags=re.M)
+    body, physical = re.subn(r"^[ \t]*\S+[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;\n", "", body, flags=re.M)
+
+    # Broken copy
+    if args.break_gate:
+        gate = re.compile(r"^([ \t]*)NAND2x1_ASAP7_75t_(L|R|SL)([ \t]+)(\S+)", re.M)
+        match = gate.search(body)
+        if not match:
+            sys.exit("prepare_netlist: no NAND2 to break")
+        body = body[:match.start()] + gate.sub(r"\1NOR2x1_ASAP7_75t_\2\3\4", body[match.start():], count=1)
+        print(f"prepare_netlist: {match.group(4)} is now a NOR2")
 
     with open(args.output, "w") as sink:
         sink.write(text[:start.end()] + header + body + text[end:])
-    print(f"prepare_netlist: {args.top}: {removed} ports taken off, {physical} cells without pins dropped")
+    print(f"prepare_netlist: {args.top}: {len(args.ports)} ports taken off, {physical} cells without pins dropped")
 
 
 if __name__ == "__main__":
