@@ -1,0 +1,1406 @@
+// Self-checking top-level testbench of the rate estimator. The reference model decides every
+// accepted descriptor at its acceptance, and each decision is matched by its tag, a running number
+// per port, because the two lanes of a slice can reorder decisions.
+`timescale 1ns / 1ps
+module fre_tb;
+
+  import fre_tb_pkg::*;
+  import fre_model_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int TAGS = 1 << 15;
+  localparam real HCLK_PERIOD_NS = 2.0;
+
+  // Minimum reset lengths, in rising edges of each clock while the reset is low
+  localparam int CORE_RESET_CLK_EDGES = 16;
+  localparam int CORE_RESET_HCLK_EDGES = 4;
+  localparam int AHB_RESET_HCLK_EDGES = 4;
+  localparam int AHB_RESET_CLK_EDGES = 8;
+
+  // Clocks and resets
+  real period_ns = 0.741;
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 1;
+  logic hresetn = 1;
+
+  initial begin
+    int unsigned period_ps;
+    int unsigned high_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.741;
+    period_ps = int'(period_ns * 1000.0);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0) clk = 1;
+      #(real'(high_ps) / 1000.0) clk = 0;
+    end
+  end
+
+  // hclk starts a quarter period late, so its edges never meet the first clk edges
+  initial begin
+    #(HCLK_PERIOD_NS / 4.0);
+    forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+  end
+
+  // Ports
+  logic [PORTS-1:0] desc_valid = '0;
+  logic [PORTS-1:0] desc_ready;
+  logic [63:0] desc_data[PORTS];
+  logic [PORTS-1:0] dec_valid;
+  logic [PORTS-1:0] dec_drop;
+  logic [14:0] dec_tag[PORTS];
+
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+
+  logic [45:0] scan_out;
+
+  initial
+    for (int port = 0; port < PORTS; port++)
+      desc_data[port] = '0;
+
+  fre_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .p0_desc_valid (desc_valid[0]),
+    .p0_desc_ready (desc_ready[0]),
+    .p0_desc_data  (desc_data[0]),
+    .p1_desc_valid (desc_valid[1]),
+    .p1_desc_ready (desc_ready[1]),
+    .p1_desc_data  (desc_data[1]),
+    .p2_desc_valid (desc_valid[2]),
+    .p2_desc_ready (desc_ready[2]),
+    .p2_desc_data  (desc_data[2]),
+    .p3_desc_valid (desc_valid[3]),
+    .p3_desc_ready (desc_ready[3]),
+    .p3_desc_data  (desc_data[3]),
+    .p0_dec_valid  (dec_valid[0]),
+    .p0_dec_drop   (dec_drop[0]),
+    .p0_dec_tag    (dec_tag[0]),
+    .p1_dec_valid  (dec_valid[1]),
+    .p1_dec_drop   (dec_drop[1]),
+    .p1_dec_tag    (dec_tag[1]),
+    .p2_dec_valid  (dec_valid[2]),
+    .p2_dec_drop   (dec_drop[2]),
+    .p2_dec_tag    (dec_tag[2]),
+    .p3_dec_valid  (dec_valid[3]),
+    .p3_dec_drop   (dec_drop[3]),
+    .p3_dec_tag    (dec_tag[3]),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hrdata        (hrdata),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       ('0),
+    .scan_out      (scan_out)
+  );
+
+  fre_ahb_master ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hrdata    (hrdata),
+    .hreadyout (hreadyout),
+    .hresp     (hresp)
+  );
+
+  // Results
+  int unsigned errors = 0;
+  string first_error = "";
+  string test_name = "";
+  bit finishing = 0;
+
+  function automatic void finish_bench();
+    if (finishing)
+      return;
+    finishing = 1;
+    if (ahb.protocol_errors != 0 && first_error == "")
+      first_error = ahb.first_protocol_error;
+    errors += ahb.protocol_errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s, first: %s", errors, test_name, first_error);
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (first_error == "")
+      first_error = text;
+    if (errors <= 20)
+      $display("[%0t] ERROR: %s", $time, text);
+    if (errors >= 20)
+      finish_bench();
+  endfunction
+
+  // Scoreboard state
+  fre_model model;
+  fre_desc_source source[PORTS];
+
+  longint unsigned now = 0;
+  bit started = 0;
+  longint unsigned clk_cycles = 0;
+  bit core_reset_seen = 0;
+
+  bit pending[PORTS][TAGS];
+  bit expected_drop[PORTS][TAGS];
+  longint unsigned accepted_stamp[PORTS][TAGS];
+  int unsigned outstanding[PORTS];
+  logic [14:0] next_tag[PORTS];
+  int unsigned decided[PORTS];
+  int unsigned dropped[PORTS];
+  int unsigned decided_history[PORTS][256];
+  int unsigned dropped_history[PORTS][256];
+  int unsigned max_latency = 0;
+  int unsigned min_latency = 1000;
+
+  // Throughput window in stamp time
+  longint unsigned measure_from = 0;
+  longint unsigned measure_to = 0;
+  int unsigned measured[PORTS];
+
+  // Decisions that a test knows without the model, by stamp window
+  typedef struct {
+    int port;
+    longint unsigned from;
+    longint unsigned to;
+    bit drop;
+  } drop_rule_t;
+  drop_rule_t drop_rules[$];
+
+  typedef struct {
+    int port;
+    longint unsigned stamp;
+    bit drop;
+  } decision_record_t;
+  bit log_decisions = 0;
+  decision_record_t decision_log[$];
+
+  initial begin
+    model = new();
+    for (int port = 0; port < PORTS; port++) begin
+      source[port] = new();
+      outstanding[port] = 0;
+      next_tag[port] = '0;
+      decided[port] = 0;
+      dropped[port] = 0;
+      measured[port] = 0;
+      for (int slot = 0; slot < 256; slot++) begin
+        decided_history[port][slot] = 0;
+        dropped_history[port][slot] = 0;
+      end
+    end
+  end
+
+  always @(negedge rst_n)
+    core_reset_seen = 1;
+
+  longint unsigned release_cycle = 0;
+  always @(posedge rst_n)
+    release_cycle = clk_cycles;
+
+  function automatic void forget_outstanding();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int tag = 0; tag < TAGS; tag++)
+        pending[port][tag] = 0;
+      outstanding[port] = 0;
+      decided[port] = 0;
+      dropped[port] = 0;
+      for (int slot = 0; slot < 256; slot++) begin
+        decided_history[port][slot] = 0;
+        dropped_history[port][slot] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_rules(int port, longint unsigned stamp, bit drop);
+    foreach (drop_rules[position])
+      if ((drop_rules[position].port < 0 || drop_rules[position].port == port)
+          && stamp >= drop_rules[position].from && stamp < drop_rules[position].to
+          && drop != drop_rules[position].drop)
+        fail($sformatf("port %0d stamp %0d: drop %0d, but every decision in [%0d, %0d) must be %0d",
+                       port, stamp, drop, drop_rules[position].from, drop_rules[position].to,
+                       drop_rules[position].drop));
+  endfunction
+
+  // Scoreboard and port drivers, on every rising edge of clk. Inputs are read as they were
+  // before the edge, and the drivers' new values go out non-blocking.
+  always @(posedge clk) begin
+    logic [PORTS-1:0] accept;
+    bit drop;
+    logic [14:0] tag;
+    logic [31:0] hash;
+    logic [16:0] length;
+
+    clk_cycles++;
+    accept = desc_valid & desc_ready;
+
+    // Time zero is the first cycle with any ready after a core reset
+    if (!rst_n && desc_ready != '0)
+      fail($sformatf("desc_ready 0x%0h while rst_n is low", desc_ready));
+    if (started)
+      now++;
+    else if (rst_n && !core_reset_seen && desc_ready != '0) begin
+      if (desc_ready != '1)
+        fail($sformatf("desc_ready rises as 0x%0h, not at all four ports together", desc_ready));
+      if (clk_cycles - release_cycle < 256 || clk_cycles - release_cycle > 301)
+        fail($sformatf("desc_ready rises %0d cycles after rst_n", clk_cycles - release_cycle));
+      started = 1;
+      now = 0;
+    end
+    if (started)
+      model.advance_to(now);
+
+    // Acceptances, decided by the model at once
+    for (int port = 0; port < PORTS; port++)
+      if (accept[port]) begin
+        if (!started || core_reset_seen)
+          fail($sformatf("port %0d accepted a descriptor during a core reset", port));
+        else begin
+          model.descriptor(port, now, desc_data[port], drop, tag);
+          if (pending[port][tag])
+            fail($sformatf("port %0d: tag %0d reused while its decision is open", port, tag));
+          pending[port][tag] = 1;
+          expected_drop[port][tag] = drop;
+          accepted_stamp[port][tag] = now;
+          outstanding[port]++;
+          if (now >= measure_from && now < measure_to)
+            measured[port]++;
+        end
+        next_tag[port]++;
+      end
+
+    // Decisions, matched by tag
+    for (int port = 0; port < PORTS; port++)
+      if (dec_valid[port]) begin
+        tag = dec_tag[port];
+        if (!pending[port][tag])
+          fail($sformatf("port %0d: decision with tag %0d that no open descriptor has", port, tag));
+        else begin
+          pending[port][tag] = 0;
+          outstanding[port]--;
+          decided[port]++;
+          if (dec_drop[port])
+            dropped[port]++;
+          if (dec_drop[port] != expected_drop[port][tag])
+            fail($sformatf("port %0d tag %0d stamp %0d: drop %0d, model %0d", port, tag,
+                           accepted_stamp[port][tag], dec_drop[port], expected_drop[port][tag]));
+          if (now - accepted_stamp[port][tag] > longint'(max_latency))
+            max_latency = int'(now - accepted_stamp[port][tag]);
+          if (now - accepted_stamp[port][tag] < longint'(min_latency))
+            min_latency = int'(now - accepted_stamp[port][tag]);
+          check_rules(port, accepted_stamp[port][tag], dec_drop[port]);
+          if (log_decisions)
+            decision_log.push_back('{port, accepted_stamp[port][tag], dec_drop[port]});
+        end
+      end
+    for (int port = 0; port < PORTS; port++) begin
+      decided_history[port][clk_cycles % 256] = decided[port];
+      dropped_history[port][clk_cycles % 256] = dropped[port];
+    end
+
+    // A core reset loses every open descriptor
+    if (core_reset_seen) begin
+      forget_outstanding();
+      model.core_reset();
+      started = 0;
+      core_reset_seen = 0;
+    end
+
+    // Next descriptors
+    for (int port = 0; port < PORTS; port++)
+      if (!desc_valid[port] || accept[port]) begin
+        if (source[port].next(started ? now + 1 : 0, hash, length)) begin
+          desc_valid[port] <= 1;
+          desc_data[port] <= make_desc(hash, length, next_tag[port]);
+        end else
+          desc_valid[port] <= 0;
+      end
+  end
+
+  // Waiting
+  task automatic wait_clk(int unsigned cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_hclk(int unsigned cycles);
+    repeat (cycles) @(posedge hclk);
+  endtask
+
+  task automatic wait_started();
+    while (!started)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_stamp(longint unsigned stamp);
+    wait_started();
+    if (now > stamp)
+      fail($sformatf("test is late: stamp %0d already passed (now %0d)", stamp, now));
+    while (now < stamp)
+      @(posedge clk);
+  endtask
+
+  function automatic longint unsigned at(longint unsigned epoch, longint unsigned offset);
+    return epoch * EPOCH_CYCLES + offset;
+  endfunction
+
+  function automatic int unsigned total_outstanding();
+    int unsigned total = 0;
+    for (int port = 0; port < PORTS; port++)
+      total += outstanding[port];
+    return total;
+  endfunction
+
+  task automatic drain(int unsigned limit = 400);
+    int unsigned waited = 0;
+    while (total_outstanding() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (total_outstanding() != 0)
+      for (int port = 0; port < PORTS; port++)
+        if (outstanding[port] != 0)
+          fail($sformatf("port %0d: %0d decisions missing %0d cycles after the last descriptor",
+                         port, outstanding[port], limit));
+  endtask
+
+  task automatic sources_off();
+    for (int port = 0; port < PORTS; port++)
+      source[port].mode = SOURCE_OFF;
+  endtask
+
+  // Register access
+  bit probe_expect_known = 1;
+  bit probe_pending = 0;
+  bit probe_done = 0;
+  bit probe_aborted = 0;
+  bit shadow_drop_enable = 0;
+  int unsigned shadow_window_shift = 16;
+  int unsigned shadow_capacity = 0;
+  logic [31:0] shadow_probe_index = '0;
+  logic [63:0] shadow_probe_data = '0;
+
+  task automatic read_reg(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    ahb.read(address, data, error);
+    if (error)
+      fail($sformatf("read of 0x%03h got ERROR", address));
+  endtask
+
+  task automatic write_reg(logic [11:0] address, logic [31:0] data);
+    bit error;
+    ahb.write(address, data, error);
+    if (error)
+      fail($sformatf("write of 0x%08h to 0x%03h got ERROR", data, address));
+  endtask
+
+  task automatic expect_reg(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size, logic [31:0] data,
+                              string what);
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    ahb.transfer(1, HTRANS_NONSEQ, write, address, size, data, read_data, error, waits);
+    if (!error)
+      fail($sformatf("%s: %s of 0x%03h size %0d got OKAY, expected ERROR", what, write ? "write" : "read",
+                     address, size));
+    else if (!write && read_data !== '0)
+      fail($sformatf("%s: read of 0x%03h with ERROR returns 0x%08h", what, address, read_data));
+  endtask
+
+  // Configuration goes to the model at the write, away from the latch at offset 128
+  task automatic configure(bit drop_enable, int unsigned window_shift, int unsigned capacity);
+    write_reg(REG_CONTROL, control_word(drop_enable, window_shift));
+    write_reg(REG_CAPACITY, capacity);
+    shadow_drop_enable = drop_enable;
+    shadow_window_shift = window_shift;
+    shadow_capacity = capacity;
+    model.set_config(drop_enable, window_shift, capacity);
+    check_config_regs();
+  endtask
+
+  task automatic check_config_regs();
+    expect_reg(REG_CONTROL, control_word(shadow_drop_enable, shadow_window_shift), "CONTROL");
+    expect_reg(REG_CAPACITY, shadow_capacity, "CAPACITY");
+  endtask
+
+  function automatic logic [31:0] status_probe_bits();
+    return {28'b0, probe_aborted, probe_done, probe_pending, 1'b0};
+  endfunction
+
+  // Status at a quiet point of the epoch, where the model and the status image agree
+  task automatic check_status(bit core_ready);
+    logic [31:0] data;
+    read_reg(REG_STATUS, data);
+    if (data[STATUS_CORE_READY] !== core_ready)
+      fail($sformatf("STATUS.core_ready %0d, expected %0d", data[STATUS_CORE_READY], core_ready));
+    if (probe_expect_known && data[3:1] !== status_probe_bits()[3:1])
+      fail($sformatf("STATUS probe bits pending %0d done %0d aborted %0d, expected %0d %0d %0d",
+                     data[1], data[2], data[3], probe_pending, probe_done, probe_aborted));
+    if (data[15:4] !== '0 || data[31:26] !== '0)
+      fail($sformatf("STATUS unused bits set: 0x%08h", data));
+    if (core_ready && quiet_offset() && data[25:16] !== 10'(model.config_epoch()))
+      fail($sformatf("STATUS.config_epoch %0d, model %0d", data[25:16], model.config_epoch()));
+  endtask
+
+  function automatic bit quiet_offset();
+    longint unsigned offset = now % EPOCH_CYCLES;
+    return started && now >= EPOCH_CYCLES && (offset >= 540 && offset < 980);
+  endfunction
+
+  task automatic check_epoch_regs();
+    logic [31:0] data;
+    if (!quiet_offset())
+      fail($sformatf("check_epoch_regs called at offset %0d", now % EPOCH_CYCLES));
+    expect_reg(REG_FAIR_RATE, {8'b0, model.fair_rate()}, "FAIR_RATE");
+    read_reg(REG_EPOCH, data);
+    if (data !== {22'b0, 10'(now / EPOCH_CYCLES)})
+      fail($sformatf("EPOCH reads %0d at stamp %0d", data, now));
+    check_status(1);
+  endtask
+
+  // Counters during traffic lie between the decisions seen 200 cycles ago and the accepted count
+  task automatic check_counters_live();
+    logic [31:0] data;
+    int unsigned lower;
+    for (int port = 0; port < PORTS; port++) begin
+      lower = decided_history[port][(clk_cycles - 200) % 256];
+      read_reg(REG_DESC_COUNT0 + 12'(8 * port), data);
+      if (data < lower || data > model.desc_count[port])
+        fail($sformatf("DESC_COUNT_%0d reads %0d, outside [%0d, %0d]", port, data, lower,
+                       model.desc_count[port]));
+      lower = dropped_history[port][(clk_cycles - 200) % 256];
+      read_reg(REG_DROP_COUNT0 + 12'(8 * port), data);
+      if (data < lower || data > model.drop_count[port])
+        fail($sformatf("DROP_COUNT_%0d reads %0d, outside [%0d, %0d]", port, data, lower,
+                       model.drop_count[port]));
+    end
+  endtask
+
+  task automatic check_counters_quiet();
+    drain();
+    wait_clk(100);
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(REG_DESC_COUNT0 + 12'(8 * port), model.desc_count[port], $sformatf("DESC_COUNT_%0d", port));
+      expect_reg(REG_DROP_COUNT0 + 12'(8 * port), model.drop_count[port], $sformatf("DROP_COUNT_%0d", port));
+      if (decided[port] != model.desc_count[port])
+        fail($sformatf("port %0d: %0d decisions seen, model accepted %0d", port, decided[port],
+                       model.desc_count[port]));
+    end
+  endtask
+
+  // Flow read. The index is kept out of its port's traffic from 64 cycles before the request,
+  // so that the entry is settled and the model's copy is the one the slice returns.
+  task automatic start_probe(int port, logic [11:0] index);
+    write_reg(REG_PROBE_INDEX, {18'b0, 2'(port), index});
+    shadow_probe_index = {18'b0, 2'(port), index};
+    probe_pending = 1;
+    probe_done = 0;
+    probe_aborted = 0;
+  endtask
+
+  // A read takes at most 50 hclk cycles, which is 25 polls
+  task automatic wait_probe(int unsigned limit_polls = 30);
+    logic [31:0] data;
+    int unsigned polls = 0;
+    do begin
+      read_reg(REG_STATUS, data);
+      polls++;
+    end while (data[STATUS_PROBE_PENDING] && polls < limit_polls);
+    if (data[STATUS_PROBE_PENDING])
+      fail($sformatf("flow read still pending after %0d polls", polls));
+    else if (!data[STATUS_PROBE_DONE] || data[STATUS_PROBE_ABORTED])
+      fail($sformatf("flow read ended with done %0d aborted %0d", data[STATUS_PROBE_DONE],
+                     data[STATUS_PROBE_ABORTED]));
+    probe_pending = 0;
+    probe_done = 1;
+    probe_aborted = 0;
+  endtask
+
+  task automatic check_probe_data(logic [63:0] expected, string what);
+    logic [31:0] low;
+    logic [31:0] high;
+    read_reg(REG_PROBE_DATA_LO, low);
+    read_reg(REG_PROBE_DATA_HI, high);
+    shadow_probe_data = expected;
+    if ({high, low} !== expected)
+      fail($sformatf("%s: flow read gives 0x%016h, model 0x%016h", what, {high, low}, expected));
+  endtask
+
+  task automatic probe_flow(int port, logic [11:0] index, string what);
+    bit was_excluded;
+    was_excluded = source[port].excluded.exists(index);
+    source[port].excluded[index] = 1;
+    wait_clk(64);
+    start_probe(port, index);
+    wait_probe();
+    check_probe_data(model.probe(port, index), $sformatf("%s, port %0d index 0x%03h", what, port, index));
+    if (!was_excluded)
+      source[port].excluded.delete(index);
+  endtask
+
+  // Resets, asserted between clock edges and held for exactly their minimum length
+  task automatic off_edge_delay();
+    real phase;
+    #(real'($urandom_range(350, 60)) / 1000.0);
+    phase = $realtime - $floor($realtime);
+    if (phase < 0.02 || phase > 0.98 || (phase > 0.48 && phase < 0.52))
+      #0.05;
+  endtask
+
+  task automatic hold_core_reset();
+    fork
+      repeat (CORE_RESET_CLK_EDGES) @(posedge clk);
+      repeat (CORE_RESET_HCLK_EDGES) @(posedge hclk);
+    join
+    off_edge_delay();
+  endtask
+
+  task automatic hold_ahb_reset();
+    fork
+      repeat (AHB_RESET_CLK_EDGES) @(posedge clk);
+      repeat (AHB_RESET_HCLK_EDGES) @(posedge hclk);
+    join
+    off_edge_delay();
+  endtask
+
+  // The slave sends its reset values as a new configuration image once it is out of reset
+  function automatic void ahb_side_reset();
+    model.set_config(0, 16, 0);
+    shadow_drop_enable = 0;
+    shadow_window_shift = 16;
+    shadow_capacity = 0;
+    shadow_probe_index = '0;
+    shadow_probe_data = '0;
+    probe_pending = 0;
+    probe_done = 0;
+    probe_aborted = 0;
+  endfunction
+
+  function automatic void core_side_reset();
+    if (probe_pending) begin
+      probe_pending = 0;
+      probe_aborted = 1;
+    end
+  endfunction
+
+  // The slave keeps answering through a core reset, so a read in the first hclk cycle after it
+  // must see the core not ready
+  task automatic core_first_access();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    ahb.transfer(1, HTRANS_NONSEQ, 0, REG_STATUS, HSIZE_WORD, '0, data, error, waits);
+    if (error || waits != 0 || data[STATUS_CORE_READY] || data[STATUS_PROBE_PENDING])
+      fail($sformatf("first read after a core reset: STATUS 0x%08h, error %0d, %0d wait states", data,
+                     error, waits));
+  endtask
+
+  // After an AHB reset the slave ignores the transfers at the first two hclk edges and takes the
+  // third, so a CONTROL write at the first edge must leave the reset value in place
+  task automatic ahb_first_access();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    ahb.transfer(1, HTRANS_NONSEQ, 1, REG_CONTROL, HSIZE_WORD, control_word(1, 12), data, error, waits);
+    if (error || waits != 0)
+      fail($sformatf("transfer at the first edge after an AHB reset: error %0d, %0d wait states", error,
+                     waits));
+    ahb.transfer(1, HTRANS_NONSEQ, 0, REG_CONTROL, HSIZE_WORD, '0, data, error, waits);
+    if (error || waits != 0 || data !== control_word(0, 16))
+      fail($sformatf("third edge after an AHB reset: CONTROL reads 0x%08h, error %0d", data, error));
+  endtask
+
+  task automatic pulse_core_reset();
+    rst_n = 0;
+    core_side_reset();
+    hold_core_reset();
+    rst_n = 1;
+    core_first_access();
+  endtask
+
+  task automatic pulse_ahb_reset();
+    hresetn = 0;
+    ahb_side_reset();
+    hold_ahb_reset();
+    hresetn = 1;
+    ahb_first_access();
+  endtask
+
+  task automatic pulse_both_resets();
+    logic [31:0] data;
+    rst_n = 0;
+    hresetn = 0;
+    core_side_reset();
+    ahb_side_reset();
+    fork
+      begin
+        hold_core_reset();
+        rst_n = 1;
+      end
+      begin
+        hold_ahb_reset();
+        hresetn = 1;
+        ahb_first_access();
+      end
+    join
+    read_reg(REG_STATUS, data);
+    if (data[STATUS_CORE_READY] || data[3:1] != 3'b000)
+      fail($sformatf("STATUS right after both resets reads 0x%08h", data));
+  endtask
+
+  // Power-on: both resets from time 0, at their minimum lengths
+  task automatic power_on();
+    off_edge_delay();
+    fork
+      pulse_both_resets();
+      begin
+        @(posedge hclk);
+        @(negedge hclk);
+        ahb.checking = 1;
+      end
+    join
+  endtask
+
+
+  // Traffic helpers
+  task automatic pool_traffic(int first_port, int last_port, int unsigned flows, int unsigned percent);
+    for (int port = first_port; port <= last_port; port++) begin
+      source[port].fill_pool(flows, flows / 8, 40);
+      source[port].offer_percent = percent;
+      source[port].min_length = 64;
+      source[port].max_length = 1518;
+      source[port].mode = SOURCE_POOL;
+    end
+  endtask
+
+  task automatic wait_script_done(int port);
+    while (source[port].script.size() != 0 || desc_valid[port])
+      @(posedge clk);
+    while (outstanding[port] != 0)
+      @(posedge clk);
+  endtask
+
+  function automatic logic [31:0] random_hash_in_lane(int unsigned lane);
+    logic [31:0] hash;
+    do
+      hash = $urandom();
+    while (index_of(hash)[0] != lane[0]);
+    return hash;
+  endfunction
+
+  // Sustained uniform traffic on every port, every cycle
+  task automatic test_workload();
+    int unsigned lowest;
+    real mpps;
+
+    power_on();
+    configure(1, 10, 96 << 16);
+    for (int port = 0; port < PORTS; port++) begin
+      source[port].mode = SOURCE_RANDOM;
+      source[port].offer_percent = 100;
+      source[port].min_length = 64;
+      source[port].max_length = 1518;
+    end
+    wait_started();
+    measure_from = 1024;
+    measure_to = 1024 + 8192;
+
+    wait_stamp(at(1, 600));
+    check_epoch_regs();
+    check_counters_live();
+    wait_stamp(at(5, 600));
+    check_epoch_regs();
+    check_counters_live();
+    wait_stamp(measure_to);
+    sources_off();
+
+    lowest = measured[0];
+    for (int port = 0; port < PORTS; port++) begin
+      $display("port %0d: %0d descriptors accepted in %0d cycles", port, measured[port],
+               measure_to - measure_from);
+      if (measured[port] < lowest)
+        lowest = measured[port];
+    end
+    mpps = real'(lowest) / real'(measure_to - measure_from) / period_ns * 1000.0;
+    $display("FIGURE slice_mpps %0.1f", mpps);
+    check_counters_quiet();
+  endtask
+
+  // Sparse descriptors on every port, so nothing waits in a FIFO
+  task automatic test_latency();
+    longint unsigned last;
+
+    power_on();
+    configure(1, 12, 8 << 16);
+    wait_started();
+    last = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      source[port].mode = SOURCE_SCRIPT;
+      for (int unsigned count = 0; count < 64; count++) begin
+        longint unsigned stamp = 40 + count * 50 + port * 7 + $urandom_range(1);
+        source[port].schedule(stamp, $urandom(), 17'($urandom_range(1518, 64)));
+        if (stamp > last)
+          last = stamp;
+      end
+    end
+    wait_stamp(last + 1);
+    drain();
+    $display("latency without contention: %0d to %0d cycles", min_latency, max_latency);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    if (min_latency < 29 || max_latency > 30)
+      fail($sformatf("latency without contention from %0d to %0d cycles, specified as 29 or 30",
+                     min_latency, max_latency));
+  endtask
+
+  // Bursts of one flow at every spacing from back-to-back to 20 cycles (forwarding distances 1 to 10)
+  task automatic test_same_flow();
+    logic [31:0] hash;
+    logic [31:0] other;
+
+    power_on();
+    configure(1, 8, 4 << 16);
+    pool_traffic(1, 3, 64, 40);
+    source[0].mode = SOURCE_SCRIPT;
+    wait_stamp(at(1, 520));
+
+    for (int unsigned spacing = 1; spacing <= 20; spacing++) begin
+      hash = $urandom();
+      for (int unsigned count = 0; count < 10; count++)
+        source[0].schedule(now + 4 + count * spacing, hash, 17'($urandom_range(1518, 64)));
+      wait_script_done(0);
+      probe_flow(0, index_of(hash), $sformatf("burst at spacing %0d", spacing));
+    end
+
+    // Two flows of one lane, interleaved at random gaps
+    for (int unsigned round = 0; round < 6; round++) begin
+      longint unsigned stamp;
+      hash = $urandom();
+      other = random_hash_in_lane(index_of(hash)[0]);
+      stamp = now + 4;
+      for (int unsigned count = 0; count < 16; count++) begin
+        source[0].schedule(stamp, ($urandom_range(1) != 0) ? hash : other, 17'($urandom_range(9000, 64)));
+        stamp += $urandom_range(4, 1);
+      end
+      wait_script_done(0);
+      probe_flow(0, index_of(hash), "interleaved flow");
+      probe_flow(0, index_of(other), "interleaved flow");
+    end
+
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // Two flows with different flow tags on one index
+  task automatic test_shared_index();
+    logic [11:0] index;
+    logic [10:0] first_tag;
+    logic [10:0] second_tag;
+    logic [31:0] hashes[2];
+    logic [16:0] length;
+    int unsigned pick;
+    int unsigned previous;
+    logic [63:0] entry;
+    longint unsigned stamp;
+
+    power_on();
+    configure(1, 8, 4 << 16);
+    pool_traffic(1, 3, 64, 40);
+    source[0].mode = SOURCE_SCRIPT;
+    wait_stamp(at(1, 520));
+
+    for (int unsigned round = 0; round < 14; round++) begin
+      index = 12'($urandom());
+      first_tag = 11'($urandom());
+      second_tag = first_tag ^ 11'($urandom_range(2047, 1));
+      hashes[0] = make_hash(index, first_tag, 9'($urandom()));
+      hashes[1] = make_hash(index, second_tag, 9'($urandom()));
+      stamp = now + 4;
+      previous = 2;
+      for (int unsigned count = 0; count < 10; count++) begin
+        pick = (round < 7) ? count % 2 : $urandom_range(1);
+        length = 17'($urandom_range(1518, 64));
+        source[0].schedule(stamp, hashes[pick], length);
+        stamp += (round < 7) ? round + 1 : $urandom_range(6, 1);
+        if (count < 9)
+          previous = pick;
+      end
+      wait_script_done(0);
+      probe_flow(0, index, $sformatf("shared index, round %0d", round));
+
+      // The last descriptor starts a new flow when the one before it was the other flow
+      entry = model.probe(0, index);
+      if (previous != pick && entry[23:0] != 24'(32'(length) << 8))
+        fail($sformatf("shared index: a new flow of %0d bytes at k = 8 has rate 0x%06h", length, entry[23:0]));
+      if (entry[54:44] != (pick == 0 ? first_tag : second_tag))
+        fail("shared index: the entry does not hold the last flow's tag");
+    end
+
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // Water-filling against histograms worked out by hand. Port 0 sends 320 bytes every 128 cycles
+  // (2.5 bytes per cycle, bin 18) and ports 1 to 3 send 1,280 bytes every 128 cycles (10 bytes per
+  // cycle, bin 22), each as one flow at k = 8, so every flow adds one to its bin's count per epoch.
+  task automatic test_waterfill();
+    logic [31:0] hashes[PORTS];
+    logic [31:0] data;
+    real fair;
+    real expected;
+    int unsigned passes;
+    int unsigned drops;
+
+    power_on();
+    configure(1, 8, 511 << 16);
+    wait_started();
+    for (int port = 0; port < PORTS; port++) begin
+      hashes[port] = $urandom();
+      source[port].mode = SOURCE_SCRIPT;
+      for (longint unsigned stamp = 8 + port * 32; stamp < at(7, 0); stamp += 128)
+        source[port].schedule(stamp, hashes[port], (port == 0) ? 17'd320 : 17'd1280);
+    end
+    log_decisions = 1;
+
+    // No congestion at 511 bytes per cycle
+    wait_stamp(at(2, 600));
+    check_epoch_regs();
+    wait_stamp(at(3, 600));
+    check_epoch_regs();
+    expect_reg(REG_FAIR_RATE, 32'h00FF_FFFF, "FAIR_RATE without congestion");
+    drop_rules.push_back('{-1, at(2, 512), at(4, 512), 1'b0});
+
+    // 20 bytes per cycle: port 0 keeps its 2.5, the others share 17.5
+    configure(1, 8, 20 << 16);
+    wait_stamp(at(4, 600));
+    check_epoch_regs();
+    read_reg(REG_FAIR_RATE, data);
+    fair = real'(data) / 65536.0;
+    expected = 17.5 / 3.0;
+    $display("capacity 20: fair rate %0.3f bytes per cycle, by hand %0.3f", fair, expected);
+    if (fair < expected * 0.9 || fair > expected * 1.1)
+      fail($sformatf("capacity 20: fair rate %0.3f, by hand %0.3f", fair, expected));
+    drop_rules.push_back('{0, at(4, 512), at(5, 512), 1'b0});
+
+    // 30 bytes per cycle: the scan stops one bin higher
+    configure(1, 8, 30 << 16);
+    wait_stamp(at(5, 600));
+    check_epoch_regs();
+    read_reg(REG_FAIR_RATE, data);
+    fair = real'(data) / 65536.0;
+    expected = 27.5 / 3.0;
+    $display("capacity 30: fair rate %0.3f bytes per cycle, by hand %0.3f", fair, expected);
+    if (fair < expected * 0.9 || fair > expected * 1.1)
+      fail($sformatf("capacity 30: fair rate %0.3f, by hand %0.3f", fair, expected));
+
+    // Capacity 0 drops everything
+    configure(1, 8, 0);
+    wait_stamp(at(6, 600));
+    check_epoch_regs();
+    expect_reg(REG_FAIR_RATE, 32'h0000_0000, "FAIR_RATE at capacity 0");
+    drop_rules.push_back('{-1, at(6, 512), at(7, 0), 1'b1});
+    wait_stamp(at(7, 0));
+
+    // Drops at 20 bytes per cycle on the 10-byte flows, expected 1 - 5.83 / 10 = 0.42
+    passes = 0;
+    drops = 0;
+    foreach (decision_log[position])
+      if (decision_log[position].port != 0 && decision_log[position].stamp >= at(4, 512)
+          && decision_log[position].stamp < at(5, 512)) begin
+        if (decision_log[position].drop)
+          drops++;
+        else
+          passes++;
+      end
+    $display("capacity 20: %0d of %0d descriptors of the 10-byte flows dropped", drops, drops + passes);
+    if (drops + passes < 20 || drops < (drops + passes) / 8 || drops > (drops + passes) * 3 / 4)
+      fail($sformatf("capacity 20: %0d drops in %0d descriptors", drops, drops + passes));
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // The fair rate changes on the same stamp in all four slices, with every port full around it
+  task automatic test_fair_switch();
+    power_on();
+    configure(1, 16, 0);
+    for (int port = 0; port < PORTS; port++) begin
+      source[port].mode = SOURCE_OFF;
+      source[port].min_length = 64;
+      source[port].max_length = 256;
+      source[port].offer_percent = 100;
+    end
+
+    // From the reset set (no dropping) to a fair rate of 0 at 1:512
+    drop_rules.push_back('{-1, 0, at(1, 512), 1'b0});
+    drop_rules.push_back('{-1, at(1, 512), at(2, 0), 1'b1});
+    wait_stamp(at(1, 470));
+    for (int port = 0; port < PORTS; port++)
+      source[port].mode = SOURCE_RANDOM;
+    wait_stamp(at(1, 560));
+    sources_off();
+    wait_stamp(at(1, 640));
+    check_epoch_regs();
+
+    // Back to no congestion at 2:512
+    configure(1, 16, 511 << 16);
+    drop_rules.push_back('{-1, at(2, 0), at(2, 512), 1'b1});
+    drop_rules.push_back('{-1, at(2, 512), at(3, 0), 1'b0});
+    wait_stamp(at(2, 470));
+    for (int port = 0; port < PORTS; port++)
+      source[port].mode = SOURCE_RANDOM;
+    wait_stamp(at(2, 560));
+    sources_off();
+    wait_stamp(at(2, 640));
+    check_epoch_regs();
+    check_counters_quiet();
+    for (int port = 0; port < PORTS; port++)
+      if (model.drop_count[port] == 0 || model.drop_count[port] == model.desc_count[port])
+        fail($sformatf("port %0d: %0d drops in %0d descriptors, the switch was not exercised", port,
+                       model.drop_count[port], model.desc_count[port]));
+  endtask
+
+  // Configuration changes between epoch events, with traffic on every port
+  task automatic test_config();
+    bit drop_enable;
+    int unsigned window_shift;
+    int unsigned capacity;
+    bit error;
+
+    power_on();
+    configure(1, 12, 40 << 16);
+    pool_traffic(0, 3, 96, 50);
+    for (int port = 0; port < PORTS; port++)
+      source[port].jumbo_percent = 3;
+
+    for (int unsigned epoch = 1; epoch <= 5; epoch++) begin
+      wait_stamp(at(epoch, 560));
+      check_epoch_regs();
+      check_counters_live();
+      wait_stamp(at(epoch, 640));
+      drop_enable = ($urandom_range(3) != 0);
+      window_shift = $urandom_range(18, 8);
+      case ($urandom_range(3))
+        0: capacity = 0;
+        1: capacity = $urandom_range(8 << 16, 1);
+        2: capacity = $urandom_range(128 << 16, 8 << 16);
+        default: capacity = 25'h1FF_FFFF;
+      endcase
+      if (epoch == 1) begin
+        window_shift = 8;
+        capacity = 6 << 16;
+      end
+      if (epoch == 4)
+        configure(shadow_drop_enable, shadow_window_shift, shadow_capacity);
+      else
+        configure(drop_enable, window_shift, capacity);
+
+      // A window exponent out of range is refused and changes nothing
+      ahb.write(REG_CONTROL, control_word(1, (epoch % 2 == 0) ? 7 : 19), error);
+      if (!error)
+        fail("CONTROL write with the window exponent out of range got OKAY");
+      check_config_regs();
+    end
+    wait_stamp(at(6, 560));
+    check_epoch_regs();
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // Flow reads during traffic
+  task automatic test_probe();
+    int port;
+    logic [11:0] index;
+    logic [31:0] data;
+    bit error;
+
+    power_on();
+    configure(1, 10, 24 << 16);
+    pool_traffic(0, 3, 64, 70);
+    wait_stamp(at(1, 520));
+
+    for (int unsigned count = 0; count < 20; count++) begin
+      port = $urandom_range(PORTS - 1);
+      if (count % 2 == 0)
+        index = index_of(source[port].pool[$urandom_range(source[port].pool.size() - 1)]);
+      else
+        index = 12'($urandom());
+      if (count % 5 != 3)
+        probe_flow(port, index, $sformatf("flow read %0d", count));
+      else begin
+        // While a read is pending, STATUS shows it and a second request is refused
+        source[port].excluded[index] = 1;
+        wait_clk(64);
+        start_probe(port, index);
+        read_reg(REG_STATUS, data);
+        if (!data[STATUS_PROBE_PENDING] || data[STATUS_PROBE_DONE])
+          fail($sformatf("STATUS right after a flow request: pending %0d done %0d", data[1], data[2]));
+        ahb.write(REG_PROBE_INDEX, {18'b0, 2'(port ^ 1), ~index}, error);
+        if (!error)
+          fail("PROBE_INDEX write while a read is pending got OKAY");
+        expect_reg(REG_PROBE_INDEX, shadow_probe_index, "PROBE_INDEX after a refused write");
+        wait_probe();
+        check_probe_data(model.probe(port, index), $sformatf("flow read %0d", count));
+        source[port].excluded.delete(index);
+      end
+    end
+    check_status(1);
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // Every register, its reset value and every error response
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    logic [11:0] unmapped[$];
+    logic [11:0] read_only[$];
+
+    power_on();
+
+    // Before the core is ready
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_CONTROL, 32'h0000_1000, "CONTROL reset value");
+    expect_reg(REG_CAPACITY, 32'h0, "CAPACITY reset value");
+    read_reg(REG_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("STATUS during initialization reads 0x%08h", data));
+    expect_reg(REG_PROBE_INDEX, 32'h0, "PROBE_INDEX reset value");
+    expect_reg(REG_PROBE_DATA_LO, 32'h0, "PROBE_DATA_LO reset value");
+    expect_reg(REG_PROBE_DATA_HI, 32'h0, "PROBE_DATA_HI reset value");
+    expect_error(1, REG_PROBE_INDEX, HSIZE_WORD, 32'h5, "flow read before the core is ready");
+
+    // Read and write registers, unused bits read as 0
+    write_reg(REG_CONTROL, 32'hFFFF_F2FF);
+    expect_reg(REG_CONTROL, 32'h0000_1201, "CONTROL with every unused bit written");
+    write_reg(REG_CAPACITY, 32'hFFFF_FFFF);
+    expect_reg(REG_CAPACITY, 32'h01FF_FFFF, "CAPACITY with every unused bit written");
+    for (int unsigned shift = 0; shift < 32; shift++) begin
+      ahb.write(REG_CONTROL, control_word(shift % 2, shift), error);
+      if (error != (shift < 8 || shift > 18))
+        fail($sformatf("CONTROL write with window exponent %0d: error %0d", shift, error));
+      if (!error)
+        expect_reg(REG_CONTROL, control_word(shift % 2, shift), "CONTROL readback");
+    end
+    expect_reg(REG_CONTROL, control_word(0, 18), "CONTROL after refused writes");
+    configure(1, 8, 0);
+    check_config_regs();
+
+    // Sizes and alignment
+    for (int unsigned size = 0; size < 8; size++)
+      if (size != HSIZE_WORD) begin
+        expect_error(0, REG_ID, 3'(size), '0, "size other than a word");
+        expect_error(1, REG_CAPACITY, 3'(size), 32'h1234, "size other than a word");
+      end
+    for (int unsigned offset = 1; offset < 4; offset++) begin
+      expect_error(0, REG_CONTROL + 12'(offset), HSIZE_WORD, '0, "misaligned address");
+      expect_error(1, REG_CONTROL + 12'(offset), HSIZE_WORD, 32'h1, "misaligned address");
+    end
+
+    // Unmapped addresses
+    unmapped = '{12'h018, 12'h01C, 12'h044, 12'h050, 12'h054, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    for (int unsigned count = 0; count < 6; count++)
+      unmapped.push_back(12'h050 + 12'(4 * $urandom_range(1003)));
+    foreach (unmapped[position]) begin
+      expect_error(0, unmapped[position], HSIZE_WORD, '0, "unmapped address");
+      expect_error(1, unmapped[position], HSIZE_WORD, 32'hFFFF_FFFF, "unmapped address");
+    end
+
+    // Read-only registers refuse writes
+    read_only = '{REG_ID, REG_STATUS, REG_FAIR_RATE, REG_EPOCH, REG_PROBE_DATA_LO, REG_PROBE_DATA_HI};
+    for (int port = 0; port < PORTS; port++) begin
+      read_only.push_back(REG_DESC_COUNT0 + 12'(8 * port));
+      read_only.push_back(REG_DROP_COUNT0 + 12'(8 * port));
+    end
+    foreach (read_only[position])
+      expect_error(1, read_only[position], HSIZE_WORD, 32'hA5A5_A5A5, "read-only register");
+    expect_reg(REG_ID, ID_VALUE, "ID after a refused write");
+    check_config_regs();
+
+    // IDLE, BUSY and unselected transfers change nothing and get OKAY
+    ahb.transfer(1, HTRANS_IDLE, 1, REG_CAPACITY, HSIZE_WORD, 32'h77, read_data, error, waits);
+    if (error || waits != 0)
+      fail("IDLE transfer did not get OKAY at once");
+    ahb.transfer(1, HTRANS_BUSY, 1, REG_CAPACITY, HSIZE_WORD, 32'h77, read_data, error, waits);
+    if (error || waits != 0)
+      fail("BUSY transfer did not get OKAY at once");
+    ahb.transfer(0, HTRANS_NONSEQ, 1, REG_CAPACITY, HSIZE_WORD, 32'h77, read_data, error, waits);
+    if (error || waits != 0)
+      fail("unselected transfer changed the response");
+    ahb.transfer(0, HTRANS_NONSEQ, 0, 12'h018, HSIZE_WORD, 32'h0, read_data, error, waits);
+    if (error || waits != 0)
+      fail("unselected transfer to an unmapped address got a response");
+    check_config_regs();
+
+    // Once the core is ready
+    wait_started();
+    wait_hclk(8);
+    check_status(1);
+    expect_reg(REG_ID, ID_VALUE, "ID");
+
+    // Counters: some descriptors pass before 1:512, every one after it is dropped
+    for (int port = 0; port < PORTS; port++) begin
+      source[port].mode = SOURCE_SCRIPT;
+      for (int unsigned count = 0; count < 6 + port; count++) begin
+        source[port].schedule(at(0, 700) + count * 3, $urandom(), 17'($urandom_range(1518, 64)));
+        source[port].schedule(at(1, 700) + count * 3, $urandom(), 17'($urandom_range(1518, 64)));
+      end
+    end
+    drop_rules.push_back('{-1, 0, at(1, 512), 1'b0});
+    drop_rules.push_back('{-1, at(1, 512), at(2, 0), 1'b1});
+    wait_stamp(at(0, 800));
+    check_counters_quiet();
+    wait_stamp(at(1, 600));
+    check_epoch_regs();
+    expect_reg(REG_FAIR_RATE, 32'h0, "FAIR_RATE at capacity 0");
+    wait_stamp(at(1, 800));
+    check_counters_quiet();
+
+    // Flow read registers
+    probe_flow(2, 12'h5A3, "empty entry");
+    expect_reg(REG_PROBE_INDEX, {18'b0, 2'd2, 12'h5A3}, "PROBE_INDEX");
+    check_status(1);
+  endtask
+
+  // Core reset alone in mid-traffic, with a flow read open
+  task automatic test_reset_core();
+    logic [31:0] data;
+
+    power_on();
+    configure(1, 10, 24 << 16);
+    pool_traffic(0, 3, 64, 60);
+    wait_stamp(at(1, 700));
+    check_counters_live();
+
+    start_probe(0, 12'($urandom()));
+    wait_clk(2);
+    off_edge_delay();
+    rst_n = 0;
+    core_side_reset();
+    fork
+      hold_core_reset();
+      begin
+        wait_hclk(2);
+        read_reg(REG_STATUS, data);
+        if (data[STATUS_CORE_READY] || data[STATUS_PROBE_PENDING] || !data[STATUS_PROBE_ABORTED])
+          fail($sformatf("STATUS during a core reset reads 0x%08h", data));
+      end
+    join
+    rst_n = 1;
+    core_first_access();
+    read_reg(REG_STATUS, data);
+    if (data[STATUS_CORE_READY] || data[3:1] != 3'b100)
+      fail($sformatf("STATUS right after a core reset reads 0x%08h", data));
+    expect_error(1, REG_PROBE_INDEX, HSIZE_WORD, 32'h1, "flow read while the core initializes");
+    check_config_regs();
+
+    // The configuration is sent again, so the first parameter set carries it
+    wait_started();
+    wait_stamp(at(1, 560));
+    check_epoch_regs();
+    check_counters_live();
+    probe_flow(1, index_of(source[1].pool[0]), "after a core reset");
+    wait_stamp(at(2, 560));
+    check_epoch_regs();
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // AHB reset alone in mid-traffic, with a flow result still on its way
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+
+    power_on();
+    configure(1, 9, 16 << 16);
+    pool_traffic(0, 3, 64, 60);
+    wait_stamp(at(1, 650));
+    check_epoch_regs();
+
+    start_probe(1, index_of(source[1].pool[1]));
+    wait_hclk(1);
+    off_edge_delay();
+    hresetn = 0;
+    ahb_side_reset();
+    fork
+      hold_ahb_reset();
+      begin
+        bit error;
+        ahb.write(REG_CAPACITY, 32'h5555, error);
+      end
+    join
+    hresetn = 1;
+    ahb_first_access();
+    check_config_regs();
+    wait_hclk(40);
+    check_status(1);
+    expect_reg(REG_PROBE_DATA_LO, 32'h0, "PROBE_DATA_LO after an AHB reset");
+    expect_reg(REG_PROBE_DATA_HI, 32'h0, "PROBE_DATA_HI after an AHB reset");
+
+    // The old result must not complete a read
+    wait_clk(100);
+    check_status(1);
+    expect_reg(REG_PROBE_DATA_LO, 32'h0, "PROBE_DATA_LO after a dropped result");
+    probe_flow(2, index_of(source[2].pool[2]), "after an AHB reset");
+
+    // Traffic runs on, and the register defaults apply from the next parameter set
+    drop_rules.push_back('{-1, at(2, 512), at(3, 0), 1'b0});
+    wait_stamp(at(2, 560));
+    check_epoch_regs();
+    check_counters_live();
+    wait_stamp(at(2, 800));
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // Both resets together from a random start, then a reset in each cycle of a crossing. A
+  // four-phase transfer takes about six edges of each clock (16 ns), so 24 clk cycles cover it.
+  localparam int unsigned RESET_OFFSETS = 24;
+
+  task automatic test_reset_both();
+    int unsigned kind;
+    bit config_transfer;
+    int port;
+    logic [11:0] index;
+    bit core_involved;
+
+    power_on();
+    configure(1, 10, 16 << 16);
+    pool_traffic(0, 3, 64, 50);
+    wait_stamp(at(1, 560));
+    check_epoch_regs();
+
+    off_edge_delay();
+    pulse_both_resets();
+    check_config_regs();
+    configure(1, 11, 12 << 16);
+    wait_started();
+
+    for (int unsigned step = 0; step < 6 * RESET_OFFSETS; step++) begin
+      int unsigned delay = step % RESET_OFFSETS;
+      kind = (step / RESET_OFFSETS) % 3;
+      config_transfer = step < 3 * RESET_OFFSETS;
+      core_involved = kind != 1;
+
+      // Keep the crossings away from the configuration latch at offset 128
+      if (started && (now % EPOCH_CYCLES < 200 || now % EPOCH_CYCLES > 900))
+        wait_stamp((now / EPOCH_CYCLES + ((now % EPOCH_CYCLES > 900) ? 1 : 0)) * EPOCH_CYCLES + 200);
+
+      port = $urandom_range(PORTS - 1);
+      index = 12'($urandom());
+      if (config_transfer)
+        configure($urandom_range(1), $urandom_range(18, 8), $urandom_range(64 << 16));
+      else if (started) begin
+        source[port].excluded[index] = 1;
+        wait_clk(64);
+        start_probe(port, index);
+      end
+      wait_clk(delay);
+      off_edge_delay();
+      probe_expect_known = config_transfer || kind != 0;
+      case (kind)
+        0: pulse_core_reset();
+        1: pulse_ahb_reset();
+        default: pulse_both_resets();
+      endcase
+      check_config_regs();
+      if (core_involved)
+        wait_started();
+      wait_hclk(40);
+      check_status(1);
+
+      // A core reset alone either aborts the open read or comes after its result
+      if (!probe_expect_known) begin
+        logic [31:0] data;
+        read_reg(REG_STATUS, data);
+        if (data[STATUS_PROBE_PENDING] || data[STATUS_PROBE_DONE] == data[STATUS_PROBE_ABORTED])
+          fail($sformatf("STATUS after a core reset during a flow read: 0x%08h", data));
+      end
+      probe_expect_known = 1;
+
+      // The flow-read crossings recover: a new read returns its own entry
+      if (!config_transfer)
+        source[port].excluded.delete(index);
+      probe_flow($urandom_range(PORTS - 1), 12'($urandom()), $sformatf("after reset %0d", delay));
+    end
+
+    if (now % EPOCH_CYCLES < 200)
+      wait_stamp((now / EPOCH_CYCLES) * EPOCH_CYCLES + 200);
+    configure(1, 9, 10 << 16);
+    wait_stamp((now / EPOCH_CYCLES + 2) * EPOCH_CYCLES + 560);
+    check_epoch_regs();
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "same_flow": test_same_flow();
+      "shared_index": test_shared_index();
+      "waterfill": test_waterfill();
+      "fair_switch": test_fair_switch();
+      "config": test_config();
+      "probe": test_probe();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Test selection and watchdog
+  int unsigned watchdog_ns = 200000;
+
+  initial begin
+    int unsigned seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    run_test(test_name);
+    drain();
+    finish_bench();
+  end
+
+  initial begin
+    #1;
+    #(real'(watchdog_ns) - 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    finish_bench();
+  end
+
+endmodule
