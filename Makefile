@@ -8,23 +8,29 @@ export PLATFORM_DIR THREADS
 
 RTL_PACKAGES := rtl/fre_pkg.sv $(filter-out rtl/fre_pkg.sv,$(shell grep -l '^package' rtl/*.sv))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
-SLICE_RTL ?= $(RTL_FILES)
+# The slice reads only its own sources, so work on the top's RTL leaves its stages alone
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fre_slice.json"))["files"]))')
 TOP_RTL ?= $(RTL_FILES)
 
 SLICE ?= build/fre_slice
 TOP ?= build/fre_top
+
+# Equivalence targets, where the tool layer has them; they read SLICE and TOP at once
+-include tools/equiv.mk
 
 COMMON_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/report.tcl
 SLICE_SDC := constraints/fre_slice_func.sdc constraints/fre_slice.sdc constraints/fre_slice_drive.sdc
 TOP_SDC := constraints/fre_top_func.sdc constraints/fre_top.sdc constraints/fre_top_drive.sdc
 VIEW_CORNERS := SS FF TT
 
+comma := ,
 stamp = STAMP_SETTINGS="$(TOOL_VERSIONS) threads=$(THREADS)" scripts/stamp.sh
 run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: all slice top synth-slice floorplan-slice place-slice views-slice \
         synth-top floorplan-top place-top check-floorplan check-floorplan-cases \
-        early-slice early-top \
+        early-slice early-top check-slack check-slack-cases \
+        ci ci-steps ci-bench ci-unit ci-flow ci-checks \
         images clean-slice clean-top FORCE
 
 all: slice top
@@ -101,18 +107,69 @@ check-floorplan-cases: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	! python3 scripts/check_floorplan.py slice build/cases/slice_pin_off_edge.def
 	! python3 scripts/check_floorplan.py top build/cases/top_cell_in_keepout.def --lef $(SLICE)/views/fre_slice.lef
 
+# Placed slack of each level, against the misses that signoff/pending lists
+check-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/check_slack.py fre_slice $(SLICE)/3_place_report.txt
+	python3 scripts/check_slack.py fre_top $(TOP)/3_place_report.txt
+
+# A miss must fail the slack check unless a row lists it
+check-slack-cases:
+	@mkdir -p build/cases
+	printf 'worst slack max -50.0\ntns max -400.0\nworst slack min 12.0\n' > build/cases/missed_report.txt
+	: > build/cases/pending_empty
+	printf 'fre_top:slack:setup/func/SS  test row, 50 ps\n' > build/cases/pending_listed
+	! python3 scripts/check_slack.py fre_top build/cases/missed_report.txt --pending build/cases/pending_empty
+	! python3 scripts/check_slack.py fre_top build/cases/no_report.txt --pending build/cases/pending_listed
+	python3 scripts/check_slack.py fre_top build/cases/missed_report.txt --pending build/cases/pending_listed
+
+# A verdict of FAIL or ERROR fails the target, whatever the exit code says
+signoff_run = signoff run $(1) --out $(2) > $(2).log 2>&1; status=$$?; tail -1 $(2).log; \
+  [ $$status -eq 0 ] && ! tail -1 $(2).log | grep -q '^SIGNOFF \(FAIL\|ERROR\)'
+
 early-slice: $(SLICE)/3_place.odb
-	signoff run signoff/fre_slice.toml --early $(SLICE)/3_place.def --out build/signoff_early_slice
+	@mkdir -p build/signoff
+	$(call signoff_run,signoff/fre_slice.toml --early $(SLICE)/3_place.def,build/signoff/early_slice)
 
 early-top: $(TOP)/3_place.odb
-	signoff run signoff/fre_top.toml --early $(TOP)/3_place.def --out build/signoff_early_top
+	@mkdir -p build/signoff
+	$(call signoff_run,signoff/fre_top.toml --early $(TOP)/3_place.def,build/signoff/early_top)
 
-# Pictures of the placed levels, drawn by the open tools
+# Pictures of the placed levels, drawn by the open tools, about 600 pixels high
 images: $(SLICE)/3_place.png $(TOP)/3_place.png
 
+$(SLICE)/3_place.png: IMAGE_RESOLUTION = 0.35
+$(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 %/3_place.png: %/3_place.odb
-	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=0.25 EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
+	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/image.log 2>&1
+
+# Continuous integration
+
+CI_OUT := build/ci
+UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
+UNIT_MAKEFILES := $(sort $(wildcard tests/unit/*/Makefile))
+CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top)
+
+# The mutants join the bench runs once the testbench passes at both levels
+ci-bench:
+	@mkdir -p $(CI_OUT)
+	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench,$(CI_OUT)/top_bench)
+	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench,$(CI_OUT)/slice_bench)
+
+ci-unit:
+	tests/model/run.sh
+	set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
+	set -e; for makefile in $(UNIT_MAKEFILES); do echo "== $$makefile"; $(MAKE) -C $$(dirname $$makefile); done
+
+ci-flow: place-slice views-slice place-top
+
+ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases
+
+ci-steps: ci-bench ci-unit ci-flow ci-checks $(CI_EQUIV)
+
+ci:
+	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory ci-steps || status=$$?; \
+	  echo "ci: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo failed)"; exit $$status
 
 clean-slice:
 	rm -rf $(SLICE)

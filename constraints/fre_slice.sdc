@@ -16,11 +16,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 # Spine budgets
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival clk]
-set_input_delay {*}$spine -max 400 [all_inputs -no_clocks]
-set_input_delay {*}$spine -min 20 [all_inputs -no_clocks]
-
-# scan_en is not registered at the pin: it reaches every scan flop and clock gate of the
-# slice, and the top needs most of the cycle to bring it across the die
-set_input_delay {*}$spine -max 450 [get_ports scan_en]
+set spine_inputs [get_ports {desc_valid desc_data[*] desc_stamp[*] time_stamp[*] par_* probe_valid probe_index[*] slice_id[*] rst_n test_mode scan_in[*] hist_req}]
+set_input_delay {*}$spine -max 400 $spine_inputs
+set_input_delay {*}$spine -min 20 $spine_inputs
 set_output_delay {*}$spine -max 400 [all_outputs]
 set_output_delay {*}$spine -min -30 [all_outputs]
+
+# Scan enable
+# scan_en changes only in test, between shift cycles of 10 ns, so it gets no spine budget. Its
+# tree to every scan flop and clock gate is bounded by half the shift period instead, and it
+# has no hold check because it is static while the clock runs.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]

@@ -2,6 +2,3 @@
 set clk_period 741
 source constraints/fre_slice.sdc
 set_load 6 [all_outputs]
-
-# test_mode is tied low outside test and only bypasses reset synchronizers
-set_case_analysis 0 [get_ports test_mode]

@@ -35,17 +35,13 @@ set_input_delay {*}$bus -min 0 $ahb_inputs
 set_output_delay {*}$bus -max 900 [get_ports {hrdata[*] hreadyout hresp}]
 set_output_delay {*}$bus -min 0 [get_ports {hrdata[*] hreadyout hresp}]
 
-# Core reset and test ports
+# Scan chains
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 45} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-# scan_en is free in the functional mode, so its tree to every scan flop of the die is timed
-# at the core clock; the tester sets it long before the capture edge, so its own share is 50 ps
-set_input_delay {*}$core -max 50 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
 # Scan data only moves in shift, at 100 MHz, so the tester side keeps a nominal 100 ps here
 set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
@@ -59,11 +55,20 @@ set_input_delay {*}$bus -min 0 [get_ports {scan_in[45]}]
 set_output_delay {*}$bus -max 100 [get_ports {scan_out[45]}]
 set_output_delay {*}$bus -min 0 [get_ports {scan_out[45]}]
 
+# Test pins
+# scan_en and test_mode change only in test, between shift cycles of 10 ns, and are static
+# while the clocks run. Each is bounded by half the shift period from its pin to every scan
+# flop, clock gate and reset bypass of the die, slices included, and has no hold check.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+set_false_path -hold -from [get_ports {scan_en test_mode}]
+
+# Raw resets
 # Both raw resets assert asynchronously and are released through synchronizers, so they get
 # no port delay, only a bound of one core period on their wiring, and no hold check
 set_max_delay 741 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# Crossings
 # clk and hclk are asynchronous. Every crossing is a four-phase handshake with held data
 # behind a two-flop synchronizer, so a bound of one core period keeps the data ahead of
 # the synchronized request, and hold is meaningless across the two clocks

@@ -11,8 +11,7 @@ and the water-filling unit east of it.
 
 The layout scripts are in ``flow/slice`` and ``flow/top``. They derive every size below from
 the synthesized netlist and the slice abstract, so the numbers follow the RTL until it is
-frozen. The figures quoted here come from the run records Slice placement and Top placement
-(run 3).
+frozen. The figures quoted here come from the run record Placement with bounded test pins.
 
 Slice
 -----
@@ -27,13 +26,13 @@ placed on round numbers land on tracks. For the latest netlist:
 
 .. code-block:: text
 
-   area    = 6,843 um2 of cells + 16 x 16.72 x 42.0 um2 of SRAM = 18,079 um2
-   core    = 18,079 / 0.62 = 29,160 um2
-   width   = sqrt(29,160 / 1.5) = 139.4 um, rounded to 139.536 um
+   area    = 6,911 um2 of cells + 16 x 16.72 x 42.0 um2 of SRAM = 18,147 um2
+   core    = 18,147 / 0.62 = 29,269 um2
+   width   = sqrt(29,269 / 1.5) = 139.7 um, rounded to 139.536 um
    height  = 1.5 x 139.536 = 209.3 um, rounded to 209.52 um
 
 The plan expected about 147 x 220 um from an estimate of 72,000 cells. The RTL synthesizes to
-about 41,000 cells, so the outline is smaller, and it will grow again if the RTL does.
+about 42,000 cells, so the outline is smaller, and it will grow again if the RTL does.
 
 SRAM columns
 ~~~~~~~~~~~~
@@ -103,6 +102,18 @@ The slice uses M1 to M6 for signals and supply. Its grid has the cell rails on M
 straps every 5.4 um, and M6 straps every 5.4 um, which are the slice's supply pins. The SRAM
 supply is a set of M4 bars across each macro, which the M5 straps cross with vias, since the
 macro blocks only M1 to M4. The top joins the M6 pins from M7.
+
+Placement
+~~~~~~~~~
+
+.. figure:: ../runs/fre_slice_place.png
+   :width: 45%
+
+   The placed slice in R0, spine edge on the left, from the run Placement with bounded test
+   pins. Colour is cell density in bins of 4 um, and the SRAMs are the dark red columns.
+
+The pipeline region next to the pins and the middle band are full, and each inner channel holds
+its banks' read and write logic. Parts of the outer channels stay empty.
 
 Top
 ---
@@ -189,6 +200,15 @@ the supply pins on M9. Over each slice the M7 straps meet the slice's M6 pins. T
 between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 one of
 0.114 um, because the default arrays break the kit's cut spacing there.
 
+Placement
+~~~~~~~~~
+
+.. figure:: ../runs/fre_top_place.png
+   :width: 60%
+
+   The placed top, from the run Placement with bounded test pins. The four slices are the
+   large blocks, and the grey boxes in the south strip are the AHB and water-filling fences.
+
 Port budgets
 ------------
 
@@ -217,28 +237,52 @@ the spine in every copy, north or south, mirrored or not.
    * - All but ``clk`` and ``scan_en``
      - max 400, min 20
      - max 400, min -30
-     - the split above; the top's earliest change is a clock-to-output of 20 ps, and its flop
+     - the split above. The top's earliest change is a clock-to-output of 20 ps, and its flop
        needs 30 ps of hold after the edge
    * - ``scan_en``
-     - max 450, min 20
+     - none
      -
-     - not registered; the slice keeps 269 ps for its tree to 12,000 scan flops and clock gates,
-       and the top 400 ps to bring it across the die
-
-Neither split of ``scan_en`` closes both levels yet at placement: with 350 ps the top missed by
-51 ps, and with 450 ps the slice misses by 50 ps at its histogram's scan flops. The clock trees
-and a better buffer tree across the top decide where it ends.
+     - bounded by ``set_max_delay`` alone (see Test pins below)
 
 The top's own ports take the specification's delays (descriptors 300 ps, decisions 370 ps,
-AHB-Lite 900 ps). ``scan_en`` and ``test_mode`` get 50 ps and the scan data 100 ps, because they
-only move in shift, at 100 MHz. The two raw resets get no port delay at all: they assert
-asynchronously, so only a bound of one core period on their wiring is kept, with no hold check.
+AHB-Lite 900 ps). The scan data gets 100 ps on the clock of its chain, because it only moves in
+shift. The two raw resets get no port delay at all. They assert asynchronously, so only a bound
+of one core period on their wiring is kept (``set_max_delay 741 -ignore_clock_latency``), with
+``set_false_path -hold``.
 
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` at both levels, the buffer that drives long wires in
 the spine. A slice output sees 6 fF (about 25 um of M4 at 0.19 fF/um to the spine flop, plus its
 pin), and a top output 10 fF (about 50 um to the neighbouring block's input buffer). The slice's
 timing views are written without the driving cell, since it would be counted into every clock
 arc of the view.
+
+Test pins
+~~~~~~~~~
+
+``scan_en`` reaches every scan flop and clock gate, about 12,400 pins in a slice and 5,650 in
+the top, and it is not registered anywhere. No split of the core cycle between the levels closed
+it: with 350 ps for the slice the top missed by 51 ps, and with 450 ps the slice missed by 50 ps,
+and the misses also stopped the repair of the real paths (run record Placement with bounded test
+pins). It needs no such budget, because ``scan_en`` only changes in test, between shift cycles of
+10 ns, and stays put while the clock runs. We therefore bound it as a static input:
+
+.. code-block:: text
+
+   set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]   (half the shift period)
+   set_false_path -hold -from [get_ports scan_en]
+
+Half the shift period leaves the other half to the tester's own timing and the capture edge.
+The bound stands at both levels. The top's path ends at a slice pin whose setup, in the slice
+view, already contains the tree inside the slice, so the top's 5 ns covers the whole way from
+the die edge to the last scan flop. ``test_mode`` at the top, which selects the reset bypass of
+each synchronizer, is bounded the same way. In the slice it reads nothing, so there it keeps the
+ordinary spine budget.
+
+Both pins are left free in the functional constraints, which the flow also uses, so the clock
+gates pass clock edges and the shift paths behind them are timed and repaired for hold. Only the
+shift-mode constraints hold both pins at 1 by case analysis. With ``test_mode`` free, the bound
+of one core period on ``rst_n`` also covers its way through the bypass to every register of the
+top's core.
 
 Clocking
 --------

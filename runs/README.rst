@@ -20,6 +20,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - Overflow
      - DRC
      - Area (um2)
+     - Flow time
    * - `slice_first_synthesis <slice_first_synthesis.rst>`_
      - fre_slice
      - synthesis
@@ -30,6 +31,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - n/a
      - n/a
      - 16,905
+     - not kept
    * - `top_first_synthesis <top_first_synthesis.rst>`_
      - fre_top
      - synthesis
@@ -40,6 +42,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - n/a
      - n/a
      - 2,672
+     - not kept
    * - `slice_place <slice_place.rst>`_
      - fre_slice
      - placement
@@ -50,6 +53,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - 0.099
      - not run
      - 27,924 (core), 66.4% used
+     - not kept
    * - `top_place <top_place.rst>`_ run 1
      - fre_top
      - placement
@@ -60,6 +64,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - 0.099
      - not run
      - 148,142 (die)
+     - not kept
    * - `top_place <top_place.rst>`_ run 2
      - fre_top
      - placement
@@ -70,6 +75,7 @@ overflow means the placer's density overflow and no DRC count exists.
      - 0.099
      - not run
      - 149,920 (die)
+     - not kept
    * - `top_place <top_place.rst>`_ run 3
      - fre_top
      - placement
@@ -80,8 +86,8 @@ overflow means the placer's density overflow and no DRC count exists.
      - 0.099
      - not run
      - 149,920 (die)
-
-   * - `latest <latest.rst>`_
+     - not kept
+   * - `lane22_scan_budget <lane22_scan_budget.rst>`_
      - fre_slice
      - placement
      - 50,846
@@ -90,8 +96,9 @@ overflow means the placer's density overflow and no DRC count exists.
      - +30.5
      - 0.099
      - not run
-     - 29,236 (core)
-   * - `latest <latest.rst>`_
+     - 29,236 (core), 67.1% used
+     - not kept
+   * - `lane22_scan_budget <lane22_scan_budget.rst>`_
      - fre_top
      - placement
      - 25,206
@@ -100,8 +107,54 @@ overflow means the placer's density overflow and no DRC count exists.
      - +39.9
      - 0.099
      - not run
-     - 155,986 (die)
+     - 155,986 (die), 77.2% used
+     - not kept
+   * - `bounded_test_pins <bounded_test_pins.rst>`_
+     - fre_slice
+     - placement
+     - 49,770
+     - +30.7
+     - 0
+     - +32.1
+     - 0.100
+     - not run
+     - 29,236 (core), 67.0% used
+     - 46 s
+   * - `bounded_test_pins <bounded_test_pins.rst>`_
+     - fre_top
+     - placement
+     - 25,256
+     - +5.9
+     - 0
+     - +33.9
+     - 0.100
+     - not run
+     - 155,986 (die), 77.2% used
+     - 15 s
+   * - `bounded_test_pins <bounded_test_pins.rst>`_, water-filling in progress
+     - fre_top
+     - placement
+     - 25,568
+     - +4.2
+     - 0
+     - +30.1
+     - 0.097
+     - not run
+     - 155,986 (die), 77.3% used
+     - 15 s
+   * - `bounded_test_pins <bounded_test_pins.rst>`_, water-filling in progress, later copy
+     - fre_top
+     - placement
+     - 25,728
+     - +3.6
+     - 0
+     - +37.9
+     - 0.099
+     - not run
+     - 155,986 (die), 77.3% used
+     - 15 s
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
-The area of a synthesis row is that of the cells and SRAMs, which sets the slice outline.
+The area of a synthesis row is that of the cells and SRAMs, which sets the slice outline. The
+flow time runs from synthesis through placement (and the slice views) on 8 threads.

@@ -18,12 +18,8 @@ sdc = ["constraints/fre_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/fre_slice_shift.sdc"]
 
-# The slice's own port budgets against the spine (Floorplan and clocking, Port budgets)
-[[timing.port]]
-name = ["scan_en"]
-input_ns = [0.020, 0.450]
-driver = "BUFx4_ASAP7_75t_R"
-
+# The slice's own port budgets against the spine (Floorplan and clocking, Port budgets).
+# scan_en has none: the SDC bounds it by half the shift period.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.020, 0.400]
@@ -31,8 +27,13 @@ output_ns = [-0.030, 0.400]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
 
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+reason = "test pin, held constant by the tester outside scan shift and tied low in the system; the SDC bounds it as an asynchronous input"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, ten chains on clk from scan_in to scan_out"

@@ -24,7 +24,8 @@ sdc = ["constraints/fre_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/fre_top_shift.sdc"]
 
-# Test ports, and every port in the shift mode (Floorplan and clocking, Port budgets)
+# Scan data, and every port in the shift mode (Floorplan and clocking, Port budgets).
+# scan_en and test_mode have no port delay: the SDC bounds them by half the shift period.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.050]
@@ -45,6 +46,22 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives the resets directly"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_core.u_config.ack", "u_ahb.u_core.u_request.ack", "u_ahb.u_core.u_result.req", "u_ahb.u_core.u_status.req", "u_ahb.u_regs.u_config.req", "u_ahb.u_regs.u_status.ack", "u_timestamp.core_ready"]
+reason = "request and acknowledge of the four-phase crossings, and core ready, each into a two-flop fre_sync of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_regs.u_request.req", "u_ahb.u_regs.u_result.ack"]
+gated_by = ["u_ahb.u_core.ahb_ready"]
+reason = "flow-read request and result acknowledge into a two-flop fre_sync of clk, held in reset with the AHB side through ahb_ready"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_core.u_status.held", "u_ahb.u_core.u_result.held", "u_ahb.u_regs.u_request.held", "u_ahb.u_regs.u_config.held"]
+reason = "held images, stable from the request until the acknowledge falls, and captured only while the synchronized request is high"
+
+[[crossing]]
 scheme = "static"
 from = ["scan_en", "test_mode"]
 reason = "test pins, held constant by the tester outside scan shift and tied low in the system"
@@ -53,4 +70,4 @@ reason = "test pins, held constant by the tester outside scan shift and tied low
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, five chains on clk (ports 40 to 44) and one on hclk (port 45); the slices' chains join ports 0 to 39"

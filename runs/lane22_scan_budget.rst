@@ -1,10 +1,11 @@
-Latest placement of both levels
-===============================
+22-cycle lane with a spine budget for scan_en
+=============================================
 
-This is the last run of the session, on the RTL as it stood then (41,021 cells and 12,212
-registers in the slice, 16,401 cells in the top), with synthesis at high effort and the slice's
-``scan_en`` budget raised from 350 to 450 ps. Both levels are placed and pass the floorplan check.
-The early sign-off verdicts on these DEFs are given at the end.
+This run is on the RTL with the 22-cycle lane (41,021 cells and 12,212 registers in the slice,
+16,401 cells in the top), with synthesis at high effort and the slice's ``scan_en`` budget raised
+from 350 to 450 ps. Both levels are placed and pass the floorplan check. The early sign-off
+verdicts on these DEFs are given at the end. The record Placement with bounded test pins shows
+that most of the misses below came from the ``scan_en`` budget, not from the RTL.
 
 .. code-block:: text
 
