@@ -142,19 +142,29 @@ Water-filling
 The water-filling unit (``fre_waterfill``) merges the four streams, shifts them
 into a 32-entry table, scans the table from bin 0 and divides once.
 
-The merge adds the slices in two pairs and then the pairs, with one register
-after each add. A merged entry holds ``N(b)`` in 31 bits and ``S(b)`` clamped at
-2^25 - 1. The clamp changes no result: once a bin's sum reaches it,
-``Sbelow`` of every later bin is at least C, and the scan stops there with rule
-4 or earlier. The flow count ``Nge(0)`` is summed while the table fills. The
-table is a shift register on a gated clock, whose enable includes the reset,
-and its head is always the bin under test.
+The merge first registers the four streams, because they come from slice stages
+at both ends of the spine, and then adds the slices in two pairs and the pairs,
+with one register after each add. A merged entry holds ``N(b)`` in 31 bits and
+``S(b)`` clamped at 2^25 - 1. The clamp changes no result: once a bin's sum
+reaches it, ``Sbelow`` of every later bin is at least C, and the scan stops
+there with rule 4 or earlier. The flow count ``Nge(0)`` is summed in a register
+of its own while the table fills. The table is a shift register on a gated
+clock, whose enable includes the reset, and its head is always the bin under
+test.
 
-Each bin takes four cycles. The scan keeps ``Sbelow`` (26 bits, always below
-C + 2^25) and ``Nge`` (36 bits). The product ``Nge x hi(k)`` needs no
-multiplier because ``hi(k)`` is 2^p or 3 x 2^(p - 1) for k below 31 and
-2^24 - 1 for k = 31, so it is the sum or difference of two shifted copies of
-``Nge``.
+The scan keeps ``room`` = C - ``Sbelow`` (26 bits, signed) in place of
+``Sbelow``, and ``Nge`` (36 bits). ``Sbelow >= C`` is then just ``room <= 0``,
+and ``room`` never falls to -2^25 because the scan stops at the first bin where
+it is 0 or less. The product ``Nge x hi(k)`` needs no multiplier, because
+``hi(k)`` is 2^p or 3 x 2^(p - 1) for k below 31 and 2^24 - 1 for k = 31. It is
+the sum or difference of a high copy ``Nge << p`` and a low copy, which is the
+high copy shifted right once, or ``Nge`` itself in bin 31. The stop test
+``Nge x hi(k) >= room x 2^16`` is the carry out of high copy, low copy (or its
+complement in bin 31) and the complement of ``room x 2^16``, added with the
+constants in carry-save form. A high copy of 2^42 or more always stops the
+scan, so it is flagged from a mask of ``Nge`` instead of being kept in full.
+
+Each bin takes four cycles.
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +172,28 @@ multiplier because ``hi(k)`` is 2^p or 3 x 2^(p - 1) for k below 31 and
    * - Cycle of bin k
      - Work
    * - Terms
-     - both shifted copies, held at 42 bits with an overflow flag, and
-       C - ``Sbelow`` and ``Sbelow`` >= C
-   * - Product
-     - sum or difference of the copies, flagged when it reaches 2^41
+     - high copy (44 bits) from one shifter, its overflow flag, ``room <= 0``
+       and ``Nge = 0``
+   * - Sum
+     - carry-save sum of the three operands
    * - Compare
-     - stop when the product is flagged, ``Sbelow`` >= C, or the product
-       reaches (C - ``Sbelow``) x 2^16
+     - stop when the high copy overflows, ``room <= 0``, or the carry shows
+       that the product reaches ``room x 2^16``
    * - Decide
-     - stop: apply the rules, or start the divider; otherwise add ``S(k)`` to
-       ``Sbelow``, subtract ``N(k)`` from ``Nge`` and shift the table
+     - stop: apply the rules, or request the divider; otherwise subtract
+       ``S(k)`` from ``room`` and ``N(k)`` from ``Nge`` and shift the table
 
-The divider (``fre_divider``) is a restoring divider of
-(C - ``Sbelow``) x 2^16 (41 bits) by ``Nge`` (36 bits). Its first cycle
-compares the numerator's top 17 bits with ``Nge``, which shows at once whether
-the quotient reaches 2^24, and then it takes one quotient bit a cycle for 24
-cycles.
+For example, with four flows of 32 B/cycle in bin 26 and C = 64, ``room`` stays
+at 64 and ``Nge`` at 4 flows up to bin 23, whose upper edge is 16 B/cycle. There
+4 x 16 reaches 64 and the scan stops, and the divider gives 64 / 4 = 16.0.
+
+The divider (``fre_divider``) is a non-restoring divider of
+``room`` x 2^16 (41 bits) by ``Nge`` (36 bits). Its start is registered from
+the Decide cycle, and it loads both operands, so the scan need not hold them.
+It then takes 25 steps of one bit each. The first step gives the bit above the
+quotient width, and a 1 there ends the division at once with the all-ones rate.
+Each step forms both the sum and the difference with the divisor, and the sign
+of the remainder picks one.
 
 With F the cycle of the first beat at the unit's input, the schedule is:
 
@@ -186,22 +202,32 @@ With F the cycle of the first beat at the unit's input, the schedule is:
 
    * - Cycle
      - Event
-   * - F + 2 to F + 33
+   * - F + 3 to F + 34
      - merged beats of bins 0 to 31 shift into the table
-   * - F + 34 + 4k to F + 37 + 4k
-     - terms, product, compare and decide of bin k
-   * - F + 161
+   * - F + 35
+     - ``Nge(0)``, ``room`` = C and the capacity-zero flag are loaded
+   * - F + 36 + 4k to F + 39 + 4k
+     - terms, sum, compare and decide of bin k
+   * - F + 163
      - decide of bin 31, the latest stop
-   * - F + 162 to F + 185
+   * - F + 164
+     - divider start (registered)
+   * - F + 165 to F + 189
      - division steps
-   * - F + 187
+   * - F + 191
      - fair rate held for the launch
 
-So the unit needs at most 187 cycles after its first beat, and F + 187 must not
-exceed 384, which bounds the slice's histogram delay Ls at 67 cycles. An
+So the unit needs at most 191 cycles after its first beat, and F + 191 must not
+exceed 384, which bounds the slice's histogram delay Ls at 63 cycles. An
 assertion in ``fre_top`` checks at each launch that the unit is idle. With the
-stand-in slice of the unit test (Ls = 2) the table is full at offset 165 and the
-latest result is ready at offset 319.
+stand-in slice of the unit test (Ls = 2) the table is full at offset 166 and the
+latest result is ready at offset 323.
+
+Every stage of the scan, the merge and the divider holds a single operation
+(one shifter, one carry-save row, one carry chain or one adder), to leave 80 ps
+of the 741 ps period for the wires of the layout. We check this with a
+synthesis of the top at a 661 ps clock, which meets every ``clk`` path by the
+synthesis estimate of the layout.
 
 Counters and flow reads
 -----------------------

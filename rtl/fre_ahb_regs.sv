@@ -82,10 +82,15 @@ module fre_ahb_regs
                       || (hsize != 3'b010)
                       || (hwrite && !WRITABLE_WORDS[word]);
 
+  // Everything that decides the response apart from hwdata is registered in
+  // the address phase, so that hwdata reaches hresp and hreadyout only through
+  // the window-exponent range check and one OR
   logic       data_phase;
   logic       data_write;
   logic [4:0] data_word;
   logic       data_error;
+  logic       control_check;
+  logic       probe_check;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
@@ -93,12 +98,16 @@ module fre_ahb_regs
       data_write <= 1'b0;
       data_word <= 5'd0;
       data_error <= 1'b0;
+      control_check <= 1'b0;
+      probe_check <= 1'b0;
     end else begin
       data_phase <= accept;
+      data_error <= accept && address_error;
+      control_check <= accept && hwrite && (word == WORD_CONTROL);
+      probe_check <= accept && hwrite && (word == WORD_PROBE_INDEX);
       if (accept) begin
         data_write <= hwrite;
         data_word <= word;
-        data_error <= address_error;
       end
     end
   end
@@ -108,6 +117,7 @@ module fre_ahb_regs
   logic                write_control;
   logic                write_capacity;
   logic                write_probe;
+  logic                refused;
   logic [KSHIFT_W-1:0] new_shift;
   logic                shift_illegal;
   logic                error_first;
@@ -118,14 +128,14 @@ module fre_ahb_regs
   assign write_capacity = data_write && (data_word == WORD_CAPACITY);
   assign write_probe = data_write && (data_word == WORD_PROBE_INDEX);
 
-  // hwdata reaches hresp and hreadyout within the cycle, because the window
-  // exponent is checked in the data phase of a zero-wait slave
+  // core_ready and probe_pending count as they stand in the data phase. Both
+  // are flops, so this term settles long before hwdata arrives.
+  assign refused = data_error || (probe_check && (!core_ready || probe_pending));
+
   assign new_shift = hwdata[12:8];
   assign shift_illegal = (new_shift < KSHIFT_W'(KSHIFT_MIN)) || (new_shift > KSHIFT_W'(KSHIFT_MAX));
 
-  assign error_first = data_phase && (data_error
-                                   || (write_control && shift_illegal)
-                                   || (write_probe && (!core_ready || probe_pending)));
+  assign error_first = refused || (control_check && shift_illegal);
   assign commit = data_phase && !error_first;
 
   always_ff @(posedge hclk) begin

@@ -1,7 +1,8 @@
-// Restoring divider, one quotient bit per cycle, quotient saturated at all ones.
-// The first cycle compares the numerator's bits above the quotient width with
-// the divisor, which tells at once whether the quotient fits. The divisor must
-// be held from start until done.
+// Non-restoring divider, one quotient bit per cycle, quotient saturated at all
+// ones. The operands are loaded at start, so the caller need not hold them.
+// It runs QUO_W + 1 steps that add or subtract the divisor by the sign of the
+// remainder. The first step gives the bit above the quotient width, and a 1
+// there ends the division with all ones.
 module fre_divider #(
   parameter int NUM_W = 41,
   parameter int DEN_W = 36,
@@ -18,58 +19,68 @@ module fre_divider #(
   output logic [QUO_W-1:0] quotient
 );
 
-  localparam int COUNT_W = $clog2(QUO_W + 1);
-  localparam int HIGH_W = NUM_W - QUO_W;
+  localparam int COUNT_W = $clog2(QUO_W + 2);
+  localparam int REM_W = DEN_W + 2;
 
+  logic               first_step;
   logic               running;
-  logic [DEN_W-1:0]   remainder;
-  logic [QUO_W-1:0]   dividend_low;
+  logic [DEN_W-1:0]   divisor;
+  logic [REM_W-1:0]   remainder;
+  logic [QUO_W:0]     dividend_low;
   logic [COUNT_W-1:0] steps_left;
-  logic [HIGH_W-1:0]  dividend_high;
-  logic [DEN_W:0]     shifted;
-  logic [DEN_W+1:0]   trial;
+
+  // A negative remainder adds the divisor back in the next step, so no
+  // restoring mux is needed. Both sums are formed and the sign only picks one
+  // at the end, to keep its fanout off the adders.
+  logic               negative;
+  logic [REM_W-1:0]   shifted;
+  logic [REM_W-1:0]   added;
+  logic [REM_W-1:0]   subtracted;
+  logic [REM_W-1:0]   result;
   logic               bit_set;
 
-  assign dividend_high = numerator[NUM_W-1:QUO_W];
-  assign shifted = {remainder, dividend_low[QUO_W-1]};
-  assign trial = {1'b0, shifted} - {2'b00, denominator};
-  assign bit_set = !trial[DEN_W+1];
+  assign negative = remainder[REM_W-1];
+  assign shifted = {remainder[REM_W-2:0], dividend_low[QUO_W]};
+  assign added = shifted + REM_W'(divisor);
+  assign subtracted = shifted - REM_W'(divisor);
+  assign result = negative ? added : subtracted;
+  assign bit_set = !result[REM_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      first_step <= 1'b0;
       running <= 1'b0;
       done <= 1'b0;
       quotient <= '0;
+      divisor <= '0;
       remainder <= '0;
       dividend_low <= '0;
       steps_left <= '0;
     end else begin
       done <= 1'b0;
       if (start) begin
+        first_step <= 1'b1;
+        running <= 1'b1;
         quotient <= '0;
-        dividend_low <= numerator[QUO_W-1:0];
-        steps_left <= COUNT_W'(QUO_W);
-        if (DEN_W'(dividend_high) >= denominator) begin
+        divisor <= denominator;
+        remainder <= REM_W'(numerator[NUM_W-1:QUO_W+1]);
+        dividend_low <= numerator[QUO_W:0];
+        steps_left <= COUNT_W'(QUO_W + 1);
+      end else if (running) begin
+        first_step <= 1'b0;
+        remainder <= result;
+        dividend_low <= {dividend_low[QUO_W-1:0], 1'b0};
+        steps_left <= steps_left - 1'b1;
+        if (first_step && bit_set) begin
           quotient <= '1;
           running <= 1'b0;
           done <= 1'b1;
-          remainder <= '0;
         end else begin
-          running <= 1'b1;
-          remainder <= DEN_W'(dividend_high);
-        end
-      end else if (running) begin
-        if (bit_set) begin
-          remainder <= trial[DEN_W-1:0];
-        end else begin
-          remainder <= shifted[DEN_W-1:0];
-        end
-        quotient <= {quotient[QUO_W-2:0], bit_set};
-        dividend_low <= {dividend_low[QUO_W-2:0], 1'b0};
-        steps_left <= steps_left - 1'b1;
-        if (steps_left == COUNT_W'(1)) begin
-          running <= 1'b0;
-          done <= 1'b1;
+          quotient <= {quotient[QUO_W-2:0], bit_set};
+          if (steps_left == COUNT_W'(1)) begin
+            running <= 1'b0;
+            done <= 1'b1;
+          end
         end
       end
     end

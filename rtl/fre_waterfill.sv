@@ -1,9 +1,9 @@
 // Water-filling unit. On each request the merged histogram is shifted into a
 // 32-entry table, bin 0 first, while the flow count is summed. The scan then
-// takes one bin every four cycles from the table head (terms, product,
-// compare, decide), keeping the rate sum below the bin and the flow count at
-// or above it, and stops at the first bin that fills the capacity. The fair
-// rate follows the rules in order, dividing once when the bin leaves room.
+// takes one bin every four cycles from the table head (shift, carry-save sum,
+// carry, decide), keeping the capacity left below the bin and the flow count at or
+// above it, and stops at the first bin that fills the capacity. The fair rate
+// follows the rules in order, dividing once when the bin leaves room.
 module fre_waterfill
   import fre_pkg::*;
 (
@@ -24,16 +24,18 @@ module fre_waterfill
 
   localparam int N_W = COUNT_W + 2;
   localparam int NGE_W = N_W + 5;
-  localparam int SBELOW_W = CAP_W + 1;
+  localparam int ROOM_W = CAP_W + 1;
   localparam int TERM_W = 42;
+  localparam int OPERAND_W = TERM_W + 2;
   localparam int NUM_W = CAP_W + 16;
   localparam int ENTRY_W = N_W + CAP_W;
 
   typedef enum logic [2:0] {
     IDLE,
     MERGE,
+    LOAD,
     TERMS,
-    PRODUCT,
+    SUM,
     COMPARE,
     DECIDE,
     DIVIDE
@@ -101,52 +103,104 @@ module fre_waterfill
 
   assign {head_count, head_sum} = table_entry[BINS-1];
 
-  // Scan terms: Nge(k) x hi(k) as two shifted copies of Nge. For k below 31,
-  // hi(k) = lo(k + 1) is 2^p or 3 x 2^(p - 1), and hi(31) = 2^24 - 1. A copy
-  // that does not fit in 42 bits makes the product larger than any C x 2^16.
-  // The shifts of bin k are registered with k, off the path into the shifter.
-  logic [4:0]            bin;
-  logic [NGE_W-1:0]      flows_above;
-  logic [SBELOW_W-1:0]   sum_below;
-  logic [4:0]            high_shift;
-  logic [4:0]            low_shift;
-  logic                  low_used;
-  logic                  last_bin;
-  logic [4:0]            next_bin;
-  logic [4:0]            next_edge_bin;
-  logic [4:0]            next_high_shift;
-  logic [NGE_W+23:0]     term_high_wide;
-  logic [NGE_W+23:0]     term_low_wide;
-  logic [TERM_W-1:0]     term_high;
-  logic [TERM_W-1:0]     term_low;
-  logic                  term_over;
-  logic                  term_subtract;
-  logic [CAP_W-1:0]      room;
-  logic                  below_full;
+  // Local copy of the capacity
+  // It is loaded every cycle. The epoch scheduler changes it only in the cycle
+  // after start, and the scan takes it at the end of the merge.
+  logic [CAP_W-1:0] capacity_held;
+
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      capacity_held <= '0;
+    end else begin
+      capacity_held <= capacity;
+    end
+  end
+
+  // Bin edges
+  // Nge(k) x hi(k) is the sum of two shifted copies of Nge, because hi(k) =
+  // lo(k + 1) is 2^p or 3 x 2^(p - 1) for k below 31, and hi(31) = 2^24 - 1 is
+  // a difference. The low copy is the high copy shifted right once, or Nge
+  // itself in bin 31, so only the high copy needs a shifter. Its shift and
+  // overflow mask for bin k are registered when the scan moves to k.
+  logic [4:0]       bin;
+  logic [4:0]       next_bin;
+  logic [4:0]       next_edge_bin;
+  logic [4:0]       next_high_shift;
+  logic [4:0]       high_shift;
+  logic             low_used;
+  logic             last_bin;
+  logic [NGE_W-1:0] high_mask;
 
   assign next_bin = start ? 5'd0 : bin + 5'd1;
   assign next_edge_bin = next_bin + 5'd1;
   assign next_high_shift = 5'd8 + {1'b0, next_edge_bin[4:1]};
 
-  assign term_high_wide = (NGE_W+24)'(flows_above) << high_shift;
-  assign term_low_wide = low_used ? (NGE_W+24)'(flows_above) << low_shift : '0;
+  // Bits of Nge that carry the high copy to 2^42 or more
+  function automatic logic [NGE_W-1:0] overflow_mask(input logic [4:0] shift);
+    return {NGE_W{1'b1}} << (TERM_W - int'(shift));
+  endfunction
 
-  // Product and compare
-  logic [TERM_W:0]  product;
-  logic [40:0]      product_low;
-  logic             product_big;
-  logic             stop;
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      high_shift <= 5'd8;
+      low_used <= 1'b1;
+      last_bin <= 1'b0;
+      high_mask <= overflow_mask(5'd8);
+    end else if (start || advance) begin
+      if (next_bin == 5'd31) begin
+        high_shift <= 5'd24;
+        low_used <= 1'b1;
+        last_bin <= 1'b1;
+        high_mask <= overflow_mask(5'd24);
+      end else begin
+        high_shift <= next_high_shift;
+        low_used <= next_edge_bin[0];
+        last_bin <= 1'b0;
+        high_mask <= overflow_mask(next_high_shift);
+      end
+    end
+  end
 
-  assign product = term_subtract ? {1'b0, term_high} - {1'b0, term_low}
-                                 : {1'b0, term_high} + {1'b0, term_low};
+  // Terms
+  // The stop test Nge x hi(k) >= room x 2^16 is taken as the carry of
+  // high copy + low copy + ~(room x 2^16) + 1, or for bin 31 of high copy + 1
+  // + ~low copy + ~(room x 2^16) + 1. The three operands are added in carry-save
+  // form and only the carry is resolved in the compare. The high copy's bit 0
+  // is always 0 and takes the second 1 of bin 31.
+  logic [NGE_W-1:0]     flows_total;
+  logic [NGE_W-1:0]     flows_above;
+  logic [ROOM_W-1:0]    room;
+  logic [OPERAND_W-1:0] high_copy;
+  logic [OPERAND_W-1:0] operand_high;
+  logic [OPERAND_W-1:0] operand_low;
+  logic [OPERAND_W-1:0] operand_room;
+  logic [OPERAND_W-1:0] partial_sum;
+  logic [OPERAND_W:0]   partial_carry;
+  logic                 term_over;
+  logic                 below_full;
+  logic                 flows_zero;
+  logic                 capacity_zero;
+
+  assign operand_high = high_copy | OPERAND_W'(last_bin);
+  assign operand_low = last_bin ? ~OPERAND_W'(flows_above) : low_used ? high_copy >> 1 : '0;
+  assign operand_room = ~{{(OPERAND_W - NUM_W){1'b0}}, room[CAP_W-1:0], 16'b0};
+
+  // Compare
+  logic [OPERAND_W+1:0] total;
+  logic                 reach;
+  logic                 stop;
+
+  assign total = {2'b00, partial_sum} + {1'b0, partial_carry};
+  assign reach = last_bin ? total[OPERAND_W+1] : total[OPERAND_W];
 
   // Divider
   logic              divide_start;
+  logic              divide_request;
   logic              divide_done;
   logic [RATE_W-1:0] quotient;
 
   assign advance = (state == DECIDE) && !stop && !last_bin;
-  assign divide_start = (state == DECIDE) && stop && capacity != '0 && flows_above != '0 && !below_full;
+  assign divide_start = (state == DECIDE) && stop && !capacity_zero && !flows_zero && !below_full;
 
   fre_divider #(
     .NUM_W (NUM_W),
@@ -155,62 +209,50 @@ module fre_waterfill
   ) u_divider (
     .clk         (clk),
     .rst_n       (unit_rst_n),
-    .start       (divide_start),
-    .numerator   ({room, 16'b0}),
+    .start       (divide_request),
+    .numerator   ({room[CAP_W-1:0], 16'b0}),
     .denominator (flows_above),
     .done        (divide_done),
     .quotient    (quotient)
   );
 
+  // The start is registered, so the decision does not fan out to every
+  // divider flop in the same cycle
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      divide_request <= 1'b0;
+    end else begin
+      divide_request <= divide_start;
+    end
+  end
+
   // The arithmetic runs every cycle on the held bin, and the sequence below
   // reads each stage one cycle after the stage before it has settled.
   always_ff @(posedge clk) begin
     if (!unit_rst_n) begin
-      term_high <= '0;
-      term_low <= '0;
+      high_copy <= '0;
+      partial_sum <= '0;
+      partial_carry <= '0;
       term_over <= 1'b0;
-      term_subtract <= 1'b0;
-      room <= '0;
       below_full <= 1'b0;
-      product_low <= '0;
-      product_big <= 1'b0;
+      flows_zero <= 1'b0;
       stop <= 1'b0;
     end else begin
-      term_high <= term_high_wide[TERM_W-1:0];
-      term_low <= term_low_wide[TERM_W-1:0];
-      term_over <= term_high_wide[NGE_W+23:TERM_W] != '0 || term_low_wide[NGE_W+23:TERM_W] != '0;
-      term_subtract <= last_bin;
-      room <= capacity - sum_below[CAP_W-1:0];
-      below_full <= {1'b0, sum_below} >= {2'b00, capacity};
-      product_low <= product[40:0];
-      product_big <= term_over || product[TERM_W:41] != '0;
-      stop <= product_big || below_full || product_low >= {room, 16'b0};
-    end
-  end
-
-  // Bin edges
-  always_ff @(posedge clk) begin
-    if (!unit_rst_n) begin
-      high_shift <= 5'd8;
-      low_shift <= 5'd7;
-      low_used <= 1'b1;
-      last_bin <= 1'b0;
-    end else if (start || advance) begin
-      if (next_bin == 5'd31) begin
-        high_shift <= 5'd24;
-        low_shift <= 5'd0;
-        low_used <= 1'b1;
-        last_bin <= 1'b1;
-      end else begin
-        high_shift <= next_high_shift;
-        low_shift <= next_high_shift - 5'd1;
-        low_used <= next_edge_bin[0];
-        last_bin <= 1'b0;
-      end
+      high_copy <= OPERAND_W'(flows_above) << high_shift;
+      partial_sum <= operand_high ^ operand_low ^ operand_room;
+      partial_carry <= {(operand_high & operand_low) | (operand_high & operand_room) | (operand_low & operand_room), 1'b1};
+      term_over <= (flows_above & high_mask) != '0;
+      below_full <= room[ROOM_W-1] || room == '0;
+      flows_zero <= flows_above == '0;
+      stop <= term_over || below_full || reach;
     end
   end
 
   // Sequence
+  // The merge sums the flows in a register of its own, so that neither adder
+  // of the flow count has a select in front of it. room is C - Sbelow(k) as a
+  // signed count. It stays above -2^25, because the scan stops at the first
+  // bin where it is 0 or less.
   logic [4:0] beats;
 
   always_ff @(posedge clk) begin
@@ -218,32 +260,40 @@ module fre_waterfill
       state <= IDLE;
       beats <= '0;
       bin <= '0;
+      flows_total <= '0;
       flows_above <= '0;
-      sum_below <= '0;
+      room <= '0;
+      capacity_zero <= 1'b0;
       fair_rate <= '1;
     end else if (start) begin
       state <= MERGE;
       beats <= '0;
       bin <= '0;
-      flows_above <= '0;
-      sum_below <= '0;
+      flows_total <= '0;
     end else begin
       case (state)
         MERGE: begin
           if (beat_valid) begin
-            flows_above <= flows_above + NGE_W'(beat_count);
+            flows_total <= flows_total + NGE_W'(beat_count);
             beats <= beats + 1'b1;
             if (beats == 5'd31) begin
-              state <= TERMS;
+              state <= LOAD;
             end
           end
         end
 
-        TERMS: begin
-          state <= PRODUCT;
+        LOAD: begin
+          flows_above <= flows_total;
+          room <= ROOM_W'(capacity_held);
+          capacity_zero <= capacity_held == '0;
+          state <= TERMS;
         end
 
-        PRODUCT: begin
+        TERMS: begin
+          state <= SUM;
+        end
+
+        SUM: begin
           state <= COMPARE;
         end
 
@@ -257,15 +307,15 @@ module fre_waterfill
               fair_rate <= '1;
               state <= IDLE;
             end else begin
-              sum_below <= sum_below + SBELOW_W'(head_sum);
+              room <= room - ROOM_W'(head_sum);
               flows_above <= flows_above - NGE_W'(head_count);
               bin <= next_bin;
               state <= TERMS;
             end
-          end else if (capacity == '0) begin
+          end else if (capacity_zero) begin
             fair_rate <= '0;
             state <= IDLE;
-          end else if (flows_above == '0) begin
+          end else if (flows_zero) begin
             fair_rate <= '1;
             state <= IDLE;
           end else if (below_full) begin

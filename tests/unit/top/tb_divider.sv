@@ -48,13 +48,15 @@ module tb_divider;
     @(negedge clk);
     start = 1'b0;
     numerator = '1;
+    denominator = '1;
     cycles = 1;
     while (!done && cycles < 40) begin
       @(negedge clk);
       cycles++;
     end
 
-    if (done && quotient == expected[QUO_W-1:0] && cycles <= QUO_W + 1) begin
+    // One cycle to load the operands and QUO_W + 1 steps
+    if (done && quotient == expected[QUO_W-1:0] && cycles <= QUO_W + 2) begin
       passed++;
     end else begin
       failed++;
