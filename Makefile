@@ -153,8 +153,8 @@ CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top)
 # The mutants join the bench runs once the testbench passes at both levels
 ci-bench:
 	@mkdir -p $(CI_OUT)
-	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench,$(CI_OUT)/top_bench)
-	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench,$(CI_OUT)/slice_bench)
+	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_OUT)/top_bench)
+	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_OUT)/slice_bench)
 
 ci-unit:
 	tests/model/run.sh
