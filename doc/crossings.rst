@@ -342,9 +342,11 @@ path, and no path inside one clock is excepted.
      - the receiver samples them only through a synchronizer or inside the
        hold window of the handshake
    * - from ``rst_n`` and ``hresetn``
-     - ``set_false_path -from``
-     - they reach only the asynchronous clear of the reset synchronizers, and
-       each release is synchronized in its own domain
+     - ``set_max_delay`` of 0.741 ns with ``-ignore_clock_latency``, and
+       ``set_false_path -hold``
+     - they reach the asynchronous clear of the reset synchronizers (and, in
+       test, the bypass), and each release is synchronized in its own domain.
+       A bound rather than a full false path keeps them timed
 
 Every path between the clocks starts or ends inside ``u_ahb``. They are the
 requests and acknowledges into the first flop of each ``fre_sync``
@@ -356,7 +358,7 @@ groups must not be declared asynchronous, since that would override the
 maximum delays and leave these paths untimed.
 
 The window-exponent check makes ``hwdata`` reach ``hresp`` and ``hreadyout``
-within one cycle. With 0.9 ns of input and output delay that path has 0.2 ns,
+within one cycle, through the range compare and one AND-OR. With 0.9 ns of input and output delay that path has 0.2 ns,
 and a trial synthesis at the slow corner met it by 98 ps before wiring, so the
 block must be placed next to its AHB pins.
 
