@@ -153,6 +153,28 @@ overflow means the placer's density overflow and no DRC count exists.
      - not run
      - 155,986 (die), 77.3% used
      - 15 s
+   * - `ci_a11274c <ci_a11274c.rst>`_
+     - fre_slice
+     - placement
+     - 41,817 (synthesis)
+     - +30.7
+     - 0
+     - +32.1
+     - not read
+     - not run
+     - not read
+     - part of 941 s
+   * - `ci_a11274c <ci_a11274c.rst>`_
+     - fre_top
+     - placement
+     - 16,741 (synthesis)
+     - +5.3
+     - 0
+     - +40.2
+     - not read
+     - not run
+     - not read
+     - part of 941 s
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
