@@ -10,7 +10,10 @@ TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1; $(PNR_TO
 
 # Synthesis: tools/synth.tcl TOP OUT_DIR SDC FILES..
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+SYNTH = $(PIN) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
 # Layout: one OpenROAD Tcl script a session
-PNR = $(PNR_TOOL) -exit
+PNR = $(PIN) $(PNR_TOOL) -exit
+
+# Netlist and RTL simulation for the project's own checks, without timing
+SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
