@@ -1,0 +1,181 @@
+# The project's own checks beside sign-off: scan shift, four-state reset, flat timing, SLVT share, IR sum
+
+CHECKS ?= build/checks
+CHECK_THREADS ?= 4
+STDCELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+
+# The last database of each level, whatever stage the flow has reached. They are read, never made:
+# a flow product as a prerequisite here would let make rerun the flow's stages.
+CHECK_SLICE_DB ?= $(lastword $(sort $(wildcard $(SLICE)/[3-9]_*.odb)))
+CHECK_TOP_DB ?= $(lastword $(sort $(wildcard $(TOP)/[3-9]_*.odb)))
+
+.PHONY: checks check-netlists scan-sim scan-sim-slice scan-sim-top scan-sim-cases
+
+checks: scan-sim fourstate flat-timing slvt-share ir-sum
+
+# Netlists, written afresh from each level's last database on every run (under a second each)
+
+# write_netlist LEVEL, DATABASE
+write_netlist = test -n "$(2)" || { echo "checks: no placed or routed database of $(1)"; exit 1; }; \
+  mkdir -p $(CHECKS)/netlist; \
+  NETLIST_DB=$(2) NETLIST_OUT=$(CHECKS)/netlist/$(1).v $(PNR) scripts/scan_sim/write_netlist.tcl \
+    > $(CHECKS)/netlist/$(1).log 2>&1 || { cat $(CHECKS)/netlist/$(1).log; exit 1; }; \
+  echo "$(2)" > $(CHECKS)/netlist/$(1).source
+
+check-netlists:
+	@$(call write_netlist,fre_slice,$(CHECK_SLICE_DB))
+	@$(call write_netlist,fre_top,$(CHECK_TOP_DB))
+	@echo "checks: netlists from $(CHECK_SLICE_DB) and $(CHECK_TOP_DB)"
+
+# Scan shift
+
+SCAN_DIR := $(CHECKS)/scan
+SCAN_BENCH := scripts/scan_sim/scan_shift.sv
+SCAN_SEED ?= 1
+
+$(SCAN_DIR)/cells.v: scripts/scan_sim/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_sim/cell_models.py $(STDCELL_MODELS) $@
+
+# scan_shift NAME, BENCH TOP, NETLISTS
+scan_shift = $(SIM_RUN) --top $(2) +seed=$(SCAN_SEED) $(SCAN_DIR)/cells.v tb/models/fakeram_256x64.v \
+  $(3) $(SCAN_BENCH) scripts/scan_sim/$(1)_tb.sv > $(SCAN_DIR)/$(1).log 2>&1
+
+scan-sim: scan-sim-slice scan-sim-top
+
+scan-sim-slice: check-netlists $(SCAN_DIR)/cells.v
+	@echo "scan-sim: slice from $(CHECK_SLICE_DB)"
+	$(call scan_shift,slice,slice_scan_tb,$(CHECKS)/netlist/fre_slice.v) || { tail -20 $(SCAN_DIR)/slice.log; exit 1; }
+	python3 scripts/scan_sim/check_chains.py slice $(SCAN_DIR)/slice.log $(CHECKS)/netlist/fre_slice.v
+
+scan-sim-top: check-netlists $(SCAN_DIR)/cells.v
+	@echo "scan-sim: top from $(CHECK_TOP_DB), slices from $(CHECK_SLICE_DB)"
+	$(call scan_shift,top,top_scan_tb,$(CHECKS)/netlist/fre_slice.v $(CHECKS)/netlist/fre_top.v) || { tail -20 $(SCAN_DIR)/top.log; exit 1; }
+	python3 scripts/scan_sim/check_chains.py top $(SCAN_DIR)/top.log $(CHECKS)/netlist/fre_top.v \
+	  --slice-netlist $(CHECKS)/netlist/fre_slice.v
+
+# A slice with one flop cut out, one with two chains crossed, and a shift cut short must each fail
+SCAN_CASES := $(CHECKS)/cases/scan
+
+scan-sim-cases: check-netlists $(SCAN_DIR)/cells.v
+	python3 tests/cases/scan_break.py $(CHECKS)/netlist/fre_slice.v $(SCAN_CASES)
+	set -e; for case in skip cross; do \
+	  $(SIM_RUN) --top slice_scan_tb +seed=$(SCAN_SEED) $(SCAN_DIR)/cells.v tb/models/fakeram_256x64.v \
+	    $(SCAN_CASES)/scan_$$case.v $(SCAN_BENCH) scripts/scan_sim/slice_tb.sv > $(SCAN_CASES)/scan_$$case.log 2>&1; \
+	  ! python3 scripts/scan_sim/check_chains.py slice $(SCAN_CASES)/scan_$$case.log $(SCAN_CASES)/scan_$$case.v; \
+	done
+	grep -v '^SCAN SHIFT DONE' $(SCAN_CASES)/scan_skip.log > $(SCAN_CASES)/scan_short.log
+	! python3 scripts/scan_sim/check_chains.py slice $(SCAN_CASES)/scan_short.log $(CHECKS)/netlist/fre_slice.v
+
+# Four-state reset
+
+FOURSTATE_DIR := $(CHECKS)/fourstate
+FOURSTATE_CASES := $(CHECKS)/cases/fourstate
+FOURSTATE_SEED ?= 1
+
+.PHONY: fourstate fourstate-cases
+
+# fourstate_run FILE LIST, LOG
+fourstate_run = timeout 600 $(SIM_RUN) --top fourstate_tb +seed=$(FOURSTATE_SEED) $(SCAN_DIR)/cells.v \
+  tb/models/fakeram_256x64.v -f $(1) scripts/fourstate/fourstate_tb.sv > $(2) 2>&1
+
+fourstate: $(SCAN_DIR)/cells.v
+	@mkdir -p $(FOURSTATE_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("designs/fre_top.json"))["files"]))' > $(FOURSTATE_DIR)/rtl.f
+	$(call fourstate_run,$(FOURSTATE_DIR)/rtl.f,$(FOURSTATE_DIR)/fourstate.log) || { tail -30 $(FOURSTATE_DIR)/fourstate.log; exit 1; }
+	tail -1 $(FOURSTATE_DIR)/fourstate.log | grep -qx 'FOURSTATE PASS' || { tail -30 $(FOURSTATE_DIR)/fourstate.log; exit 1; }
+	grep '^FOURSTATE' $(FOURSTATE_DIR)/fourstate.log
+
+# A bin gate shut in reset and an unreset initialization row must each fail
+fourstate-cases: $(SCAN_DIR)/cells.v
+	python3 tests/cases/fourstate_break.py designs/fre_top.json $(FOURSTATE_CASES)
+	set -e; for case in gate_closed_in_reset init_row_not_reset; do \
+	  if $(call fourstate_run,$(FOURSTATE_CASES)/$$case/rtl.f,$(FOURSTATE_CASES)/$$case.log) && \
+	     tail -1 $(FOURSTATE_CASES)/$$case.log | grep -qx 'FOURSTATE PASS'; then \
+	    echo "fourstate-cases: $$case passed"; exit 1; fi; \
+	  grep '^FOURSTATE\|FOURSTATE FAIL' $(FOURSTATE_CASES)/$$case.log | head -4; \
+	done
+
+# Flat timing
+
+FLAT_DIR := $(CHECKS)/flat
+FLAT_CORNERS := SS FF
+SIGNOFF_OUT ?= build/signoff
+FLAT_SLICE_NETLIST ?= $(SIGNOFF_OUT)/fre_slice/layout/final.v
+FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/fre_top/layout/final.v
+FLAT_SLICE_SPEF ?= $(SIGNOFF_OUT)/fre_slice/parasitics/CORNER.spef
+FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/fre_top/parasitics/CORNER.spef
+FLAT_LABEL ?= sign-off extraction of both levels
+
+.PHONY: flat-timing flat-timing-estimate flat-timing-cases
+
+# flat_run CORNER, CLOCKS, SLICE NETLIST, TOP NETLIST, SLICE SPEF, TOP SPEF, LOG
+flat_run = CORNER=$(1) CLOCKS=$(2) THREADS=$(CHECK_THREADS) SLICE_NETLIST=$(3) TOP_NETLIST=$(4) \
+  SLICE_SPEF=$(5) TOP_SPEF=$(6) timeout 900 $(PNR) scripts/flat_timing/flat_timing.tcl > $(7) 2>&1
+
+# flat_inputs FILES: fails, naming them, while any is missing or empty
+flat_inputs = missing=""; for file in $(1); do [ -s $$file ] || missing="$$missing $$file"; done; \
+  if [ -n "$$missing" ]; then echo "flat-timing: FAIL: no routed and extracted input yet:$$missing"; exit 1; fi
+
+# Sign-off's netlists and extractions of both levels, clocks propagated
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_inputs,$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+	  $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))))
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(corner),propagated,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_NETLIST),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF)),$(FLAT_DIR)/flat_$(corner).log);)
+	python3 scripts/flat_timing/summary.py "$(FLAT_LABEL)" $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).log)
+
+# Before sign-off has extracted the top: each level's last database with placement estimates of its
+# wires. A top without its tree is timed with ideal clocks. Its figures are estimates.
+FLAT_ESTIMATE_CLOCKS ?= $(if $(findstring 3_place,$(CHECK_TOP_DB)),ideal,propagated)
+
+flat-timing-estimate: check-netlists
+	@mkdir -p $(FLAT_DIR)
+	@test -f $(SLICE)/views/fre_slice.lef || { echo "flat-timing-estimate: FAIL: $(SLICE)/views/fre_slice.lef is missing"; exit 1; }
+	$(foreach corner,$(FLAT_CORNERS),\
+	  CORNER=$(corner) THREADS=$(CHECK_THREADS) SLICE_LEF= SLICE_LIB= LEVEL_DB=$(CHECK_SLICE_DB) SPEF_OUT=$(FLAT_DIR)/fre_slice_estimate_$(corner).spef \
+	    $(PNR) scripts/flat_timing/estimate_spef.tcl > $(FLAT_DIR)/estimate_slice_$(corner).log 2>&1 || { tail $(FLAT_DIR)/estimate_slice_$(corner).log; exit 1; }; \
+	  CORNER=$(corner) THREADS=$(CHECK_THREADS) SLICE_LEF=$(SLICE)/views/fre_slice.lef SLICE_LIB=$(SLICE)/views/fre_slice_$(corner).lib \
+	    LEVEL_DB=$(CHECK_TOP_DB) SPEF_OUT=$(FLAT_DIR)/fre_top_estimate_$(corner).spef \
+	    $(PNR) scripts/flat_timing/estimate_spef.tcl > $(FLAT_DIR)/estimate_top_$(corner).log 2>&1 || { tail $(FLAT_DIR)/estimate_top_$(corner).log; exit 1; }; \
+	  $(call flat_run,$(corner),$(FLAT_ESTIMATE_CLOCKS),$(CHECKS)/netlist/fre_slice.v,$(CHECKS)/netlist/fre_top.v,$(FLAT_DIR)/fre_slice_estimate_$(corner).spef,$(FLAT_DIR)/fre_top_estimate_$(corner).spef,$(FLAT_DIR)/estimate_$(corner).log);)
+	python3 scripts/flat_timing/summary.py "ESTIMATE: placement wire estimates, $(FLAT_ESTIMATE_CLOCKS) clocks, from $(CHECK_SLICE_DB) and $(CHECK_TOP_DB)" \
+	  --allow-unannotated $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/estimate_$(corner).log)
+
+# A missing extraction, a session cut short and a hold miss must each fail
+flat-timing-cases:
+	python3 tests/cases/flat_timing_logs.py $(CHECKS)/cases/flat
+	! ( $(call flat_inputs,$(FLAT_SLICE_NETLIST) $(CHECKS)/cases/flat/none_SS.spef) )
+	! python3 scripts/flat_timing/summary.py "cut short" $(CHECKS)/cases/flat/cut_SS.log $(CHECKS)/cases/flat/good_FF.log
+	! python3 scripts/flat_timing/summary.py "hold miss" $(CHECKS)/cases/flat/good_SS.log $(CHECKS)/cases/flat/hold_FF.log
+	python3 scripts/flat_timing/summary.py "good" $(CHECKS)/cases/flat/good_SS.log $(CHECKS)/cases/flat/good_FF.log
+
+# SLVT share
+
+.PHONY: slvt-share slvt-share-cases
+
+slvt-share: check-netlists
+	python3 scripts/slvt_share.py $(CHECKS)/netlist/fre_slice.v $(CHECKS)/netlist/fre_top.v
+
+# A slice with 40% of its cells in SLVT must fail
+slvt-share-cases: check-netlists
+	python3 tests/cases/slvt_heavy.py $(CHECKS)/netlist/fre_slice.v $(CHECKS)/cases/slvt/fre_slice.v
+	! python3 scripts/slvt_share.py $(CHECKS)/cases/slvt/fre_slice.v $(CHECKS)/netlist/fre_top.v
+
+# IR sum
+
+.PHONY: ir-sum ir-sum-cases
+
+ir-sum:
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/fre_slice/report.json $(SIGNOFF_OUT)/fre_top/report.json
+
+# A sum over 3%, a report without the figure and a missing report must each fail
+ir-sum-cases:
+	python3 tests/cases/ir_reports.py $(CHECKS)/cases/ir
+	! python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_1.2.json $(CHECKS)/cases/ir/top_1.9.json
+	! python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_no_ir.json $(CHECKS)/cases/ir/top_1.9.json
+	! python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_0.4.json $(CHECKS)/cases/ir/none.json
+	python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_0.4.json $(CHECKS)/cases/ir/top_1.9.json
+
+.PHONY: checks-cases
+checks-cases: scan-sim-cases fourstate-cases flat-timing-cases slvt-share-cases ir-sum-cases
