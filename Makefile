@@ -4,7 +4,16 @@ include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 8
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+PYTHON_EXE ?= python3
 export PLATFORM_DIR THREADS
+
+# Layouts of the kit's cells for streaming; the SRAM has none and stays a black box
+KIT_GDS_ARGS = --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  --gds $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --empty 'fakeram_256x64'
 
 RTL_PACKAGES := rtl/fre_pkg.sv $(filter-out rtl/fre_pkg.sv,$(shell grep -l '^package' rtl/*.sv))
 RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
@@ -27,21 +36,27 @@ comma := ,
 stamp = STAMP_SETTINGS="$(TOOL_VERSIONS) threads=$(THREADS)" scripts/stamp.sh
 run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
-.PHONY: all slice top synth-slice floorplan-slice place-slice views-slice \
-        synth-top floorplan-top place-top check-floorplan check-floorplan-cases \
+.PHONY: all slice top synth-slice floorplan-slice place-slice clock-slice grt-slice route-slice \
+        final-slice gds-slice views-slice \
+        synth-top floorplan-top place-top clock-top grt-top route-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks \
-        images clean-slice clean-top FORCE
+        images port-clocks signoff check-route clean-slice clean-top FORCE
 
 all: slice top
-slice: place-slice views-slice
-top: place-top
+slice: gds-slice views-slice
+top: gds-top
 
 # Slice
 
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice: $(SLICE)/3_place.odb
+clock-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_2_route.odb
+final-slice: $(SLICE)/6_final.odb
+gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE)/views/fre_slice.lef
 
 $(SLICE)/synth.stamp: FORCE
@@ -62,9 +77,36 @@ $(SLICE)/place.stamp: $(SLICE)/2_floorplan.odb FORCE
 $(SLICE)/3_place.odb: $(SLICE)/place.stamp
 	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/place.tcl,$(SLICE)/place.log)
 
+$(SLICE)/clock.stamp: $(SLICE)/3_place.odb FORCE
+	@$(stamp) $@ $(SLICE)/3_place.odb flow/slice/setup.tcl flow/slice/clock.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/4_cts.odb: $(SLICE)/clock.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/clock.tcl,$(SLICE)/clock.log)
+
+$(SLICE)/grt.stamp: $(SLICE)/4_cts.odb FORCE
+	@$(stamp) $@ $(SLICE)/4_cts.odb flow/slice/setup.tcl flow/slice/grt.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/5_1_grt.odb: $(SLICE)/grt.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/grt.tcl,$(SLICE)/grt.log)
+
+$(SLICE)/route.stamp: $(SLICE)/5_1_grt.odb FORCE
+	@$(stamp) $@ $(SLICE)/5_1_grt.odb flow/slice/setup.tcl flow/slice/route.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/5_2_route.odb: $(SLICE)/route.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/route.tcl,$(SLICE)/route.log)
+
+$(SLICE)/final.stamp: $(SLICE)/5_2_route.odb FORCE
+	@$(stamp) $@ $(SLICE)/5_2_route.odb flow/slice/setup.tcl flow/slice/final.tcl $(COMMON_FLOW) $(SLICE_SDC)
+
+$(SLICE)/6_final.odb: $(SLICE)/final.stamp
+	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/final.tcl,$(SLICE)/final.log)
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb flow/common/gds.py
+	$(call run_logged,$(PYTHON_EXE) flow/common/gds.py $(SLICE)/6_final.def $@ $(KIT_GDS_ARGS),$(SLICE)/gds.log)
+
 # The top reads one abstract and a timing view for each corner, each view from a session of its own
-$(SLICE)/views.stamp: $(SLICE)/3_place.odb FORCE
-	@$(stamp) $@ $(SLICE)/3_place.odb flow/slice/views.tcl constraints/fre_slice_views.sdc constraints/fre_slice.sdc
+$(SLICE)/views.stamp: $(SLICE)/6_final.odb FORCE
+	@$(stamp) $@ $(SLICE)/6_final.odb $(SLICE)/6_final.spef flow/slice/views.tcl constraints/fre_slice_views.sdc constraints/fre_slice.sdc
 
 $(SLICE)/views/fre_slice.lef: $(SLICE)/views.stamp
 	@mkdir -p $(SLICE)/views
@@ -75,6 +117,11 @@ $(SLICE)/views/fre_slice.lef: $(SLICE)/views.stamp
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+clock-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 
 $(TOP)/synth.stamp: FORCE
 	@$(stamp) $@ $(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC)
@@ -93,6 +140,34 @@ $(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/place.tcl,$(TOP)/place.log)
+
+$(TOP)/clock.stamp: $(TOP)/3_place.odb FORCE
+	@$(stamp) $@ $(TOP)/3_place.odb $(SLICE)/views/fre_slice_SS.lib $(SLICE)/views/fre_slice_FF.lib flow/top/setup.tcl flow/top/clock.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/4_cts.odb: $(TOP)/clock.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/clock.tcl,$(TOP)/clock.log)
+
+$(TOP)/grt.stamp: $(TOP)/4_cts.odb FORCE
+	@$(stamp) $@ $(TOP)/4_cts.odb flow/top/setup.tcl flow/top/grt.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/5_1_grt.odb: $(TOP)/grt.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/grt.tcl,$(TOP)/grt.log)
+
+$(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
+	@$(stamp) $@ $(TOP)/5_1_grt.odb flow/top/setup.tcl flow/top/route.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/5_2_route.odb: $(TOP)/route.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/route.tcl,$(TOP)/route.log)
+
+$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
+	@$(stamp) $@ $(TOP)/5_2_route.odb flow/top/setup.tcl flow/top/final.tcl $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/6_final.odb: $(TOP)/final.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/final.tcl,$(TOP)/final.log)
+
+# The slices' own layout replaces their abstracts in the top's stream
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds flow/common/gds.py
+	$(call run_logged,$(PYTHON_EXE) flow/common/gds.py $(TOP)/6_final.def $@ $(KIT_GDS_ARGS) --lef $(SLICE)/views/fre_slice.lef --gds $(SLICE)/6_final.gds,$(TOP)/gds.log)
 
 # Checks
 
@@ -143,6 +218,33 @@ $(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/image.log 2>&1
 
+# Routed levels: no router DRC marker, and final slack against signoff/pending
+check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	test -f $(SLICE)/5_2_route_drc.rpt && ! grep -q 'violation type' $(SLICE)/5_2_route_drc.rpt
+	test -f $(TOP)/5_2_route_drc.rpt && ! grep -q 'violation type' $(TOP)/5_2_route_drc.rpt
+	python3 scripts/check_slack.py fre_slice $(SLICE)/6_final_report.txt
+	python3 scripts/check_slack.py fre_top $(TOP)/6_final_report.txt
+
+# Clock arrival and skew at the port registers, one corner a session
+port-clocks: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+	$(foreach corner,SS FF,CORNER=$(corner) BUILD=$(SLICE) DESIGN=fre_slice $(PNR) scripts/port_clocks.tcl > $(SLICE)/port_clocks_$(corner).log 2>&1;)
+	$(foreach corner,SS FF,CORNER=$(corner) BUILD=$(TOP) DESIGN=fre_top SLICE_VIEWS=$(SLICE)/views $(PNR) scripts/port_clocks.tcl > $(TOP)/port_clocks_$(corner).log 2>&1;)
+	cat $(SLICE)/port_clocks_SS.txt $(SLICE)/port_clocks_FF.txt $(TOP)/port_clocks_SS.txt $(TOP)/port_clocks_FF.txt
+
+# Whole sign-off from a clean build, one level at a time, then the project's own checks
+include scripts/checks.mk
+OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum
+
+signoff:
+	rm -rf $(SLICE) $(TOP)
+	$(MAKE) --no-print-directory all
+	@mkdir -p build/signoff
+	failed=0; \
+	{ $(call signoff_run,signoff/fre_slice.toml,build/signoff/fre_slice); } || failed=1; \
+	{ $(call signoff_run,signoff/fre_top.toml,build/signoff/fre_top); } || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-slack port-clocks $(OWN_CHECKS) || failed=1; \
+	exit $$failed
+
 # Continuous integration
 
 CI_OUT := build/ci
@@ -150,18 +252,18 @@ UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_MAKEFILES := $(sort $(wildcard tests/unit/*/Makefile))
 CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top)
 
-# The mutants join the bench runs once the testbench passes at both levels
+# Line and branch coverage and the mutants run with the testbench at both levels
 ci-bench:
 	@mkdir -p $(CI_OUT)
-	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_OUT)/top_bench)
-	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench$(comma)mutants,$(CI_OUT)/slice_bench)
+	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_OUT)/top_bench)
+	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_OUT)/slice_bench)
 
 ci-unit:
 	tests/model/run.sh
 	set -e; for test in $(UNIT_TESTS); do echo "== $$test"; bash $$test; done
 	set -e; for makefile in $(UNIT_MAKEFILES); do echo "== $$makefile"; $(MAKE) -C $$(dirname $$makefile); done
 
-ci-flow: place-slice views-slice place-top
+ci-flow: route-slice views-slice route-top check-route
 
 ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases
 

@@ -176,6 +176,29 @@ overflow means the placer's density overflow and no DRC count exists.
      - not read
      - part of 941 s
 
+   * - `route_both_levels <route_both_levels.rst>`_
+     - fre_slice
+     - GDS, extracted
+     - 41,801 (synthesis)
+     - +18.3
+     - 0
+     - +7.1
+     - 1 track (global route)
+     - 0
+     - 29,236 (core), 68% used
+     - 1 min, floorplan to GDS
+   * - `route_both_levels <route_both_levels.rst>`_
+     - fre_top
+     - GDS, extracted
+     - not kept
+     - +0.3
+     - 0
+     - +5.5
+     - 1 track (global route)
+     - 0
+     - 155,986 (die)
+     - 2 min, floorplan to GDS
+
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
 The area of a synthesis row is that of the cells and SRAMs, which sets the slice outline. The

@@ -4,7 +4,8 @@ design = "designs/fre_slice.json"
 
 [files]
 synth = "build/fre_slice/synth.v"
-def = "build/fre_slice/3_place.def"
+def = "build/fre_slice/6_final.def"
+gds = "build/fre_slice/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -37,3 +38,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, ten chains on clk from scan_in to scan_out"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no asynchronous reset to bypass and its clock gates open on scan_en, so the port only keeps the slice's pins equal to the top's test interface"

@@ -4,7 +4,8 @@ design = "designs/fre_top.json"
 
 [files]
 synth = "build/fre_top/synth.v"
-def = "build/fre_top/3_place.def"
+def = "build/fre_top/6_final.def"
+gds = "build/fre_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

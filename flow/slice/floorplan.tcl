@@ -32,6 +32,10 @@ foreach step [list [expr {$macro_width + $channel}] $macro_width [expr {$macro_w
 }
 set orientation {MY R0 MY R0}
 
+# The end pins of a macro lie on its top and bottom edges, so two abutting macros put pins of
+# different nets within spacing of each other. A gap of one M4 grid step keeps them apart.
+set stack_gap 2.16
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
   set name [$inst getName]
@@ -42,9 +46,9 @@ foreach inst [$block getInsts] {
   set column [expr {2 * ($bank / 4) + ($bank / 2) % 2}]
   set inner [expr {$bank % 2 == 0}]
   if {$lane == 0} {
-    set y [expr {$height - ($inner ? 2 : 1) * $macro_height}]
+    set y [expr {$height - ($inner ? 2 : 1) * $macro_height - ($inner ? $stack_gap : 0)}]
   } else {
-    set y [expr {($inner ? 1 : 0) * $macro_height}]
+    set y [expr {($inner ? 1 : 0) * ($macro_height + $stack_gap)}]
   }
   place_macro -macro_name $name -location [list [lindex $column_x $column] $y] \
     -orientation [lindex $orientation $column] -exact

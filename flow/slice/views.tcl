@@ -7,10 +7,12 @@ read_technology
 foreach file [corner_libraries $corner] {
   read_liberty $file
 }
-read_db $build/3_place.odb
+read_db $build/6_final.odb
+
+# The view SDC has no driving cell, which the model would count into every clock arc
+set ::clock_tree_built 1
 read_sdc constraints/fre_slice_views.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/6_final.spef
 
 write_timing_model -library_name fre_slice_$corner -cell_name fre_slice $build/views/fre_slice_$corner.lib
 if {$corner eq "SS"} {

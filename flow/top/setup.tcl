@@ -1,15 +1,26 @@
-# Top session: kit views, the placed slice's abstract and timing view, the design, constraints
+# Top session: kit views, the routed slice's abstract and timing views, the design, constraints
 source flow/common/libraries.tcl
 set build $::env(BUILD)
 set slice_views $::env(SLICE_VIEWS)
 set_thread_count $::env(THREADS)
 
+# Stages from the clock tree on repair both corners at once
 read_technology
 read_lef $slice_views/fre_slice.lef
-foreach file [corner_libraries $corner] {
-  read_liberty $file
+if {[info exists corners] && [llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner_name $corners {
+    foreach file [corner_libraries $corner_name] {
+      read_liberty -corner $corner_name $file
+    }
+    read_liberty -corner $corner_name $slice_views/fre_slice_$corner_name.lib
+  }
+} else {
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+  read_liberty $slice_views/fre_slice_$corner.lib
 }
-read_liberty $slice_views/fre_slice_$corner.lib
 
 if {[info exists start_db]} {
   read_db $build/$start_db
@@ -17,6 +28,7 @@ if {[info exists start_db]} {
   read_verilog $build/synth.v
   link_design fre_top
 }
-read_sdc constraints/fre_top_func.sdc
+set sdc_file constraints/fre_top_func.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG*}
