@@ -223,6 +223,15 @@ module fre_tb;
   always @(posedge rst_n)
     release_cycle = clk_cycles;
 
+  // Outputs mean nothing until the first core reset has been applied and released
+  bit reset_applied = 0;
+  bit reset_released = 0;
+  always @(negedge rst_n)
+    reset_applied = 1;
+  always @(posedge rst_n)
+    if (reset_applied)
+      reset_released = 1;
+
   function automatic void forget_outstanding();
     for (int port = 0; port < PORTS; port++) begin
       for (int tag = 0; tag < TAGS; tag++)
@@ -296,7 +305,7 @@ module fre_tb;
 
     // Decisions, matched by tag
     for (int port = 0; port < PORTS; port++)
-      if (dec_valid[port]) begin
+      if (dec_valid[port] && reset_released) begin
         tag = dec_tag[port];
         if (!pending[port][tag])
           fail($sformatf("port %0d: decision with tag %0d that no open descriptor has", port, tag));
