@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         synth-top floorplan-top place-top clock-top grt-top route-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks \
-        images port-clocks signoff check-route clean-slice clean-top FORCE
+        images pin-table port-clocks signoff check-route clean-slice clean-top FORCE
 
 all: slice top
 slice: gds-slice views-slice
@@ -217,6 +217,10 @@ $(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 %/3_place.png: %/3_place.odb
 	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/image.log 2>&1
+
+# The slice's pin order for integration, generated from its abstract
+pin-table: $(SLICE)/views/fre_slice.lef
+	python3 scripts/pin_table.py $< doc/slice_pins.rst
 
 # Routed levels: no router DRC marker, and final slack against signoff/pending
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb

@@ -10,8 +10,10 @@ pins on the west edge, the decision output registers west of the process monitor
 and the water-filling unit east of it.
 
 The layout scripts are in ``flow/slice`` and ``flow/top``. They derive every size below from
-the synthesized netlist and the slice abstract, so the numbers follow the RTL until it is
-frozen. The figures quoted here come from the run record Placement with bounded test pins.
+the synthesized netlist and the slice abstract. The RTL is frozen (see RTL freeze at the end of
+this document), so the outline, the port budgets, the pin order and the top floorplan written
+here are the ones for integration. Placement figures come from the run record Placement with
+bounded test pins, and clock and routing figures from Clock trees and routing at both levels.
 
 Slice
 -----
@@ -75,7 +77,8 @@ Pins
 
 All 346 signal pins are on M4 on the spine edge (x = 0 in R0), spread from 10 um to 199.5 um,
 which is 0.55 um or 11 tracks apart. MY mirrors x only, so a pin keeps its height in every copy,
-and the one order below serves the east and the west slices alike.
+and the one order below serves the east and the west slices alike. The full order, bus by bus
+with the height of each run, is in Slice pin order.
 
 .. list-table::
    :header-rows: 1
@@ -300,8 +303,47 @@ under control.
 ``hclk`` enters on the west edge of the strip and reaches only the AHB block, which is fenced
 there. Scan shift uses the same trees at 100 MHz.
 
-The clock trees are not built yet. Every timing figure in this document and in the run records
-is from placement with ideal clocks, so it is an estimate.
+What the flow builds differs from this plan at the top. The tree builder starts at the
+``clk`` pin and treats each slice clock pin as a sink whose insertion delay is the mean of the
+slice view's clock tree arcs, so it balances the slices' registers against the top's own. A
+trunk of our own, placed down the spine with one tap a slice, was not built, because the
+builder's tree already lines both ends of the spine paths up within 5 ps. The project's own
+script (``scripts/port_clocks.tcl``, run by ``make port-clocks``) reads the arrival at every
+register behind a port or a slice pin, adds the slice's tree from its view at the pin's slew,
+and gave this on the routed levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS mean (ps)
+     - SS spread (ps)
+     - FF mean (ps)
+     - FF spread (ps)
+   * - Slice, behind its ports (340)
+     - 215.4
+     - 22.6
+     - 136.5
+     - 12.2
+   * - Top, behind its ports (278)
+     - 382.4
+     - 6.7
+     - 251.4
+     - 4.5
+   * - Top, spine side of the slice pins (991)
+     - 381.2
+     - 6.9
+     - 250.8
+     - 6.0
+   * - Slice registers in the top, pin plus view (4 slices)
+     - 383.6 to 385.8
+     - 2.2
+     - 247.7 to 251.4
+     - 3.7
+
+Inside the slice the 16 SRAM clock pins are clocked 31 to 44 ps ahead of the registers that
+drive them, each through a buffer of its own on the register tree. ``hclk`` has a tree of its
+own in the strip, with 2.2 ps of skew.
 
 Scan
 ----
@@ -322,7 +364,35 @@ on one.
      - 1,221 or 1,222 flops
    * - Top
      - 40 through the slices (bits 10n to 10n + 9 are slice n's), 5 on ``clk``, 1 on ``hclk``
-     - 1,032 or 1,033 flops on ``clk``, 480 on ``hclk``
+     - 1,110 or 1,111 flops on ``clk``, 482 on ``hclk``
 
 The limit is about 1,500 flops a chain. The floorplan check traces every chain from its input
 to its output port, through the buffers that repair adds.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. From then on an RTL change
+needs a reason from a report, a review or a failing test, named in its commit. The figures
+fixed for integration are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fixed value
+   * - Slice outline
+     - 139.536 x 209.52 um, core equal to the die, 62.1% utilization at the floorplan
+   * - Slice pins
+     - 346 signal pins on M4 at x = 0, in the order of Slice pin order
+   * - Slice port budgets
+     - inputs max 400 ps, min 20 ps; outputs max 400 ps, min -30 ps; ``scan_en`` bounded by
+       5,000 ps only (Port budgets above)
+   * - Slice supply
+     - M6 straps every 5.4 um, joined from the top's M7
+   * - Top die
+     - 325.296 x 479.52 um, slices at the corners of the table in Top, Outline
+   * - Slice orientation
+     - slices 1 and 3 in R0 east of the spine, 0 and 2 mirrored (MY) west of it
+   * - Keep-out
+     - x 162.65 to 202.65 um, y 0 to 40 um, placement and routing blockage on M1 to M7

@@ -13,6 +13,8 @@ Sardonyx-FRE is the per-flow rate estimator of a traffic manager with four
 * Clock-domain crossings: the handshakes between ``clk`` and ``hclk`` and
   their resets.
 * Floorplan and clocking: the die, the slices, the SRAM channels, the power
-  grid and the clock trees.
+  grid, the clock trees and the figures fixed at RTL freeze.
+* Slice pin order: every slice pin from north to south, generated from the
+  slice abstract.
 * Design review: the faults found in the plan, their fixes and the tests that
   cover them.

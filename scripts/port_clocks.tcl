@@ -20,18 +20,37 @@ read_sdc constraints/${design}_func.sdc
 read_spef $build/6_final.spef
 set block [ord::get_db_block]
 
-# Insertion delay inside a slice, from the clock tree arcs of its view
-set internal 0.0
+# Insertion delay inside a slice, from the clock tree arcs of its view at the pin's slew
+set tree_tables {}
 if {$design eq "fre_top"} {
   set text [read [open $::env(SLICE_VIEWS)/fre_slice_$corner.lib]]
-  set delays {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {[regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      lappend delays $value
+    set arc_pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\((\w+)\) \{\s*values\("([0-9.,]+)"\)}]
+    if {![regexp $arc_pattern $text -> template values]} {
+      error "port_clocks: no $kind arc in the slice view"
+    }
+    set index_pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{\s*variable_1 : input_net_transition;\s*index_1\("([0-9.,]+)"\)}]
+    if {![regexp $index_pattern $text -> slews]} {
+      error "port_clocks: no slew index for $kind in the slice view"
+    }
+    dict set tree_tables $kind [list [split $slews ,] [split $values ,]]
+  }
+}
+
+# Linear in the slew between the table's points, flat beyond its ends
+proc tree_delay {table slew} {
+  lassign $table slews values
+  if {$slew <= [lindex $slews 0]} { return [lindex $values 0] }
+  for {set i 1} {$i < [llength $slews]} {incr i} {
+    set upper [lindex $slews $i]
+    if {$slew <= $upper} {
+      set lower [lindex $slews [expr {$i - 1}]]
+      set share [expr {($slew - $lower) / ($upper - $lower)}]
+      set low_value [lindex $values [expr {$i - 1}]]
+      return [expr {$low_value + $share * ([lindex $values $i] - $low_value)}]
     }
   }
-  if {[llength $delays] != 2} { error "port_clocks: no clock tree arcs in the slice view" }
-  set internal [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  return [lindex $values end]
 }
 
 proc clock_arrival {pin_name} {
@@ -114,6 +133,9 @@ if {$design eq "fre_top"} {
   foreach slice [$block getInsts] {
     if {[[$slice getMaster] getName] ne "fre_slice"} continue
     set arrival [clock_arrival [$slice getName]/clk]
+    set slew [get_property [get_pins [$slice getName]/clk] slew_max_rise]
+    set internal [expr {([tree_delay [dict get $tree_tables min_clock_tree_path] $slew] + \
+      [tree_delay [dict get $tree_tables max_clock_tree_path] $slew]) / 2}]
     set at [expr {[lindex $arrival 1] + $internal}]
     lappend times $at
     puts $report [format "%-24s pin %7.1f  + tree %6.1f  = registers %7.1f  against the spine %+6.1f" \
