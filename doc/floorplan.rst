@@ -282,8 +282,9 @@ each synchronizer, is bounded the same way. In the slice it reads nothing, so th
 ordinary spine budget.
 
 Both pins are left free in the functional constraints, which the flow also uses, so the clock
-gates pass clock edges and the shift paths behind them are timed and repaired for hold. Only the
-shift-mode constraints hold both pins at 1 by case analysis. With ``test_mode`` free, the bound
+gates pass clock edges and the shift paths behind them are timed and repaired for hold. The
+shift-mode constraints hold both pins at 1 by case analysis, and the functional mode as signed
+off (``constraints/fre_top_func_case.sdc``) holds ``test_mode`` at 0, its value in the system. With ``test_mode`` free, the bound
 of one core period on ``rst_n`` also covers its way through the bypass to every register of the
 top's core.
 

@@ -19,7 +19,7 @@ lib = { slow = "build/fre_slice/views/fre_slice_SS.lib", typical = "build/fre_sl
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fre_top_func.sdc"]
+sdc = ["constraints/fre_top_func_case.sdc"]
 
 [[mode]]
 name = "shift"
@@ -72,3 +72,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, five chains on clk (ports 40 to 44) and one on hclk (port 45); the slices' chains join ports 0 to 39"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "a zero-wait-state slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer starts"
+
+[[allow]]
+what = "unread_input"
+names = ["hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field reaches above bit 24 (CAPACITY is bits 24 to 0), and unused write bits are ignored"
