@@ -8,31 +8,21 @@ module fre_reset_sync (
 
   logic meta;
   logic held;
-  logic bypass_set_n;
-
-  // In test the last stage is set asynchronously while arst_n is high, so it follows arst_n
-  // at once. The bypass acts on the flop's set pin rather than through a mux after it, because
-  // a mux would put arst_n into the logic of every register that the reset reaches.
-  assign bypass_set_n = !(test_mode && arst_n);
 
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       meta <= 1'b0;
+      held <= 1'b0;
     end else begin
       meta <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge arst_n or negedge bypass_set_n) begin
-    if (!arst_n) begin
-      held <= 1'b0;
-    end else if (!bypass_set_n) begin
-      held <= 1'b1;
-    end else begin
       held <= meta;
     end
   end
 
-  assign rst_n = held;
+  // Bypass in test so that scan controls the reset directly. held is cleared at once by arst_n,
+  // so an OR of it with arst_n gated by test_mode follows arst_n both ways in test. Unlike a
+  // mux, this leaves no term in which arst_n passes while test_mode is 0, so with test_mode
+  // tied low the raw reset reaches nothing but the two flops.
+  assign rst_n = held || (test_mode && arst_n);
 
 endmodule
