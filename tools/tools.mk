@@ -17,3 +17,6 @@ PNR = $(PIN) $(PNR_TOOL) -exit
 
 # Netlist and RTL simulation for the project's own checks, without timing
 SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Repair on the routed database, sourced by the flow's ECO stages
+ROUTED_REPAIR := tools/routed_repair.tcl
