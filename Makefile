@@ -38,7 +38,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 
 .PHONY: all slice top synth-slice floorplan-slice place-slice clock-slice grt-slice route-slice \
         final-slice gds-slice views-slice \
-        synth-top floorplan-top place-top clock-top grt-top route-top final-top gds-top check-floorplan check-floorplan-cases \
+        synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks \
         images pin-table port-clocks signoff check-route clean-slice clean-top FORCE
@@ -120,6 +120,7 @@ place-top: $(TOP)/3_place.odb
 clock-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -159,8 +160,14 @@ $(TOP)/route.stamp: $(TOP)/5_1_grt.odb FORCE
 $(TOP)/5_2_route.odb: $(TOP)/route.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/route.tcl,$(TOP)/route.log)
 
-$(TOP)/final.stamp: $(TOP)/5_2_route.odb FORCE
-	@$(stamp) $@ $(TOP)/5_2_route.odb flow/top/setup.tcl flow/top/final.tcl $(COMMON_FLOW) $(TOP_SDC)
+$(TOP)/eco.stamp: $(TOP)/5_2_route.odb FORCE
+	@$(stamp) $@ $(TOP)/5_2_route.odb flow/top/setup.tcl flow/top/eco.tcl $(ROUTED_REPAIR) $(COMMON_FLOW) $(TOP_SDC)
+
+$(TOP)/5_3_eco.odb: $(TOP)/eco.stamp
+	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views ROUTED_REPAIR=$(ROUTED_REPAIR) $(PNR) flow/top/eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/final.stamp: $(TOP)/5_3_eco.odb FORCE
+	@$(stamp) $@ $(TOP)/5_3_eco.odb flow/top/setup.tcl flow/top/final.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 $(TOP)/6_final.odb: $(TOP)/final.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/final.tcl,$(TOP)/final.log)

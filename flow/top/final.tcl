@@ -1,5 +1,5 @@
 # Top final stage: fill, extraction, netlist and constraints for the hand-off
-set start_db 5_2_route.odb
+set start_db 5_3_eco.odb
 set corners {SS FF}
 source flow/top/setup.tcl
 source flow/common/report.tcl

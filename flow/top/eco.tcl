@@ -1,0 +1,20 @@
+# Top ECO on the routed database: the last hold and setup misses, repaired on extracted wires
+set start_db 5_2_route.odb
+set corners {SS FF}
+source flow/top/setup.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/common/report.tcl
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+# Detailed routing takes up to 20 ps off the shortest paths at the fast corner against the
+# global route's estimate, so hold is mended here, where the wires are real
+set eco_hold_margin 4
+set eco_setup_margin 2
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(ROUTED_REPAIR)
+
+check_antennas
+report_stage 5_3_eco
+write_db $build/5_3_eco.odb
+write_def $build/5_3_eco.def
