@@ -232,6 +232,14 @@ module fre_tb;
     if (reset_applied)
       reset_released = 1;
 
+  // The design's own assertions start with the first core reset too, since sign-off's
+  // gate-level runs start every flop at a random value
+  initial
+    $assertoff;
+  always @(posedge rst_n)
+    if (reset_applied)
+      $asserton;
+
   function automatic void forget_outstanding();
     for (int port = 0; port < PORTS; port++) begin
       for (int tag = 0; tag < TAGS; tag++)
@@ -728,7 +736,60 @@ module fre_tb;
     return hash;
   endfunction
 
-  // Sustained uniform traffic on every port, every cycle
+  // One flow in each lane of every port, for scripted arithmetic cases
+  logic [31:0] lane_hash[PORTS][2];
+
+  task automatic pick_lane_flows();
+    for (int port = 0; port < PORTS; port++) begin
+      source[port].mode = SOURCE_SCRIPT;
+      for (int unsigned lane = 0; lane < 2; lane++)
+        lane_hash[port][lane] = random_hash_in_lane(lane);
+    end
+  endtask
+
+  task automatic wait_lane_flows();
+    for (int port = 0; port < PORTS; port++)
+      wait_script_done(port);
+  endtask
+
+  task automatic read_lane_flows(string what);
+    for (int port = 0; port < PORTS; port++)
+      for (int unsigned lane = 0; lane < 2; lane++)
+        probe_flow(port, index_of(lane_hash[port][lane]), $sformatf("%s, lane %0d", what, lane));
+  endtask
+
+  // Stamp of the last arrival in a lane flow's entry, as the model holds it
+  function automatic longint unsigned last_arrival(int port, int unsigned lane);
+    logic [63:0] entry;
+    entry = model.probe(port, index_of(lane_hash[port][lane]));
+    return (now & ~longint'(20'hF_FFFF)) | longint'(entry[43:24]);
+  endfunction
+
+  // First elapsed time from 'from' on whose divisor d1 = elapsed + 2^k sits on a rounding edge of
+  // the reciprocal's interpolation, where D(i) x g ends in 510 or 511 below a multiple of 512. There
+  // the step is one short of rounding up, so R1 depends on every bit of the interpolation.
+  function automatic longint unsigned rounding_edge_elapsed(int unsigned window_shift, longint unsigned from);
+    longint unsigned divisor;
+    longint unsigned mantissa;
+    longint unsigned segment;
+    longint unsigned offset;
+    longint unsigned slope;
+    int unsigned zeros;
+    for (longint unsigned elapsed = from; elapsed < from + 4096; elapsed++) begin
+      divisor = elapsed + (64'd1 << window_shift);
+      zeros = fre_model::leading_zeros(24'(divisor));
+      mantissa = ((divisor << zeros) >> 7) & 64'h1_FFFF;
+      segment = (mantissa >> 9) & 64'h7F;
+      offset = mantissa & 64'h1FF;
+      slope = fre_model::chord_point(segment) - fre_model::chord_point(segment + 1);
+      if ((slope * offset) % 512 >= 510)
+        return elapsed;
+    end
+    fail($sformatf("no rounding edge of the reciprocal within 4096 cycles of %0d at k = %0d", from, window_shift));
+    return from;
+  endfunction
+
+  // Sustained uniform traffic on every port, every cycle, then on one lane at a time
   task automatic test_workload();
     int unsigned lowest;
     real mpps;
@@ -763,6 +824,28 @@ module fre_tb;
     end
     mpps = real'(lowest) / real'(measure_to - measure_from) / period_ns * 1000.0;
     $display("FIGURE slice_mpps %0.1f", mpps);
+
+    // One lane at full offer on every port. The lane then has no idle slot, and the ager takes
+    // one slot in 64 by force, so 1,280 cycles (640 slots) take 630 descriptors.
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        source[port].lane_only = lane;
+        source[port].mode = SOURCE_RANDOM;
+      end
+      measure_from = now + 256;
+      measure_to = measure_from + 1280;
+      for (int port = 0; port < PORTS; port++)
+        measured[port] = 0;
+      wait_stamp(measure_to);
+      for (int port = 0; port < PORTS; port++) begin
+        $display("port %0d, lane %0d alone: %0d descriptors accepted in 1280 cycles", port, lane,
+                 measured[port]);
+        if (measured[port] < 628 || measured[port] > 632)
+          fail($sformatf("port %0d, lane %0d alone: %0d descriptors in 1280 cycles, expected 630 with one forced ager slot in 64",
+                         port, lane, measured[port]));
+      end
+    end
+    sources_off();
     check_counters_quiet();
   endtask
 
@@ -825,6 +908,20 @@ module fre_tb;
       probe_flow(0, index_of(hash), "interleaved flow");
       probe_flow(0, index_of(other), "interleaved flow");
     end
+
+    // Every lane of every port, with gaps below W = 256. Then d1 < 512 and p drops only bit 0 of
+    // elapsed x R1, so each bit of the product shows in the rate.
+    pick_lane_flows();
+    for (int port = 0; port < PORTS; port++) begin
+      longint unsigned stamp = now + 8;
+      for (int unsigned count = 0; count < 24; count++) begin
+        for (int unsigned lane = 0; lane < 2; lane++)
+          source[port].schedule(stamp + lane, lane_hash[port][lane], 17'($urandom_range(1518, 256)));
+        stamp += $urandom_range(30, 2);
+      end
+    end
+    wait_lane_flows();
+    read_lane_flows("short gaps at k = 8");
 
     sources_off();
     check_counters_quiet();
@@ -996,6 +1093,33 @@ module fre_tb;
       if (model.drop_count[port] == 0 || model.drop_count[port] == model.desc_count[port])
         fail($sformatf("port %0d: %0d drops in %0d descriptors, the switch was not exercised", port,
                        model.drop_count[port], model.desc_count[port]));
+
+    // Rounding edges of the reciprocal at k = 16. Runs of 131,071-byte descriptors take each
+    // lane's flow near the top of the rate range, and its last descriptor comes more than 2,048
+    // cycles later, with d1 on a rounding edge. One LSB of R1 then moves p by elapsed / 512,
+    // which the large rate carries into rate'.
+    pick_lane_flows();
+    for (int port = 0; port < PORTS; port++)
+      for (int unsigned count = 0; count < 280; count++)
+        source[port].schedule(now + 8, lane_hash[port][count % 2], 17'h1_FFFF);
+    wait_lane_flows();
+    for (int port = 0; port < PORTS; port++) begin
+      longint unsigned elapsed[2];
+      longint unsigned stamp[2];
+      elapsed[0] = rounding_edge_elapsed(16, 2048);
+      stamp[0] = last_arrival(port, 0) + elapsed[0];
+      elapsed[1] = elapsed[0];
+      do begin
+        elapsed[1] = rounding_edge_elapsed(16, elapsed[1] + 1);
+        stamp[1] = last_arrival(port, 1) + elapsed[1];
+      end while (stamp[1] <= stamp[0]);
+      for (int unsigned lane = 0; lane < 2; lane++)
+        source[port].schedule(stamp[lane], lane_hash[port][lane], 17'd64);
+    end
+    wait_lane_flows();
+    read_lane_flows("rounding edge of the reciprocal at k = 16");
+    sources_off();
+    check_counters_quiet();
   endtask
 
   // Configuration changes between epoch events, with traffic on every port
@@ -1202,25 +1326,56 @@ module fre_tb;
     check_status(1);
   endtask
 
+  // The first status image after a core reset carries epoch 0 and the all-ones fair rate. Until it
+  // arrives the registers keep the last image from before the reset, and nothing else may show.
+  task automatic check_image_restart(logic [31:0] old_epoch, logic [31:0] old_fair);
+    logic [31:0] epoch;
+    logic [31:0] fair;
+    for (int unsigned count = 0; count < 24; count++) begin
+      read_reg(REG_EPOCH, epoch);
+      if (epoch !== old_epoch && epoch !== 32'h0)
+        fail($sformatf("EPOCH reads %0d after a core reset, neither %0d from before it nor 0", epoch, old_epoch));
+      if (count % 4 == 3) begin
+        read_reg(REG_FAIR_RATE, fair);
+        if (fair !== old_fair && fair !== 32'h00FF_FFFF)
+          fail($sformatf("FAIR_RATE reads 0x%08h after a core reset, neither 0x%08h nor all ones", fair, old_fair));
+      end
+    end
+    if (epoch !== 32'h0 || fair !== 32'h00FF_FFFF)
+      fail($sformatf("EPOCH %0d and FAIR_RATE 0x%08h 60 hclk cycles after a core reset", epoch, fair));
+  endtask
+
   // Core reset alone in mid-traffic, with a flow read open
   task automatic test_reset_core();
     logic [31:0] data;
+    logic [31:0] old_epoch;
+    logic [31:0] old_fair;
 
     power_on();
     configure(1, 10, 24 << 16);
     pool_traffic(0, 3, 64, 60);
     wait_stamp(at(1, 700));
     check_counters_live();
+    read_reg(REG_EPOCH, old_epoch);
+    read_reg(REG_FAIR_RATE, old_fair);
 
+    // rst_n falls between two hclk edges, 0.2 ns after a clk edge, and a STATUS read has its
+    // address phase at the next hclk edge and its data phase at the second, which must show
+    // core_ready cleared.
     start_probe(0, 12'($urandom()));
-    wait_clk(2);
-    off_edge_delay();
-    rst_n = 0;
-    core_side_reset();
     fork
-      hold_core_reset();
       begin
-        wait_hclk(2);
+        @(posedge clk);
+        #0.2;
+        rst_n = 0;
+        core_side_reset();
+        hold_core_reset();
+      end
+      begin
+        read_reg(REG_STATUS, data);
+        if (data[STATUS_CORE_READY])
+          fail($sformatf("STATUS reads 0x%08h at the second hclk edge after rst_n falls", data));
+        wait_hclk(1);
         read_reg(REG_STATUS, data);
         if (data[STATUS_CORE_READY] || data[STATUS_PROBE_PENDING] || !data[STATUS_PROBE_ABORTED])
           fail($sformatf("STATUS during a core reset reads 0x%08h", data));
@@ -1231,6 +1386,7 @@ module fre_tb;
     read_reg(REG_STATUS, data);
     if (data[STATUS_CORE_READY] || data[3:1] != 3'b100)
       fail($sformatf("STATUS right after a core reset reads 0x%08h", data));
+    check_image_restart(old_epoch, old_fair);
     expect_error(1, REG_PROBE_INDEX, HSIZE_WORD, 32'h1, "flow read while the core initializes");
     check_config_regs();
 

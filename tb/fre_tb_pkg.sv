@@ -66,6 +66,9 @@ package fre_tb_pkg;
     int unsigned max_length = 1518;
     int unsigned jumbo_percent = 0;
 
+    // Random hashes of one lane only (index[0]), or of both when negative
+    int lane_only = -1;
+
     // Flow pool; the first 'heavy' flows take 'heavy_percent' of the descriptors
     logic [31:0] pool[$];
     int unsigned heavy = 0;
@@ -119,6 +122,8 @@ package fre_tb_pkg;
             return 0;
           for (int attempt = 0; attempt < 8; attempt++) begin
             hash = $urandom();
+            if (lane_only >= 0)
+              hash[0] = hash[23] ^ lane_only[0];
             if (index_allowed(hash)) begin
               length = pick_length();
               return 1;
