@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks \
-        images pin-table port-clocks signoff check-route clean-slice clean-top FORCE
+        images route-images pin-table port-clocks signoff check-route clean-slice clean-top FORCE
 
 all: slice top
 slice: gds-slice views-slice
@@ -228,6 +228,15 @@ $(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 # The slice's pin order for integration, generated from its abstract
 pin-table: $(SLICE)/views/fre_slice.lef
 	python3 scripts/pin_table.py $< doc/slice_pins.rst
+
+# Pictures of the routed levels, wires and grid included
+route-images: $(SLICE)/6_final.png $(TOP)/6_final.png
+
+$(SLICE)/6_final.png: IMAGE_RESOLUTION = 0.35
+$(TOP)/6_final.png: IMAGE_RESOLUTION = 0.6
+%/6_final.png: %/6_final.odb
+	IMAGE_DEF=$*/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/route_image.tcl > $*/route_image.log 2>&1
 
 # Routed levels: no router DRC marker, and final slack against signoff/pending
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
