@@ -32,6 +32,14 @@ foreach inst [$block getInsts] {
 
 # A buffer at every port keeps pin loads and drives alike in all copies and contexts
 buffer_ports
+
+# Later repair must not take these buffers out again: once it had hresetn drive a synchronizer
+# flop straight from the pin, which sign-off's port buffer check fails
+foreach port [all_inputs] {
+  set name [get_name $port]
+  if {$name in {clk hclk}} continue
+  set_dont_touch [get_nets $name]
+}
 estimate_parasitics -placement
 repair_design -max_wire_length 80
 detailed_placement
