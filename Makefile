@@ -189,10 +189,12 @@ check-floorplan-cases: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	! python3 scripts/check_floorplan.py slice build/cases/slice_pin_off_edge.def
 	! python3 scripts/check_floorplan.py top build/cases/top_cell_in_keepout.def --lef $(SLICE)/views/fre_slice.lef
 
-# Placed slack of each level, against the misses that signoff/pending lists
+# Placed slack of each level against the placement target (5% of the period, ideal clocks),
+# and the misses that signoff/pending lists
+PLACE_SLACK_FLOOR := -37
 check-slack: $(SLICE)/3_place.odb $(TOP)/3_place.odb
-	python3 scripts/check_slack.py fre_slice $(SLICE)/3_place_report.txt
-	python3 scripts/check_slack.py fre_top $(TOP)/3_place_report.txt
+	python3 scripts/check_slack.py fre_slice $(SLICE)/3_place_report.txt --floor $(PLACE_SLACK_FLOOR)
+	python3 scripts/check_slack.py fre_top $(TOP)/3_place_report.txt --floor $(PLACE_SLACK_FLOOR)
 
 # A miss must fail the slack check unless a row lists it
 check-slack-cases:
@@ -201,6 +203,7 @@ check-slack-cases:
 	: > build/cases/pending_empty
 	printf 'fre_top:slack:setup/func/SS  test row, 50 ps\n' > build/cases/pending_listed
 	! python3 scripts/check_slack.py fre_top build/cases/missed_report.txt --pending build/cases/pending_empty
+	! python3 scripts/check_slack.py fre_top build/cases/missed_report.txt --pending build/cases/pending_empty --floor $(PLACE_SLACK_FLOOR)
 	! python3 scripts/check_slack.py fre_top build/cases/no_report.txt --pending build/cases/pending_listed
 	python3 scripts/check_slack.py fre_top build/cases/missed_report.txt --pending build/cases/pending_listed
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Fail on negative placed slack of one level that signoff/pending does not list.
+"""Fail on slack of one level below its floor (0 unless given) that signoff/pending does not list.
 
-usage: check_slack.py LEVEL REPORT [--pending FILE]
+usage: check_slack.py LEVEL REPORT [--pending FILE] [--floor PS]
 Exits 1 on an unlisted miss, and 2 when the report cannot be read.
 """
 
@@ -38,6 +38,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("report")
     parser.add_argument("--pending", default="signoff/pending")
+    # Placement with ideal clocks is an estimate, held to its own target of 5% of the period
+    parser.add_argument("--floor", type=float, default=0.0)
     arguments = parser.parse_args()
 
     try:
@@ -57,8 +59,8 @@ def main():
             continue
         slack = float(match.group(1))
         key = "%s:slack:%s/func/SS" % (arguments.level, kind)
-        if slack >= 0:
-            state = "met"
+        if slack >= arguments.floor:
+            state = "met" if slack >= 0 else "within the floor of %.1f ps" % arguments.floor
         elif listed(key, keys):
             state = "missed, listed in %s" % arguments.pending
         else:
