@@ -10,7 +10,10 @@ read_sdc $sdc_file
 # Detailed routing takes up to 20 ps off the shortest paths at the fast corner against the
 # global route's estimate, so hold is mended here, where the wires are real
 set eco_hold_margin 4
-set eco_setup_margin 2
+
+# Sign-off read a scan input into slice 0 13 ps worse than this stage does (-0.3 ps against
+# +12.9 ps), from its own extraction and mean clock arrival, so setup keeps 20 ps in hand
+set eco_setup_margin 20
 set extraction_rules $platform/rcx_patterns.rules
 source $::env(ROUTED_REPAIR)
 
