@@ -308,10 +308,11 @@ What the flow builds differs from this plan at the top. The tree builder starts 
 ``clk`` pin and treats each slice clock pin as a sink whose insertion delay is the mean of the
 slice view's clock tree arcs, so it balances the slices' registers against the top's own. A
 trunk of our own, placed down the spine with one tap a slice, was not built, because the
-builder's tree already lines both ends of the spine paths up within 5 ps. The project's own
+builder's tree already lines both ends of the spine paths up within 13 ps. The project's own
 script (``scripts/port_clocks.tcl``, run by ``make port-clocks``) reads the arrival at every
 register behind a port or a slice pin, adds the slice's tree from its view at the pin's slew,
-and gave this on the routed levels:
+and gave this on the final routed levels (run record First whole sign-off of both levels,
+Final runs):
 
 .. list-table::
    :header-rows: 1
@@ -326,21 +327,24 @@ and gave this on the routed levels:
      - 22.6
      - 136.5
      - 12.2
-   * - Top, behind its ports (278)
-     - 382.4
-     - 6.7
-     - 251.4
-     - 4.5
-   * - Top, spine side of the slice pins (991)
-     - 381.2
-     - 6.9
-     - 250.8
-     - 6.0
+   * - Top, behind its ports (324)
+     - 385.4
+     - 30.6
+     - 252.5
+     - 17.4
+   * - Top, spine side of the slice pins (982)
+     - 385.4
+     - 24.2
+     - 252.8
+     - 19.9
    * - Slice registers in the top, pin plus view (4 slices)
-     - 383.6 to 385.8
-     - 2.2
-     - 247.7 to 251.4
-     - 3.7
+     - 372.6 to 377.4
+     - 4.8
+     - 241.7 to 248.9
+     - 7.3
+
+The slices' registers are clocked 8 to 13 ps (SS) and 4 to 11 ps (FF) before the top's spine
+registers, which the port budgets of 400 ps a side easily absorb.
 
 Inside the slice the 16 SRAM clock pins are clocked 31 to 44 ps ahead of the registers that
 drive them, each through a buffer of its own on the register tree. ``hclk`` has a tree of its

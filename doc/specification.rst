@@ -20,6 +20,12 @@ Interface. The stage offsets are in Lane pipeline and Top datapath, the
 crossings between ``clk`` and ``hclk`` in Clock-domain crossings, and the
 layout in Floorplan and clocking.
 
+The RTL is frozen. From the commit that declares the freeze in the README, an
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit. The slice outline, the slice's port budgets, its pin order and the
+top floorplan that integration relies on are in Floorplan and clocking (RTL
+freeze) and Slice pin order.
+
 Operation
 ---------
 

@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one flow run on the full design (two lanes a slice), at the slow corner (SS) with
-5% derates and the clock uncertainty, before the clock tree, so clocks are ideal and every
-figure rests on placement estimates of the wires. Hold is read at the same corner with ideal
-clocks and only shows that nothing is grossly short. No run has reached global routing yet, so
-overflow means the placer's density overflow and no DRC count exists.
+5% derates and the clock uncertainty. Rows before route_both_levels stop at placement, so their
+clocks are ideal, their wires are placement estimates, hold shows only that nothing is grossly
+short, and overflow is the placer's density overflow. From route_both_levels on, slack is read
+from extracted parasitics with propagated clocks, and the sign-off runs have records of their
+own (signoff_first_pass).
 
 .. list-table::
    :header-rows: 1
@@ -198,6 +199,28 @@ overflow means the placer's density overflow and no DRC count exists.
      - 0
      - 155,986 (die)
      - 2 min, floorplan to GDS
+   * - `signoff_first_pass <signoff_first_pass.rst>`_, final
+     - fre_slice
+     - sign-off, SIGNOFF PASS
+     - 41,801 (synthesis)
+     - +22.4
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 29,236 (core), 67.9% used
+     - 14 min sign-off
+   * - `signoff_first_pass <signoff_first_pass.rst>`_, final
+     - fre_top
+     - sign-off, SIGNOFF PASS
+     - 16,851 (synthesis)
+     - +20.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 155,986 (die), 77.5% used
+     - 5 min flow, 62 min sign-off
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
