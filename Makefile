@@ -238,8 +238,8 @@ route-images: $(SLICE)/6_final.png $(TOP)/6_final.png
 $(SLICE)/6_final.png: IMAGE_RESOLUTION = 0.35
 $(TOP)/6_final.png: IMAGE_RESOLUTION = 0.6
 %/6_final.png: %/6_final.odb
-	IMAGE_DEF=$*/6_final.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/route_image.tcl > $*/route_image.log 2>&1
+	IMAGE_DEF=$*/6_final.def IMAGE_PNG=$@ IMAGE_WIRES=1 IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/route_image.log 2>&1
 
 # Routed levels: no router DRC marker, and final slack against signoff/pending
 check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
