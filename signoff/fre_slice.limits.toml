@@ -33,3 +33,7 @@ uncertainty_ns = [0.008, 0.022]
 [[goal]]
 figure = "bench_slice_mpps"         # lowest slice's accepted descriptors per microsecond, uniform hashing
 min = 1190
+
+[[goal]]
+figure = "die_area_um2"             # outline fixed at RTL freeze: 139.536 x 209.52 um from 62% utilization
+max = 29240

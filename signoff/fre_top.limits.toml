@@ -57,3 +57,7 @@ min = 1190
 [[goal]]
 figure = "bench_max_latency_cycles" # longest descriptor-to-decision latency without contention
 max = 40
+
+[[goal]]
+figure = "die_area_um2"             # top floorplan fixed at RTL freeze: 325.296 x 479.52 um
+max = 156000
