@@ -280,8 +280,15 @@ A parameter set holds the fair rate, the window exponent, the drop enable and
 the stamp from which it applies. The top sends one set per epoch with
 ``par_valid``. The slice keeps the current set and the next one. A descriptor
 uses the next set when one is held and ``(s - par_stamp) mod 2^20 < 2^19``, and
-the current set otherwise. The next set becomes the current one once
-``(time_stamp - par_stamp) mod 2^20`` lies in [64, 2^19). After a core reset
+the current set otherwise. Every cycle the slice tests whether the next set's
+age, ``(time_stamp - par_stamp) mod 2^20``, lies in [64, 2^19). The test is
+registered, so after a cycle that passes it without ``par_valid``, the next set
+is copied into the current one at the end of the following cycle, at age 65,
+and descriptors see it as the current set from age 66. A ``par_valid`` in the
+cycle of the test cancels that result, so a set is never promoted on the age of
+the set that it replaced. The extra cycle is not seen at the ports, because
+every descriptor makes its choice less than 56 cycles after its stamp (Margins).
+After a core reset
 the current set is a fair rate of all ones, k = 16 and dropping disabled, and
 no next set is held.
 
@@ -374,7 +381,7 @@ epoch 1), and the first set applies from stamp 1,536. After the counter wraps,
 epoch 0 has a request like every other epoch.
 
 Offset 128 leaves time for every descriptor stamped in epoch e to reach its
-histogram stage, and ``par_stamp`` + 64 is when the slices promote the next
+histogram stage, and ``par_stamp`` + 65 is when the slices promote the next
 set. Both rest on the bound derived under Margins.
 
 Water-filling
@@ -586,7 +593,7 @@ slice's input register and eight in the FIFO), one forced ager slot and one
 flow read. That is 14 slots, or 28 cycles, and a descriptor reaches its
 histogram stage and its decision register less than 28 + 28 = 56 cycles after
 its stamp. The epoch schedule needs 64 (requests at offset 128 for an epoch
-that closed at offset 0, and promotion at ``par_stamp`` + 64).
+that closed at offset 0, and promotion at ``par_stamp`` + 65).
 
 Ager bound
 ~~~~~~~~~~

@@ -457,4 +457,64 @@ package fre_model_pkg;
 
   endclass
 
+  // One slice's current and next parameter set, cycle by cycle. The age test is registered, so a
+  // set becomes current at the end of the cycle in which its age is 65. The transaction model
+  // above picks the same set by stamp, because a descriptor chooses within 56 cycles of its stamp.
+  class fre_params_model;
+
+    localparam logic [19:0] PROMOTE_AGE = 20'd64;
+    localparam logic [19:0] HALF_RANGE = 20'h8_0000;
+
+    param_set_t current;
+    param_set_t next;
+    logic [19:0] next_stamp;
+    bit next_held;
+    bit next_due;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      current.fair_rate = 24'hFF_FFFF;
+      current.window_shift = 16;
+      current.drop_enable = 0;
+      current.apply_time = 0;
+      next.fair_rate = '0;
+      next.window_shift = 0;
+      next.drop_enable = 0;
+      next.apply_time = 0;
+      next_stamp = '0;
+      next_held = 0;
+      next_due = 0;
+    endfunction
+
+    // One clock edge, given the inputs of the cycle that it ends
+    function void advance(bit par_valid, param_set_t set, logic [19:0] par_stamp, logic [19:0] time_stamp);
+      logic [19:0] age;
+      bit promote;
+
+      age = time_stamp - next_stamp;
+      promote = next_due && next_held;
+      next_due = !par_valid && age < HALF_RANGE && age >= PROMOTE_AGE;
+      if (promote)
+        current = next;
+      if (par_valid) begin
+        next = set;
+        next_stamp = par_stamp;
+        next_held = 1;
+      end else if (promote) begin
+        next_held = 0;
+      end
+    endfunction
+
+    function param_set_t select(logic [19:0] desc_stamp);
+      logic [19:0] offset;
+
+      offset = desc_stamp - next_stamp;
+      return (next_held && offset < HALF_RANGE) ? next : current;
+    endfunction
+
+  endclass
+
 endpackage

@@ -1,8 +1,9 @@
 // Current and next parameter set, and the choice for each descriptor
 //
-// A set sent with par_valid is held as the next set, and it becomes the current
-// set once the running time is 64 to 2^19 cycles past its stamp. A descriptor takes the next set when one is held and its own stamp is at or
-// after the set's stamp (modulo 2^20), and the current set otherwise.
+// A set sent with par_valid is held as the next set. It becomes the current set at the end of the
+// cycle after the running time is found 64 to 2^19 cycles past its stamp, so at age 65. A descriptor
+// takes the next set when one is held and its own stamp is at or after the set's stamp (modulo 2^20),
+// and the current set otherwise.
 module fre_params
   import fre_pkg::*;
 (

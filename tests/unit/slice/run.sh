@@ -63,6 +63,7 @@ run_bench() {
 
 run_bench histogram hist_tb rtl/fre_hist.sv
 run_bench fifo fifo_tb rtl/fre_fifo.sv
+run_bench params params_tb rtl/fre_params.sv model/fre_model_pkg.sv
 run_bench slice slice_tb rtl/fre_slice.sv
 
 # One lane, with the package of the built size changed in a copy
