@@ -241,19 +241,19 @@ $(TOP)/6_final.png: IMAGE_RESOLUTION = 0.6
 	IMAGE_DEF=$*/6_final.def IMAGE_PNG=$@ IMAGE_WIRES=1 IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/route_image.log 2>&1
 
-# Routed levels: no router DRC marker, and final slack against signoff/pending
-check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb
+# Routed levels: no router DRC marker, nothing of the top in the keep-out, and final slack against signoff/pending
+check-route: $(SLICE)/6_final.odb $(TOP)/6_final.odb $(TOP)/6_final.gds
 	python3 scripts/check_route.py $(SLICE)
-	python3 scripts/check_route.py $(TOP) --eco
+	$(PYTHON_EXE) scripts/check_route.py $(TOP) --eco --keepout
 	python3 scripts/check_slack.py fre_slice $(SLICE)/6_final_report.txt
 	python3 scripts/check_slack.py fre_top $(TOP)/6_final_report.txt
 
 # The routing check must fail on each bad case, and pass the clean one
 check-route-cases:
-	rm -rf build/cases/route && python3 tests/cases/bad_routes.py build/cases/route
-	python3 scripts/check_route.py build/cases/route/clean --eco
-	for case in marker eco_marker open_net unreadable; do \
-	  if python3 scripts/check_route.py build/cases/route/$$case --eco; then echo "check-route-cases: $$case passed"; exit 1; fi; done
+	rm -rf build/cases/route && $(PYTHON_EXE) tests/cases/bad_routes.py build/cases/route
+	$(PYTHON_EXE) scripts/check_route.py build/cases/route/clean --eco --keepout
+	for case in marker eco_marker open_net unreadable keepout_net keepout_via keepout_fill keepout_gds no_gds unreadable_gds empty_gds no_blockage; do \
+	  if $(PYTHON_EXE) scripts/check_route.py build/cases/route/$$case --eco --keepout; then echo "check-route-cases: $$case passed"; exit 1; fi; done
 
 # Clock arrival and skew at the port registers, one corner a session
 port-clocks: $(SLICE)/6_final.odb $(TOP)/6_final.odb

@@ -147,7 +147,9 @@ Spine, channel and strip are multiples of 0.432 um and 2.16 um, so the slices' p
 the top's tracks. The keep-out reaches 40 um east of the centerline, 17 um into the column of
 the south-east slice, which is why the south slices stand on the strip rather than on the die
 edge. It is a placement blockage and a routing obstruction on M1 to M7, and the rows under it
-are cut, so that no rail crosses it. The supply straps on M8 and M9 pass over it.
+are cut, so that no rail crosses it. The supply straps on M8 and M9 pass over it. The routing
+check takes the keep-out from the blockages of the top's final DEF and fails when a wire, via
+or fill of that DEF, or any shape of the merged GDS, on M1 to M7 or V1 to V7 overlaps it.
 
 The spine is 46.2 um wide. It holds, for each port, the stamping skid stage at the north edge,
 the skid stage next to the slice and the decision spine register, together with the
