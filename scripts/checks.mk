@@ -107,23 +107,39 @@ FLAT_SLICE_SPEF ?= $(SIGNOFF_OUT)/fre_slice/parasitics/CORNER.spef
 FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/fre_top/parasitics/CORNER.spef
 FLAT_LABEL ?= sign-off extraction of both levels
 
+# Sign-off's two modes, and the flow's functional constraints with test_mode free. Only the last
+# times the paths from test_mode itself, which the other two hold constant.
+FLAT_MODES := func shift func_flow
+FLAT_SDC_func := constraints/fre_top_func_case.sdc
+FLAT_SDC_shift := constraints/fre_top_shift.sdc
+FLAT_SDC_func_flow := constraints/fre_top_func.sdc
+
 .PHONY: flat-timing flat-timing-estimate flat-timing-cases
 
-# flat_run CORNER, CLOCKS, SLICE NETLIST, TOP NETLIST, SLICE SPEF, TOP SPEF, LOG
-flat_run = CORNER=$(1) CLOCKS=$(2) THREADS=$(CHECK_THREADS) SLICE_NETLIST=$(3) TOP_NETLIST=$(4) \
-  SLICE_SPEF=$(5) TOP_SPEF=$(6) timeout 900 $(PNR) scripts/flat_timing/flat_timing.tcl > $(7) 2>&1
+# flat_run MODE, CORNER, CLOCKS, SLICE NETLIST, TOP NETLIST, SLICE SPEF, TOP SPEF, LOG
+flat_run = MODE=$(1) SDC=$(FLAT_SDC_$(1)) CORNER=$(2) CLOCKS=$(3) THREADS=$(CHECK_THREADS) SLICE_NETLIST=$(4) \
+  TOP_NETLIST=$(5) SLICE_SPEF=$(6) TOP_SPEF=$(7) timeout 600 $(PNR) scripts/flat_timing/flat_timing.tcl > $(8) 2>&1 \
+  || echo "[ERROR FLAT] session ended with exit status $$?" >> $(8)
+
+# flat_logs PREFIX: one log a mode and corner
+flat_logs = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(1)_$(mode)_$(corner).log))
+
+# flat_summary LABEL, LOGS AND OPTIONS
+flat_summary = python3 scripts/flat_timing/summary.py "$(1)" $(2) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
 # flat_inputs FILES: fails, naming them, while any is missing or empty
 flat_inputs = missing=""; for file in $(1); do [ -s $$file ] || missing="$$missing $$file"; done; \
   if [ -n "$$missing" ]; then echo "flat-timing: FAIL: no routed and extracted input yet:$$missing"; exit 1; fi
 
-# Sign-off's netlists and extractions of both levels, clocks propagated
+# Sign-off's netlists and extractions of both levels, clocks propagated, every mode at both corners
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_inputs,$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
 	  $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF))))
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,$(corner),propagated,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_NETLIST),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF)),$(FLAT_DIR)/flat_$(corner).log);)
-	python3 scripts/flat_timing/summary.py "$(FLAT_LABEL)" $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner).log)
+	rm -f $(FLAT_DIR)/flat_*.log
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call flat_run,$(mode),$(corner),propagated,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_NETLIST),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF)),$(FLAT_DIR)/flat_$(mode)_$(corner).log);))
+	$(call flat_summary,$(FLAT_LABEL),$(call flat_logs,$(FLAT_DIR)/flat))
 
 # Before sign-off has extracted the top: each level's last database with placement estimates of its
 # wires. A top without its tree is timed with ideal clocks. Its figures are estimates.
@@ -132,23 +148,32 @@ FLAT_ESTIMATE_CLOCKS ?= $(if $(findstring 3_place,$(CHECK_TOP_DB)),ideal,propaga
 flat-timing-estimate: check-netlists
 	@mkdir -p $(FLAT_DIR)
 	@test -f $(SLICE)/views/fre_slice.lef || { echo "flat-timing-estimate: FAIL: $(SLICE)/views/fre_slice.lef is missing"; exit 1; }
+	rm -f $(FLAT_DIR)/estimate_*.log
 	$(foreach corner,$(FLAT_CORNERS),\
 	  CORNER=$(corner) THREADS=$(CHECK_THREADS) SLICE_LEF= SLICE_LIB= LEVEL_DB=$(CHECK_SLICE_DB) SPEF_OUT=$(FLAT_DIR)/fre_slice_estimate_$(corner).spef \
 	    $(PNR) scripts/flat_timing/estimate_spef.tcl > $(FLAT_DIR)/estimate_slice_$(corner).log 2>&1 || { tail $(FLAT_DIR)/estimate_slice_$(corner).log; exit 1; }; \
 	  CORNER=$(corner) THREADS=$(CHECK_THREADS) SLICE_LEF=$(SLICE)/views/fre_slice.lef SLICE_LIB=$(SLICE)/views/fre_slice_$(corner).lib \
 	    LEVEL_DB=$(CHECK_TOP_DB) SPEF_OUT=$(FLAT_DIR)/fre_top_estimate_$(corner).spef \
 	    $(PNR) scripts/flat_timing/estimate_spef.tcl > $(FLAT_DIR)/estimate_top_$(corner).log 2>&1 || { tail $(FLAT_DIR)/estimate_top_$(corner).log; exit 1; }; \
-	  $(call flat_run,$(corner),$(FLAT_ESTIMATE_CLOCKS),$(CHECKS)/netlist/fre_slice.v,$(CHECKS)/netlist/fre_top.v,$(FLAT_DIR)/fre_slice_estimate_$(corner).spef,$(FLAT_DIR)/fre_top_estimate_$(corner).spef,$(FLAT_DIR)/estimate_$(corner).log);)
-	python3 scripts/flat_timing/summary.py "ESTIMATE: placement wire estimates, $(FLAT_ESTIMATE_CLOCKS) clocks, from $(CHECK_SLICE_DB) and $(CHECK_TOP_DB)" \
-	  --allow-unannotated $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/estimate_$(corner).log)
+	  $(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode),$(corner),$(FLAT_ESTIMATE_CLOCKS),$(CHECKS)/netlist/fre_slice.v,$(CHECKS)/netlist/fre_top.v,$(FLAT_DIR)/fre_slice_estimate_$(corner).spef,$(FLAT_DIR)/fre_top_estimate_$(corner).spef,$(FLAT_DIR)/estimate_$(mode)_$(corner).log);))
+	$(call flat_summary,ESTIMATE: placement wire estimates$(comma) $(FLAT_ESTIMATE_CLOCKS) clocks$(comma) from $(CHECK_SLICE_DB) and $(CHECK_TOP_DB),--allow-unannotated $(call flat_logs,$(FLAT_DIR)/estimate))
 
-# A missing extraction, a session cut short and a hold miss must each fail
+# A missing extraction, a session cut short, an unparsed figure, a net without parasitics, a hold
+# miss, a setup miss in the shift mode and a mode left out must each fail
+FLAT_CASES := $(CHECKS)/cases/flat
+
+FLAT_GOOD_LOGS = $(call flat_logs,$(FLAT_CASES)/good)
+
 flat-timing-cases:
-	python3 tests/cases/flat_timing_logs.py $(CHECKS)/cases/flat
-	! ( $(call flat_inputs,$(FLAT_SLICE_NETLIST) $(CHECKS)/cases/flat/none_SS.spef) )
-	! python3 scripts/flat_timing/summary.py "cut short" $(CHECKS)/cases/flat/cut_SS.log $(CHECKS)/cases/flat/good_FF.log
-	! python3 scripts/flat_timing/summary.py "hold miss" $(CHECKS)/cases/flat/good_SS.log $(CHECKS)/cases/flat/hold_FF.log
-	python3 scripts/flat_timing/summary.py "good" $(CHECKS)/cases/flat/good_SS.log $(CHECKS)/cases/flat/good_FF.log
+	python3 tests/cases/flat_timing_logs.py $(FLAT_CASES) $(FLAT_MODES)
+	! ( $(call flat_inputs,$(FLAT_SLICE_NETLIST) $(FLAT_CASES)/none_SS.spef) )
+	! $(call flat_summary,cut short,$(subst good_func_SS,cut_func_SS,$(FLAT_GOOD_LOGS)))
+	! $(call flat_summary,unparsed figure,$(subst good_func_FF,unparsed_func_FF,$(FLAT_GOOD_LOGS)))
+	! $(call flat_summary,loaded net without parasitics,$(subst good_func_flow_SS,no_rc_func_flow_SS,$(FLAT_GOOD_LOGS)))
+	! $(call flat_summary,hold miss,$(subst good_func_FF,hold_func_FF,$(FLAT_GOOD_LOGS)))
+	! $(call flat_summary,setup miss in shift,$(subst good_shift_SS,setup_shift_SS,$(FLAT_GOOD_LOGS)))
+	! $(call flat_summary,shift left out,$(filter-out %_shift_SS.log %_shift_FF.log,$(FLAT_GOOD_LOGS)))
+	$(call flat_summary,good,$(FLAT_GOOD_LOGS))
 
 # SLVT share
 

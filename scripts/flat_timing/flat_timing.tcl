@@ -1,6 +1,7 @@
-# Flat timing of the top with all four slice copies, one corner a session
+# Flat timing of the top with all four slice copies, one mode and corner a session
 source flow/common/libraries.tcl
 set_thread_count $::env(THREADS)
+set mode $::env(MODE)
 
 read_technology
 foreach file [corner_libraries $corner] {
@@ -16,7 +17,7 @@ link_design -hier fre_top
 # A top without its tree yet is timed with ideal clocks, since its unbuffered clock net means nothing
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
-read_sdc constraints/fre_top_func.sdc
+read_sdc $::env(SDC)
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
@@ -27,7 +28,31 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
 
-report_parasitic_annotation
+# Drivers without parasitics
+# A driver whose net has no load (an unread input port, an adder's spare carry output) has no
+# wire to extract, so it is counted apart and does not fail the check
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts $annotation
+set unannotated 0
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  if {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads]} {
+    puts "no parasitics on loaded net: $name"
+    incr unannotated
+  } else {
+    incr unloaded
+  }
+}
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -violators
@@ -37,4 +62,4 @@ foreach {name value} [list setup_wns [sta::worst_slack_cmd max] setup_tns [sta::
                            hold_wns [sta::worst_slack_cmd min] hold_tns [sta::total_negative_slack_cmd min]] {
   lappend figures $name [sta::format_time $value 1]
 }
-puts "FLAT $corner clocks $::env(CLOCKS) $figures"
+puts "FLAT $mode $corner clocks $::env(CLOCKS) $figures unannotated $unannotated unloaded $unloaded"

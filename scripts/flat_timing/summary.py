@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Worst setup and hold of the flat timing runs, one log a corner."""
+"""Worst setup and hold of the flat timing runs, one log a mode and corner."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-FLAT = re.compile(r"^FLAT (\w+) clocks (\w+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)$")
-UNANNOTATED = re.compile(r"(\d+) nets have no parasitics")
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+COUNT = r"(\d+)"
+FLAT = re.compile(
+    rf"^FLAT (\w+) (\w+) clocks (ideal|propagated) setup_wns {NUMBER} setup_tns {NUMBER} "
+    rf"hold_wns {NUMBER} hold_tns {NUMBER} unannotated {COUNT} unloaded {COUNT}$"
+)
 ERROR = re.compile(r"^(\[ERROR|Error)")
 
 
@@ -15,43 +19,62 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("label")
     parser.add_argument("logs", nargs="+", type=Path)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--allow-unannotated", action="store_true")
     args = parser.parse_args()
 
     faults = []
-    rows = []
+    rows = {}
     for log in args.logs:
         if not log.is_file():
             faults.append(f"{log} is missing")
             continue
-        text = log.read_text()
-        found = [FLAT.match(line) for line in text.splitlines()]
-        found = [match for match in found if match]
-        errors = [line for line in text.splitlines() if ERROR.match(line)]
+        lines = log.read_text().splitlines()
+        errors = [line for line in lines if ERROR.match(line)]
         if errors:
             faults.append(f"{log}: {errors[0]}")
-        if len(found) != 1:
+
+        # Every figures line must parse in full. A session with nothing timed writes INF, which fails here.
+        figures = [line for line in lines if line.startswith("FLAT")]
+        found = [FLAT.match(line) for line in figures]
+        for line, match in zip(figures, found):
+            if not match:
+                faults.append(f"{log}: unparsed figures line: {line}")
+        found = [match for match in found if match]
+        if not figures:
             faults.append(f"{log}: no figures line, the session did not finish")
-            continue
-        corner, clocks, *numbers = found[0].groups()
-        try:
-            setup_wns, setup_tns, hold_wns, hold_tns = map(float, numbers)
-        except ValueError:
-            faults.append(f"{log}: figures that are not numbers: {found[0].group(0)}")
-            continue
-        unannotated = sum(int(count) for count in UNANNOTATED.findall(text))
-        if unannotated and not args.allow_unannotated:
-            faults.append(f"{corner}: {unannotated} nets without parasitics")
-        if setup_wns < 0:
-            faults.append(f"{corner}: setup misses by {-setup_wns:.1f} ps")
-        if hold_wns < 0:
-            faults.append(f"{corner}: hold misses by {-hold_wns:.1f} ps")
-        rows.append((corner, clocks, setup_wns, setup_tns, hold_wns, hold_tns, unannotated))
+        if len(figures) > 1:
+            faults.append(f"{log}: {len(figures)} figures lines, expected one")
+
+        for match in found:
+            mode, corner, clocks, *numbers = match.groups()
+            setup_wns, setup_tns, hold_wns, hold_tns = map(float, numbers[:4])
+            unannotated, unloaded = map(int, numbers[4:])
+            if (mode, corner) in rows:
+                faults.append(f"{log}: {mode} {corner} timed twice")
+            rows[(mode, corner)] = (clocks, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, unloaded)
+
+    for mode in args.modes:
+        for corner in args.corners:
+            if (mode, corner) not in rows:
+                faults.append(f"{mode} {corner}: not timed")
+    for mode, corner in rows:
+        if mode not in args.modes or corner not in args.corners:
+            faults.append(f"{mode} {corner}: not one of the modes and corners asked for")
 
     print(f"flat timing, {args.label}")
-    print(f"{'corner':<7} {'clocks':<11} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} {'no RC':>6}")
-    for corner, clocks, setup_wns, setup_tns, hold_wns, hold_tns, unannotated in rows:
-        print(f"{corner:<7} {clocks:<11} {setup_wns:>10.1f} {setup_tns:>10.1f} {hold_wns:>9.1f} {hold_tns:>9.1f} {unannotated:>6}")
+    print(f"{'mode':<10} {'corner':<7} {'clocks':<11} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>9} {'hold TNS':>9} "
+          f"{'no RC':>6} {'unloaded':>9}")
+    for (mode, corner), (clocks, setup_wns, setup_tns, hold_wns, hold_tns, unannotated, unloaded) in rows.items():
+        print(f"{mode:<10} {corner:<7} {clocks:<11} {setup_wns:>10.1f} {setup_tns:>10.1f} {hold_wns:>9.1f} {hold_tns:>9.1f} "
+              f"{unannotated:>6} {unloaded:>9}")
+        if unannotated and not args.allow_unannotated:
+            faults.append(f"{mode} {corner}: {unannotated} loaded nets without parasitics")
+        if setup_wns < 0:
+            faults.append(f"{mode} {corner}: setup misses by {-setup_wns:.1f} ps")
+        if hold_wns < 0:
+            faults.append(f"{mode} {corner}: hold misses by {-hold_wns:.1f} ps")
     for fault in faults:
         print(f"  {fault}")
     print(f"flat-timing: {'FAIL' if faults else 'PASS'}: {args.label}")
