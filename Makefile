@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks unit-mutants unit-mutants-cases \
-        images route-images pin-table port-clocks signoff check-route check-route-cases clean-slice clean-top FORCE
+        images route-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff check-route check-route-cases clean-slice clean-top FORCE
 
 all: slice top
 slice: gds-slice views-slice
@@ -261,9 +261,56 @@ port-clocks: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	$(foreach corner,SS FF,CORNER=$(corner) BUILD=$(TOP) DESIGN=fre_top SLICE_VIEWS=$(SLICE)/views $(PNR) scripts/port_clocks.tcl > $(TOP)/port_clocks_$(corner).log 2>&1;)
 	cat $(SLICE)/port_clocks_SS.txt $(SLICE)/port_clocks_FF.txt $(TOP)/port_clocks_SS.txt $(TOP)/port_clocks_FF.txt
 
+# Slice port budgets against the top's side of every slice pin, one corner a session.
+# test_mode changes only in test and reads nothing in the slice, so the top gives it no clocked
+# arrival, only a bound on its wiring.
+PORT_BUDGET_CORNERS := SS FF
+PORT_BUDGET_STATIC := test_mode
+PORT_BUDGET_CASES := build/cases/port_budgets
+
+# port_budget_report CORNER, REPORT, budget settings
+port_budget_report = rm -f $(2); $(3) CORNER=$(1) BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views REPORT=$(2) \
+  $(PNR) scripts/port_budgets.tcl > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
+# port_budget_summary REPORTS: exits 1 on a budget miss and 2 on a report that does not read whole
+port_budget_summary = python3 scripts/port_budgets.py $(SLICE)/views/fre_slice.lef $(1) \
+  --corners "$(PORT_BUDGET_CORNERS)" --static "$(PORT_BUDGET_STATIC)"
+PORT_BUDGET_REPORTS = $(foreach corner,$(PORT_BUDGET_CORNERS),$(TOP)/port_budgets_$(corner).txt)
+
+port-budgets: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
+	@$(foreach corner,$(PORT_BUDGET_CORNERS),$(call port_budget_report,$(corner),$(TOP)/port_budgets_$(corner).txt);)
+	@$(call port_budget_summary,$(PORT_BUDGET_REPORTS)) > $(TOP)/port_budgets.txt; status=$$?; \
+	  cat $(TOP)/port_budgets.txt; exit $$status
+
+# The tables in Floorplan and clocking, Port budgets, from the last reports, misses included;
+# RUN names the commit and build that made them
+port-budget-table:
+	@test -n "$(RUN)" || { echo "port-budget-table: RUN must name the commit and build of the reports"; exit 1; }
+	@$(call port_budget_summary,$(PORT_BUDGET_REPORTS)) --doc doc/floorplan.rst --run "$(RUN)" > /dev/null; \
+	  [ $$? -le 1 ] || { echo "port-budget-table: the reports do not read whole, run make port-budgets"; exit 1; }
+
+# Each generated bad report must fail for its own reason, and so must the layout against an input
+# budget of 50 ps
+port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
+	@python3 tests/cases/port_budget_reports.py $(PORT_BUDGET_CASES)
+	@python3 scripts/port_budgets.py $(PORT_BUDGET_CASES)/fre_slice.lef $(PORT_BUDGET_CASES)/good/*.txt \
+	  > $(PORT_BUDGET_CASES)/good.log || { cat $(PORT_BUDGET_CASES)/good.log; echo "port-budgets-cases: the good reports failed"; exit 1; }
+	@for case in hold_miss unparsed missing_corner missing_slice pin_count unclocked no_timing cut_short; do \
+	  log=$(PORT_BUDGET_CASES)/$$case.log; \
+	  if python3 scripts/port_budgets.py $(PORT_BUDGET_CASES)/fre_slice.lef $(PORT_BUDGET_CASES)/$$case/*.txt > $$log; then \
+	    echo "port-budgets-cases: $$case passed"; exit 1; fi; \
+	  grep -qF "$$(cat $(PORT_BUDGET_CASES)/$$case/reason)" $$log || { cat $$log; echo "port-budgets-cases: $$case failed for another reason"; exit 1; }; \
+	  echo "port-budgets-cases: $$case refused: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+	@$(foreach corner,$(PORT_BUDGET_CORNERS),$(call port_budget_report,$(corner),$(PORT_BUDGET_CASES)/cut_$(corner).txt,PORT_BUDGET_INPUT_MAX=50);)
+	@$(call port_budget_summary,$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_CASES)/cut_$(corner).txt)) \
+	  > $(PORT_BUDGET_CASES)/cut.log; status=$$?; misses=$$(grep -c '^FAIL: FF .* input setup margin' $(PORT_BUDGET_CASES)/cut.log); \
+	  [ $$status -eq 1 ] && [ $$misses -gt 0 ] \
+	  || { tail -5 $(PORT_BUDGET_CASES)/cut.log; echo "port-budgets-cases: an input budget of 50 ps was not refused"; exit 1; }; \
+	  echo "port-budgets-cases: input budget of 50 ps refused with $$misses input setup misses at FF, $$(grep -m1 '^FAIL: FF .* input setup margin' $(PORT_BUDGET_CASES)/cut.log)"
+
 # Whole sign-off from a clean build, one level at a time, then the project's own checks
 include scripts/checks.mk
-OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum
+OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets
 
 signoff:
 	rm -rf $(SLICE) $(TOP)
