@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks unit-mutants unit-mutants-cases \
-        images route-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff check-route check-route-cases clean-slice clean-top FORCE
+        images route-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff signoff-slice signoff-top check-route check-route-cases clean-slice clean-top FORCE
 
 all: slice top
 slice: gds-slice views-slice
@@ -55,7 +55,8 @@ place-slice: $(SLICE)/3_place.odb
 clock-slice: $(SLICE)/4_cts.odb
 grt-slice: $(SLICE)/5_1_grt.odb
 route-slice: $(SLICE)/5_2_route.odb
-final-slice: $(SLICE)/6_final.odb
+# A final stage target also remakes the stream, so that sign-off never reads a GDS older than the DEF
+final-slice: $(SLICE)/6_final.odb $(SLICE)/6_final.gds
 gds-slice: $(SLICE)/6_final.gds
 views-slice: $(SLICE)/views/fre_slice.lef
 
@@ -121,7 +122,7 @@ clock-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_3_eco.odb
-final-top: $(TOP)/6_final.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 gds-top: $(TOP)/6_final.gds
 
 $(TOP)/synth.stamp: FORCE
@@ -173,7 +174,7 @@ $(TOP)/6_final.odb: $(TOP)/final.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/final.tcl,$(TOP)/final.log)
 
 # The slices' own layout replaces their abstracts in the top's stream
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds flow/common/gds.py
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/views/fre_slice.lef flow/common/gds.py
 	$(call run_logged,$(PYTHON_EXE) flow/common/gds.py $(TOP)/6_final.def $@ $(KIT_GDS_ARGS) --lef $(SLICE)/views/fre_slice.lef --gds $(SLICE)/6_final.gds,$(TOP)/gds.log)
 
 # Checks
@@ -312,14 +313,22 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 include scripts/checks.mk
 OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets
 
+# A whole sign-off of one level, after make has brought every file that it reads up to date
+signoff-slice: slice
+	@mkdir -p build/signoff
+	$(call signoff_run,signoff/fre_slice.toml,build/signoff/fre_slice)
+
+signoff-top: slice top
+	@mkdir -p build/signoff
+	$(call signoff_run,signoff/fre_top.toml,build/signoff/fre_top)
+
 signoff:
 	rm -rf $(SLICE) $(TOP)
 	$(MAKE) --no-print-directory all
-	@mkdir -p build/signoff
 	failed=0; \
-	{ $(call signoff_run,signoff/fre_slice.toml,build/signoff/fre_slice); } || failed=1; \
-	{ $(call signoff_run,signoff/fre_top.toml,build/signoff/fre_top); } || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan check-slack port-clocks $(OWN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory signoff-slice || failed=1; \
+	$(MAKE) --no-print-directory signoff-top || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan check-slack check-route port-clocks $(OWN_CHECKS) || failed=1; \
 	exit $$failed
 
 # Continuous integration

@@ -15,6 +15,10 @@ check_placement
 # ASAP7 has one set of extraction rules, so both corners read the same file
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# The constraints again, so that the mean clock arrival is picked on extracted wires, and the
+# parasitics after them, since a load set later is timed wrongly until they are read again
+read_sdc $sdc_file
 foreach corner_name $corners {
   read_spef -corner $corner_name $build/6_final.spef
 }
