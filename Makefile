@@ -262,23 +262,30 @@ port-clocks: $(SLICE)/6_final.odb $(TOP)/6_final.odb
 	$(foreach corner,SS FF,CORNER=$(corner) BUILD=$(TOP) DESIGN=fre_top SLICE_VIEWS=$(SLICE)/views $(PNR) scripts/port_clocks.tcl > $(TOP)/port_clocks_$(corner).log 2>&1;)
 	cat $(SLICE)/port_clocks_SS.txt $(SLICE)/port_clocks_FF.txt $(TOP)/port_clocks_SS.txt $(TOP)/port_clocks_FF.txt
 
-# Slice port budgets against the top's side of every slice pin, one corner a session.
-# test_mode changes only in test and reads nothing in the slice, so the top gives it no clocked
-# arrival, only a bound on its wiring.
+# Slice port budgets against the top's side of every slice pin, one corner and mode a session.
+# The test pins (scan_in, scan_out, test_mode) carry data only in the scan shift, so the shift
+# session judges them against the shift period, and the functional session every other pin.
+# test_mode reads nothing in the slice and the shift constraints hold it at 1, so its pin has no
+# clocked arrival.
 PORT_BUDGET_CORNERS := SS FF
+PORT_BUDGET_MODES := func shift
 PORT_BUDGET_STATIC := test_mode
 PORT_BUDGET_CASES := build/cases/port_budgets
 
-# port_budget_report CORNER, REPORT, budget settings
-port_budget_report = rm -f $(2); $(3) CORNER=$(1) BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views REPORT=$(2) \
-  $(PNR) scripts/port_budgets.tcl > $(basename $(2)).log 2>&1 || { tail -20 $(basename $(2)).log; exit 1; }
-# port_budget_summary REPORTS: exits 1 on a budget miss and 2 on a report that does not read whole
+# port_budget_report MODE, CORNER, REPORT, budget settings
+port_budget_report = rm -f $(3); $(4) PORT_BUDGET_MODE=$(1) CORNER=$(2) BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views \
+  REPORT=$(3) $(PNR) scripts/port_budgets.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+# port_budget_reports PREFIX, budget settings: every mode at every corner, as PREFIX_MODE_CORNER.txt
+port_budget_reports = $(foreach mode,$(PORT_BUDGET_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),\
+  $(call port_budget_report,$(mode),$(corner),$(1)_$(mode)_$(corner).txt,$(2));))
+port_budget_files = $(foreach mode,$(PORT_BUDGET_MODES),$(foreach corner,$(PORT_BUDGET_CORNERS),$(1)_$(mode)_$(corner).txt))
+# port_budget_summary REPORTS: exits 1 on a budget miss and 2 on reports that do not read whole
 port_budget_summary = python3 scripts/port_budgets.py $(SLICE)/views/fre_slice.lef $(1) \
-  --corners "$(PORT_BUDGET_CORNERS)" --static "$(PORT_BUDGET_STATIC)"
-PORT_BUDGET_REPORTS = $(foreach corner,$(PORT_BUDGET_CORNERS),$(TOP)/port_budgets_$(corner).txt)
+  --corners "$(PORT_BUDGET_CORNERS)" --modes "$(PORT_BUDGET_MODES)" --static "$(PORT_BUDGET_STATIC)"
+PORT_BUDGET_REPORTS = $(call port_budget_files,$(TOP)/port_budgets)
 
 port-budgets: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
-	@$(foreach corner,$(PORT_BUDGET_CORNERS),$(call port_budget_report,$(corner),$(TOP)/port_budgets_$(corner).txt);)
+	@$(call port_budget_reports,$(TOP)/port_budgets)
 	@$(call port_budget_summary,$(PORT_BUDGET_REPORTS)) > $(TOP)/port_budgets.txt; status=$$?; \
 	  cat $(TOP)/port_budgets.txt; exit $$status
 
@@ -291,19 +298,22 @@ port-budget-table:
 
 # Each generated bad report must fail for its own reason, and so must the layout against an input
 # budget of 50 ps
+PORT_BUDGET_BAD := hold_miss unparsed missing_corner missing_shift missing_slice pin_count unclocked \
+  no_timing cut_short judged_twice
+
 port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 	@python3 tests/cases/port_budget_reports.py $(PORT_BUDGET_CASES)
 	@python3 scripts/port_budgets.py $(PORT_BUDGET_CASES)/fre_slice.lef $(PORT_BUDGET_CASES)/good/*.txt \
 	  > $(PORT_BUDGET_CASES)/good.log || { cat $(PORT_BUDGET_CASES)/good.log; echo "port-budgets-cases: the good reports failed"; exit 1; }
-	@for case in hold_miss unparsed missing_corner missing_slice pin_count unclocked no_timing cut_short; do \
+	@for case in $(PORT_BUDGET_BAD); do \
 	  log=$(PORT_BUDGET_CASES)/$$case.log; \
 	  if python3 scripts/port_budgets.py $(PORT_BUDGET_CASES)/fre_slice.lef $(PORT_BUDGET_CASES)/$$case/*.txt > $$log; then \
 	    echo "port-budgets-cases: $$case passed"; exit 1; fi; \
 	  grep -qF "$$(cat $(PORT_BUDGET_CASES)/$$case/reason)" $$log || { cat $$log; echo "port-budgets-cases: $$case failed for another reason"; exit 1; }; \
-	  echo "port-budgets-cases: $$case refused: $$(grep -m1 '^FAIL' $$log)"; \
+	  echo "port-budgets-cases: $$case refused: $$(grep -m1 -F "$$(cat $(PORT_BUDGET_CASES)/$$case/reason)" $$log)"; \
 	done
-	@$(foreach corner,$(PORT_BUDGET_CORNERS),$(call port_budget_report,$(corner),$(PORT_BUDGET_CASES)/cut_$(corner).txt,PORT_BUDGET_INPUT_MAX=50);)
-	@$(call port_budget_summary,$(foreach corner,$(PORT_BUDGET_CORNERS),$(PORT_BUDGET_CASES)/cut_$(corner).txt)) \
+	@$(call port_budget_reports,$(PORT_BUDGET_CASES)/cut,PORT_BUDGET_INPUT_MAX=50)
+	@$(call port_budget_summary,$(call port_budget_files,$(PORT_BUDGET_CASES)/cut)) \
 	  > $(PORT_BUDGET_CASES)/cut.log; status=$$?; misses=$$(grep -c '^FAIL: FF .* input setup margin' $(PORT_BUDGET_CASES)/cut.log); \
 	  [ $$status -eq 1 ] && [ $$misses -gt 0 ] \
 	  || { tail -5 $(PORT_BUDGET_CASES)/cut.log; echo "port-budgets-cases: an input budget of 50 ps was not refused"; exit 1; }; \

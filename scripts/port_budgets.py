@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Worst slice port budget margins of the top, by slice and bus group, from one report a corner."""
+"""Worst slice port budget margins of the top, by slice and bus group, from one report a corner and mode."""
 import argparse
 import re
 import sys
@@ -15,19 +15,24 @@ GROUP_ORDER = ["desc_*", "time_stamp", "par_*", "probe_*", "hist_*", "dec_*", "s
                "init_done", "test"]
 CHECKS = ("setup", "hold")
 DIRECTIONS = ("input", "output")
+MODE_NAMES = {"func": "functional", "shift": "shift"}
 
 NUMBER = r"(-?[0-9.]+)"
 PATTERNS = {
-    "header": re.compile(r"port budgets of fre_slice in fre_top at (\w+), routed and extracted, propagated clocks"),
+    "header": re.compile(r"port budgets of fre_slice in fre_top at (\w+) in mode (\w+), routed and extracted, "
+                         r"propagated clocks"),
+    "constraints": re.compile(r"constraints (\S+)"),
     "period": re.compile(rf"period {NUMBER}"),
     "budget": re.compile(rf"budget (input_max|input_min|output_max|output_min) {NUMBER} from (\S+)"),
     "skip": re.compile(r"skip (.+)"),
+    "judge": re.compile(r"judge (only|all but) (.+)"),
     "slice": re.compile(rf"slice (\S+) (\S+) clock_pin {NUMBER} {NUMBER} slew {NUMBER} tree {NUMBER} reference {NUMBER}"),
     "input": re.compile(rf"pin (\S+) (\S+) input timed late {NUMBER} early {NUMBER} setup {NUMBER} hold {NUMBER}"),
     "output": re.compile(rf"pin (\S+) (\S+) output timed required_max {NUMBER} required_min {NUMBER} setup {NUMBER} hold {NUMBER}"),
     "tied": re.compile(r"pin (\S+) (\S+) input tied (TIE\S+)"),
     "unloaded": re.compile(r"pin (\S+) (\S+) output unloaded"),
     "static": re.compile(rf"pin (\S+) (\S+) input static late {NUMBER}"),
+    "constant": re.compile(r"pin (\S+) (\S+) input constant ([01])"),
     "open": re.compile(r"pin (\S+) (\S+) (input|output) open"),
     "unknown": re.compile(r"pin (\S+) (\S+) (input|output) unknown (.*)"),
     "end": re.compile(r"end slices (\d+) pins (\d+)"),
@@ -48,13 +53,26 @@ def group_label(group):
     return "test (scan_in, scan_out, test_mode)" if group == "test" else group
 
 
+def base_of(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def selects(judge, pin):
+    """Whether a report's judge line, ('only' or 'all but', names), takes a pin."""
+    kind, names = judge
+    return (base_of(pin) in names) == (kind == "only")
+
+
 class Report:
     def __init__(self, path):
         self.path = path
         self.corner = None
+        self.mode = None
+        self.constraints = None
         self.period = None
         self.budgets = {}
         self.skip = None
+        self.judge = None
         self.slices = {}
         self.pins = {}
         self.end = None
@@ -81,13 +99,17 @@ def parse_report(path):
         elif report.end is not None:
             report.errors.append(f"{where}: line after the end line: {line}")
         elif kind == "header":
-            report.corner = match.group(1)
+            report.corner, report.mode = match.group(1), match.group(2)
+        elif kind == "constraints":
+            report.constraints = match.group(1)
         elif kind == "period":
             report.period = float(match.group(1))
         elif kind == "budget":
             report.budgets[match.group(1)] = (float(match.group(2)), match.group(3))
         elif kind == "skip":
             report.skip = set(match.group(1).split())
+        elif kind == "judge":
+            report.judge = (match.group(1), set(match.group(2).split()))
         elif kind == "slice":
             report.slices[match.group(1)] = {"orient": match.group(2), "reference": float(match.group(7))}
         elif kind == "end":
@@ -96,7 +118,8 @@ def parse_report(path):
             what = "not connected in the top" if kind == "open" else \
                 f"no timing that reads as one clock: {match.group(4)}"
             report.errors.append(f"{where}: {match.group(1)} {match.group(2)} {what}")
-            report.pins[(match.group(1), match.group(2))] = {"kind": kind, "direction": match.group(3)}
+            report.pins[(match.group(1), match.group(2))] = {"kind": kind, "direction": match.group(3),
+                                                             "mode": report.mode}
         else:
             slice_name, pin = match.group(1), match.group(2)
             if slice_name not in report.slices:
@@ -108,9 +131,12 @@ def parse_report(path):
                          "hold": float(match.group(6))}
             else:
                 entry = {"kind": kind, "direction": "output" if kind == "unloaded" else "input"}
+            entry["mode"] = report.mode
             report.pins[(slice_name, pin)] = entry
     if report.corner is None:
         report.errors.append(f"{path}: no header line")
+    if report.constraints is None:
+        report.errors.append(f"{path}: no constraints line")
     if report.period is None:
         report.errors.append(f"{path}: no period line")
     if set(report.budgets) != {"input_max", "input_min", "output_max", "output_min"}:
@@ -123,8 +149,8 @@ def parse_report(path):
     return report
 
 
-def check(reports, lef_pins, corners, static_pins):
-    """The reports by corner, what keeps them from being read as a whole, and the budget misses."""
+def check(reports, lef_pins, corners, modes, static_pins):
+    """The reports by mode and corner, what keeps them from being read as a whole, and the budget misses."""
     failures = []
     misses = []
     found = {}
@@ -132,130 +158,187 @@ def check(reports, lef_pins, corners, static_pins):
         failures += report.errors
         if report.corner is None:
             continue
-        if report.corner in found:
-            failures.append(f"corner {report.corner} given twice ({found[report.corner].path}, {report.path})")
-        found[report.corner] = report
+        key = (report.mode, report.corner)
+        if key in found:
+            failures.append(f"{report.mode} at {report.corner} given twice ({found[key].path}, {report.path})")
+        found[key] = report
     for corner in corners:
-        if corner not in found:
-            failures.append(f"corner {corner}: no report")
-    for corner in set(found) - set(corners):
-        failures.append(f"corner {corner}: not one of {' '.join(corners)}")
+        for mode in modes:
+            if (mode, corner) not in found:
+                failures.append(f"{mode} at {corner}: no report")
+    for mode, corner in sorted(found):
+        if mode not in modes or corner not in corners:
+            failures.append(f"{mode} at {corner}: not one of the modes {' '.join(modes)} "
+                            f"and corners {' '.join(corners)}")
 
-    for corner, report in found.items():
+    # Each report against the abstract's pins that its mode judges
+    for (mode, corner), report in found.items():
+        where = f"{corner} {mode}"
         if report.skip is None:
-            failures.append(f"{corner}: no skip line")
+            failures.append(f"{where}: no skip line")
+            continue
+        if report.judge is None:
+            failures.append(f"{where}: no judge line")
             continue
         if not lef_pins:
             continue
-        expected = {name: direction for name, direction in lef_pins.items() if name not in report.skip}
+        expected = {name: direction for name, direction in lef_pins.items()
+                    if name not in report.skip and selects(report.judge, name)}
         for slice_name in SLICES:
             if slice_name not in report.slices:
-                failures.append(f"{corner} {slice_name}: missing slice")
+                failures.append(f"{where} {slice_name}: missing slice")
                 continue
             pins = {pin: entry for (name, pin), entry in report.pins.items() if name == slice_name}
             if len(pins) != len(expected):
-                failures.append(f"{corner} {slice_name}: {len(pins)} pins, the abstract has {len(expected)} "
-                                f"without {' '.join(sorted(report.skip))}")
+                failures.append(f"{where} {slice_name}: {len(pins)} pins, the abstract has {len(expected)} "
+                                f"that {mode} judges")
             for pin in sorted(set(expected) - set(pins)):
-                failures.append(f"{corner} {slice_name} {pin}: missing pin")
+                failures.append(f"{where} {slice_name} {pin}: missing pin")
             for pin in sorted(set(pins) - set(expected)):
-                failures.append(f"{corner} {slice_name} {pin}: not a budgeted pin of the abstract")
+                if pin in lef_pins and pin not in report.skip:
+                    failures.append(f"{where} {slice_name} {pin}: not a pin that {mode} judges")
+                else:
+                    failures.append(f"{where} {slice_name} {pin}: not a budgeted pin of the abstract")
             for pin, entry in sorted(pins.items()):
-                if pin in expected and entry["direction"] != expected[pin]:
-                    failures.append(f"{corner} {slice_name} {pin}: {entry['direction']} here, "
-                                    f"{expected[pin]} in the abstract")
+                if pin in lef_pins and entry["direction"] != lef_pins[pin]:
+                    failures.append(f"{where} {slice_name} {pin}: {entry['direction']} here, "
+                                    f"{lef_pins[pin]} in the abstract")
                 if entry["kind"] == "static" and pin not in static_pins:
-                    failures.append(f"{corner} {slice_name} {pin}: no clocked arrival, and not a static pin")
+                    failures.append(f"{where} {slice_name} {pin}: no clocked arrival, and not a static pin")
+                if entry["kind"] == "constant" and pin not in static_pins:
+                    failures.append(f"{where} {slice_name} {pin}: held constant by the mode, and not a static pin")
                 for check_name in CHECKS:
                     if entry["kind"] in DIRECTIONS and entry[check_name] < 0:
-                        misses.append(f"{corner} {slice_name} {pin}: {entry['direction']} {check_name} "
+                        misses.append(f"{where} {slice_name} {pin}: {entry['direction']} {check_name} "
                                       f"margin {entry[check_name]:.1f} ps")
         for slice_name in sorted(set(report.slices) - set(SLICES)):
-            failures.append(f"{corner} {slice_name}: unexpected slice")
+            failures.append(f"{where} {slice_name}: unexpected slice")
+
+    # Across the modes of a corner, every pin of every slice exactly once
+    for corner in corners:
+        present = [found[(mode, corner)] for mode in modes if (mode, corner) in found]
+        skips = {frozenset(report.skip) for report in present if report.skip is not None}
+        if len(skips) > 1:
+            failures.append(f"{corner}: the modes skip different pins")
+        complete = len(present) == len(modes) and all(report.judge for report in present)
+        if not lef_pins or len(skips) != 1:
+            continue
+        skip = skips.pop()
+        for pin in sorted(set(lef_pins) - skip):
+            selecting = [report.mode for report in present if report.judge and selects(report.judge, pin)]
+            if len(selecting) > 1 or (complete and not selecting):
+                failures.append(f"{corner} {pin}: selected by {' and '.join(selecting) or 'no mode'}")
+        # A pin that no mode judges is already missing from the report whose mode selects it
+        for slice_name in SLICES:
+            for pin in sorted(set(lef_pins) - skip):
+                judging = [report.mode for report in present if (slice_name, pin) in report.pins]
+                if len(judging) > 1:
+                    failures.append(f"{corner} {slice_name} {pin}: judged in {' and '.join(judging)}")
     return found, failures, misses
 
 
-def worst(report, slice_name, direction, check_name, group=None):
+def by_corner(found, corners, modes):
+    """The pins of each corner from all of its modes, each entry naming its mode."""
+    merged = {}
+    for corner in corners:
+        pins = {}
+        for mode in modes:
+            pins.update(found[(mode, corner)].pins)
+        merged[corner] = pins
+    return merged
+
+
+def worst(pins, slice_name, direction, check_name, group=None, mode=None):
     """Lowest margin and its pin, or None where the slice has no timed pin of that kind."""
     best = None
-    for (name, pin), entry in report.pins.items():
+    for (name, pin), entry in pins.items():
         if name != slice_name or entry["kind"] != direction:
             continue
         if group is not None and group_of(pin) != group:
+            continue
+        if mode is not None and entry["mode"] != mode:
             continue
         if best is None or entry[check_name] < best[0]:
             best = (entry[check_name], pin)
     return best
 
 
-def rows(reports):
-    """(group, direction) pairs that have timed pins, in the order of the pin edge."""
+def rows(merged, modes):
+    """(group, mode, direction) that have timed pins, in the order of the pin edge."""
     present = set()
-    for report in reports.values():
-        for (_, pin), entry in report.pins.items():
+    for pins in merged.values():
+        for (_, pin), entry in pins.items():
             if entry["kind"] in DIRECTIONS:
-                present.add((group_of(pin), entry["direction"]))
-    groups = GROUP_ORDER + sorted({group for group, _ in present} - set(GROUP_ORDER))
-    return [(group, direction) for group in groups for direction in DIRECTIONS if (group, direction) in present]
+                present.add((group_of(pin), entry["mode"], entry["direction"]))
+    groups = GROUP_ORDER + sorted({group for group, _, _ in present} - set(GROUP_ORDER))
+    return [(group, mode, direction) for group in groups for mode in modes for direction in DIRECTIONS
+            if (group, mode, direction) in present]
 
 
-def orientation(reports, slice_name):
-    for report in reports.values():
+def orientation(found, slice_name):
+    for report in found.values():
         if slice_name in report.slices:
             return report.slices[slice_name]["orient"]
     return "?"
 
 
-def text_tables(reports, corners):
+def text_tables(found, corners, modes):
+    merged = by_corner(found, corners, modes)
     width = 26
     lines = []
     for corner in corners:
-        report = reports[corner]
-        budgets = ", ".join(f"{key} {value:g} ({source})" for key, (value, source) in sorted(report.budgets.items()))
-        lines.append(f"{corner}: budgets {budgets}")
-        lines.append("  references " + ", ".join(f"{name} {report.slices[name]['reference']:.1f} ps"
-                                                  for name in SLICES))
+        for mode in modes:
+            report = found[(mode, corner)]
+            budgets = ", ".join(f"{key} {value:g} ({source})"
+                                for key, (value, source) in sorted(report.budgets.items()))
+            lines.append(f"{corner} {mode}: {report.constraints}, period {report.period:g} ps, budgets {budgets}")
+            lines.append("  references " + ", ".join(f"{name} {report.slices[name]['reference']:.1f} ps"
+                                                      for name in SLICES))
         for check_name in CHECKS:
             lines.append(f"{corner} {check_name} margin (ps), worst pin of each group and slice")
-            header = f"  {'group':38} {'':7}" + "".join(
-                f"{name + ' (' + orientation(reports, name) + ')':{width}}" for name in SLICES)
+            header = f"  {'group':38} {'mode':6} {'':7}" + "".join(
+                f"{name + ' (' + orientation(found, name) + ')':{width}}" for name in SLICES)
             lines.append(header)
-            for group, direction in rows(reports) + [(None, "input"), (None, "output")]:
+            for group, mode, direction in rows(merged, modes) + [(None, None, "input"), (None, None, "output")]:
                 label = "every pin" if group is None else group_label(group)
                 cells = []
                 for name in SLICES:
-                    found = worst(report, name, direction, check_name, group)
-                    cells.append(f"{found[0]:7.1f} {found[1]:18}" if found else f"{'-':>7} {'':18}")
-                lines.append(f"  {label:38} {direction:7}" + "".join(f"{cell:{width}}" for cell in cells))
+                    worst_pin = worst(merged[corner], name, direction, check_name, group, mode)
+                    cells.append(f"{worst_pin[0]:7.1f} {worst_pin[1]:18}" if worst_pin else f"{'-':>7} {'':18}")
+                lines.append(f"  {label:38} {mode or 'any':6} {direction:7}"
+                             + "".join(f"{cell:{width}}" for cell in cells))
         lines.append("")
     return lines
 
 
-def untimed(reports):
-    """Pins that have no path to time, by kind, with the slices they occur in."""
+def untimed(found, modes):
+    """Pins that have no path to time, by kind and mode, with the slices they occur in."""
     kinds = {}
-    for report in reports.values():
+    for report in found.values():
         for (slice_name, pin), entry in report.pins.items():
-            if entry["kind"] in ("tied", "unloaded", "static"):
-                kinds.setdefault(entry["kind"], {}).setdefault(pin, set()).add(slice_name)
+            if entry["kind"] in ("tied", "unloaded", "static", "constant"):
+                kinds.setdefault((entry["kind"], entry["mode"]), {}).setdefault(pin, set()).add(slice_name)
     lines = []
-    for kind in ("tied", "unloaded", "static"):
-        pins = kinds.get(kind, {})
-        if not pins:
-            continue
-        listed = []
-        for pin in sorted(pins, key=lambda name: (group_of(name), name)):
-            slices = sorted(pins[pin])
-            listed.append(pin if len(slices) == len(SLICES) else f"{pin} ({' '.join(slices)})")
-        lines.append(f"{kind}: {', '.join(listed)}")
+    for kind in ("tied", "unloaded", "static", "constant"):
+        for mode in modes:
+            pins = kinds.get((kind, mode), {})
+            if not pins:
+                continue
+            listed = []
+            for pin in sorted(pins, key=lambda name: (group_of(name), name)):
+                slices = sorted(pins[pin])
+                listed.append(pin if len(slices) == len(SLICES) else f"{pin} ({' '.join(slices)})")
+            lines.append(f"{kind} in {mode}: {', '.join(listed)}")
     return lines
 
 
-def rst_tables(reports, corners, run):
+def rst_tables(found, corners, modes, run):
+    merged = by_corner(found, corners, modes)
     pair = " / ".join(corners)
     intro = (f"The figures below are from {run}. Each cell gives the worst margin of a group in one "
              f"slice, in ps, as {pair}, and the last column names the worst pin of the row. The test "
-             "pins are ``scan_in``, ``scan_out`` and ``test_mode``.")
+             "pins are ``scan_in``, ``scan_out`` and ``test_mode``, and the mode column names the "
+             "constraints that judged each group.")
     text = [
         "..",
         "   Generated by scripts/port_budgets.py (make port-budget-table) from the reports of",
@@ -270,21 +353,22 @@ def rst_tables(reports, corners, run):
             "   :header-rows: 1",
             "",
             f"   * - {check_name.capitalize()} ({pair})",
+            "     - Mode",
             "     - Direction",
         ]
-        text += [f"     - ``{name}`` ({orientation(reports, name)})" for name in SLICES]
+        text += [f"     - ``{name}`` ({orientation(found, name)})" for name in SLICES]
         text.append("     - Worst pin")
-        for group, direction in rows(reports):
+        for group, mode, direction in rows(merged, modes):
             label = "test pins" if group == "test" else f"``{group}``"
-            text += [f"   * - {label}", f"     - {direction}"]
+            text += [f"   * - {label}", f"     - {MODE_NAMES.get(mode, mode)}", f"     - {direction}"]
             lowest = None
             for name in SLICES:
                 values = []
                 for corner in corners:
-                    found = worst(reports[corner], name, direction, check_name, group)
-                    values.append(f"{found[0]:.1f}" if found else "-")
-                    if found and (lowest is None or found[0] < lowest[0]):
-                        lowest = (found[0], f"``{name}/{found[1]}`` at {corner}")
+                    worst_pin = worst(merged[corner], name, direction, check_name, group, mode)
+                    values.append(f"{worst_pin[0]:.1f}" if worst_pin else "-")
+                    if worst_pin and (lowest is None or worst_pin[0] < lowest[0]):
+                        lowest = (worst_pin[0], f"``{name}/{worst_pin[1]}`` at {corner}")
                 text.append(f"     - {' / '.join(values)}")
             text.append(f"     - {lowest[1]}")
         text.append("")
@@ -308,14 +392,16 @@ def replace_block(doc_path, block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef", help="the slice abstract")
-    parser.add_argument("reports", nargs="+", help="one port budget report a corner")
+    parser.add_argument("reports", nargs="+", help="one port budget report a corner and mode")
     parser.add_argument("--corners", default="SS FF", help="corners that must each have a report")
+    parser.add_argument("--modes", default="func shift", help="modes that must each have a report a corner")
     parser.add_argument("--static", default="test_mode", help="pins allowed no clocked arrival")
     parser.add_argument("--doc", help="replace the generated tables in this document")
     parser.add_argument("--run", default="", help="the run that made the reports, for --doc")
     args = parser.parse_args()
 
     corners = args.corners.split()
+    modes = args.modes.split()
     lef_pins, lef_fault = {}, "no signal pins"
     try:
         lef_pins = {name: direction for _, _, name, _, direction in read_pins(open(args.lef).read())}
@@ -324,16 +410,16 @@ def main():
     except SystemExit as error:
         lef_fault = str(error.code)
     reports = [parse_report(path) for path in args.reports]
-    found, failures, misses = check(reports, lef_pins, corners, set(args.static.split()))
+    found, failures, misses = check(reports, lef_pins, corners, modes, set(args.static.split()))
     if not lef_pins:
         failures.append(f"{args.lef}: {lef_fault}")
 
     # Tables, misses included, once every report reads whole
     if not failures:
-        print("\n".join(text_tables(found, corners) + untimed(found)))
+        print("\n".join(text_tables(found, corners, modes) + untimed(found, modes)))
         if args.doc and not args.run:
             failures.append("--run must name the run that made the reports")
-        elif args.doc and not replace_block(args.doc, rst_tables(found, corners, args.run)):
+        elif args.doc and not replace_block(args.doc, rst_tables(found, corners, modes, args.run)):
             failures.append(f"{args.doc}: no generated tables to replace")
 
     # A miss exits with 1, anything that keeps the reports from being read whole with 2
@@ -343,10 +429,11 @@ def main():
         print(f"PORT BUDGETS FAIL: {len(misses)} budget misses and {len(failures)} other faults "
               f"in {' '.join(args.reports)}")
         sys.exit(2 if failures else 1)
-    pins = found[corners[0]].pins.values()
+    pins = by_corner(found, corners, modes)[corners[0]].values()
     timed = sum(1 for entry in pins if entry["kind"] in DIRECTIONS)
     print(f"PORT BUDGETS PASS: {len(SLICES)} slices of {len(pins) // len(SLICES)} budgeted pins at "
-          f"{' and '.join(corners)}, {timed} pins with a path, every margin 0 or better")
+          f"{' and '.join(corners)} in the modes {' and '.join(modes)}, {timed} pins with a path, "
+          "every margin 0 or better")
 
 
 if __name__ == "__main__":

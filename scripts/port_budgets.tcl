@@ -1,10 +1,28 @@
-# The slice's port budgets as the top meets them at each of the four slices, one corner a session
-# Run in the router: BUILD (the top), SLICE_VIEWS, CORNER and REPORT; PORT_BUDGET_INPUT_MAX,
-# _INPUT_MIN, _OUTPUT_MAX or _OUTPUT_MIN replace a budget of the slice's constraints
+# The slice's port budgets as the top meets them at each of the four slices, one corner and
+# mode a session
+# Run in the router: BUILD (the top), SLICE_VIEWS, CORNER, PORT_BUDGET_MODE (func or shift) and
+# REPORT; PORT_BUDGET_INPUT_MAX, _INPUT_MIN, _OUTPUT_MAX or _OUTPUT_MIN replace a budget of the
+# slice's constraints
 source flow/common/libraries.tcl
 source flow/common/clocks.tcl
 set build $::env(BUILD)
 set views $::env(SLICE_VIEWS)
+
+# Mode and the pins it judges
+# The test pins carry data only in the scan shift, so they are judged against the shift period
+# there, and every other pin against the functional one.
+set mode [expr {[info exists ::env(PORT_BUDGET_MODE)] ? $::env(PORT_BUDGET_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "port_budgets: PORT_BUDGET_MODE must be func or shift, not '$mode'"
+}
+set top_sdc constraints/fre_top_$mode.sdc
+set test_pins {scan_in scan_out test_mode}
+set selection [expr {$mode eq "shift" ? "only" : "all but"}]
+proc judged {pin} {
+  set base [regsub {\[[0-9]+\]$} $pin ""]
+  set test [expr {$base in $::test_pins}]
+  return [expr {$::mode eq "shift" ? $test : !$test}]
+}
 
 # Budgets
 set slice_sdc constraints/fre_slice.sdc
@@ -41,7 +59,7 @@ read_db $build/6_final.odb
 # parasitics, which are read again for the loads that the constraints set
 set ::clock_tree_built 1
 read_spef $build/6_final.spef
-read_sdc constraints/fre_top_func.sdc
+read_sdc $top_sdc
 read_spef $build/6_final.spef
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
@@ -79,14 +97,23 @@ proc tie_cell {net} {
   return ""
 }
 
+# A pin held by the mode's case analysis has no arrival at all, only a value
+proc constant_value {pin_name} {
+  with_output_to_variable text { report_constant [get_pins $pin_name] }
+  if {[regexp {^\S+ ([01])$} [string trim $text] -> value]} { return $value }
+  return ""
+}
+
 # Margins
 set report [open $::env(REPORT) w]
-puts $report "port budgets of fre_slice in fre_top at $corner, routed and extracted, propagated clocks"
+puts $report "port budgets of fre_slice in fre_top at $corner in mode $mode, routed and extracted, propagated clocks"
+puts $report "constraints $top_sdc"
 puts $report [format "period %.3f" $period]
 foreach key [dict keys $budgets] {
   puts $report "budget $key [budget $key] from [lindex [dict get $budgets $key] 1]"
 }
 puts $report "skip clk scan_en"
+puts $report "judge $selection $test_pins"
 
 set block [ord::get_db_block]
 set slice_count 0
@@ -111,7 +138,7 @@ foreach slice [$block getInsts] {
   foreach iterm [$slice getITerms] {
     set mterm [$iterm getMTerm]
     set pin [$mterm getName]
-    if {[$mterm getSigType] in {POWER GROUND} || $pin in {clk scan_en}} continue
+    if {[$mterm getSigType] in {POWER GROUND} || $pin in {clk scan_en} || ![judged $pin]} continue
     incr pin_count
     set direction [expr {[$mterm getIoType] eq "INPUT" ? "input" : "output"}]
     set prefix "pin $name $pin $direction"
@@ -126,6 +153,11 @@ foreach slice [$block getInsts] {
     }
     if {$direction eq "output" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
       puts $report "$prefix unloaded"
+      continue
+    }
+
+    if {$direction eq "input" && [set value [constant_value $name/$pin]] ne ""} {
+      puts $report "$prefix constant $value"
       continue
     }
 
@@ -161,4 +193,4 @@ foreach slice [$block getInsts] {
 }
 puts $report "end slices $slice_count pins $pin_count"
 close $report
-puts "port_budgets: $slice_count slices, $pin_count pins at $corner written to $::env(REPORT)"
+puts "port_budgets: $slice_count slices, $pin_count pins at $corner in mode $mode written to $::env(REPORT)"
