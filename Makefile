@@ -137,14 +137,26 @@ $(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/views/fre_slice.lef FORCE
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
-$(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
-	@$(stamp) $@ $(TOP)/2_floorplan.odb flow/top/setup.tcl flow/top/place.tcl $(COMMON_FLOW) $(TOP_SDC)
+# The slice's views with its port budgets, which the top's stages before the final one read:
+# the late view at SS for setup, the early views at both corners for hold
+SLICE_BUDGET_VIEWS := $(SLICE)/views/fre_slice_SS_late.lib $(SLICE)/views/fre_slice_SS_early.lib \
+  $(SLICE)/views/fre_slice_FF_early.lib
+budget_view = python3 flow/common/budget_view.py $(1) $(SLICE)/views/fre_slice_$(2).lib \
+  constraints/fre_slice_func.sdc constraints/fre_slice.sdc $(SLICE)/views/fre_slice_$(2)_$(1).lib
+
+$(SLICE_BUDGET_VIEWS) &: $(SLICE)/views/fre_slice.lef flow/common/budget_view.py constraints/fre_slice_func.sdc constraints/fre_slice.sdc
+	$(call budget_view,late,SS)
+	$(call budget_view,early,SS)
+	$(call budget_view,early,FF)
+
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(SLICE_BUDGET_VIEWS) FORCE
+	@$(stamp) $@ $(TOP)/2_floorplan.odb $(SLICE_BUDGET_VIEWS) flow/top/setup.tcl flow/top/place.tcl $(COMMON_FLOW) $(TOP_SDC)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/place.tcl,$(TOP)/place.log)
 
 $(TOP)/clock.stamp: $(TOP)/3_place.odb FORCE
-	@$(stamp) $@ $(TOP)/3_place.odb $(SLICE)/views/fre_slice_SS.lib $(SLICE)/views/fre_slice_FF.lib flow/top/setup.tcl flow/top/clock.tcl $(ESTIMATES) $(COMMON_FLOW) $(TOP_SDC)
+	@$(stamp) $@ $(TOP)/3_place.odb $(SLICE)/views/fre_slice_SS.lib $(SLICE)/views/fre_slice_FF.lib $(SLICE_BUDGET_VIEWS) flow/top/setup.tcl flow/top/clock.tcl $(ESTIMATES) $(COMMON_FLOW) $(TOP_SDC)
 
 $(TOP)/4_cts.odb: $(TOP)/clock.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views ESTIMATES=$(ESTIMATES) $(PNR) flow/top/clock.tcl,$(TOP)/clock.log)

@@ -292,6 +292,39 @@ off (``constraints/fre_top_func_case.sdc``) holds ``test_mode`` at 0, its value 
 of one core period on ``rst_n`` also covers its way through the bypass to every register of the
 top's core.
 
+Building the top to the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's real views leave most spine paths with far more room than the budget gives, so a
+top built against them meets each path but not its share of it. The first check of the routed
+top (below) found 48 pins of the two north slices over budget: the probe route's pins and the
+test pins, whose paths run along the spine through chains of small buffers, up to 136 ps late.
+The stages of the top that place, build the clock tree, route and repair therefore time the
+slices by views that carry the budgets, written by ``flow/common/budget_view.py`` from the real
+ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read for
+     - Input pins
+     - Output pins
+   * - late, from SS
+     - setup at SS
+     - setup = 741 - 22 - 400 - tree, so the top must deliver by R + 400
+     - clock to output = tree + 341, the latest change that the budget allows
+   * - early, from SS and FF
+     - hold at each corner
+     - hold = tree + 20 - 8, so the top must not deliver before R + 20
+     - clock to output = tree + 30, the earliest change that the budget allows
+
+Here the tree is the view's mean insertion at the clock pin's slew, and the 8 and 22 ps are the
+clock uncertainties, which the timer adds itself. Output figures are divided by the 5% derate
+that the timer applies to them, so that they are timed at the budget exactly. Where the real
+view is the more demanding, its figure stays. The final stage, the slice's hand-off and
+sign-off read the real views, so the top's own slack is still judged on what the slice does.
+
 In the placed top
 ~~~~~~~~~~~~~~~~~
 
@@ -300,9 +333,9 @@ In the placed top
 routed and extracted top with the slices' timing views, at SS and at FF in each of the two
 modes, with the top's own constraints for the mode and propagated clocks. The test pins
 (``scan_in``, ``scan_out`` and ``test_mode``) are judged in the shift mode and every other pin
-in the functional mode. The test pins move data only in shift, where an output's budget leaves
-the slice until R + 9,600 ps, so their figures in the functional mode, against a 741 ps period,
-are not a budget that any path uses. The reference R of each copy is the mean clock arrival at
+in the functional mode, since the test pins move data only in shift. Their paths run straight
+between the slice pins and the top's scan ports, so the period cancels out of their margins and
+the functional mode would give the same figures. The reference R of each copy is the mean clock arrival at
 its registers, taken as in the clock report below: the mean of the early and late arrival at the
 slice's ``clk`` pin, plus the mean of the shortest and longest tree of the view at that pin's
 slew. The arrival A at a slice input and the required time Q at a slice output come from the

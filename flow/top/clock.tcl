@@ -2,6 +2,7 @@
 # for the top's registers from the tree builder, hclk in the strip
 set start_db 3_place.odb
 set corners {SS FF}
+set slice_budgets 1
 source flow/top/setup.tcl
 source flow/common/report.tcl
 source flow/common/clocks.tcl

@@ -1,6 +1,7 @@
 # Top ECO on the routed database: the last hold and setup misses, repaired on extracted wires
 set start_db 5_2_route.odb
 set corners {SS FF}
+set slice_budgets 1
 source flow/top/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/report.tcl
@@ -15,9 +16,10 @@ read_sdc $sdc_file
 # global route's estimate, so hold is mended here, where the wires are real
 set eco_hold_margin 4
 
-# Sign-off read a scan input into slice 0 13 ps worse than this stage did (-0.3 ps against
-# +12.9 ps), when the constraints were read here before extraction, so setup keeps 20 ps in hand
-set eco_setup_margin 20
+# No setup margin: with the constraints read on extracted wires, sign-off read +22.2 ps on a
+# database that this stage had left at +9.5 ps without one, and the 20 ps kept before gained
+# 0.3 ps here and 0.2 ps at sign-off (runs/port_budgets.rst)
+set eco_setup_margin 0
 set extraction_rules $platform/rcx_patterns.rules
 source $::env(ROUTED_REPAIR)
 

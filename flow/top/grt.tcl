@@ -1,6 +1,7 @@
 # Top global route on M2 to M7, and repair on its wires
 set start_db 4_cts.odb
 set corners {SS FF}
+set slice_budgets 1
 source flow/top/setup.tcl
 global_route_settings
 source flow/common/report.tcl

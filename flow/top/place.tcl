@@ -1,5 +1,6 @@
 # Top placement: global placement, scan chains by location, repair, legal placement
 set start_db 2_floorplan.odb
+set slice_budgets 1
 source flow/top/setup.tcl
 source flow/common/scan.tcl
 source flow/common/report.tcl

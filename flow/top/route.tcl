@@ -1,5 +1,6 @@
 # Top detailed route
 set start_db 5_1_grt.odb
+set slice_budgets 1
 source flow/top/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 

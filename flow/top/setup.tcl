@@ -4,6 +4,21 @@ set build $::env(BUILD)
 set slice_views $::env(SLICE_VIEWS)
 set_thread_count $::env(THREADS)
 
+# The stages that place, build the tree, route and repair time the slices by views with their
+# port budgets (flow/common/budget_view.py): the late one at SS for setup, the early ones for
+# hold. The top then meets its side of each budget and not only the slice's real need. The final
+# stage and sign-off read the real views.
+proc read_slice_views {corner_name args} {
+  set real $::slice_views/fre_slice_$corner_name.lib
+  if {!([info exists ::slice_budgets] && $::slice_budgets)} {
+    read_liberty {*}$args $real
+    return
+  }
+  set late [expr {$corner_name eq "SS" ? "$::slice_views/fre_slice_SS_late.lib" : $real}]
+  read_liberty {*}$args -max $late
+  read_liberty {*}$args -min $::slice_views/fre_slice_${corner_name}_early.lib
+}
+
 # Stages from the clock tree on repair both corners at once
 read_technology
 read_lef $slice_views/fre_slice.lef
@@ -13,13 +28,13 @@ if {[info exists corners] && [llength $corners] > 1} {
     foreach file [corner_libraries $corner_name] {
       read_liberty -corner $corner_name $file
     }
-    read_liberty -corner $corner_name $slice_views/fre_slice_$corner_name.lib
+    read_slice_views $corner_name -corner $corner_name
   }
 } else {
   foreach file [corner_libraries $corner] {
     read_liberty $file
   }
-  read_liberty $slice_views/fre_slice_$corner.lib
+  read_slice_views $corner
 }
 
 if {[info exists start_db]} {
