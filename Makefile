@@ -335,14 +335,19 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 include scripts/checks.mk
 OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets
 
-# A whole sign-off of one level, after make has brought every file that it reads up to date
+# A whole sign-off of one level, after make has brought every file that it reads up to date.
+# RECORD names the levels whose run writes its figures to runs/signoff.csv instead of comparing
+# them, after a change that moves them on purpose.
+RECORD ?=
+record_flag = $(if $(filter $(1),$(RECORD)), --record)
+
 signoff-slice: slice
 	@mkdir -p build/signoff
-	$(call signoff_run,signoff/fre_slice.toml,build/signoff/fre_slice)
+	$(call signoff_run,signoff/fre_slice.toml$(call record_flag,fre_slice),build/signoff/fre_slice)
 
 signoff-top: slice top
 	@mkdir -p build/signoff
-	$(call signoff_run,signoff/fre_top.toml,build/signoff/fre_top)
+	$(call signoff_run,signoff/fre_top.toml$(call record_flag,fre_top),build/signoff/fre_top)
 
 signoff:
 	rm -rf $(SLICE) $(TOP)
@@ -387,7 +392,7 @@ unit-mutants-cases:
 
 ci-flow: route-slice views-slice route-top check-route
 
-ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases
+ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases
 
 ci-steps: ci-bench ci-unit unit-mutants unit-mutants-cases ci-flow ci-checks $(CI_EQUIV)
 
