@@ -20,7 +20,7 @@ slice_equiv = $(equiv_env) DESIGN=fre_slice DB=$(SLICE_EQUIV_DB) STAGES=$(SLICE_
 top_equiv = $(equiv_env) DESIGN=fre_top BLACKBOX=fre_slice DB=$(TOP_EQUIV_DB) STAGES=$(TOP_STAGES) \
   CLOCKS="clk hclk" CONTROL_RULE=off tools/equiv/run.sh $(TOP_RTL)
 
-.PHONY: equiv equiv-slice equiv-top equiv-cases
+.PHONY: equiv equiv-slice equiv-top equiv-cases mutant-proofs mutant-proofs-cases
 
 equiv: equiv-slice equiv-top
 
@@ -34,3 +34,15 @@ equiv-top: $(TOP_EQUIV_DB)
 equiv-cases: $(SLICE_EQUIV_DB) $(TOP_EQUIV_DB)
 	LEVEL=slice_broken BREAK=1 $(slice_equiv)
 	LEVEL=top_broken BREAK=1 $(top_equiv)
+
+# Mutants of the main testbench's mutation check that no test can show, each proved
+# equal to the RTL from a reset; and one that changes the fair rate, which must be
+# found different. The proofs take minutes each, so they stay out of CI.
+MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
+MUTANT_BUDGET ?= 5400
+
+mutant-proofs:
+	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh $(MUTANT_PROOFS) same
+
+mutant-proofs-cases:
+	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh tests/cases/mutant_proofs_bad.txt different
