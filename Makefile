@@ -363,7 +363,7 @@ signoff:
 CI_OUT := build/ci
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_MAKEFILES := $(sort $(wildcard tests/unit/*/Makefile))
-CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top)
+CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top mutant-proofs-cases)
 
 # Line and branch coverage and the mutants run with the testbench at both levels
 ci-bench:

@@ -168,8 +168,10 @@ A reset of one side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset clears the request of a sender and the acknowledge and synchronizers of
-a receiver. The held image is never reset. The outcome depends on the phase the
-crossing is in when the reset arrives:
+a receiver from its first edge on, so no request or acknowledge of the side in
+reset rises at an edge at which its reset is asserted, and no transfer is taken
+in that edge. The held image is never reset. The outcome depends on the phase
+the crossing is in when the reset arrives:
 
 .. list-table::
    :header-rows: 1

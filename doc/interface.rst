@@ -437,13 +437,14 @@ outputs come from flops. The top ties ``slice_id`` to the slice's number.
 
 The descriptor handshake and the decisions follow the top's rules. The slice
 answers ``hist_req`` with 32 beats of ``hist_valid`` in consecutive cycles, bin
-0 first, after a fixed delay that is the same in every slice. The top never
-raises ``hist_req`` while a stream runs. A flow read is answered by one cycle
-of ``probe_rvalid`` within four lane slots plus the pipeline. The top sends a
-new one only after the last result, and only once every slice reports
-``init_done``. ``init_done`` is low from the first cycle of the slice's reset
-until its 256 initialization writes have finished, and then stays high until
-the next reset.
+0 first, after a fixed delay that is the same in every slice. The top raises
+``hist_req`` once an epoch, so it never meets a running stream, and a request
+that does is ignored (Ordering and collisions). A flow read is answered by
+one cycle of ``probe_rvalid`` within four lane slots plus the pipeline. The
+top sends a new one only after the last result, and only once every slice
+reports ``init_done``. ``init_done`` is low from the first cycle of the
+slice's reset until its 256 initialization writes have finished, and then
+stays high until the next reset.
 
 Ordering and collisions
 -----------------------
@@ -493,6 +494,12 @@ Ordering and collisions
    * - Descriptors of epoch e against ``hist_req`` at offset 128 of epoch e + 1
      - Every descriptor reaches its histogram stage less than 64 cycles after
        its stamp, so the stream holds all of epoch e and nothing of e + 1.
+   * - A second ``hist_req`` against a running stream
+     - A request in the 32 cycles after the one that started the stream is
+       ignored and not kept. The stream still gives its 32 beats in
+       consecutive cycles, bin 0 first, and no beat follows them. A request in
+       the 33rd cycle or later starts a new stream of the bank that is
+       complete at that time.
    * - Descriptors in flight against a new parameter set
      - Each descriptor uses the set in force at its own stamp, wherever it is
        in the pipeline.

@@ -306,7 +306,11 @@ descriptors of the same index, stamps that jump by up to 2^19 so that the ager
 clears entries, and saturating rates. It checks every decision, histogram
 update and probe result at its cycle, the slot choice in every slot, zero
 outputs outside valid cycles, and ends by reading all 2,048 entries. It fails
-if any forwarding distance or any of these cases was never reached.
+if any forwarding distance or any of these cases was never reached. Every run
+also checks the SRAM's write commands after initialization: exactly one for
+each descriptor and ager slot, to its own index 24 cycles after the slot
+choice, and none for a probe. A probe that wrote back the entry it read would
+change no port, so only this check can see it.
 
 The window run (``make window``) builds one flow per case at k = 8 with a
 length of 128 bytes and a stamp gap g, then runs it at k = 17 or 18 with 64

@@ -349,6 +349,25 @@ module fre_ahb_tb;
   `ORDER_CHECK(dut.u_core.u_result, dut.u_regs.u_result, "flow-read result")
   `ORDER_CHECK(dut.u_core.u_status, dut.u_regs.u_status, "status")
 
+  // No port takes a transfer while the logic behind it is in reset: no core-side
+  // acknowledge or request rises at a clk edge at which the core reset is asserted
+  logic core_reset_at_edge = 1'b0;
+  logic [3:0] core_handshake_last = '0;
+  logic [3:0] core_handshake;
+
+  assign core_handshake = {dut.u_core.config_ack, dut.u_core.request_ack, dut.u_core.result_req, dut.u_core.status_req};
+
+  always @(posedge clk) begin
+    core_reset_at_edge <= !core_rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_at_edge && (core_handshake & ~core_handshake_last) != '0) begin
+      fail($sformatf("core-side handshake %b rose at a clk edge inside a core reset", core_handshake));
+    end
+    core_handshake_last <= core_handshake;
+  end
+
   // Latencies: a CONTROL or CAPACITY write to cfg_valid, a PROBE_INDEX write to probe_done
   realtime config_written = 0;
   realtime probe_written = 0;

@@ -304,6 +304,19 @@
         fail($sformatf("flow read after a core reset ended with status %h", status[3:0]));
       end
     end
+    // A core reset that starts in the cycle in which the request reaches the
+    // core's synchronizer output: the core must not take it
+    wait_ns(40);
+    write_register(PROBE_INDEX, {18'd0, 2'd3, 12'hABC});
+    @(posedge dut.u_core.u_request.req_seen);
+    #100;
+    core_reset(rst_ps);
+    wait_probe(status);
+    if (status[3:1] != 3'b100) begin
+      fail($sformatf("flow read with a core reset at its capture ended with status %h", status[3:0]));
+    end
+    wait (dut.core_ready_hclk);
+    flow_read(2'd1, 12'h123);
     $display("abort: %0d reads aborted, %0d completed before the reset", ended_aborted, ended_done);
     if (ended_aborted == 0 || ended_done == 0) begin
       fail("the sweep did not reach both outcomes");

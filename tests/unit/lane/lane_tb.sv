@@ -8,6 +8,7 @@ module lane_tb;
   localparam logic [1:0] SLICE = 2'd2;
   localparam int DECISION_LATENCY = 22;
   localparam int PROBE_LATENCY = 24;
+  localparam int WRITE_LATENCY = 24;
   localparam int DEPTH = 11;
 
   // Device
@@ -128,8 +129,17 @@ module lane_tb;
     logic [63:0] data;
   } probe_result_t;
 
+  // SRAM write commands, one for each descriptor and ager slot and none for a probe
+  typedef struct {
+    longint cycle;
+    int index;
+  } write_t;
+
   decision_t decisions [$];
   probe_result_t probe_results [$];
+  write_t writes [$];
+  logic init_seen = 1'b0;
+  int writes_seen = 0;
 
   // Recent slots, for the coverage of forwarding distances
   int recent_index [$];
@@ -153,6 +163,13 @@ module lane_tb;
       end
     end
     return 0;
+  endfunction
+
+  function automatic void expect_write(input int index);
+    write_t write;
+    write.cycle = cycle + WRITE_LATENCY;
+    write.index = index;
+    writes.push_back(write);
   endfunction
 
   function automatic void remember(input int index, input int writer);
@@ -212,6 +229,7 @@ module lane_tb;
     entry.stamp = head_stamp;
     entry.rate = 24'(rate_new);
     table_model[index] = entry;
+    expect_write(index);
     remember(index, 1);
   endtask
 
@@ -224,6 +242,7 @@ module lane_tb;
       aged_out++;
     end
     table_model[ager_pointer] = entry;
+    expect_write(ager_pointer);
     remember(ager_pointer, 1);
     ager_pointer = (ager_pointer + 1) % 2048;
   endtask
@@ -516,6 +535,30 @@ module lane_tb;
       void'(probe_results.pop_front());
       errors++;
     end
+
+    // Write commands after the last initialization write
+    if (init_seen && dut.u_channel.write && dut.u_channel.enable != '0) begin
+      int index;
+      index = -1;
+      for (int bank = 0; bank < 8; bank++) begin
+        if (dut.u_channel.enable == 8'(1 << bank)) index = bank * 256 + int'(dut.u_channel.row);
+      end
+      writes_seen++;
+      if (writes.size() == 0 || writes[0].cycle != cycle || writes[0].index != index) begin
+        if (errors < 20) begin
+          $display("ERROR cycle %0d: SRAM write of banks %b row %0d, expected %s", cycle, dut.u_channel.enable,
+                   dut.u_channel.row, writes.size() == 0 ? "none" : $sformatf("index %0d at %0d", writes[0].index, writes[0].cycle));
+        end
+        errors++;
+      end
+      if (writes.size() > 0 && writes[0].cycle == cycle) void'(writes.pop_front());
+    end
+    if (writes.size() > 0 && writes[0].cycle <= cycle) begin
+      $display("ERROR cycle %0d: SRAM write of index %0d due at %0d missing", cycle, writes[0].index, writes[0].cycle);
+      void'(writes.pop_front());
+      errors++;
+    end
+    init_seen = init_done;
   endtask
 
   // Issue choice against the priority rules, and the model step for the slot
@@ -692,6 +735,7 @@ module lane_tb;
       $display("ERROR: %0d decisions and %0d probe results still due", decisions.size(), probe_results.size());
       errors++;
     end
+    $display("lane: %0d SRAM writes", writes_seen);
     if (errors != 0) begin
       $display("TEST FAIL: %0d errors", errors);
       $fatal(1);

@@ -104,7 +104,10 @@ module slice_tb;
   int probes_back = 0;
   int cycle = 0;
   int stream_start = -100;
+  int previous_start = -100;
   bit stream_bank;
+  int requests_ignored = 0;
+  int requests_after = 0;
   int first_beat_offset = -1;
   logic [INDEX_W-1:0] probe_pending_index;
   bit probe_pending = 0;
@@ -164,8 +167,20 @@ module slice_tb;
         if (cycle >= MEASURE_FROM) measured++;
       end
 
-      // Histogram stream start, then this cycle's update
-      if (hist_req && !(cycle > stream_start && cycle <= stream_start + 32)) begin
+      // Each stream is 32 beats in consecutive cycles and nothing follows it
+      if (hist_valid !== (cycle >= stream_start + 3 && cycle < stream_start + 3 + BINS
+                          || cycle >= previous_start + 3 && cycle < previous_start + 3 + BINS)) begin
+        fail($sformatf("hist_valid %b outside the beats of the streams started at %0d and %0d",
+                       hist_valid, previous_start, stream_start));
+      end
+
+      // Histogram stream start, then this cycle's update. A request in the 32
+      // cycles after the one that started the stream is ignored.
+      if (hist_req && cycle > stream_start && cycle <= stream_start + 32) begin
+        requests_ignored++;
+      end else if (hist_req) begin
+        if (cycle <= stream_start + 35) requests_after++;
+        previous_start = stream_start;
         stream_start = cycle;
         stream_bank = !time_stamp[10];
         streams++;
@@ -311,14 +326,19 @@ module slice_tb;
         par_valid <= 1'b0;
       end
 
-      // Histogram requests, now and then two in a row
+      // Histogram requests, and now and then a second one in the 35 cycles
+      // after the first, during its stream or just after it
       forever begin
         repeat ($urandom_range(60, 400)) @(posedge clk);
         hist_req <= 1'b1;
         @(posedge clk);
-        hist_req <= 1'($urandom_range(0, 3) == 0);
-        @(posedge clk);
         hist_req <= 1'b0;
+        if ($urandom_range(0, 1) == 0) begin
+          repeat ($urandom_range(0, 34)) @(posedge clk);
+          hist_req <= 1'b1;
+          @(posedge clk);
+          hist_req <= 1'b0;
+        end
       end
 
       // Flow reads, one at a time after init_done
@@ -342,10 +362,13 @@ module slice_tb;
 
     $display("accepted %0d decisions %0d streams %0d probes %0d/%0d first beat offset %0d",
              accepted, decisions, streams, probes_back, probes_sent, first_beat_offset);
+    $display("requests during a stream %0d, right after one %0d", requests_ignored, requests_after);
     $display("FIGURE slice_rate %0.4f", real'(measured) / real'(CYCLES - MEASURE_FROM));
     if (decisions != accepted) fail("decisions and descriptors differ in number");
     if (probes_back != probes_sent) fail("flow reads without a result");
     if (first_beat_offset != 3) fail($sformatf("first beat offset %0d", first_beat_offset));
+    if (requests_ignored == 0 || requests_after == 0) fail("no request during a stream or right after one");
+    if (beat_count.size() != 0) fail($sformatf("%0d beats never came", beat_count.size()));
     if (real'(measured) / real'(CYCLES - MEASURE_FROM) < MIN_RATE) fail("sustained rate too low");
     if (errors == 0) $display("TEST PASS");
     else $display("TEST FAIL (%0d errors)", errors);

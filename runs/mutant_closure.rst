@@ -1,0 +1,196 @@
+Closing the last five mutant survivors
+======================================
+
+Five mutants of sign-off's draw survived the main testbench with no test to
+kill them: the slice's 25 and 99 and the top's 1, 11 and 23. Each is now
+written as an RTL edit with the same effect, made in a copy of ``rtl/``. Three
+are killed by unit tests (``make unit-mutants``) and two are proved equal to
+the RTL from a reset (``make mutant-proofs``). All runs below are on the
+working tree of this change, based on ``bb1f28f``, on two or four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Closed by
+     - Result
+   * - slice 25, entry 3's ager flag stuck at 1
+     - ``fre_inflight.sv``: ``entry[3].ager <= 1'b1`` after the shift
+     - lane probe run, new SRAM write check
+     - killed, 22 s
+   * - slice 99, stream start without ``!stream_active``
+     - ``fre_hist.sv`` line 46
+     - slice unit bench, new stream checks (and the histogram bench)
+     - killed, 84 s
+   * - top 1, bit 35 of the flow total's sum inverted
+     - ``fre_waterfill.sv`` line 277, XOR with 2^35
+     - proof on ``fre_waterfill``
+     - exit 0, EQUIVALENT, 2,546 s
+   * - top 11, spine drop flag without its reset
+     - ``fre_spine.sv`` line 108, reset branch loads the flag's data
+     - proof on ``fre_spine_counters``, ``test_mode`` held at 0
+     - exit 0, EQUIVALENT, 17 s
+   * - top 23, link reset one edge late
+     - ``fre_ahb_core.sv`` line 78, ``link_rst_n = ahb_ready``
+     - AHB unit bench, new reset handshake check
+     - killed, 74 s
+
+Slice 25
+--------
+
+With entry 3's flag stuck, every probe three or more slots old counts as a
+writer. It then writes back, in its own write cycle, the entry that it read
+with forwarding, and a younger slot of the same index forwards from it. That
+entry is exactly what the last real writer left, and writes stay in issue
+order, so no port changes. Nor can a probe taken for an ager slot clear an
+aged entry, because the age test reads the ager flag of entry 1, which the
+mutant leaves alone. The mutant does break a stated rule, because a
+flow read passes through forwarding without writing (specification, Flow
+read). The lane bench now checks every SRAM write command after
+initialization against its model: one for each descriptor and ager slot, to
+its own index 24 cycles after the slot choice, and none for a probe. The
+mutant fails at once, because the idle slots from before ``init_done`` also
+turn into writers, and then at every probe::
+
+   ERROR cycle 257: SRAM write of banks 00000001 row 0, expected none
+   lane: 220 probe rounds
+   TEST FAIL: 2500 errors
+
+With the lane bench as it was before this change, the mutant passes the probe
+run and the four seeds of the lane run, so its decisions, histogram updates and
+probe data are right there, which agrees with the reasoning above. No
+equivalence proof was tried on the lane, since the checker compares the SRAMs
+at their pins, where the extra writes show.
+
+Slice 99
+--------
+
+The RTL ignores a ``hist_req`` in the 32 cycles after the request that started
+a stream, and keeps no record of it. The stream runs on to its 32nd beat, and a
+request from the 33rd cycle on starts a new stream, one idle cycle after the
+last beat. This is now the interface's definition (Ordering and collisions).
+The slice bench now and then raises a second request in one of the 35 cycles
+after the first, and checks in every cycle that ``hist_valid`` is high exactly
+in the 32 beat cycles of the streams that were started, with each beat's
+values, bin 0 first. Seeds 1 and 2 send 43 to 51 requests during a stream and
+1 to 3 just after one. The mutant restarts the stream::
+
+   ERROR cycle 131: hist_valid 1 outside the beats of the streams started at -100 and 96
+   ERROR cycle 131: histogram beat without a request
+
+Top 1
+-----
+
+Inverting bit 35 of a 36-bit sum adds 2^35 modulo 2^36. The total is cleared at
+``start`` and at reset, updated only at the 32 beats of a merge, and read only in
+``LOAD``, which follows the 32nd beat. So the mutant's total equals the
+original's plus 2^35 times the low bit of ``beats``, which is 0 whenever the
+total is read. Nothing else reads it, and a core reset or a new ``start`` clears
+both. No sequence can show it, so it is proved: the edited RTL is synthesized and
+checked against the original RTL from a reset, with free registers::
+
+   waterfill_total_bit35: exit 0 in 2546 s: EQUIVALENT (exit 0): the Lean checker
+   accepted the certificate of mode reset, from any two power-ups that are alike
+   or opposite in paired bits, as paired, with registers free (not paired one to
+   one), assuming inputs held at constants: scan_en=0; the run starts from a
+   reset, 4 ticks of clk: rst_n=0; ...
+
+A check with paired registers cannot prove it, because the register's next
+state differs. Two earlier runs, on a netlist from plain synthesis flags and
+with a reset of two cycles, took about 1,340 s with the synthesis stage hints
+and 1,269 s without them.
+
+Top 11
+------
+
+Without its reset the flag loads ``spine_valid && spine_drop`` at the first edge
+of a core reset, which may be 1. At that edge the spine's own registers clear,
+so the flag is 0 again after the second edge. The synchronizer holds the core
+reset for at least two edges with ``test_mode`` at 0, and the counters, the
+flag's only reader in ``fre_top``, are in reset at the second. The proof runs on
+``tests/cases/mutant_units/fre_spine_counters.sv``, which holds the top's core
+reset synchronizer, four spines and the counters, wired as in ``fre_top``. The
+spine has no port number, so the edit takes the reset off the flags of all four
+ports together, where the sign-off mutant changes port 3's alone. Each flag
+reaches only its own drop counter::
+
+   spine_drop_reset: exit 0 in 17 s: EQUIVALENT (exit 0): ... assuming inputs
+   held at constants: test_mode=0; the run starts from a reset, 4 ticks of clk:
+   rst_n=0; unset_registers: coupled ...
+
+With ``test_mode`` free the same edit is found different in 3 s (a bad case),
+because the synchronizer's test bypass passes a core reset of a single edge.
+Such a reset is shorter than the specification's 16 cycles, so no legal test
+can show the mutant. Proofs on the whole top, with the slices as black boxes,
+did not decide. On a netlist from plain synthesis flags, which merged 164
+registers, the check reported NOT-EQUIVALENT at ``u_slice2.par_stamp[13]``
+three cycles after the reset, with or without the unreset registers coupled,
+and it reports the same for that netlist of the unmutated RTL (139 s), so the
+report comes from the setup and not from the mutant. That netlist ran
+INCONCLUSIVE after 554 s in mode replace, and a netlist with every register
+kept ran INCONCLUSIVE after 1,282 s in mode reset.
+
+Top 23
+------
+
+This one does change behaviour. In the first cycle of a core reset
+``link_rst_n`` stays high, so a flow-read request that reaches the core's
+synchronizer output in that cycle is acknowledged at the first edge of the
+reset, and a result in flight can raise its request. The acknowledge lasts one
+cycle and the register side may or may not see it. When it does, the request
+round ends without the stale probe being run after the reset, so a new read can
+finish one round sooner; we did not measure that. The AHB bench's other checks
+all pass on the
+mutant, but no crossing may take a transfer while the logic behind it is in
+reset. The bench now checks that no core-side request or acknowledge rises at
+a ``clk`` edge inside a core reset, and its abort run adds a core reset 100 ps
+after the request reaches the synchronizer output. The mutant fails that check
+five times in the abort run::
+
+   BENCH FAIL 1982175 ps: core-side handshake 0100 rose at a clk edge inside a core reset
+   BENCH FAIL 15571374 ps: core-side handshake 0010 rose at a clk edge inside a core reset
+
+Bad cases
+---------
+
+``make mutant-proofs-cases`` must find two mutants different: the water-filling
+fair rate leaving reset at 0 and the spine edit above with ``test_mode`` free.
+Both came out ``NOT-EQUIVALENT (exit 1)`` in 3 s each. A first choice, bit 0 of
+the flow total's sum inverted, was not decided in 2,239 s, because its
+difference reaches the fair rate only after a whole merge and scan, so it was
+replaced.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make unit-mutants CPUS=10-11``
+     - 9 mutants, every one killed; every test passes unmutated
+     - 908 s
+   * - ``make unit-mutants-cases CPUS=10-11``
+     - bad list refused
+     - 62 s
+   * - ``make mutant-proofs CPUS=8-9 EQUIV_THREADS=2``
+     - 2 mutants, every one proved equal (1,875 s and 22 s)
+     - 1,903 s
+   * - ``make mutant-proofs-cases CPUS=8-11``, final script
+     - 2 mutants, every one found different (4 s and 3 s)
+     - 13 s
+   * - ``make mutant-proofs CPUS=8-11``, final script, budget 3,600 s
+     - 2 mutants, every one proved equal (2,546 s and 17 s)
+     - 2,570 s
+   * - ``make -C tests/unit/lane``
+     - 8 runs pass, with the SRAM write check
+     - 85 s
+
+``make mutant-proofs-cases`` joins CI, and the three new unit mutants add about
+three minutes to ``make unit-mutants``. ``make mutant-proofs`` stays out of CI
+for its length, which varied from 21 to 42 minutes with the machine's load, so
+its budget is now 5,400 s. Not run: ``make ci`` as a whole and sign-off's own mutation
+check, whose count is unchanged because the main testbench was not changed.
