@@ -287,6 +287,61 @@ own (signoff_first_pass).
      - 0
      - as above
      - 108 min, one command
+   * - `port_budgets <port_budgets.rst>`_, ECO without setup margin
+     - fre_top
+     - ECO and slack sign-off on the ``ebdd81d`` database
+     - 21,476 (placed)
+     - +9.5 (sign-off +22.2)
+     - 0
+     - +11.4 (sign-off +11.1)
+     - 1 track (global route)
+     - 0
+     - 155,986 (die)
+     - about 20 min
+   * - `port_budgets <port_budgets.rst>`_, run A (failed: 48 hold budgets)
+     - fre_top
+     - GDS, extracted
+     - not kept
+     - +3.6
+     - 0
+     - +12.6
+     - not kept
+     - 0
+     - 155,986 (die)
+     - about 8 min
+   * - `port_budgets <port_budgets.rst>`_, run B (failed: -13.2 ps final)
+     - fre_top
+     - GDS, extracted
+     - not kept
+     - -13.2
+     - -40.3
+     - +8.2
+     - not kept
+     - 0
+     - 155,986 (die)
+     - about 8 min
+   * - `port_budgets <port_budgets.rst>`_, run C (failed: 7 scan_out budgets)
+     - fre_top
+     - GDS, extracted
+     - not kept
+     - +1.6 (sign-off +14.0)
+     - 0
+     - +10.8 (sign-off +10.9)
+     - not kept
+     - 0
+     - 155,986 (die)
+     - about 8 min
+   * - `port_budgets <port_budgets.rst>`_, run D
+     - fre_top
+     - GDS, extracted
+     - 25,439 (placed)
+     - +3.3 (sign-off +35.0)
+     - 0
+     - +10.7 (sign-off +6.7)
+     - 2 tracks (global route)
+     - 0
+     - 155,986 (die), 78% used
+     - about 8 min
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
