@@ -43,3 +43,20 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no asynchronous reset to bypass and its clock gates open on scan_en, so the port only keeps the slice's pins equal to the top's test interface"
+
+# The abstracts that the top is built and signed off with, kept by make slice-abstracts
+[[rebuilt]]
+committed = "views/fre_slice/fre_slice.lef"
+built = "build/fre_slice/views/fre_slice.lef"
+
+[[rebuilt]]
+committed = "views/fre_slice/fre_slice_SS.lib"
+built = "build/fre_slice/views/fre_slice_SS.lib"
+
+[[rebuilt]]
+committed = "views/fre_slice/fre_slice_FF.lib"
+built = "build/fre_slice/views/fre_slice_FF.lib"
+
+[[rebuilt]]
+committed = "views/fre_slice/fre_slice_TT.lib"
+built = "build/fre_slice/views/fre_slice_TT.lib"
