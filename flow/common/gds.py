@@ -49,5 +49,8 @@ for index in top.called_cells():
 if missing:
     raise SystemExit("gds: no layout for %s" % ", ".join(sorted(set(missing))))
 
-layout.write(arguments.out)
+# No time stamps, so that the same layout always gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print("gds: %s, %d cells under %s" % (arguments.out, len(used), top.name))
