@@ -339,6 +339,7 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 
 # Whole sign-off from a clean build, one level at a time, then the project's own checks
 include scripts/checks.mk
+include scripts/handoff.mk
 OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets
 
 # make checks runs every check of the project's own on a build, and checks-cases their bad cases
