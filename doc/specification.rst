@@ -505,8 +505,39 @@ Sizes
 The slice's 72,000 cells are two lanes and 18,000 cells of shared logic
 (input, FIFOs, histogram and decision merge). The top's own logic is about
 32,000 cells (spine stages, water-filling table and divider, register block,
-crossings and counters). These are estimates made before synthesis, and runs/
-holds the synthesized figures.
+crossings and counters). These are estimates made before synthesis. The table
+below sets them beside the sizes measured with ``LANES`` at 2, the top of its
+range. Cells at synthesis are those of the netlist as written, SRAMs included,
+and the top's count leaves the slices as black boxes. Placed cells are the
+components of the placed DEF, so they include the scan flops, taps, end caps
+and the buffers that repair added. The block's figure is four slices and the
+top. All figures come from the clean ``make signoff`` of commit ``e2e885f``
+(Closure sign-off on a fresh machine, in runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - At synthesis
+     - Placed
+   * - Slice
+     - 72,000
+     - 41,801
+     - 49,910
+   * - Top's own logic
+     - 32,000
+     - 16,851
+     - 25,439
+   * - Block
+     - 320,000
+     - 184,055
+     - 225,079
+
+The measured design is smaller than planned, by about 30% as placed. One lane
+a slice would take it further from the estimate and could not sustain the
+throughput below, so the difference is left as it is (Lanes per slice, in
+runs/).
 
 Margins
 -------

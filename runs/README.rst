@@ -342,6 +342,17 @@ own (signoff_first_pass).
      - 0
      - 155,986 (die), 78% used
      - about 8 min
+   * - `closure_signoff <closure_signoff.rst>`_ (run b1)
+     - both
+     - GDS, whole sign-off and own checks
+     - 41,801 / 16,851 (synthesis), 49,910 / 25,439 (placed)
+     - +22.4 / +35.0 (sign-off)
+     - 0
+     - +6.3 / +6.7 (sign-off)
+     - 0
+     - 0
+     - 29,236 / 155,986 (die)
+     - 6,295 s with sign-off
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
