@@ -182,10 +182,43 @@ for name, def_pin in sorted(supply_def.items()):
     supply_shapes += [rect for _, rect in wanted]
 
 # Obstructions
+# Each listed layer is obstructed over the whole die, except where the layout's routing blockages
+# keep an area free for the chip (the process monitor keep-out), which must stay open
+def read_blockages(path):
+    boxes = {}
+    inside = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith("BLOCKAGES "):
+                inside = True
+            elif line.startswith("END BLOCKAGES"):
+                return boxes
+            elif inside:
+                match = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    boxes[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
+    sys.exit(f"check_abstract: FAIL: {path}: no BLOCKAGES section")
+
+
+def covered(piece, rects):
+    left, bottom, right, top = piece
+    return any(a <= left and b <= bottom and c >= right and d >= top for a, b, c, d in rects)
+
+
+blockages = read_blockages(args.def_file)
 for layer in args.obstruct:
-    if not any(left <= x0 and bottom <= y0 and right >= x1 and top >= y1
-               for left, bottom, right, top in macro["obs"].get(layer, [])):
-        fail(f"no obstruction over the whole die on {layer}")
+    rects = macro["obs"].get(layer, [])
+    box = blockages.get(layer)
+    if box is None:
+        pieces = [(x0, y0, x1, y1)]
+    else:
+        bx0, by0, bx1, by1 = box
+        pieces = [piece for piece in [(x0, y0, bx0, y1), (bx1, y0, x1, y1), (bx0, y0, bx1, by0), (bx0, by1, bx1, y1)]
+                  if piece[2] > piece[0] and piece[3] > piece[1]]
+        if any(a < bx1 and bx0 < c and b < by1 and by0 < d for a, b, c, d in rects):
+            fail(f"an obstruction on {layer} closes the keep-out at {tuple(value / 1000 for value in box)}")
+    if not all(covered(piece, rects) for piece in pieces):
+        fail(f"no obstruction over the whole die on {layer}" + (" around the keep-out" if box else ""))
 for left, bottom, right, top in macro["obs"].get(args.supply_layer, []):
     if any(left < pin[2] and pin[0] < right and bottom < pin[3] and pin[1] < top for pin in supply_shapes):
         fail(f"an obstruction on {args.supply_layer} covers a supply pin")
@@ -200,6 +233,7 @@ for side in ("north", "south", "east", "west"):
 supply_counts = [f"{name} {len(macro['pins'].get(name, {}).get('shapes', ()))} shapes" for name in sorted(supply_def)]
 print(f"  supply {', '.join(supply_counts)} on {args.supply_layer}")
 print(f"  obstructed {' '.join(layer for layer in args.obstruct if layer in macro['obs'])}")
+print(f"  keep-out open on {' '.join(layer for layer in args.obstruct if layer in blockages)}")
 for message in failures:
     print(f"FAIL: {message}")
 print("ABSTRACT " + ("FAIL" if failures else "PASS"))

@@ -21,7 +21,7 @@ $(TOP)/views.stamp: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef FORCE
 $(TOP_VIEWS)/fre_top.lef: $(TOP)/views.stamp
 	@mkdir -p $(TOP_VIEWS) && rm -f $@
 	$(foreach corner,$(VIEW_CORNERS),$(call run_logged,CORNER=$(corner) BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views VIEWS=$(TOP_VIEWS) $(PNR) flow/top/views.tcl,$(TOP)/views_$(corner).log);)
-	python3 flow/top/abstract.py $(TOP_VIEWS)/fre_top_writer.lef $@ --supply-layer M9
+	python3 flow/top/abstract.py $(TOP_VIEWS)/fre_top_writer.lef $@ --supply-layer M9 --def $(TOP)/6_final.def
 	$(foreach view,fre_top.lef $(VIEW_CORNERS:%=fre_top_%.lib),python3 flow/common/view_header.py $(TOP_VIEWS)/$(view) "make handoff (flow/top/views.tcl) from the routed top";)
 
 # Constraints of each sign-off mode, as read on the final layout

@@ -8,7 +8,35 @@ parser = argparse.ArgumentParser()
 parser.add_argument("writer_lef")
 parser.add_argument("lef")
 parser.add_argument("--supply-layer", required=True)
+parser.add_argument("--def", dest="def_file", required=True, help="final DEF, whose routing blockages give the keep-out")
 args = parser.parse_args()
+
+
+def routing_blockages(path):
+    """Layer and box (um) of each routing blockage of the final DEF."""
+    boxes = []
+    inside = False
+    with open(path) as file:
+        for line in file:
+            if line.startswith("BLOCKAGES "):
+                inside = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif inside:
+                match = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    boxes.append((match.group(1), tuple(int(value) / 1000 for value in match.groups()[1:])))
+    return boxes
+
+
+def around(die, box):
+    """The die without the box, as up to four rectangles."""
+    x0, y0, x1, y1 = die
+    bx0, by0, bx1, by1 = box
+    pieces = [(x0, y0, bx0, y1), (bx1, y0, x1, y1), (bx0, y0, bx1, by0), (bx0, by1, bx1, y1)]
+    # The writer's outline overhangs the die edge by a few nanometres, which must not close the
+    # keep-out's edge where the chip's wires enter
+    return [piece for piece in pieces if piece[2] - piece[0] > 0.1 and piece[3] - piece[1] > 0.1]
 
 with open(args.writer_lef) as file:
     lines = file.read().split("\n")
@@ -53,6 +81,23 @@ text, count = re.subn(rf"\n    LAYER {args.supply_layer} ;\n     RECT [^\n]*;", 
 if count != 1:
     sys.exit(f"abstract: expected one obstruction on {args.supply_layer}, found {count}")
 
+# Keep-out
+# The writer obstructs each used layer over the whole die, which would close the keep-out to the
+# chip's router. On each layer that the layout blocks there, the obstruction goes around it.
+keepout = routing_blockages(args.def_file)
+if not keepout:
+    sys.exit(f"abstract: no routing blockage in {args.def_file}")
+for layer, box in keepout:
+    pattern = rf"(\n    LAYER {layer} ;\n)     RECT +(\S+) (\S+) (\S+) (\S+) ;"
+    match = re.search(pattern, text[text.index("\n  OBS"):])
+    if not match:
+        sys.exit(f"abstract: no obstruction on {layer} to open the keep-out in")
+    die = tuple(float(value) for value in match.groups()[1:])
+    rects = "".join(f"     RECT  {a:.3f} {b:.3f} {c:.3f} {d:.3f} ;\n" for a, b, c, d in around(die, box))
+    start = text.index("\n  OBS") + match.start()
+    text = text[:start] + match.group(1) + rects.rstrip("\n") + text[start + len(match.group(0)):]
+
 with open(args.lef, "w") as file:
     file.write(text)
 print("abstract: supply pins on " + args.supply_layer + ": " + ", ".join(f"{pin} {count} shapes" for pin, count in kept.items()))
+print("abstract: keep-out open on " + " ".join(layer for layer, _ in keepout))

@@ -46,10 +46,18 @@ def supply_on_m8(text):
 
 
 def drop_obstruction(text):
-    changed, count = re.subn(r"\n    LAYER M4 ;\n     RECT [^\n]*;", "", text[text.index("\n  OBS"):])
+    changed, count = re.subn(r"\n    LAYER M4 ;(\n     RECT [^\n]*;)+", "", text[text.index("\n  OBS"):])
     if count != 1:
         raise SystemExit("bad_abstracts: no obstruction on M4")
     return text[:text.index("\n  OBS")] + changed
+
+
+def close_keepout(text):
+    obs = text.index("\n  OBS")
+    changed, count = re.subn(r"(\n    LAYER M3 ;\n)(     RECT [^\n]*;\n)+", r"\1     RECT  0 -0.023 325.296 479.543 ;\n", text[obs:], count=1)
+    if count != 1:
+        raise SystemExit("bad_abstracts: no obstruction on M3")
+    return text[:obs] + changed
 
 
 def resize(text):
@@ -64,6 +72,7 @@ CASES = {
     "supply_layer": (supply_on_m8, "FAIL: supply pin VSS has shapes on M8, not only on M9"),
     "no_obstruction": (drop_obstruction, "FAIL: no obstruction over the whole die on M4"),
     "outline": (resize, "FAIL: size"),
+    "keepout_closed": (close_keepout, "FAIL: an obstruction on M3 closes the keep-out"),
 }
 
 
