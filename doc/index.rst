@@ -18,3 +18,6 @@ Sardonyx-FRE is the per-flow rate estimator of a traffic manager with four
   slice abstract.
 * Design review: the faults found in the plan, their fixes and the tests that
   cover them.
+* Integration notes: the outline, pins, supplies, keep-out, clocks, port
+  timing, resets, scan and hand-off views, for the engineer who places the
+  block.

@@ -1,0 +1,848 @@
+Integration notes
+=================
+
+Sardonyx-FRE reaches the chip as one hard block, ``fre_top``, a rectangle of 325.296 x
+479.52 um in ASAP7 that holds the four hardened slices (``fre_slice``) around its spine. It
+has 516 signal pins on its north, south and west edges, one supply pair on M9 straps, the
+core clock ``clk`` (741 ps) and the bus clock ``hclk`` (2.0 ns, asynchronous), two active-low
+resets and a scan interface of 46 chains. Its only opening is the process monitor keep-out at
+the south edge. What the ports do is in Interface, and this page keeps to what placing and
+connecting the block needs.
+
+Unless a table names another source, each figure below comes from the clean make signoff of
+commit e2e885f (run b1, 2026-12-24): the top's final DEF, sign-off's reports of both levels
+and the project's own checks in that run. Pin, supply and keep-out figures were read from the
+final DEF by ``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing
+tables by ``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or
+on the SRAM's typical-only view are estimates, and the tables say so.
+
+Outline and orientation
+-----------------------
+
+The die and the core are the same rectangle, with the origin at the south-west corner. The
+block was built and signed off in R0 only. A copy mirrored about the y axis keeps every
+layer's direction, as the west slices inside it show, but no check was run on a mirrored top,
+and a rotation would put every pin across its layer's preferred direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+   * - Die
+     - 325.296 x 479.52 (155,986 um2)
+   * - Spine
+     - x 139.536 to 185.76, full height
+   * - South strip
+     - y 0 to 51.84, full width (register block, decision outputs, water-filling unit)
+   * - ``u_slice0`` (port 0), ``u_slice2`` (port 2)
+     - at (0, 270.00) and (0, 51.84), mirrored (MY), 139.536 x 209.52 each
+   * - ``u_slice1`` (port 1), ``u_slice3`` (port 3)
+     - at (185.76, 270.00) and (185.76, 51.84), R0
+   * - Process monitor keep-out
+     - x 162.648 to 202.648, y 0 to 40
+
+The block uses M1 to M7 for signals (the slices M1 to M6) and M1 to M9 for supply. It owns
+every layer up to M9 over its whole area, except M1 to M7 in the keep-out, so the chip routes
+nothing across it.
+
+Pins
+----
+
+Every signal pin is a stub of its layer's minimum width at the die edge, 0.024 to 0.032 um
+wide and 0.07 to 0.084 um deep. The bits of a bus stand in ascending order from west to east
+on the north and south edges and from south to north on the west edge, and where a bus uses
+two layers they alternate pin by pin (``p0_desc_data[0]`` on M5, ``[1]`` on M7 and so on).
+Eight neighbouring pairs stand swapped (``scan_in[7]`` and ``[8]``, for example, and one pair
+each in ``p1_desc_data``, ``htrans``, ``hrdata``, ``scan_in`` and ``scan_out``), so the chip
+should take every pin's place from the LEF abstract or the final DEF rather than from the bit
+order. The east edge has no pin. Positions below are the pin centres, along the edge.
+
+North edge (y = 479.52), 266 pins within the spine. The pitch is 0.167 um on average, and pins
+of one layer are at least 0.19 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Layer
+     - x, west end
+     - x, east end
+   * - ``clk``
+     - input
+     - M5
+     - 140.556
+     -
+   * - ``rst_n``
+     - input
+     - M7
+     - 140.688
+     -
+   * - ``p0_desc_valid``, ``p0_desc_ready``
+     - input, output
+     - M5, M7
+     - 140.892
+     - 141.008
+   * - ``p0_desc_data[63:0]``
+     - input
+     - M5 and M7
+     - 141.228
+     - 151.696
+   * - ``p1_desc_valid``, ``p1_desc_ready``
+     - input, output
+     - M5, M7
+     - 151.884
+     - 152.080
+   * - ``p1_desc_data[63:0]``
+     - input
+     - M5 and M7
+     - 152.220
+     - 162.704
+   * - ``p2_desc_valid``, ``p2_desc_ready``
+     - input, output
+     - M5, M7
+     - 162.876
+     - 163.088
+   * - ``p2_desc_data[63:0]``
+     - input
+     - M5 and M7
+     - 163.212
+     - 173.776
+   * - ``p3_desc_valid``, ``p3_desc_ready``
+     - input, output
+     - M5, M7
+     - 173.916
+     - 174.096
+   * - ``p3_desc_data[63:0]``
+     - input
+     - M5 and M7
+     - 174.252
+     - 184.784
+
+South edge (y = 0), 68 outputs on M5, all west of the keep-out. Each port's group is
+``p<n>_dec_valid``, then ``p<n>_dec_drop``, then ``p<n>_dec_tag[14:0]``, about 1 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``dec_valid`` at x
+     - ``dec_drop`` at x
+     - ``dec_tag[14:0]``, x from
+     - to
+   * - 0
+     - 92.652
+     - 93.660
+     - 94.668
+     - 108.876
+   * - 1
+     - 109.884
+     - 110.940
+     - 111.948
+     - 126.156
+   * - 2
+     - 127.164
+     - 128.172
+     - 129.180
+     - 143.388
+   * - 3
+     - 144.396
+     - 145.404
+     - 146.460
+     - 160.668
+
+The last decision pin stands 2.0 um west of the keep-out.
+
+West edge (x = 0), 182 pins on M4 and M6 within the south strip, 0.275 um apart on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Direction
+     - Layer
+     - y, south end
+     - y, north end
+   * - ``hclk``
+     - input
+     - M4
+     - 1.020
+     -
+   * - ``hresetn``, ``hsel``, ``hwrite``, ``hready``
+     - input
+     - M6, M4, M6, M4
+     - 1.296
+     - 2.124
+   * - ``hreadyout``, ``hresp``
+     - output
+     - M6, M4
+     - 2.384
+     - 2.652
+   * - ``haddr[11:0]``
+     - input
+     - M4 and M6
+     - 2.960
+     - 5.964
+   * - ``htrans[1:0]``, ``hsize[2:0]``
+     - input
+     - M4 and M6
+     - 6.492
+     - 7.312
+   * - ``hwdata[31:0]``
+     - input
+     - M4 and M6
+     - 7.596
+     - 16.144
+   * - ``hrdata[31:0]``
+     - output
+     - M4 and M6
+     - 16.428
+     - 24.976
+   * - ``scan_en``, ``test_mode``
+     - input
+     - M4, M6
+     - 25.212
+     - 25.488
+   * - ``scan_in[45:0]``
+     - input
+     - M4 and M6
+     - 25.788
+     - 38.032
+   * - ``scan_out[45:0]``
+     - output
+     - M4 and M6
+     - 38.460
+     - 50.832
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, with no switched or second domain. Its
+supply pins are the M9 straps, 15 a net, each 1.6 um wide and as tall as the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Strap centres, x (um)
+     - Pitch (um)
+   * - ``VSS``
+     - M9, vertical
+     - 3.0 to 305.4 (3.0 + 21.6 k, k = 0 to 14)
+     - 21.6
+   * - ``VDD``
+     - M9, vertical
+     - 6.2 to 308.6 (6.2 + 21.6 k, k = 0 to 14)
+     - 21.6
+
+The chip must join every one of the 30 straps to its supply, from its bumps or from its own
+grid on the pad layer. Sign-off fed each net over all 15 of its M9 pin shapes, each held at
+the ideal supply along its whole length, so a chip that feeds the straps only at bump points
+adds the drop along M9 to the figures in Power and IR drop below. That drop was not measured.
+The final DEF also marks the ends of the rails and of the M6 to M8 straps at the die edge as
+pin shapes (about 600 a net). Sign-off did not feed the block through them, and the chip
+needs no connection there.
+
+Inside the block the grid is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch a net (um)
+     - Where
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - row pairs
+     - the top's rows (spine, channel, south strip)
+   * - M5
+     - vertical straps
+     - 0.12
+     - 5.4
+     - the top's rows
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+     - the top's rows, and inside each slice its own M6 straps, which are the slice's supply
+       pins
+   * - M7
+     - vertical straps
+     - 0.544
+     - 21.6, and 5.4 over the slices
+     - whole die
+   * - M8
+     - horizontal straps
+     - 1.6
+     - 10.8
+     - whole die, the keep-out included
+   * - M9
+     - vertical straps, the pins
+     - 1.6
+     - 21.6
+     - whole die, the keep-out included
+
+Process monitor keep-out
+------------------------
+
+The requirements reserve 40 x 40 um at the south edge, just east of the spine centreline, for
+the chip's process monitor. In the block it lies at x 162.648 to 202.648 um and y 0 to 40 um,
+from the centreline to 40 um east of it. The final DEF holds it as a placement blockage and as
+routing blockages on M1 to M7, and the rows under it are cut, so no rail crosses it. The
+block's M8 and M9 straps pass over it (``VSS`` and ``VDD`` on M9 at x 175.8, 179.0, 197.4 and
+200.6, and eight M8 straps between y 3.0 and 38.6), and the block puts no via below M8 there.
+
+The chip places the monitor in this area and wires it on M1 to M7. The block borders the area
+on its west, north and east sides, so those wires must enter it across the die edge at y = 0,
+between x 162.648 and 202.648. Whether the monitor takes its supply from the straps above it
+is for the chip to decide.
+
+The routing check found no wire, via, fill or cell of the final DEF, and no shape of the
+merged GDS, on M1 to M7 or V1 to V7 inside the area. It read 1,305,894 such shapes in the DEF
+and 807,480 in the GDS, and none lay in the keep-out. The LEF abstract
+leaves M1 to M7 open over the area too, so that the chip's router can reach the monitor. Its
+obstructions go around the final DEF's blockages there, and ``make handoff`` fails on an
+abstract whose obstruction closes the area.
+
+Clocks
+------
+
+``clk`` enters at the north edge on M5 (x = 140.556 um), at the west end of the spine, and
+``hclk`` at the west edge on M4 (y = 1.020 um), next to the south-west corner. In
+the block ``clk`` runs as a trunk down the spine to the four slice clock pins, with leaf
+trees for the top's own registers, and ``hclk`` reaches only the register block (Floorplan
+and clocking, Clocking). The constraints drive both pins, like every input, through
+``BUFx4_ASAP7_75t_R``. In the scan shift both clocks run at 10 ns on the same trees.
+
+The figures below were read by the timer from sign-off's netlist and per-corner extraction of
+run b1, one corner a session, with propagated clocks and the functional constraints. Each
+register counts the mean of its early and late arrival, so the 5% derates cancel. The slices'
+registers count the arrival at the slice's ``clk`` pin plus the shortest and the longest tree
+of the slice's timing view at that pin's slew, which makes them estimates from an abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins, from the block's pin (ps)
+     - SS min
+     - SS mean
+     - SS max
+     - FF min
+     - FF mean
+     - FF max
+   * - ``clk``, the top's 5,562 registers and clock gates
+     - 346.2
+     - 357.4
+     - 392.5
+     - 233.9
+     - 246.0
+     - 273.0
+   * - ``clk``, the four slices' clock pins
+     - 169.9
+     - 171.4
+     - 172.8
+     - 120.1
+     - 121.3
+     - 122.5
+   * - ``clk``, the slices' registers and SRAMs (pin plus view, estimate)
+     - 328.4
+     - 367.2
+     - 406.1
+     - 222.5
+     - 244.9
+     - 267.3
+   * - ``clk``, the whole block
+     - 328.4
+     -
+     - 406.1
+     - 222.5
+     -
+     - 273.0
+   * - ``hclk``, the register block's 491 registers
+     - 211.4
+     - 215.9
+     - 224.3
+     - 131.9
+     - 137.3
+     - 141.3
+
+Across the whole block ``clk`` thus spreads over 77.7 ps at SS and 50.5 ps at FF, and
+``hclk`` over 12.8 ps and 9.4 ps. Sign-off judges the skew only where it meets the ports:
+its 763 registers on ``clk`` paths to or from the ports lie within 35.2 ps of their mean at SS
+and 26.8 ps at FF (limit 37.05 ps, 5% of the period), and its 427 on ``hclk`` within 8.2 ps
+and 5.4 ps. Its skew figure is 46.4 ps, the spread of the top's own registers at SS in the table
+above, and the clock slew at typical is at most 29.2 ps (limit 60).
+What the chip must match is the insertion at which the port delays count. Every input and
+output delay of the constraints counts from the clock at a reference register of the block
+picked next to the mean of its registers (``-reference_pin`` of the port delays). Sign-off
+picked these registers, and gives the mean itself as a figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Reference register
+     - Its arrival (ps)
+     - Sign-off's mean (ps)
+   * - ``clk``
+     - SS
+     - ``u_waterfill.table_entry[20][27]``
+     - 357.4
+     - 357.4
+   * - ``clk``
+     - FF
+     - ``u_waterfill.table_entry[28][18]``
+     - 246.9
+     - 246.0
+   * - ``hclk``
+     - SS
+     - ``u_ahb.u_regs.status[167]``
+     - 215.9
+     - 215.9
+   * - ``hclk``
+     - FF
+     - ``u_ahb.u_regs.status[114]``
+     - 137.3
+     - 137.3
+
+The chip's registers at the far end of every port path must therefore be clocked at that
+time after the edge at the block's clock pin, which is what a chip tree balanced to the
+block's Liberty view gives. A chip register clocked earlier or later moves its port budget by
+the difference. The port registers themselves spread around the mean by up to the 35.2 ps
+above.
+
+Port timing
+-----------
+
+The constraints assume the delays below outside the block, at both corners. Each counts from
+the reference register above, with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
+every output. The functional mode as signed off holds ``test_mode`` at 0, and the shift mode
+runs both clocks at 10 ns and holds ``scan_en`` and ``test_mode`` at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+   * - ``p<n>_desc_valid``, ``p<n>_desc_data``
+     - ``clk``
+     - 300 / 0
+     -
+   * - ``p<n>_desc_ready``
+     - ``clk``
+     -
+     - 300 / 0
+   * - ``p<n>_dec_valid``, ``p<n>_dec_drop``, ``p<n>_dec_tag``
+     - ``clk``
+     -
+     - 370 / 0
+   * - AHB-Lite inputs (``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``)
+     - ``hclk``
+     - 900 / 0
+     -
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     -
+     - 900 / 0
+   * - ``scan_in[44:0]``, ``scan_out[44:0]``
+     - ``clk``
+     - 100 / 0
+     - 100 / 0
+   * - ``scan_in[45]``, ``scan_out[45]``
+     - ``hclk``
+     - 100 / 0
+     - 100 / 0
+   * - ``rst_n``, ``hresetn``
+     - none
+     - at most 741 from the pin to every register it reaches, no hold check
+     -
+   * - ``scan_en``, ``test_mode``
+     - none
+     - at most 5,000 from the pin to every register, clock gate and reset bypass, no hold
+       check
+     -
+
+The shift mode keeps the same delays against its 10 ns period.
+
+Sign-off met every port path in both modes at both corners. The worst slack at each group is
+below, in ps. An output counts its own check. An input counts the registers whose worst path
+starts at it, and "none" marks a group whose paths are all beaten by worse ones from inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - func setup SS / FF
+     - func hold SS / FF
+     - shift setup SS / FF
+     - shift hold SS / FF
+   * - ``p<n>_desc_valid``
+     - 37.2 / 205.8
+     - 49.2 / 15.8
+     - 9,296.2 / 9,464.8
+     - 49.2 / 15.8
+   * - ``p<n>_desc_data``
+     - 80.3 / none
+     - 40.0 / 8.9
+     - 9,339.3 / none
+     - 40.0 / 8.9
+   * - ``p<n>_desc_ready``
+     - 165.1 / 283.4
+     - 160.7 / 70.9
+     - 266.8 / 357.1
+     - 160.7 / 70.9
+   * - ``p<n>_dec_valid``
+     - 125.4 / 239.9
+     - 166.7 / 84.0
+     - 9,384.4 / 9,498.9
+     - 166.7 / 84.0
+   * - ``p<n>_dec_drop``
+     - 108.9 / 230.2
+     - 157.7 / 80.3
+     - 9,367.9 / 9,489.2
+     - 157.7 / 80.3
+   * - ``p<n>_dec_tag``
+     - 93.9 / 223.6
+     - 155.1 / 77.8
+     - 9,352.9 / 9,482.6
+     - 155.1 / 77.8
+   * - ``haddr``
+     - 539.8 / 824.9
+     - 67.4 / 25.9
+     - 8,539.8 / 8,824.9
+     - 67.4 / 25.9
+   * - ``hwdata``
+     - 347.8 / 701.3
+     - 92.4 / 44.3
+     - 8,347.8 / 8,701.3
+     - 92.4 / 44.3
+   * - ``htrans``
+     - none
+     - 165.2 / 74.4
+     - none
+     - 165.2 / 74.4
+   * - ``hready``
+     - 590.1 / 834.0
+     - none
+     - 8,590.1 / 8,834.0
+     - none
+   * - ``hrdata``
+     - 196.1 / 660.4
+     - 276.1 / 139.0
+     - 8,196.1 / 8,660.4
+     - 276.1 / 139.0
+   * - ``hreadyout``
+     - 35.7 / 93.3
+     - 84.7 / 49.1
+     - 8,035.7 / 8,093.3
+     - 84.7 / 49.1
+   * - ``hresp``
+     - 35.0 / 92.4
+     - 83.5 / 48.0
+     - 8,035.0 / 8,092.4
+     - 83.5 / 48.0
+   * - ``scan_in``
+     - 167.2 / 345.2
+     - 52.4 / 6.7
+     - 9,426.2 / 9,604.2
+     - 52.4 / 6.7
+   * - ``scan_out``
+     - 139.2 / 329.8
+     - 269.4 / 150.4
+     - 9,398.2 / 9,588.8
+     - 269.4 / 150.4
+   * - ``rst_n`` (bound of 741 ps)
+     - 270.5 / 477.8
+     -
+     - 44.0 / 360.0
+     -
+   * - ``hresetn`` (bound of 741 ps)
+     - 599.1 / 667.4
+     -
+     - 242.0 / 477.9
+     -
+   * - ``scan_en`` (bound of 5,000 ps)
+     - 2,828.6 / 3,927.3
+     -
+     - held at 1
+     -
+
+The project's flat timing of run b1 links the slices' netlists into the top and reads
+sign-off's extraction of both levels. It passes every mode, and it reads three port paths
+tighter at SS: ``hwdata[12]`` to ``hresp`` at +2.6 ps, to ``hreadyout`` at +3.4 ps, and
+``p0_desc_valid`` into its stamping stage at +17.0 ps. On the first path the gap of 32.4 ps
+matches the spread between the late and the early clock at flat timing's reference register
+(236.8 and 204.5 ps at ``u_ahb.u_regs.u_config.held[0]``), which that path meets once at the
+launch and once at the capture, and sign-off's figure is higher by about that spread. The gap
+on ``p0_desc_valid`` was not traced. A chip budget should start from the flat figures.
+
+Three port paths need care at the chip level:
+
+* ``hreadyout`` and ``hresp`` depend on ``hwdata`` in the same ``hclk`` cycle, because a
+  CONTROL write with a window exponent out of range is refused in its data phase (Interface,
+  Error responses). With 900 ps outside on each side the block has 178 ps of the cycle
+  (2,000 - 900 - 900 - 22), and it meets that by 35.0 ps at SS in sign-off, the least setup
+  slack of the top, and by 2.6 ps in flat timing. The chip must keep to the 900 ps on both
+  sides of this path.
+* ``p<n>_desc_ready`` is its ready flop ANDed with the raw ``rst_n``, so it falls as soon as
+  ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must treat it as
+  possibly changing at a reset, which is why the shift mode's worst path to it starts at
+  ``rst_n``.
+* Hold at the fast corner is thin on ``p<n>_desc_data`` (+8.9 ps) and ``scan_in``
+  (+6.7 ps). These margins hold for the chip registers clocked at the reference time above
+  with a clock-to-output of at least the 0 ps minimum delay, so a chip tree that clocks them
+  later than the reference eats into them directly.
+
+Resets
+------
+
+``rst_n`` resets the core and the four slices, and ``hresetn`` the AHB-Lite register block.
+Both are active low, asserted asynchronously and released through a two-flop synchronizer in
+their own clock domain, so the chip may release them at any time relative to the clocks. Both
+clocks must run during either reset. The minimum lengths are derived in Interface (Minimum
+lengths) and Clock-domain crossings (Minimum reset lengths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - At the design's periods
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles, whichever is longer
+     - 11.9 ns
+   * - ``hresetn``
+     - 4 ``hclk`` cycles and 8 ``clk`` cycles, whichever is longer
+     - 8.0 ns
+
+After ``rst_n`` rises, the slices clear their SRAMs, and ``p<n>_desc_ready`` rises 256 to 300
+``clk`` cycles later, in the same cycle at all four ports. No descriptor is taken before
+then, and decisions in flight at a core reset are lost, so the queue manager must treat their
+tags as lost. During a core reset alone the register block keeps answering and STATUS reads
+core not ready. After ``hresetn`` rises the register block takes its first transfer at the
+third rising ``hclk`` edge. During an AHB reset alone traffic goes on with the configuration
+the core holds. Interface (Resets) gives the outcome of each reset in full.
+
+In ``test_mode`` both synchronizers are bypassed, so the tester drives every register's reset
+straight from the pin.
+
+Test mode and scan
+------------------
+
+In the system ``test_mode`` and ``scan_en`` must be tied low, which is how the functional
+mode was signed off. In scan shift the tester holds both at 1 and runs ``clk`` and ``hclk`` at
+100 MHz. Both pins are static inputs, bounded by 5,000 ps to every load (half the shift
+period) with no hold check, so they may change only between shift cycles, with both clocks
+still. ``test_mode`` bypasses the reset synchronizers, and ``scan_en`` switches every scan
+flop to shift and opens every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in[i]`` to ``scan_out[i]``)
+     - Clock
+     - Placed in
+     - Length (flops)
+   * - 0 to 39 (10n to 10n + 9 in ``u_slice<n>``)
+     - ``clk``
+     - the slices
+     - 1,221 or 1,222
+   * - 40 to 44
+     - ``clk``
+     - the top
+     - 1,110 or 1,111
+   * - 45
+     - ``hclk``
+     - the register block
+     - 482
+
+Each chain stays in one clock domain, so there are no lockup latches, and no chain ends on the
+first flop of a synchronizer. The ASAP7 scan flop has only an inverting output, so a chain
+inverts at every flop, and a bit leaves a chain of odd length inverted. The scan shift simulation of run b1 shifted through every chain of the
+layouts of run b1 and passed on all 46, with the slices' netlist in each copy. Only the functional and shift modes were signed off. Capture cycles,
+with ``scan_en`` low and ``test_mode`` high, are timed only by the flow's functional
+constraints, which leave both pins free, at the speed of the functional mode.
+
+Power and IR drop
+-----------------
+
+The specification's static drop limit of 3% a rail is shared between the levels, since their drops add: 1.0%
+inside a slice and 2.0% in the top. Sign-off computed power at the typical corner (0.7 V) from
+the testbench's sustained workload (uniform traffic on all four ports at 741 ps), with each
+SRAM counted at an estimated 1.5 mW beyond its view's own figure, and the drop from that power
+with every M9 strap held at the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT (mW)
+     - Current at 0.7 V (mA)
+     - Drop limit
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - Slice, each of four (16 SRAMs, 84.5 mW of the power)
+     - 107.1
+     - 153
+     - 1.0%
+     - 0.58% (4.0 mV)
+     - 0.94% (6.6 mV)
+   * - Top's own cells
+     - 11.4
+     - 16
+     - 2.0%
+     - 1.13% (7.9 mV)
+     - 1.02% (7.2 mV)
+   * - Block (top and four slices)
+     - 439.8
+     - 628
+     - 3.0%
+     - 1.70%
+     - 1.96%
+
+The slice row is the slice's own sign-off, and the top's drop is from its sign-off, which
+counts each slice at the 107.1 mW of its own run and runs from the M9 straps to the slices'
+M6 pins and the top's cells. The block row adds the two levels' drops rail by rail, as the IR
+sum of run b1 gives.
+
+The current is the power over 0.7 V. Power at SS and FF was not computed. The SRAM's power is an estimate (its view and the added
+1.5 mW), activity comes from a simulation without cell delays, so glitches are not counted,
+and the drop is static only. The drop along the M9 straps from the chip's bumps is not
+included.
+
+SRAM timing view
+----------------
+
+Each slice holds 16 ``fakeram_256x64`` macros, whose only timing view is typical (0.7 V,
+25 C). It gives a flat clock-to-output of 218 ps, 50 ps of setup and hold on every input and a
+minimum period of 157 ps, with no dependence on slew or load. Both levels time it at SS and
+FF with a derate of 10% either way on the macro's own delays (0.90 early, 1.10 late), in
+place of the 5% that every other cell gets, so the read counts as 240 ps late and 196 ps
+early. The setup and hold times are not derated. The kit's cells are 1.96 times slower at SS
+than at FF, so the true read at SS is likely slower than the derate allows, and every path
+into or out of an SRAM is an estimate. In the slice's sign-off of run b1 those paths kept at
+least +192.8 ps of setup into the macros at SS and +10.5 ps of hold into them at FF
+(``we_in``). No SRAM path reaches the block's ports, so the port figures above do not rest on
+this view, but the slice's internal slack and its power do.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the chip into ``build/handoff``, one folder a level,
+with a manifest that lists every file with its size and hash. The views are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - What it is
+     - What checks it
+   * - GDS of the top
+     - none
+     - The top's layout with the slices' own GDS merged in place of their abstracts. The
+       SRAMs stay empty cells named ``fakeram_256x64``, because the kit has no layout for
+       them, so the chip must merge the memory's own layout.
+     - Sign-off's drc check of the top, which ran the flow's deck on 317 of the die's 1,584
+       windows and found no marker outside the 16 rules that stock blocks break too, its lvs
+       check, which traces metal and vias to the cell pins because ASAP7 has no LVS deck, and
+       the routing check of the keep-out.
+   * - LEF abstract of the top
+     - none
+     - Outline, signal and supply pins, and obstructions.
+     - The project's abstract check compares its pins and outline with the final DEF.
+   * - Liberty of the top
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C), TT (0.7 V, 25 C)
+     - Timing model of the block at its ports, one corner written in a session of its own,
+       from constraints without a driving cell, so that no driver is counted into its clock
+       arcs.
+     - Compared with flat timing of both levels at the top's ports.
+   * - Netlist of the top
+     - none
+     - The final netlist of the top, with the four slices as instances of ``fre_slice``.
+     - Sign-off's equivalence and gate-level simulation checks, on the final netlist of the
+       run.
+   * - SPEF of the top
+     - SS, FF
+     - Extracted parasitics of the top's own nets. ASAP7 has one set of extraction rules, so
+       the two files hold the same values.
+     - None of its own. Sign-off extracts afresh, and flat timing reads sign-off's extraction,
+       so the flow's SPEF was not compared with it.
+   * - SDC of the top
+     - func, shift
+     - The constraints of each mode as signed off (``fre_top_func_case.sdc`` with
+       ``test_mode`` at 0, and ``fre_top_shift.sdc``).
+     - Sign-off's sdc, constrained and exceptions checks.
+   * - Slice views
+     - as for the top
+     - The slice's GDS, LEF abstract, Liberty at SS, FF and TT, netlist and SPEF, for a chip
+       that times the block flat.
+     - Sign-off's rebuilt check compares the committed slice abstracts with the ones just
+       built (not applicable in run b1, which had none committed). In run b1 the top's
+       sign-off read the slice through its LEF, Liberty and GDS, and its macros check found
+       them in agreement with each other and with the slice's RTL.
+   * - Manifest
+     -
+     - Every file of the hand-off with its size and hash.
+     - Written by ``make handoff``.
+
+The sizes and hashes belong to the manifest that ``make handoff`` writes, and are not copied
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Size and SHA-256
+   * - ``build/handoff/fre_top/fre_top.gds``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top.lef``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_SS.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_FF.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_TT.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top.v``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_SS.spef``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_FF.spef``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_func.sdc``
+     - as listed in the manifest
+   * - ``build/handoff/fre_top/fre_top_shift.sdc``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice.gds``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice.lef``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice_SS.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice_FF.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice_TT.lib``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice.v``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice_SS.spef``
+     - as listed in the manifest
+   * - ``build/handoff/fre_slice/fre_slice_FF.spef``
+     - as listed in the manifest
+   * - ``build/handoff/manifest``
+     - the manifest itself
+
+Run b1 built the slice's abstract and its Liberty at each corner, and the top's layout,
+netlist, extraction and merged GDS, and signed both levels off on them. It did not run
+``make handoff``, so the top's own LEF and Liberty, the manifest, the abstract check and the
+comparison of the top's Liberty with flat timing have no figures here yet.
