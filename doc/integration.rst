@@ -11,10 +11,11 @@ connecting the block needs.
 
 Unless a table names another source, each figure below comes from the clean make signoff of
 commit e2e885f (run b1, 2026-12-24): the top's final DEF, sign-off's reports of both levels
-and the project's own checks in that run. Pin, supply and keep-out figures were read from the
-final DEF by ``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing
-tables by ``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or
-on the SRAM's typical-only view are estimates, and the tables say so.
+and the project's own checks in that run, which gave SIGNOFF PASS at both levels and passed
+every one of those checks. Pin, supply and keep-out figures were read from the final DEF by
+``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing tables by
+``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or on the
+SRAM's typical-only view are estimates, and the tables say so.
 
 Outline and orientation
 -----------------------
@@ -49,14 +50,15 @@ nothing across it.
 Pins
 ----
 
-Every signal pin is a stub of its layer's minimum width at the die edge, 0.024 to 0.032 um
-wide and 0.07 to 0.084 um deep. The bits of a bus stand in ascending order from west to east
-on the north and south edges and from south to north on the west edge, and where a bus uses
-two layers they alternate pin by pin (``p0_desc_data[0]`` on M5, ``[1]`` on M7 and so on).
-Eight neighbouring pairs stand swapped (``scan_in[7]`` and ``[8]``, for example, and one pair
-each in ``p1_desc_data``, ``htrans``, ``hrdata``, ``scan_in`` and ``scan_out``), so the chip
-should take every pin's place from the LEF abstract or the final DEF rather than from the bit
-order. The east edge has no pin. Positions below are the pin centres, along the edge.
+Every signal pin is a stub of its layer's minimum width at the die edge, 0.024 to 0.032 um wide
+and 0.07 to 0.084 um deep. The bits of a bus stand in ascending order from west to east on the
+north and south edges and from south to north on the west edge, and where a bus uses two layers
+they alternate pin by pin (``p0_desc_data[0]`` on M5, ``[1]`` on M7 and so on). Seven
+neighbouring pairs stand swapped, one each in ``p1_desc_data`` (bits 27 and 28), ``htrans`` (0
+and 1) and ``hrdata`` (20 and 21), and two each in ``scan_in`` (7 and 8, 27 and 28) and
+``scan_out`` (1 and 2, 38 and 39). The chip should therefore take every pin's place from the
+LEF abstract or the final DEF rather than from its bit. The east edge has no pin. Positions
+below are the pin centres, along the edge.
 
 North edge (y = 479.52), 266 pins within the spine. The pitch is 0.167 um on average, and pins
 of one layer are at least 0.19 um apart.
@@ -258,7 +260,7 @@ Inside the block the grid is as follows.
    * - M1, M2
      - rails along the rows
      - 0.018
-     - row pairs
+     - 0.54
      - the top's rows (spine, channel, south strip)
    * - M5
      - vertical straps
@@ -290,24 +292,24 @@ Inside the block the grid is as follows.
 Process monitor keep-out
 ------------------------
 
-The requirements reserve 40 x 40 um at the south edge, just east of the spine centreline, for
-the chip's process monitor. In the block it lies at x 162.648 to 202.648 um and y 0 to 40 um,
-from the centreline to 40 um east of it. The final DEF holds it as a placement blockage and as
-routing blockages on M1 to M7, and the rows under it are cut, so no rail crosses it. The
-block's M8 and M9 straps pass over it (``VSS`` and ``VDD`` on M9 at x 175.8, 179.0, 197.4 and
-200.6, and eight M8 straps between y 3.0 and 38.6), and the block puts no via below M8 there.
+An area of 40 x 40 um at the south edge, just east of the spine centreline, is kept free for
+the chip's process monitor (Floorplan and clocking, Top). In the block it lies at x 162.648 to
+202.648 um and y 0 to 40 um, from the centreline to 40 um east of it. The final DEF holds it as
+a placement blockage and as routing blockages on M1 to M7, and the rows under it are cut, so no
+rail crosses it. The block's M8 and M9 straps pass over it (``VSS`` and ``VDD`` on M9 at x
+175.8, 179.0, 197.4 and 200.6, and eight M8 straps between y 3.0 and 38.6), and the block puts
+no via below M8 there.
 
 The chip places the monitor in this area and wires it on M1 to M7. The block borders the area
 on its west, north and east sides, so those wires must enter it across the die edge at y = 0,
 between x 162.648 and 202.648. Whether the monitor takes its supply from the straps above it
 is for the chip to decide.
 
-The routing check found no wire, via, fill or cell of the final DEF, and no shape of the
-merged GDS, on M1 to M7 or V1 to V7 inside the area. It read 1,305,894 such shapes in the DEF
-and 807,480 in the GDS, and none lay in the keep-out. The LEF abstract
-leaves M1 to M7 open over the area too, so that the chip's router can reach the monitor. Its
-obstructions go around the final DEF's blockages there, and ``make handoff`` fails on an
-abstract whose obstruction closes the area.
+The routing check of run b1 read 1,305,894 shapes on M1 to M7 and V1 to V7 from the final DEF
+(wires, vias, fill and cells) and 807,480 from the merged GDS, and none of them lies inside the
+area. The LEF abstract leaves M1 to M7 open over the area too, so that the chip's router can
+reach the monitor. Its obstructions go around the final DEF's blockages there, and ``make
+handoff`` fails on an abstract whose obstruction closes the area.
 
 Clocks
 ------
@@ -323,7 +325,8 @@ The figures below were read by the timer from sign-off's netlist and per-corner 
 run b1, one corner a session, with propagated clocks and the functional constraints. Each
 register counts the mean of its early and late arrival, so the 5% derates cancel. The slices'
 registers count the arrival at the slice's ``clk`` pin plus the shortest and the longest tree
-of the slice's timing view at that pin's slew, which makes them estimates from an abstract.
+of the slice's timing view at that pin's slew, which makes them estimates from an abstract,
+and their mean is the midpoint of those two trees.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +338,7 @@ of the slice's timing view at that pin's slew, which makes them estimates from a
      - FF min
      - FF mean
      - FF max
-   * - ``clk``, the top's 5,562 registers and clock gates
+   * - ``clk``, the top's 5,562 registers
      - 346.2
      - 357.4
      - 392.5
@@ -371,12 +374,13 @@ of the slice's timing view at that pin's slew, which makes them estimates from a
      - 137.3
      - 141.3
 
-Across the whole block ``clk`` thus spreads over 77.7 ps at SS and 50.5 ps at FF, and
-``hclk`` over 12.8 ps and 9.4 ps. Sign-off judges the skew only where it meets the ports:
-its 763 registers on ``clk`` paths to or from the ports lie within 35.2 ps of their mean at SS
-and 26.8 ps at FF (limit 37.05 ps, 5% of the period), and its 427 on ``hclk`` within 8.2 ps
-and 5.4 ps. Its skew figure is 46.4 ps, the spread of the top's own registers at SS in the table
-above, and the clock slew at typical is at most 29.2 ps (limit 60).
+Across the whole block ``clk`` thus spreads over 77.7 ps at SS and 50.5 ps at FF, and ``hclk``
+over 12.8 ps and 9.4 ps. Sign-off judges the skew only where it meets the ports: the 763
+registers on ``clk`` paths to or from the ports lie within 35.2 ps of their mean at SS and 26.8
+ps at FF (limit 37.05 ps, 5% of the period), and its 427 on ``hclk`` within 8.2 ps and 5.4 ps.
+Its skew figure is 46.4 ps, the spread of the top's own registers at SS in the table above, and
+the clock slew at typical is at most 29.2 ps (limit 60).
+
 What the chip must match is the insertion at which the port delays count. Every input and
 output delay of the constraints counts from the clock at a reference register of the block
 picked next to the mean of its registers (``-reference_pin`` of the port delays). Sign-off
@@ -411,11 +415,11 @@ picked these registers, and gives the mean itself as a figure:
      - 137.3
      - 137.3
 
-The chip's registers at the far end of every port path must therefore be clocked at that
-time after the edge at the block's clock pin, which is what a chip tree balanced to the
-block's Liberty view gives. A chip register clocked earlier or later moves its port budget by
-the difference. The port registers themselves spread around the mean by up to the 35.2 ps
-above.
+The chip's registers at the far end of every port path must therefore be clocked that long
+after the edge at the block's clock pin. A chip register clocked earlier or later moves its
+port budget by the difference. The top's Liberty view should carry the same insertion in its
+clock arcs, which is worth checking once ``make handoff`` has written it. The port registers
+themselves spread around the mean by up to the 35.2 ps above.
 
 Port timing
 -----------
@@ -463,7 +467,7 @@ runs both clocks at 10 ns and holds ``scan_en`` and ``test_mode`` at 1.
      - 100 / 0
    * - ``rst_n``, ``hresetn``
      - none
-     - at most 741 from the pin to every register it reaches, no hold check
+     - at most 741 from the pin to every register and output it reaches, no hold check
      -
    * - ``scan_en``, ``test_mode``
      - none
@@ -594,13 +598,13 @@ Three port paths need care at the chip level:
   slack of the top, and by 2.6 ps in flat timing. The chip must keep to the 900 ps on both
   sides of this path.
 * ``p<n>_desc_ready`` is its ready flop ANDed with the raw ``rst_n``, so it falls as soon as
-  ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must treat it as
-  possibly changing at a reset, which is why the shift mode's worst path to it starts at
+  ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must not expect it
+  to follow ``clk`` at that moment. The shift mode's worst path to it is this one, from
   ``rst_n``.
 * Hold at the fast corner is thin on ``p<n>_desc_data`` (+8.9 ps) and ``scan_in``
-  (+6.7 ps). These margins hold for the chip registers clocked at the reference time above
-  with a clock-to-output of at least the 0 ps minimum delay, so a chip tree that clocks them
-  later than the reference eats into them directly.
+  (+6.7 ps). The constraints let the chip's data change as early as the reference edge
+  itself (a minimum input delay of 0 ps), so a chip register clocked before the reference
+  time uses up these margins unless its own clock-to-output and wire cover the difference.
 
 Resets
 ------
@@ -667,19 +671,23 @@ flop to shift and opens every clock gate.
 
 Each chain stays in one clock domain, so there are no lockup latches, and no chain ends on the
 first flop of a synchronizer. The ASAP7 scan flop has only an inverting output, so a chain
-inverts at every flop, and a bit leaves a chain of odd length inverted. The scan shift simulation of run b1 shifted through every chain of the
-layouts of run b1 and passed on all 46, with the slices' netlist in each copy. Only the functional and shift modes were signed off. Capture cycles,
-with ``scan_en`` low and ``test_mode`` high, are timed only by the flow's functional
-constraints, which leave both pins free, at the speed of the functional mode.
+inverts at every flop, and a bit leaves a chain of odd length inverted. The scan shift
+simulation of run b1 shifted through all 46 chains of the layouts, with the slices' netlist
+in each copy, and passed.
+
+Only the functional and shift modes were signed off. Capture cycles, with ``scan_en`` low
+and ``test_mode`` high, are timed only by the flow's functional constraints, which leave both
+pins free, at the speed of the functional mode. Flat timing of run b1 in that set reads
++2.6 ps of setup at SS and +6.3 ps of hold at FF.
 
 Power and IR drop
 -----------------
 
-The specification's static drop limit of 3% a rail is shared between the levels, since their drops add: 1.0%
-inside a slice and 2.0% in the top. Sign-off computed power at the typical corner (0.7 V) from
-the testbench's sustained workload (uniform traffic on all four ports at 741 ps), with each
-SRAM counted at an estimated 1.5 mW beyond its view's own figure, and the drop from that power
-with every M9 strap held at the supply.
+The specification's static drop limit of 3% a rail is shared between the levels, since their
+drops add, as 1.0% inside a slice and 2.0% in the top. Sign-off computed power at the typical
+corner (0.7 V) from the testbench's sustained workload (uniform traffic on all four ports at
+741 ps), with each SRAM counted at an estimated 1.5 mW beyond its view's own figure, and the
+drop from that power with every M9 strap held at the supply.
 
 .. list-table::
    :header-rows: 1
@@ -714,25 +722,26 @@ counts each slice at the 107.1 mW of its own run and runs from the M9 straps to 
 M6 pins and the top's cells. The block row adds the two levels' drops rail by rail, as the IR
 sum of run b1 gives.
 
-The current is the power over 0.7 V. Power at SS and FF was not computed. The SRAM's power is an estimate (its view and the added
-1.5 mW), activity comes from a simulation without cell delays, so glitches are not counted,
-and the drop is static only. The drop along the M9 straps from the chip's bumps is not
-included.
+The current is the power over 0.7 V. Power at SS and FF was not computed. The SRAM's power is
+an estimate (its view and the added 1.5 mW), activity comes from a simulation without cell
+delays, so glitches are not counted, and the drop is static only. The drop along the M9 straps
+from the chip's bumps is not included.
 
 SRAM timing view
 ----------------
 
-Each slice holds 16 ``fakeram_256x64`` macros, whose only timing view is typical (0.7 V,
-25 C). It gives a flat clock-to-output of 218 ps, 50 ps of setup and hold on every input and a
-minimum period of 157 ps, with no dependence on slew or load. Both levels time it at SS and
-FF with a derate of 10% either way on the macro's own delays (0.90 early, 1.10 late), in
-place of the 5% that every other cell gets, so the read counts as 240 ps late and 196 ps
-early. The setup and hold times are not derated. The kit's cells are 1.96 times slower at SS
-than at FF, so the true read at SS is likely slower than the derate allows, and every path
-into or out of an SRAM is an estimate. In the slice's sign-off of run b1 those paths kept at
-least +192.8 ps of setup into the macros at SS and +10.5 ps of hold into them at FF
-(``we_in``). No SRAM path reaches the block's ports, so the port figures above do not rest on
-this view, but the slice's internal slack and its power do.
+Each slice holds 16 ``fakeram_256x64`` macros, whose only timing view is typical (0.7 V, 25 C).
+It gives a flat clock-to-output of 218 ps, 50 ps of setup and hold on every input and a minimum
+period of 157 ps, with no dependence on slew or load. Both levels time it at SS and FF with a
+derate of 10% either way on the macro's own delays (0.90 early, 1.10 late), in place of the 5%
+that every other cell gets, so the read counts as 240 ps late and 196 ps early. The setup and
+hold times are not derated. The kit's cells are 1.96 times slower at SS than at FF, so the true
+read at SS is likely slower than the derate allows, and every path into or out of an SRAM is an
+estimate. In the slice's sign-off of run b1 the paths into the macros kept at least +192.8 ps
+of setup at SS and +10.5 ps of hold at FF (``we_in``). The read kept +329.8 ps at FF, and at SS
+the read registers' worst paths start elsewhere, so the tables give no figure for the read
+alone. No SRAM path reaches the block's ports, so the port figures above do not rest on this
+view, but the slice's internal slack and its power do.
 
 Hand-off views
 --------------
@@ -752,8 +761,9 @@ with a manifest that lists every file with its size and hash. The views are thes
      - The top's layout with the slices' own GDS merged in place of their abstracts. The
        SRAMs stay empty cells named ``fakeram_256x64``, because the kit has no layout for
        them, so the chip must merge the memory's own layout.
-     - Sign-off's drc check of the top, which ran the flow's deck on 317 of the die's 1,584
-       windows and found no marker outside the 16 rules that stock blocks break too, its lvs
+     - Sign-off's drc check of the top, which ran its rule deck on a sample of 317 of the
+       die's 1,584 windows and found no marker outside the 16 rules that stock blocks break
+       too, its lvs
        check, which traces metal and vias to the cell pins because ASAP7 has no LVS deck, and
        the routing check of the keep-out.
    * - LEF abstract of the top
@@ -786,63 +796,52 @@ with a manifest that lists every file with its size and hash. The views are thes
      - as for the top
      - The slice's GDS, LEF abstract, Liberty at SS, FF and TT, netlist and SPEF, for a chip
        that times the block flat.
-     - Sign-off's rebuilt check compares the committed slice abstracts with the ones just
-       built (not applicable in run b1, which had none committed). In run b1 the top's
-       sign-off read the slice through its LEF, Liberty and GDS, and its macros check found
-       them in agreement with each other and with the slice's RTL.
+     - Sign-off's rebuilt check compares the slice views kept in ``views/fre_slice``
+       (abstract and Liberty) with the ones just built (not applicable in run b1, which came
+       before they were kept). In
+       run b1 the top's sign-off read the slice through its LEF, Liberty and GDS, and its
+       macros check found them in agreement with each other and with the slice's RTL.
    * - Manifest
      -
      - Every file of the hand-off with its size and hash.
      - Written by ``make handoff``.
 
-The sizes and hashes belong to the manifest that ``make handoff`` writes, and are not copied
-here.
+The manifest below was written by ``make handoff`` in the project's checkout on the working
+tree of commit ``034b807``, on layouts rebuilt from the same sources as run b1 (the slice's
+abstracts came out equal to the kept ones). The GDS files carry no time stamps, so a rebuild
+of the same layout gives the same hash.
 
-.. list-table::
-   :header-rows: 1
+.. code-block:: text
 
-   * - File
-     - Size and SHA-256
-   * - ``build/handoff/fre_top/fre_top.gds``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top.lef``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_SS.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_FF.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_TT.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top.v``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_SS.spef``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_FF.spef``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_func.sdc``
-     - as listed in the manifest
-   * - ``build/handoff/fre_top/fre_top_shift.sdc``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice.gds``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice.lef``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice_SS.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice_FF.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice_TT.lib``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice.v``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice_SS.spef``
-     - as listed in the manifest
-   * - ``build/handoff/fre_slice/fre_slice_FF.spef``
-     - as listed in the manifest
-   * - ``build/handoff/manifest``
-     - the manifest itself
+   fre_slice/fre_slice.gds             85521198  f3c583e57fff3ac982961e1b7d3e7e4544fe28da6edf8e5501374e065579cdee
+   fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
+   fre_slice/fre_slice.v               18719713  488e459519f83946a3aaf0fd56ee52d8b4a9a7de0f2b7596fb782a5569682e6d
+   fre_slice/fre_slice_FF.lib            938217  048e6283ee85217b060c16e9ff127a21a020688fe2ebaac5126657ffbb18b0ae
+   fre_slice/fre_slice_FF.spef         63555948  19192d45c4d19c548b2deef926e4a488532ed6743d226b2c9f404abdc76a4b5b
+   fre_slice/fre_slice_SS.lib            924456  a014b5f739a6ac40ec09e43276831b4b97b92d7709c81ef84284ce28ef3687ea
+   fre_slice/fre_slice_SS.spef         63555948  b86b98abd2ce5d2417cae3ec74a2a70b55e13b170f1e08bbf3dac7592659ead3
+   fre_slice/fre_slice_TT.lib            933053  f10f40de0752eda70d49a6ccb69715221676cdab20172006e05af3f04d81021a
+   fre_slice/fre_slice_func.sdc          162053  34ab2dcb19318b3c8552502a697d21295ad922bbf24209bf81d95859bcd4de89
+   fre_slice/fre_slice_shift.sdc         162142  c70b99ea85f1efc032c4440d4990fd5d59b49a57a43ded279c015a6654984176
+   fre_top/fre_top.gds                200571556  590dc903587cade7a1d5e8f5ae3f821a29edb9e435e3728973018fae741a532e
+   fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
+   fre_top/fre_top.v                   47887345  16f9ef052052ff3c1589014a1afd2a64e6e2c00c68f01ec29f8ae97517f8b9bc
+   fre_top/fre_top_FF.lib               1400706  343f88511b3816e610143ad3ab8dcb7ac6fd6f2bc296da18f6d6498e8b4fb1fa
+   fre_top/fre_top_FF.spef             33175100  fa971e5f2d63d641ceac0130dc4d9659f7c54092a9935a87aec05aa61ab8413b
+   fre_top/fre_top_SS.lib               1429856  9904f26050799ba11632828f68032c20686f76101ca30b8d9002d086abe70504
+   fre_top/fre_top_SS.spef             33175100  4f2560c05bd8ecd0dd8087e2fe8e1fc7c3203b6dee5d2407f1db43ae9d3926c9
+   fre_top/fre_top_TT.lib               1399439  57bc093057dfd74b898920f53620248d26e101bcc2d6a09e8f362976ed555673
+   fre_top/fre_top_func.sdc              235369  ef67ce51a6f86dfd89b46a07d5d56f1fde3666e115cec4a35b8736fd38c18f7e
+   fre_top/fre_top_shift.sdc             235410  350c5927846b47a1f9f713f9c87ad76dcb4d1a4fccd1a58a6e01999f65ecf5ea
 
-Run b1 built the slice's abstract and its Liberty at each corner, and the top's layout,
-netlist, extraction and merged GDS, and signed both levels off on them. It did not run
-``make handoff``, so the top's own LEF and Liberty, the manifest, the abstract check and the
-comparison of the top's Liberty with flat timing have no figures here yet.
+The abstract check found the top's LEF in agreement with the final DEF: the outline of
+325.296 x 479.52 um, 133 north pins on each of M5 and M7, 68 south pins on M5, 91 west pins on
+each of M4 and M6, 15 ``VDD`` and 15 ``VSS`` straps on M9, obstructions on M1 to M8, and the
+keep-out open on M1 to M7. The top's Liberty at SS and FF was timed at every judged port
+against flat timing of the routed top with the slices' views, in the ``func`` mode. The model
+was within 7.9 ps of flat timing on setup and 8.3 ps on hold at SS, and within 6.5 and 4.9 ps
+at FF, against a tolerance of 10 ps. The model is later on both checks, because it offers each
+input as one lumped capacitance. The reset and test pins are bounded by ``set_max_delay``
+only, which a model cannot keep apart from its clock latency, so the chip must not time them
+from the model (``scan_en`` reads 145 ps optimistic at SS). The TT model and the ``shift``
+mode were not compared.
