@@ -10,12 +10,13 @@ are runs of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 34 22
+   :widths: 30 9 30 17 14
 
    * - Failing case
      - Severity
      - Fix, or reason for none
      - Covered by
+     - Fault
    * - A flow counted in the histogram only at its first descriptor of an
        epoch. With 1,000 flows per port in 1,500-byte packets, a flow appears
        in about 5% of epochs, so the merged histogram showed 14.6 B/cycle of
@@ -25,6 +26,7 @@ are runs of the top-level testbench.
        L / (1024 x rate') to a fixed-point flow count, so a flow adds its rate
        and about one flow per epoch.
      - ``+test=waterfill``, ``+test=workload``
+     - ``hist_first_only``
    * - The flow tag was not forwarded. Back-to-back descriptors of a new flow
        took the forwarded rate but compared against the tag still in the SRAM,
        so ten in a row counted as ten new flows, and a flow behind another on
@@ -33,6 +35,7 @@ are runs of the top-level testbench.
      - The in-flight descriptor's own tag and valid bit are forwarded, and the
        tag compare follows forwarding.
      - ``+test=same_flow``, ``+test=shared_index``
+     - ``tag_not_forwarded``
    * - The 20-bit stamps wrap under an unaged table. A flow idle for
        2^20 + 1,000 cycles saw an elapsed time of 1,000 and kept 98% of its
        rate (7.9 instead of 0.47 B/cycle at W = 2^16), so its next packet was
@@ -41,6 +44,7 @@ are runs of the top-level testbench.
      - An ager in each lane visits every entry within 2^18 cycles and clears
        entries 2^19 cycles old or more.
      - unit test ``tests/unit/ager``
+     - ``stamp_wrap_unaged``
    * - A core reset during a flow read flushed the request, so the register
        side stayed pending and every later read got ERROR. Its copy of core
        ready was an image from logic held in reset, and the configuration
@@ -51,6 +55,7 @@ are runs of the top-level testbench.
        pending read, requests wait for ``init_done``, and the configuration
        is sent again whenever the core becomes ready.
      - ``+test=reset_core``, ``+test=probe``
+     - ``core_reset_read_locked``
    * - With read A pending, an AHB reset cleared the register side while the
        core kept A's result, and a read B started after the reset took A's
        entry as its own.
@@ -59,6 +64,7 @@ are runs of the top-level testbench.
        the core drops results in flight when it sees the synchronized
        ``hresetn``.
      - ``+test=reset_ahb``
+     - ``ahb_reset_stale_result``
    * - A core reset at offset 600 left a histogram bank's counts in place,
        because its clock gate was closed and a synchronous reset acts only on
        an edge. Water-filling then counted flows from before the reset.
@@ -67,6 +73,7 @@ are runs of the top-level testbench.
      - serious
      - Every clock gate's enable includes its domain's reset.
      - four-state simulation (gated banks cleared), ``+test=reset_core``
+     - ``gated_reset_hist``, ``gated_reset_probe_data``
    * - A lane serves one descriptor every two cycles, so a uniformly hashed
        stream at one per cycle queues without bound and the slice sustains
        less than one per cycle.
@@ -76,12 +83,14 @@ are runs of the top-level testbench.
        rate at saturation, 1,254 million per second with depth-8 FIFOs
        against 1,190 needed (Sardonyx-FRE specification, Margins).
      - ``+test=workload`` (its throughput figure)
+     - none
    * - Both uses of the reciprocal fell on odd offsets, 8 apart, so
        descriptors issued four slots apart collided on it.
      - moderate
      - One register on rate' before the second use puts the uses on offsets
        of opposite parity. Latency becomes 30 cycles at most.
      - ``+test=workload``, ``+test=latency``
+     - ``recip_same_parity``
    * - A new flow of length 65,536 at W = 2^8 gave rate' = 256.0, which
        wrapped to 0. Eight back-to-back 9,000-byte descriptors at W = 2^8
        wrapped at 276.5. A capacity of 256 with one flow at 200 B/cycle gave
@@ -90,12 +99,14 @@ are runs of the top-level testbench.
      - rate', the fair rate and every histogram field saturate at all ones,
        and bin 31's upper edge is the all-ones rate.
      - ``+test=config``, ``+test=waterfill``
+     - ``rate_wrap``
    * - With capacity 0 and no flow in the epoch, as in every first epoch
        after a reset, the scan stopped at bin 0 and divided 0 by 0.
      - moderate
      - No flow at or above the stopping bin gives the all-ones rate before
        the division, and a capacity of 0 gives 0.
      - ``+test=waterfill``, ``+test=reset_core``
+     - none
    * - Rows shorter than 14 um beside a macro get no tap cells, so every cell
        in a 10 to 12 um SRAM channel failed the tap rule.
      - moderate
@@ -103,6 +114,7 @@ are runs of the top-level testbench.
        slice's 147 um), or taps are placed by script.
      - floorplan check (channel width and tap rule), placed timing of the
        SRAM read path
+     - none
    * - With ``scan_en`` held at 1, no edge passes a clock gate whose test
        enable is 1, so a flow that repairs hold in the shift mode leaves the
        gated registers' shift paths unrepaired while sign-off times them.
@@ -110,12 +122,14 @@ are runs of the top-level testbench.
      - The flow's constraints leave ``scan_en`` free, and only sign-off's
        shift mode holds it at 1.
      - sign-off hold timing in the shift mode
+     - none
    * - A 16-bit LFSR shifted once per descriptor gave a drop probability of
        0.50 after a drop, at drop probabilities of 1/16 and 1/4, so a heavy
        flow lost its packets in pairs.
      - moderate
      - The LFSR advances 16 steps per descriptor, stated bit-exactly.
      - ``+test=workload``, ``+test=fair_switch``
+     - ``lfsr_one_step``
    * - With 8 fraction bits in the flow count, a flow of 32 B/cycle in
        64-byte frames added half an LSB per descriptor, which truncated to 0,
        so the flow was never counted. (second review)
@@ -123,6 +137,7 @@ are runs of the top-level testbench.
      - The count has 16 fraction bits (29 bits per slice, 31 merged), and
        each increment is clamped at 8.0 flows.
      - ``+test=waterfill``
+     - ``count_fraction_8``
    * - A reset of the sending side of a crossing could change the held data
        while the receiver was still able to capture it. (second review)
      - serious
@@ -130,6 +145,7 @@ are runs of the top-level testbench.
        only while its request and synchronized acknowledge are both low, and
        each reset's minimum length covers the receiver's last capture.
      - ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_both``
+     - none
    * - A slice saw time only in descriptor stamps, so on a silent port the
        ager never aged its entries and the stamps could wrap under them.
        (second review)
@@ -139,6 +155,29 @@ are runs of the top-level testbench.
        parameter sets and the choice of histogram bank use it.
      - unit test ``tests/unit/ager`` (a flow idle past the 2^20-cycle wrap on
        a silent port)
+     - ``time_from_descriptors``
+
+Each named fault is a patch in ``tests/faults`` that plants its row's failing
+case back into the RTL. Sign-off's faults check applies every patch to a copy
+of the project and requires the named testbench run, unit test or goal, which
+passes on the RTL as it stands, to fail on the copy, so a test that stops
+seeing its failing case fails sign-off. The faults are listed at the end of the
+configuration of the level whose RTL holds the fix, and those marked
+``release`` run only in a release sign-off, because the bench, rebuilt for
+each, takes about two minutes a fault. The two layout findings have no fault,
+because planting them means a new slice floorplan or new flow constraints
+followed by a rebuilt slice layout in the copy, which is far slower than the
+other faults. The floorplan check and sign-off's hold timing of the shift mode
+still cover them on every build. The sender reset of the second review has no
+fault either, because no test sees it. A sender reset that clears the held
+data leaves zeros for one capture. After a core reset a status image of zeros
+is also a correct one, and after an AHB reset the configuration is sent again
+at once, so the zeros never reach a parameter set. The empty histogram has no fault
+yet, because a patch that sends capacity 0 with no flow into the division
+passed every run of the testbench, and the reason was not traced. The throughput finding has no fault either.
+A four-deep FIFO lowers the ``+test=workload`` figure to 1,122.2 M/s, below the
+1,190 M/s goal, but no run fails on the figure and sign-off's goals cannot
+catch a fault.
 
 The resets are covered further by ``+test=reset_core``, ``+test=reset_ahb``
 and ``+test=reset_both``, which apply each reset at its minimum length from a

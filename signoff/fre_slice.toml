@@ -60,3 +60,49 @@ built = "build/fre_slice/views/fre_slice_FF.lib"
 [[rebuilt]]
 committed = "views/fre_slice/fre_slice_TT.lib"
 built = "build/fre_slice/views/fre_slice_TT.lib"
+
+# Design review findings, each planted back into the slice's RTL
+[[fault]]
+patch = "tests/faults/hist_first_only.patch"
+fails = "bench:run/test=waterfill"
+
+[[fault]]
+patch = "tests/faults/tag_not_forwarded.patch"
+fails = "bench:run/test=same_flow"
+
+[[fault]]
+patch = "tests/faults/count_fraction_8.patch"
+fails = "bench:run/test=waterfill"
+release = true
+
+[[fault]]
+patch = "tests/faults/stamp_wrap_unaged.patch"
+command = "bash tests/unit/ager/run.sh"
+says = "AGER FAIL sweep"
+release = true
+
+[[fault]]
+patch = "tests/faults/time_from_descriptors.patch"
+command = "bash tests/unit/ager/run.sh"
+says = "AGER FAIL wrap"
+release = true
+
+[[fault]]
+patch = "tests/faults/gated_reset_hist.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+patch = "tests/faults/recip_same_parity.patch"
+fails = "bench:run/test=workload"
+release = true
+
+[[fault]]
+patch = "tests/faults/rate_wrap.patch"
+fails = "bench:run/test=config"
+release = true
+
+[[fault]]
+patch = "tests/faults/lfsr_one_step.patch"
+fails = "bench:run/test=workload"
+release = true

@@ -82,3 +82,17 @@ reason = "a zero-wait-state slave treats SEQ like NONSEQ and BUSY like IDLE, so 
 what = "unread_input"
 names = ["hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable register field reaches above bit 24 (CAPACITY is bits 24 to 0), and unused write bits are ignored"
+
+# Design review findings, each planted back into the top's RTL
+[[fault]]
+patch = "tests/faults/core_reset_read_locked.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/ahb_reset_stale_result.patch"
+fails = "bench:run/test=reset_ahb"
+
+[[fault]]
+patch = "tests/faults/gated_reset_probe_data.patch"
+fails = "bench:run/test=reset_ahb"
+release = true

@@ -1433,6 +1433,27 @@ module fre_tb;
     wait_stamp(at(2, 800));
     sources_off();
     check_counters_quiet();
+
+    // A read started at once after an AHB reset, while the read that the reset cut off may still
+    // be in the core, must get its own entry. Both reads are the first after a reset, so they
+    // carry the same sequence bit. The delay of the second reset walks across the first read.
+    for (int unsigned delay = 2; delay <= 8; delay++) begin
+      logic [11:0] cut_index;
+      logic [11:0] next_index;
+      cut_index = index_of(source[1].pool[3]);
+      next_index = index_of(source[3].pool[4]);
+      off_edge_delay();
+      pulse_ahb_reset();
+      expect_reg(REG_PROBE_DATA_LO, 32'h0, "PROBE_DATA_LO after an AHB reset that follows a read");
+      start_probe(1, cut_index);
+      wait_hclk(delay);
+      off_edge_delay();
+      pulse_ahb_reset();
+      start_probe(3, next_index);
+      wait_probe();
+      check_probe_data(model.probe(3, next_index),
+                       $sformatf("read right after an AHB reset %0d hclk cycles into another", delay));
+    end
   endtask
 
   // Both resets together from a random start, then a reset in each cycle of a crossing. A

@@ -15,6 +15,8 @@ module ager_tb;
   logic desc_ready;
   logic [63:0] desc_data = '0;
   logic [STAMP_W-1:0] time_stamp = '0;
+  logic [STAMP_W-1:0] desc_stamp;
+  logic [STAMP_W-1:0] offered_stamp = '0;
   logic dec_valid;
   logic dec_drop;
   logic [TAG_W-1:0] dec_tag;
@@ -42,7 +44,7 @@ module ager_tb;
     .desc_valid       (desc_valid),
     .desc_ready       (desc_ready),
     .desc_data        (desc_data),
-    .desc_stamp       (time_stamp),
+    .desc_stamp       (desc_stamp),
     .time_stamp       (time_stamp),
     .dec_valid        (dec_valid),
     .dec_drop         (dec_drop),
@@ -87,6 +89,14 @@ module ager_tb;
       now++;
       time_stamp <= STAMP_W'(now);
     end
+
+  // A silent port holds the stamp of its last offered descriptor, as the spine's stage does,
+  // so only time_stamp tells the slice that time goes on
+  assign desc_stamp = desc_valid ? time_stamp : offered_stamp;
+
+  always @(posedge clk)
+    if (desc_valid)
+      offered_stamp <= time_stamp;
 
   always @(posedge clk)
     if (desc_valid && desc_ready)
