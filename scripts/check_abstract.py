@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from def_blockages import routing_blockages
+
 parser = argparse.ArgumentParser()
 parser.add_argument("lef")
 parser.add_argument("def_file")
@@ -184,28 +186,12 @@ for name, def_pin in sorted(supply_def.items()):
 # Obstructions
 # Each listed layer is obstructed over the whole die, except where the layout's routing blockages
 # keep an area free for the chip (the process monitor keep-out), which must stay open
-def read_blockages(path):
-    boxes = {}
-    inside = False
-    with open(path) as file:
-        for line in file:
-            if line.startswith("BLOCKAGES "):
-                inside = True
-            elif line.startswith("END BLOCKAGES"):
-                return boxes
-            elif inside:
-                match = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    boxes[match.group(1)] = tuple(int(value) for value in match.groups()[1:])
-    sys.exit(f"check_abstract: FAIL: {path}: no BLOCKAGES section")
-
-
 def covered(piece, rects):
     left, bottom, right, top = piece
     return any(a <= left and b <= bottom and c >= right and d >= top for a, b, c, d in rects)
 
 
-blockages = read_blockages(args.def_file)
+blockages = routing_blockages(args.def_file)
 for layer in args.obstruct:
     rects = macro["obs"].get(layer, [])
     box = blockages.get(layer)

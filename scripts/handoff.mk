@@ -16,7 +16,7 @@ SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 $(TOP)/views.stamp: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef FORCE
 	@$(stamp) $@ $(TOP)/6_final.odb $(TOP)/6_final.spef $(SLICE)/views/fre_slice.lef $(VIEW_CORNERS:%=$(SLICE)/views/fre_slice_%.lib) \
-	  flow/top/views.tcl flow/top/abstract.py flow/common/view_header.py constraints/fre_top_views.sdc constraints/fre_top.sdc $(SIGNOFF_SDC_HELPER)
+	  flow/top/views.tcl flow/top/abstract.py scripts/def_blockages.py flow/common/view_header.py constraints/fre_top_views.sdc constraints/fre_top.sdc $(SIGNOFF_SDC_HELPER)
 
 $(TOP_VIEWS)/fre_top.lef: $(TOP)/views.stamp
 	@mkdir -p $(TOP_VIEWS) && rm -f $@

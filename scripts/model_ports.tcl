@@ -2,6 +2,7 @@
 # model as one cell of a wrapper, SIDE=flat the routed top with its parasitics and the slices'
 # views. Both read the same mode's constraints and write PORT lines to REPORT.
 source flow/common/libraries.tcl
+source scripts/parasitic_gaps.tcl
 set_thread_count $::env(THREADS)
 set side $::env(SIDE)
 
@@ -18,7 +19,6 @@ if {$side eq "model"} {
   read_lef $::env(SLICE_LEF)
   read_liberty $::env(SLICE_LIB)
   read_db $::env(TOP_DB)
-  read_spef $::env(SPEF)
 } else {
   error "model_ports: SIDE must be model or flat, not '$side'"
 }
@@ -32,23 +32,8 @@ set unannotated 0
 if {$side eq "flat"} {
   read_spef $::env(SPEF)
 
-  # Loaded nets without parasitics
-  # An unloaded driver (an unread input port, a spare output) has no wire to extract
   with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-  foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    if {[llength [get_ports -quiet $name]]} {
-      set net [get_nets -quiet -of_objects [get_ports $name]]
-    } else {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-    }
-    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] ||
-        [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-      puts "no parasitics on loaded net: $name"
-      incr unannotated
-    }
-  }
+  lassign [parasitic_gaps $annotation] unannotated unloaded
 }
 
 report_checks -path_delay max -group_path_count 2 -digits 1

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 """Take the writer's abstract of the top to the form that integration reads: supply pins on the top layer only."""
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from def_blockages import routing_blockages  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("writer_lef")
@@ -10,23 +14,6 @@ parser.add_argument("lef")
 parser.add_argument("--supply-layer", required=True)
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF, whose routing blockages give the keep-out")
 args = parser.parse_args()
-
-
-def routing_blockages(path):
-    """Layer and box (um) of each routing blockage of the final DEF."""
-    boxes = []
-    inside = False
-    with open(path) as file:
-        for line in file:
-            if line.startswith("BLOCKAGES "):
-                inside = True
-            elif line.startswith("END BLOCKAGES"):
-                break
-            elif inside:
-                match = re.match(r"\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    boxes.append((match.group(1), tuple(int(value) / 1000 for value in match.groups()[1:])))
-    return boxes
 
 
 def around(die, box):
@@ -84,7 +71,7 @@ if count != 1:
 # Keep-out
 # The writer obstructs each used layer over the whole die, which would close the keep-out to the
 # chip's router. On each layer that the layout blocks there, the obstruction goes around it.
-keepout = routing_blockages(args.def_file)
+keepout = [(layer, tuple(value / 1000 for value in box)) for layer, box in routing_blockages(args.def_file).items()]
 if not keepout:
     sys.exit(f"abstract: no routing blockage in {args.def_file}")
 for layer, box in keepout:

@@ -1,5 +1,6 @@
 # Flat timing of the top with all four slice copies, one mode and corner a session
 source flow/common/libraries.tcl
+source scripts/parasitic_gaps.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 
@@ -29,29 +30,9 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # Drivers without parasitics
-# A driver whose net has no load (an unread input port, an adder's spare carry output) has no
-# wire to extract, so it is counted apart and does not fail the check
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 puts $annotation
-set unannotated 0
-set unloaded 0
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  if {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet -of_objects [get_ports $name]]
-  } else {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  }
-  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                    [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength $loads]} {
-    puts "no parasitics on loaded net: $name"
-    incr unannotated
-  } else {
-    incr unloaded
-  }
-}
+lassign [parasitic_gaps $annotation] unannotated unloaded
 
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
