@@ -353,6 +353,28 @@ own (signoff_first_pass).
      - 0
      - 29,236 / 155,986 (die)
      - 6,295 s with sign-off
+   * - `design_review_faults <design_review_faults.rst>`_
+     - both
+     - sign-off faults check (``--only faults``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 494 s slice, 514 s top
+   * - `handoff <handoff.rst>`_
+     - both
+     - hand-off views and their checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79 s after the layouts
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
