@@ -82,8 +82,8 @@ are runs of the top-level testbench.
        descriptor per cycle, and the specification's figure is the sustained
        rate at saturation, 1,254 million per second with depth-8 FIFOs
        against 1,190 needed (Sardonyx-FRE specification, Margins).
-     - ``+test=workload`` (its throughput figure)
-     - none
+     - ``+test=workload``, which fails below 1,190 million per second
+     - ``fifo_depth_4``
    * - Both uses of the reciprocal fell on odd offsets, 8 apart, so
        descriptors issued four slots apart collided on it.
      - moderate
@@ -105,8 +105,9 @@ are runs of the top-level testbench.
      - moderate
      - No flow at or above the stopping bin gives the all-ones rate before
        the division, and a capacity of 0 gives 0.
-     - ``+test=waterfill``, ``+test=reset_core``
-     - none
+     - ``+test=fair_switch`` (capacity 0 from reset, empty first epoch),
+       unit test ``tests/unit/top`` (water-filling cases)
+     - ``zero_divide``
    * - Rows shorter than 14 um beside a macro get no tap cells, so every cell
        in a 10 to 12 um SRAM channel failed the tap rule.
      - moderate
@@ -144,8 +145,10 @@ are runs of the top-level testbench.
      - The crossings' data registers are not reset, the sender loads them
        only while its request and synchronized acknowledge are both low, and
        each reset's minimum length covers the receiver's last capture.
-     - ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_both``
-     - none
+     - unit test ``tests/unit/cdc`` (sender reset at its minimum length in
+       every phase of a transfer), ``+test=reset_core``, ``+test=reset_ahb``,
+       ``+test=reset_both``
+     - ``sender_reset_clears_held``
    * - A slice saw time only in descriptor stamps, so on a silent port the
        ager never aged its entries and the stamps could wrap under them.
        (second review)
@@ -168,16 +171,25 @@ each, takes about two minutes a fault. The two layout findings have no fault,
 because planting them means a new slice floorplan or new flow constraints
 followed by a rebuilt slice layout in the copy, which is far slower than the
 other faults. The floorplan check and sign-off's hold timing of the shift mode
-still cover them on every build. The sender reset of the second review has no
-fault either, because no test sees it. A sender reset that clears the held
-data leaves zeros for one capture. After a core reset a status image of zeros
-is also a correct one, and after an AHB reset the configuration is sent again
-at once, so the zeros never reach a parameter set. The empty histogram has no fault
-yet, because a patch that sends capacity 0 with no flow into the division
-passed every run of the testbench, and the reason was not traced. The throughput finding has no fault either.
-A four-deep FIFO lowers the ``+test=workload`` figure to 1,122.2 M/s, below the
-1,190 M/s goal, but no run fails on the figure and sign-off's goals cannot
-catch a fault.
+still cover them on every build.
+
+Three findings had no test that saw them when their faults were first
+planted, and each now has one. A sender reset that clears the held data leaves
+zeros for one capture, which all twelve bench runs pass: after a core reset a status image of
+zeros is also a correct one, and after an AHB reset the configuration is sent
+again at once. The crossing's unit test, ``tests/unit/cdc``, puts a sender and a
+receiver on unrelated clocks, resets the sender at its minimum length at 300
+offsets across the handshake, and requires every captured image to be the one
+last loaded. A four-deep FIFO lowered the ``+test=workload`` figure to
+1,122.2 million per second while the run still passed, so the run now fails
+below the 1,190 that a port needs. An earlier patch for the empty histogram
+passed every run and was not kept. The patch kept now removes both rules and
+also the stop at a room of 0, which gives 0 without the division, so that 0 by
+0 reaches the divider, whose saturated quotient is the all-ones rate.
+``+test=fair_switch`` fails on it, since it starts at capacity 0 from reset with
+an empty first epoch and requires every descriptor of the next epoch to be
+dropped, and the water-filling unit test fails its case of capacity 0 with no
+flow.
 
 The resets are covered further by ``+test=reset_core``, ``+test=reset_ahb``
 and ``+test=reset_both``, which apply each reset at its minimum length from a

@@ -24,7 +24,7 @@ run by sign-off in a copy of each configuration without the mark:
 ``time_from_descriptors`` (slice, the ager's unit test) were caught. The other
 five (``count_fraction_8``, ``gated_reset_hist``, ``recip_same_parity``,
 ``rate_wrap``, ``lfsr_one_step``) failed their named run in a testbench build
-of our own and were not run by sign-off.
+of our own, and were run by sign-off only in the later runs below.
 
 Two patches first passed every test. ``ahb_reset_stale_result`` and
 ``gated_reset_probe_data`` went unseen because the old ``reset_ahb`` run never
@@ -36,9 +36,37 @@ descriptor stamp to ``time_stamp``; it now holds the last offered stamp while
 the port is silent. A sign-off bench run of the top on the new testbench passed
 16 of 16 items in 191 s.
 
-Not planted, and listed as missing tests: a sender reset clearing a crossing's
-held data (every bench run passes), water-filling dividing 0 by 0 (passes
-``waterfill``, ``reset_core`` and ``config``; cause not found), and a 4-deep
-FIFO, which lowers the workload's rate to 1,122.2 M/s but fails only the
-``bench_slice_mpps`` goal, and a goal cannot catch a fault. The tap-channel and
-shift-mode hold findings would need a new layout in each copy.
+Three more findings were planted once their tests were in: a sender reset that
+clears a crossing's held data (``sender_reset_clears_held``, caught by the new
+crossing unit test ``tests/unit/cdc``), water-filling dividing 0 by 0
+(``zero_divide``, caught by ``fair_switch``) and a four-deep FIFO
+(``fifo_depth_4``, caught by ``workload``, which now fails below 1,190 million
+descriptors per second). Design review gives the reasons.
+
+Then all fifteen faults were run by sign-off, in copies of each configuration
+with every ``release`` mark taken out, on the working tree of the commit that
+adds the three (``signoff run ... --only faults``, four CPUs each, side by side,
+2026-12-24):
+
+.. code-block:: text
+
+   PASS  faults       10 of 10 items passed, 677 s   (fre_slice)
+   pass stamp_wrap_unaged: the command exited with 1 and printed 'AGER FAIL sweep'
+   pass time_from_descriptors: the command exited with 1 and printed 'AGER FAIL wrap'
+   pass count_fraction_8: caught by bench:run/test=waterfill
+   pass tag_not_forwarded: caught by bench:run/test=same_flow
+   pass hist_first_only: caught by bench:run/test=waterfill
+   pass gated_reset_hist: caught by bench:run/test=reset_core
+   pass rate_wrap: caught by bench:run/test=config
+   pass fifo_depth_4: caught by bench:run/test=workload (lowest slice 1122.2 million a second)
+   pass lfsr_one_step: caught by bench:run/test=workload
+   pass recip_same_parity: caught by bench:run/test=workload
+   PASS  faults       5 of 5 items passed, 416 s     (fre_top)
+   pass sender_reset_clears_held: the command exited with 1 and printed 'CDC FAIL held'
+   pass ahb_reset_stale_result: caught by bench:run/test=reset_ahb
+   pass gated_reset_probe_data: caught by bench:run/test=reset_ahb
+   pass zero_divide: caught by bench:run/test=fair_switch
+   pass core_reset_read_locked: caught by bench:run/test=reset_core
+
+The tap-channel and shift-mode hold findings are not planted, since each would
+need a new layout in every copy.

@@ -106,3 +106,8 @@ release = true
 patch = "tests/faults/lfsr_one_step.patch"
 fails = "bench:run/test=workload"
 release = true
+
+[[fault]]
+patch = "tests/faults/fifo_depth_4.patch"
+fails = "bench:run/test=workload"
+release = true

@@ -96,3 +96,13 @@ fails = "bench:run/test=reset_ahb"
 patch = "tests/faults/gated_reset_probe_data.patch"
 fails = "bench:run/test=reset_ahb"
 release = true
+
+[[fault]]
+patch = "tests/faults/sender_reset_clears_held.patch"
+command = "bash tests/unit/cdc/run.sh"
+says = "CDC FAIL held"
+
+[[fault]]
+patch = "tests/faults/zero_divide.patch"
+fails = "bench:run/test=fair_switch"
+release = true

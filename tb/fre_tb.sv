@@ -811,6 +811,10 @@ module fre_tb;
     end
     mpps = real'(lowest) / real'(measure_to - measure_from) / period_ns * 1000.0;
     $display("FIGURE slice_mpps %0.1f", mpps);
+    // 800GbE at minimum frames needs 1,190 million per second (Sardonyx-FRE specification, Margins)
+    if (mpps < 1190.0)
+      fail($sformatf("lowest slice accepted %0.1f million descriptors per second, below the 1,190 that its port needs",
+                     mpps));
 
     // One lane at full offer on every port. The lane then has no idle slot, and the ager takes
     // one slot in 64 by force, so 1,280 cycles (640 slots) take 630 descriptors.
