@@ -809,7 +809,8 @@ with a manifest that lists every file with its size and hash. The views are thes
 The manifest below was written by ``make handoff`` in the project's checkout on the working
 tree of commit ``034b807``, on layouts rebuilt from the same sources as run b1 (the slice's
 abstracts came out equal to the kept ones). The GDS files carry no time stamps, so a rebuild
-of the same layout gives the same hash.
+of the same layout gives the same hash. The release run of commit ``a83b0b8`` (run r1, from a clean
+checkout) gave the same manifest, file for file, so these are the release 1.0 views.
 
 .. code-block:: text
 

@@ -375,6 +375,17 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 79 s after the layouts
+   * - `release_1_0 <release_1_0.rst>`_ (run r1)
+     - both
+     - GDS, release sign-off (``--release``), own checks, hand-off
+     - 41,801 / 16,851 (synthesis), 49,910 / 25,439 (placed)
+     - +22.4 / +35.0 (sign-off)
+     - 0
+     - +6.3 / +6.7 (sign-off)
+     - 0
+     - 0
+     - 29,236 / 155,986 (die)
+     - 8,013 s with sign-off, 78 s hand-off
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

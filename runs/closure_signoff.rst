@@ -66,5 +66,6 @@ this machine at eight threads.
 Sign-off's lock, rebuilt and faults checks were not applicable in this run:
 the clone sits outside the project's home, and the configurations of
 ``e2e885f`` named no committed abstracts and planted no faults. The slice's
-mutant check lists survivors 7, 25, 27, 31 and 99, each closed by a unit test
-or a proof (``make unit-mutants``, runs/mutant_closure.rst).
+mutant check lists survivors 7, 25, 27, 29 and 99. This record first gave 31 for
+29 by mistake, and said that each was closed by a unit test or a proof (``make
+unit-mutants``, runs/mutant_closure.rst); 29 was not (runs/release_1_0.rst).
