@@ -151,6 +151,43 @@ five times in the abort run::
    BENCH FAIL 1982175 ps: core-side handshake 0100 rose at a clk edge inside a core reset
    BENCH FAIL 15571374 ps: core-side handshake 0010 rose at a clk edge inside a core reset
 
+Slice 29 (open)
+---------------
+
+Sign-off's draw of the slice also has survivor 29, lane 1's reciprocal
+stage-valid bit ``live[1]`` stuck at 1, which the record of run b1 named 31
+and counted as closed by mistake. It is not closed. With the bit stuck, the
+chord and result stages of ``fre_recip`` load in every cycle. Each stage is
+loaded in the cycle after the stage before it, so from the fourth cycle after
+the first input following a reset both hold what the original holds. Before
+that the idle result is 2^17 in place of 0, with the same shift. Both uses
+read the result in the cycle it becomes valid (offset 7 for the rate update,
+offset 18 for the drop test, whose input is taken at offset 14; Lane pipeline,
+Reciprocal). The only read inside that first window is by an ager or probe
+slot at offset 7, whose elapsed time is still 0, so the product is 0 either
+way. The specification defines the reciprocal's output only four cycles after
+an input, so no test of its own can see the idle value, and the lane bench
+passed on a copy with the edit (8 runs, 81 s).
+
+The proof ``recip_live1_stuck`` in ``tests/cases/mutant_proofs.txt`` makes the
+edit in every lane and proves it on ``fre_lane``, the smallest unit that holds
+the reciprocal. It was undecided at both tries (CPUs 8 to 11, four threads,
+on the working tree of ``a6b70ee``):
+
+.. code-block:: text
+
+   recip_live1_stuck: exit 2 in 3182 s: INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers was found
+   recip_live1_stuck_boxed (SRAM channel, ager and issue as black boxes): exit 2 in 851 s: INCONCLUSIVE (exit 2)
+
+The lane has about 13,000 cells and 2,800 registers, and the relation that
+the proof needs ties the two stages to the in-flight table (either they are
+equal, or no input has passed and the elapsed times are still 0). Boxing the
+in-flight table, the rate update or the drop test would be unsound, since a
+free in-flight table can order offset 6 before offset 3. The first try had a
+budget of 3,400 s; the target's default of 5,400 s was tried afterwards (see
+the README for its result). Until a proof decides it, ``make mutant-proofs``
+fails on this line, a listed miss.
+
 Bad cases
 ---------
 
