@@ -171,7 +171,7 @@ passed on a copy with the edit (8 runs, 81 s).
 
 The proof ``recip_live1_stuck`` in ``tests/cases/mutant_proofs.txt`` makes the
 edit in every lane and proves it on ``fre_lane``, the smallest unit that holds
-the reciprocal. It was undecided at both tries (CPUs 8 to 11, four threads,
+the reciprocal. It was undecided at the first two tries (CPUs 8 to 11, four threads,
 on the working tree of ``a6b70ee``):
 
 .. code-block:: text
@@ -184,9 +184,14 @@ the proof needs ties the two stages to the in-flight table (either they are
 equal, or no input has passed and the elapsed times are still 0). Boxing the
 in-flight table, the rate update or the drop test would be unsound, since a
 free in-flight table can order offset 6 before offset 3. The first try had a
-budget of 3,400 s; the target's default of 5,400 s was tried afterwards (see
-the README for its result). Until a proof decides it, ``make mutant-proofs``
-fails on this line, a listed miss.
+budget of 3,400 s. A third, with the target's default budget of 5,400 s on
+eight threads (CPUs 0 to 7, on ``72a6033``), was undecided as well::
+
+   recip_live1_stuck: exit 2 in 3502 s: INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers was found
+   mutant-proofs: FAIL
+
+Until a proof decides it, ``make mutant-proofs`` fails on this line, a listed
+miss.
 
 Bad cases
 ---------
