@@ -363,7 +363,8 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - n/a
-     - 494 s slice, 514 s top
+     - 494 s slice, 514 s top; then all fifteen without the release marks, 677 s slice
+       (10 of 10), 416 s top (5 of 5)
    * - `handoff <handoff.rst>`_
      - both
      - hand-off views and their checks
@@ -386,6 +387,28 @@ own (signoff_first_pass).
      - 0
      - 29,236 / 155,986 (die)
      - 8,013 s with sign-off, 78 s hand-off
+   * - `ci_a83b0b8 <ci_a83b0b8.rst>`_
+     - both
+     - CI on a clean clone: bench, unit tests, flow to routing, checks, equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,887 s, passed
+   * - `mutant_closure <mutant_closure.rst>`_, slice 29
+     - fre_slice (lane)
+     - proof of survivor 29 on ``fre_lane``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - undecided three times: 3,182 s, 851 s boxed, 3,502 s
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

@@ -41,7 +41,14 @@ clears a crossing's held data (``sender_reset_clears_held``, caught by the new
 crossing unit test ``tests/unit/cdc``), water-filling dividing 0 by 0
 (``zero_divide``, caught by ``fair_switch``) and a four-deep FIFO
 (``fifo_depth_4``, caught by ``workload``, which now fails below 1,190 million
-descriptors per second). Design review gives the reasons.
+descriptors per second). Design review gives the reasons. Before sign-off ran
+them, each was tried once in a testbench build of our own on four CPUs: the
+four-deep FIFO failed ``workload`` at 1,123.5 million a second (the clean RTL
+gave 1,226.3 there, at another seed than sign-off's), the 0 by 0 patch failed
+``fair_switch`` (drop 0 where every decision of the epoch must be 1) and passed
+``waterfill``, ``reset_core`` and ``config``, and the crossing test printed
+``CDC FAIL held`` in all three runs (13, 86 and 90 errors) on the sender
+patch and ``CDC PASS held`` on the clean RTL, in 13 s.
 
 Then all fifteen faults were run by sign-off, in copies of each configuration
 with every ``release`` mark taken out, on the working tree of the commit that

@@ -58,7 +58,7 @@ and in the README (run b1): the record check passed 17 of 17 at each level.
      - 16,851
    * - Die area (um2)
      - 29,236
-     - 155,990 (155,986 to the micron)
+     - 155,986 (printed as 1.5599e+05)
    * - Power (mW, typical, bench activity)
      - 107.1
      - 439.8
@@ -95,7 +95,9 @@ survivors are the slice's 7, 25, 27, 29 and 99 and the top's 1, 11, 23, 102,
 test (``make unit-mutants``) or a proof from a reset (``make mutant-proofs``,
 runs/mutant_closure.rst). Slice 29, the reciprocal's stage-valid bit
 ``live[1]`` of lane 1 stuck at 1, was listed as 31 in the record of run b1 by
-mistake and has no closing test or proof in this release (README, Open).
+mistake and has no closing test or proof in this release (README, Open). It
+had no pending row at the release, since it was found only in this run's
+notes; ``signoff/pending`` lists it from the commit after this record.
 
 Hand-off
 --------

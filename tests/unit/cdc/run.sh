@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Crossing unit test: the sender reset at its minimum length in every phase of a transfer, for the
-# configuration direction (hclk to clk, hresetn 8.0 ns) and the status direction (clk to hclk, rst_n 11.9 ns)
+# configuration direction (hclk to clk, hresetn 8.0 ns), the status direction (clk to hclk, rst_n
+# 11.9 ns), and the configuration direction with a core clock of 1.9 ns (hresetn 8 Tc, 15.2 ns)
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
