@@ -97,7 +97,7 @@ runs/mutant_closure.rst). Slice 29, the reciprocal's stage-valid bit
 ``live[1]`` of lane 1 stuck at 1, was listed as 31 in the record of run b1 by
 mistake and has no closing test or proof in this release (README, Open). It
 had no pending row at the release, since it was found only in this run's
-notes; ``signoff/pending`` lists it from the commit after this record.
+notes; ``signoff/pending`` lists it from commit ``4b2f415`` on.
 
 Hand-off
 --------
