@@ -586,8 +586,55 @@ tighter at SS: ``hwdata[12]`` to ``hresp`` at +2.6 ps, to ``hreadyout`` at +3.4 
 ``p0_desc_valid`` into its stamping stage at +17.0 ps. On the first path the gap of 32.4 ps
 matches the spread between the late and the early clock at flat timing's reference register
 (236.8 and 204.5 ps at ``u_ahb.u_regs.u_config.held[0]``), which that path meets once at the
-launch and once at the capture, and sign-off's figure is higher by about that spread. The gap
-on ``p0_desc_valid`` was not traced. A chip budget should start from the flat figures.
+launch and once at the capture, and sign-off's figure is higher by about that spread. A chip
+budget should start from the flat figures on that path.
+
+The gap on ``p0_desc_valid`` has another cause. ``make port-trace`` times the port's worst
+paths twice in the router, once as flat timing reads the design and once as the top's sign-off
+reads it (the slices as their Liberty view, the top's extraction, the parasitics read before
+the constraints). The second reproduces sign-off's figure. Only the launch differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p0_desc_valid`` to ``u_north_skid.out_data[30]``, setup at SS (ps)
+     - As sign-off reads it
+     - Flat timing
+   * - Parasitics
+     - the top's extraction, slices as their view
+     - the top's extraction, and the slice's in each copy
+   * - Reference register of the input delay
+     - ``u_waterfill.table_entry[7][50]``
+     - ``u_slice0/g_lane[0].u_lane.g_header[10].u_header.q[22]``
+   * - Launch clock at the reference (late)
+     - 384.0
+     - 404.2
+   * - Input delay, driving cell
+     - 300.0, 1.2
+     - 300.0, 1.2
+   * - Cells and wires of the data path
+     - 297.6 and 6.4
+     - 297.6 and 6.4
+   * - Data arrival
+     - 989.3
+     - 1,009.5
+   * - Capture clock at ``out_data[30]`` (early), uncertainty, setup time
+     - 1,065.7, 22.0, -17.2
+     - 1,065.7, 22.0, -17.2
+   * - Slack
+     - +37.2
+     - +17.0
+
+The reference register is picked next to the mean clock arrival of the registers that the
+session sees. Sign-off sees the top's own 5,562 registers, whose mean is 357.4 ps, and flat
+timing also sees the 48,848 registers of the four slices, which are clocked later, so its pick
+starts the launch 20.2 ps later. Sign-off's pick (``table_entry[7][50]`` here and
+``table_entry[20][27]`` in its own run, 0.04 ps apart) is the one of the table of reference
+registers above, and the hand-off constraints name ``table_entry[17][50]``, 0.5 ps later on
+sign-off's extraction. So +37.2 ps is the margin the chip has on this path when its register
+is clocked at that reference, and flat timing understates it by the 20.2 ps between the two
+picks. Hold on the same port reads +56.3 ps as
+sign-off reads it and +72.5 ps flat, for the same reason with the early clock.
 
 Three port paths need care at the chip level:
 
@@ -774,8 +821,9 @@ with a manifest that lists every file with its size and hash. The views are thes
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C), TT (0.7 V, 25 C)
      - Timing model of the block at its ports, one corner written in a session of its own,
        from constraints without a driving cell, so that no driver is counted into its clock
-       arcs.
-     - Compared with flat timing of both levels at the top's ports.
+       arcs. Each input's capacitance range starts at its pins alone (Port timing).
+     - Compared with flat timing at every port, in both modes and the flow's functional
+       constraints, at all three corners.
    * - Netlist of the top
      - none
      - The final netlist of the top, with the four slices as instances of ``fre_slice``.
@@ -838,11 +886,116 @@ checkout) gave the same manifest, file for file, so these are the release 1.0 vi
 The abstract check found the top's LEF in agreement with the final DEF: the outline of
 325.296 x 479.52 um, 133 north pins on each of M5 and M7, 68 south pins on M5, 91 west pins on
 each of M4 and M6, 15 ``VDD`` and 15 ``VSS`` straps on M9, obstructions on M1 to M8, and the
-keep-out open on M1 to M7. The top's Liberty at SS and FF was timed at every judged port
-against flat timing of the routed top with the slices' views, in the ``func`` mode. The model
-was within 7.9 ps of flat timing on setup and 8.3 ps on hold at SS, and within 6.5 and 4.9 ps
-at FF, against a tolerance of 10 ps. The model is later on both checks, because it offers each
-input as one lumped capacitance. The reset and test pins are bounded by ``set_max_delay``
-only, which a model cannot keep apart from its clock latency, so the chip must not time them
-from the model (``scan_en`` reads 145 ps optimistic at SS). The TT model and the ``shift``
-mode were not compared.
+keep-out open on M1 to M7.
+
+Timing model
+~~~~~~~~~~~~
+
+The top's Liberty model is checked against flat timing of the routed top with the slices'
+views, port by port. Both sides read the same constraints, and each port's setup and hold slack
+through the model is compared with the flat one. The model may read worse than flat timing, but
+never better by more than 1 ps, unless the port has a margin in the table below. The check runs
+in the ``func`` and ``shift`` modes and in the flow's functional constraints, which alone time
+``test_mode``, at SS, FF and TT. Clock ports are left out, since their slack includes every
+internal path, but their loads count in every other port's figures.
+
+The writer lumps each input's wire and pins into one capacitance, and its arcs also hold the
+delay along that wire. A driver outside then reads a longer delay into the lump than into the
+routed wire, which delays early arrivals. On ``scan_in[1]``, whose wire is 22 fF, the driving
+``BUFx4`` reads 32.4 ps into the lump at SS and 21.8 ps into the wire, so hold read 8.3 ps
+better through the model than flat. On the clock pins the same effect made output hold and input
+setup read up to 2.2 ps better. With an ideal input ramp on both sides the model and flat timing
+agree on hold to 0.01 ps, so the arcs themselves are right. ``make handoff`` therefore sets the
+early end of each input's ``rise_capacitance_range`` and ``fall_capacitance_range`` to the input
+pins alone, which bounds that delay from below for any driver. The late end stays at wire and
+pins. A timer that reads only ``capacitance`` and ignores the ranges would see the model as
+release 1.0 wrote it.
+
+On the release 1.0 layouts (run record Timing models, run m1) the differences are these (model slack minus flat slack, ps, the
+highest and the lowest of each group; the groups left out are in no row):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+     - Setup, TT
+     - Hold, TT
+   * - Descriptor inputs
+     - -2.5 / -10.0
+     - -0.2 / -27.6
+     - -1.0 / -5.7
+     - -0.1 / -10.6
+     - -1.5 / -7.5
+     - -0.2 / -16.9
+   * - ``p<n>_desc_ready``
+     - -0.5 / -0.7
+     - -2.6 / -2.7
+     - -0.3 / -0.4
+     - -1.3 / -1.4
+     - -0.5 / -0.5
+     - -1.8 / -1.9
+   * - Decisions
+     - -0.4 / -0.8
+     - -2.6 / -2.8
+     - -0.2 / -0.4
+     - -1.3 / -1.5
+     - -0.3 / -0.6
+     - -1.8 / -2.0
+   * - AHB-Lite inputs
+     - -0.7 / -26.5
+     - -13.7 / -28.9
+     - -0.9 / -11.0
+     - -7.1 / -13.0
+     - -0.8 / -16.7
+     - -9.7 / -19.3
+   * - AHB-Lite outputs
+     - -0.7 / -2.7
+     - -16.0 / -22.1
+     - -0.8 / -3.0
+     - -6.3 / -7.7
+     - -0.8 / -3.3
+     - -9.4 / -12.4
+   * - ``scan_in``
+     - -3.2 / -22.3
+     - -10.9 / -31.7
+     - -1.8 / -8.2
+     - -4.4 / -12.7
+     - -2.5 / -13.0
+     - -6.7 / -19.1
+   * - ``scan_out``
+     - 0.0 / -2.4
+     - -2.8 / -21.9
+     - -0.1 / -2.6
+     - -1.2 / -7.4
+     - -0.1 / -2.9
+     - -1.9 / -12.2
+
+These are the ``func`` figures. The ``shift`` mode and the flow's constraints give the same
+figures on every group of this table, within 0.4 ps. Before the early loads were set, the same
+comparison of release 1.0's own models read up to +8.3 ps (``scan_in[1]`` hold at SS), +6.4 ps
+(``p3_desc_data[26]``), +2.7 ps (``hwdata[0]``) and +2.2 ps (``hrdata[14]`` at FF), and refused
+1,425 checks of data ports across the three sets and corners.
+
+The model is pessimistic by up to 31.7 ps on hold at SS, on inputs with long wires
+(``scan_in[1]``, ``hwdata[13]``, ``p3_desc_data[25]``), and by up to 26.5 ps on setup. A chip
+that needs these margins back can time those ports flat with the hand-off netlist and SPEF.
+
+The reset and test pins have only a bound of ``set_max_delay -ignore_clock_latency``. The model
+folds the clock insertion at each endpoint into its setup arc, and the option drops only the
+latency at the model's clock pin, so on these pins the model reads better than flat timing by
+about that insertion. The chip must take the margins below from the model's slack on them.
+``make handoff`` fails where a port reads better than its margin allows, or where a margin
+matches no port, and the integration notes give the table that it reads:
+
+.. csv-table::
+   :file: model_margins.csv
+   :header-rows: 1
+
+A row names the port, the sets of constraints (``func``, ``shift``, and ``func_flow`` for the
+flow's functional ones), the corners, the check and the margin, each the ceiling of the
+measured optimism on the release 1.0 layouts. ``test_mode`` is held in both sign-off modes, and
+``scan_en`` in ``shift``, so they have no figure there.

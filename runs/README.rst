@@ -409,6 +409,17 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - undecided three times: 3,182 s, 851 s boxed, 3,502 s
+   * - `timing_models <timing_models.rst>`_ (run m1)
+     - fre_top
+     - Liberty model against flat timing, release 1.0 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 115 s hand-off, 24 s bad cases
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

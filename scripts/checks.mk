@@ -158,6 +158,31 @@ flat-timing-estimate: check-netlists
 	  $(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode),$(corner),$(FLAT_ESTIMATE_CLOCKS),$(CHECKS)/netlist/fre_slice.v,$(CHECKS)/netlist/fre_top.v,$(FLAT_DIR)/fre_slice_estimate_$(corner).spef,$(FLAT_DIR)/fre_top_estimate_$(corner).spef,$(FLAT_DIR)/estimate_$(mode)_$(corner).log);))
 	$(call flat_summary,ESTIMATE: placement wire estimates$(comma) $(FLAT_ESTIMATE_CLOCKS) clocks$(comma) from $(CHECK_SLICE_DB) and $(CHECK_TOP_DB),--allow-unannotated $(call flat_logs,$(FLAT_DIR)/estimate))
 
+# One port's worst paths side by side, as flat timing and as the top's sign-off read them, with
+# the reference register that each side's port delays count from (PORT, TRACE_MODE, TRACE_CORNER)
+PORT ?= p0_desc_valid
+TRACE_MODE ?= func
+TRACE_CORNER ?= SS
+TRACE_DIR = $(CHECKS)/trace/$(PORT)_$(TRACE_MODE)_$(TRACE_CORNER)
+SLICE_VIEWS_KEPT := views/fre_slice
+TRACE_REFERENCES ?=
+
+# trace_side SIDE
+trace_side = SIDE=$(1) PORT='$(PORT)' SDC=$(FLAT_SDC_$(TRACE_MODE)) CORNER=$(TRACE_CORNER) THREADS=$(CHECK_THREADS) \
+  SLICE_NETLIST=$(FLAT_SLICE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_LEF=$(SLICE_VIEWS_KEPT)/fre_slice.lef \
+  SLICE_LIB=$(SLICE_VIEWS_KEPT)/fre_slice_$(TRACE_CORNER).lib SLICE_SPEF=$(subst CORNER,$(TRACE_CORNER),$(FLAT_SLICE_SPEF)) \
+  TOP_SPEF=$(subst CORNER,$(TRACE_CORNER),$(FLAT_TOP_SPEF)) OTHER_REFERENCES='$(TRACE_REFERENCES)' REPORT='$(TRACE_DIR)/$(1).txt' \
+  timeout 600 $(PNR) scripts/port_trace.tcl > '$(TRACE_DIR)/$(1).log' 2>&1 || { tail -20 '$(TRACE_DIR)/$(1).log'; exit 1; }
+
+.PHONY: port-trace
+port-trace:
+	@$(call flat_inputs,$(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+	  $(subst CORNER,$(TRACE_CORNER),$(FLAT_SLICE_SPEF) $(FLAT_TOP_SPEF)))
+	@rm -rf '$(TRACE_DIR)' && mkdir -p '$(TRACE_DIR)'
+	@$(call trace_side,top)
+	@$(call trace_side,flat)
+	@python3 scripts/port_trace.py '$(TRACE_DIR)/top.txt' '$(TRACE_DIR)/flat.txt' --output '$(TRACE_DIR)/trace.txt'
+
 # A missing extraction, a session cut short, an unparsed figure, a net without parasitics, a hold
 # miss, a setup miss in the shift mode and a mode left out must each fail
 FLAT_CASES := $(CHECKS)/cases/flat

@@ -10,7 +10,7 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEF_CORNERS := SS FF
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-cases
+.PHONY: handoff handoff-cases model-ports
 
 # Top views
 
@@ -58,27 +58,41 @@ ABSTRACT_OBSTRUCT := M1 M2 M3 M4 M5 M6 M7 M8
 check_abstract = python3 scripts/check_abstract.py $(1) $(TOP)/6_final.def --supply-layer M9 --obstruct $(ABSTRACT_OBSTRUCT)
 
 # Timing models against flat timing at the ports
-# Each port's setup and hold slack, in sign-off's functional mode at SS and FF, through the model
-# as one cell and flat on the routed top with the slices' views. The tolerance is 10 ps either
-# way: the model offers each input as one lumped capacitance, wire included, so the driver's delay
-# into it runs a few picoseconds longer than into the routed net (7 ps on p3_desc_data[26] at SS).
-# 10 ps is under half the 22 ps setup uncertainty that covers such errors at integration.
-MODEL_PORTS_TOLERANCE := 10
-MODEL_PORTS_CORNERS := SS FF
-MODEL_PORTS_SDC := constraints/fre_top_func_case.sdc
+# Each port's setup and hold slack through the model as one cell and flat on the routed top with
+# the slices' views, in both sign-off modes and in the flow's functional constraints (the only set
+# that times test_mode), at every corner of the views. The model may read worse than flat timing,
+# never better by more than the tolerance, unless the port's margin is listed for the chip.
+MODEL_PORTS_TOLERANCE := 1
+MODEL_PORTS_MARGINS := doc/model_margins.csv
+MODEL_PORTS_CORNERS := $(VIEW_CORNERS)
+MODEL_PORTS_MODES := func shift func_flow
+MODEL_PORTS_SDC_func := $(TOP_MODE_SDC_func)
+MODEL_PORTS_SDC_shift := $(TOP_MODE_SDC_shift)
+MODEL_PORTS_SDC_func_flow := constraints/fre_top_func.sdc
 MODEL_PORTS := $(TOP)/model_ports
 
-# model_ports VIEWS FOLDER: both sides at every corner, from the views in the folder
-model_ports = mkdir -p $(MODEL_PORTS); \
+# The hand-off's SPEF where it has one for the corner, else the one extraction it is copied from
+model_ports_spef = $(if $(filter $(2),$(HANDOFF_SPEF_CORNERS)),$(1)/fre_top_$(2).spef,$(TOP)/6_final.spef)
+
+# model_ports_side SIDE, VIEWS FOLDER, MODE, CORNER
+model_ports_side = $(call run_logged,SIDE=$(1) MODE=$(3) CORNER=$(4) SDC=$(MODEL_PORTS_SDC_$(3)) \
+  MODEL_LEF=$(2)/fre_top.lef MODEL_LIB=$(2)/fre_top_$(4).lib WRAPPER=$(MODEL_PORTS)/wrapper.v \
+  SLICE_LEF=$(SLICE)/views/fre_slice.lef SLICE_LIB=$(SLICE)/views/fre_slice_$(4).lib TOP_DB=$(TOP)/6_final.odb \
+  SPEF=$(call model_ports_spef,$(2),$(4)) REPORT=$(MODEL_PORTS)/$(1)_$(3)_$(4).txt $(PNR) scripts/model_ports.tcl,$(MODEL_PORTS)/$(1)_$(3)_$(4).log)
+
+# model_ports VIEWS FOLDER: both sides in every mode and at every corner, from the views in the folder
+model_ports = rm -rf $(MODEL_PORTS) && mkdir -p $(MODEL_PORTS) && \
   python3 scripts/model_wrapper.py $(TOP)/6_final.v fre_top fre_top_model $(MODEL_PORTS)/wrapper.v && \
-  $(foreach corner,$(MODEL_PORTS_CORNERS),\
-    $(call run_logged,SIDE=model CORNER=$(corner) MODEL_LEF=$(1)/fre_top.lef MODEL_LIB=$(1)/fre_top_$(corner).lib WRAPPER=$(MODEL_PORTS)/wrapper.v \
-      SDC=$(MODEL_PORTS_SDC) REPORT=$(MODEL_PORTS)/model_$(corner).txt $(PNR) scripts/model_ports.tcl,$(MODEL_PORTS)/model_$(corner).log) && \
-    $(call run_logged,SIDE=flat CORNER=$(corner) SLICE_LEF=$(SLICE)/views/fre_slice.lef SLICE_LIB=$(SLICE)/views/fre_slice_$(corner).lib \
-      TOP_DB=$(TOP)/6_final.odb SPEF=$(1)/fre_top_$(corner).spef SDC=$(MODEL_PORTS_SDC) REPORT=$(MODEL_PORTS)/flat_$(corner).txt \
-      $(PNR) scripts/model_ports.tcl,$(MODEL_PORTS)/flat_$(corner).log) && ) true
-model_ports_summary = python3 scripts/model_ports.py --tolerance $(MODEL_PORTS_TOLERANCE) --report $(1) $(2)
-MODEL_PORTS_PAIRS = $(foreach corner,$(MODEL_PORTS_CORNERS),$(corner):$(MODEL_PORTS)/model_$(corner).txt:$(MODEL_PORTS)/flat_$(corner).txt)
+  $(foreach mode,$(MODEL_PORTS_MODES),$(foreach corner,$(MODEL_PORTS_CORNERS),\
+    $(call model_ports_side,model,$(1),$(mode),$(corner)) && $(call model_ports_side,flat,$(1),$(mode),$(corner)) && )) true
+model_ports_summary = python3 scripts/model_ports.py --tolerance $(MODEL_PORTS_TOLERANCE) --margins $(MODEL_PORTS_MARGINS) --report $(1) $(2)
+MODEL_PORTS_PAIRS = $(foreach mode,$(MODEL_PORTS_MODES),$(foreach corner,$(MODEL_PORTS_CORNERS),\
+  $(mode):$(corner):$(MODEL_PORTS)/model_$(mode)_$(corner).txt:$(MODEL_PORTS)/flat_$(mode)_$(corner).txt))
+
+# The same comparison on the views of the last build, without putting a hand-off together
+model-ports: $(TOP_VIEWS)/fre_top.lef $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
+	@$(call model_ports,$(TOP_VIEWS))
+	@$(call model_ports_summary,$(TOP)/model_ports.txt,$(MODEL_PORTS_PAIRS))
 
 # Hand-off set
 # The set is put together in a folder of its own and moved into place only once both checks
@@ -120,14 +134,17 @@ handoff: $(HANDOFF_INPUTS)
 
 # Bad cases
 # Each broken copy of the top's abstract must fail the abstract check for its own reason, a slice
-# abstract of another size must differ from the kept one, and the model comparison must fail with
-# the SS model read against flat timing at FF, and with a report cut short.
-# They read the views and reports of the last make handoff.
+# abstract of another size must differ from the kept one, and the model comparison must fail on a
+# port that reads better through the model than the tolerance or its listed margin allows, on a
+# margin that matches no port, with the SS model read against flat timing at FF, and with a report
+# cut short, while a model that reads worse must pass. They read the views and reports of the last
+# make handoff.
 ABSTRACT_CASES := build/cases/abstract
 MODEL_PORTS_CASES := build/cases/model_ports
+MODEL_PORTS_CASE_PAIR := func:SS
 
 handoff-cases:
-	@for file in $(HANDOFF)/fre_top/fre_top.lef $(foreach corner,$(MODEL_PORTS_CORNERS),$(MODEL_PORTS)/model_$(corner).txt $(MODEL_PORTS)/flat_$(corner).txt); do \
+	@for file in $(HANDOFF)/fre_top/fre_top.lef $(foreach pair,$(MODEL_PORTS_PAIRS),$(word 3,$(subst :, ,$(pair))) $(word 4,$(subst :, ,$(pair)))); do \
 	  [ -s $$file ] || { echo "handoff-cases: FAIL: $$file is missing, run make handoff"; exit 1; }; done
 	@python3 tests/cases/bad_abstracts.py $(HANDOFF)/fre_top/fre_top.lef $(ABSTRACT_CASES) > /dev/null
 	@$(call check_abstract,$(HANDOFF)/fre_top/fre_top.lef) > $(ABSTRACT_CASES)/good.log || { cat $(ABSTRACT_CASES)/good.log; echo "handoff-cases: the good abstract failed"; exit 1; }
@@ -140,13 +157,25 @@ handoff-cases:
 	@mkdir -p $(MODEL_PORTS_CASES) build/cases/slice_kept
 	@cp $(foreach view,$(SLICE_ABSTRACTS),$(HANDOFF)/fre_slice/$(view)) build/cases/slice_kept/
 	@sed -i 's/^  SIZE .*/  SIZE 139.968 BY 209.52 ;/' build/cases/slice_kept/fre_slice.lef
-	@if ( $(call slice_kept,build/cases/slice_kept) ) > build/cases/slice_kept.log; then echo "handoff-cases: a slice abstract unlike the kept one passed"; exit 1; fi; 	  echo "handoff-cases: slice abstract unlike the kept one refused, $$(cat build/cases/slice_kept.log)"
-	@head -n -1 $(MODEL_PORTS)/flat_SS.txt > $(MODEL_PORTS_CASES)/flat_SS_cut.txt
-	@if $(call model_ports_summary,$(MODEL_PORTS_CASES)/wrong_corner.txt,FF:$(MODEL_PORTS)/model_SS.txt:$(MODEL_PORTS)/flat_FF.txt) > /dev/null; then \
+	@if ( $(call slice_kept,build/cases/slice_kept) ) > build/cases/slice_kept.log; then echo "handoff-cases: a slice abstract unlike the kept one passed"; exit 1; fi; \
+	  echo "handoff-cases: slice abstract unlike the kept one refused, $$(cat build/cases/slice_kept.log)"
+	@rm -rf $(MODEL_PORTS_CASES) && python3 tests/cases/model_port_reports.py $(MODEL_PORTS)/model_func_SS.txt $(MODEL_PORTS)/flat_func_SS.txt \
+	  $(MODEL_PORTS_MARGINS) $(MODEL_PORTS_TOLERANCE) $(MODEL_PORTS_CASES)
+	@for folder in $(MODEL_PORTS_CASES)/*/; do \
+	  case=$$(basename $$folder); read outcome line < $$folder/expect; \
+	  python3 scripts/model_ports.py --tolerance $(MODEL_PORTS_TOLERANCE) --margins $$folder/margins.csv --report $$folder/report.txt \
+	    $(MODEL_PORTS_CASE_PAIR):$$folder/model.txt:$$folder/flat.txt > /dev/null; status=$$?; \
+	  if [ $$outcome = pass ] && [ $$status -ne 0 ]; then cat $$folder/report.txt; echo "handoff-cases: model case $$case failed"; exit 1; fi; \
+	  if [ $$outcome = fail ] && [ $$status -eq 0 ]; then echo "handoff-cases: model case $$case passed"; exit 1; fi; \
+	  grep -qF "$$line" $$folder/report.txt || { cat $$folder/report.txt; echo "handoff-cases: model case $$case lacks: $$line"; exit 1; }; \
+	  echo "handoff-cases: model case $$case: $$outcome, $$(grep -m1 -F "$$line" $$folder/report.txt | cut -c1-150)"; \
+	done
+	@head -n -1 $(MODEL_PORTS)/flat_func_SS.txt > $(MODEL_PORTS_CASES)/flat_func_SS_cut.txt
+	@if $(call model_ports_summary,$(MODEL_PORTS_CASES)/wrong_corner.txt,func:FF:$(MODEL_PORTS)/model_func_SS.txt:$(MODEL_PORTS)/flat_func_FF.txt) > /dev/null; then \
 	  echo "handoff-cases: the SS model against flat FF passed"; exit 1; fi; \
-	  grep -q '^FAIL: FF: .* differs by' $(MODEL_PORTS_CASES)/wrong_corner.txt || { cat $(MODEL_PORTS_CASES)/wrong_corner.txt; exit 1; }; \
-	  echo "handoff-cases: SS model against flat FF refused, $$(grep -c '^FAIL: FF: .* differs by' $(MODEL_PORTS_CASES)/wrong_corner.txt) groups over, $$(grep -m1 '^FAIL: FF: .* differs by' $(MODEL_PORTS_CASES)/wrong_corner.txt)"
-	@if $(call model_ports_summary,$(MODEL_PORTS_CASES)/cut.txt,SS:$(MODEL_PORTS)/model_SS.txt:$(MODEL_PORTS_CASES)/flat_SS_cut.txt) > /dev/null; then \
+	  grep -q '^FAIL: func FF: .* better than flat timing' $(MODEL_PORTS_CASES)/wrong_corner.txt || { cat $(MODEL_PORTS_CASES)/wrong_corner.txt; exit 1; }; \
+	  echo "handoff-cases: SS model against flat FF refused, $$(grep -c '^FAIL: func FF: .* better than flat timing' $(MODEL_PORTS_CASES)/wrong_corner.txt) ports optimistic, $$(grep -m1 '^FAIL: func FF: .* better' $(MODEL_PORTS_CASES)/wrong_corner.txt)"
+	@if $(call model_ports_summary,$(MODEL_PORTS_CASES)/cut.txt,func:SS:$(MODEL_PORTS)/model_func_SS.txt:$(MODEL_PORTS_CASES)/flat_func_SS_cut.txt) > /dev/null; then \
 	  echo "handoff-cases: a report cut short passed"; exit 1; fi; \
 	  grep -q '^FAIL: .*cut short' $(MODEL_PORTS_CASES)/cut.txt || { cat $(MODEL_PORTS_CASES)/cut.txt; exit 1; }; \
 	  echo "handoff-cases: report cut short refused, $$(grep -m1 '^FAIL: .*cut short' $(MODEL_PORTS_CASES)/cut.txt)"

@@ -1,4 +1,4 @@
-# Slack at every port of the top, one side and corner a session: SIDE=model times the timing
+# Slack at every port of the top, one side, mode and corner a session: SIDE=model times the timing
 # model as one cell of a wrapper, SIDE=flat the routed top with its parasitics and the slices'
 # views. Both read the same mode's constraints and write PORT lines to REPORT.
 source flow/common/libraries.tcl
@@ -40,7 +40,7 @@ report_checks -path_delay max -group_path_count 2 -digits 1
 report_checks -path_delay min -group_path_count 2 -digits 1
 
 set channel [open $::env(REPORT) w]
-puts $channel "side $side corner $corner sdc $::env(SDC) unannotated $unannotated"
+puts $channel "side $side mode $::env(MODE) corner $corner sdc $::env(SDC) unannotated $unannotated"
 foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
   set object [get_ports $port]
   puts $channel [format "PORT %s input %s %s" $port [get_property $object slack_max] [get_property $object slack_min]]
