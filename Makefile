@@ -28,6 +28,7 @@ TOP ?= build/fre_top
 -include tools/equiv.mk
 
 COMMON_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/report.tcl flow/common/clocks.tcl
+SPARE_FLOW := flow/common/spares.tcl flow/common/spare_cells.txt
 SLICE_SDC := constraints/fre_slice_func.sdc constraints/fre_slice.sdc constraints/fre_slice_drive.sdc
 TOP_SDC := constraints/fre_top_func.sdc constraints/fre_top.sdc constraints/fre_top_drive.sdc
 VIEW_CORNERS := SS FF TT
@@ -73,7 +74,7 @@ $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.stamp
 	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/floorplan.tcl,$(SLICE)/floorplan.log)
 
 $(SLICE)/place.stamp: $(SLICE)/2_floorplan.odb FORCE
-	@$(stamp) $@ $(SLICE)/2_floorplan.odb flow/slice/setup.tcl flow/slice/place.tcl $(COMMON_FLOW) $(SLICE_SDC)
+	@$(stamp) $@ $(SLICE)/2_floorplan.odb flow/slice/setup.tcl flow/slice/place.tcl $(COMMON_FLOW) $(SPARE_FLOW) $(SLICE_SDC)
 
 $(SLICE)/3_place.odb: $(SLICE)/place.stamp
 	$(call run_logged,BUILD=$(SLICE) $(PNR) flow/slice/place.tcl,$(SLICE)/place.log)
@@ -156,7 +157,7 @@ $(SLICE_BUDGET_VIEWS) &: $(SLICE)/views/fre_slice.lef flow/common/budget_view.py
 	$(call budget_view,early,FF)
 
 $(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(SLICE_BUDGET_VIEWS) FORCE
-	@$(stamp) $@ $(TOP)/2_floorplan.odb $(SLICE_BUDGET_VIEWS) flow/top/setup.tcl flow/top/place.tcl $(COMMON_FLOW) $(TOP_SDC)
+	@$(stamp) $@ $(TOP)/2_floorplan.odb $(SLICE_BUDGET_VIEWS) flow/top/setup.tcl flow/top/place.tcl $(COMMON_FLOW) $(SPARE_FLOW) $(TOP_SDC)
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call run_logged,BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views $(PNR) flow/top/place.tcl,$(TOP)/place.log)

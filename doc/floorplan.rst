@@ -196,6 +196,18 @@ that path missed by 280 ps (run record Top placement, run 2). The water-filling 
 the strip east of the keep-out, which leaves the strip west of it free for the decision
 output registers under their pins.
 
+The fences are exclusive and filled by instance name at the floorplan. Synthesis names only
+the registers and clock gates by their module, and the scan swap then makes each flop anew,
+outside any group. So in the built layouts the fences hold only what is not swapped: 25 of the
+AHB block's cells (its synchronizers' first stages, its reset flops and clock gates) and 5
+repair buffers, and the water-filling unit's clock gate. The placer keeps every other cell out
+of them, and puts the AHB block's other registers and the whole water-filling unit in the
+spine. Timing is met this way (the ``hwdata`` path included), but the fences do not hold the
+blocks as written above. Putting the swapped flops back into their fence's group moved all
+931 named AHB cells and 2,696 water-filling ones into the fences and placed within 2 ps of the
+release's worst slack, but the clock tree builder then stopped on ``clk`` (the tree does not
+reach its root), so the fences stay as built, and the README lists this as open.
+
 Power
 ~~~~~
 
@@ -724,6 +736,137 @@ on one.
 
 The limit is about 1,500 flops a chain. The floorplan check traces every chain from its input
 to its output port, through the buffers that repair adds.
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells, so that a later functional fix can be made in
+metal and vias alone, without new base layers in every copy. They come from the layout flow
+(``flow/common/spares.tcl``, run by the placement stage of each level right after global
+placement), not from the RTL, which stays frozen. Every spare instance is named
+``spare_<group>_<role>`` (``spare_g07_nand2``), so that the netlist, the equivalence check and
+a later frozen-layout check can name them.
+
+Groups
+~~~~~~
+
+A group holds the logic a late fix needs, from cells the design already uses. The table of
+roles is ``flow/common/spare_cells.txt``, which the flow and the checks both read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Held by
+   * - Inverter
+     - ``INVx1``, and ``INVx3`` in SLVT
+     - tie low
+   * - Buffer
+     - ``BUFx2``, ``BUFx4``
+     - tie low
+   * - NAND2, NOR2
+     - ``NAND2x1`` in SLVT, ``NOR2x1``
+     - tie low
+   * - AOI and OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - tie low
+   * - XOR2
+     - ``XOR2x1``
+     - tie low
+   * - 2:1 select
+     - ``AO22x1``, with a spare inverter for the select's complement, since the kit has no
+       multiplexer cell
+     - tie low
+   * - Scan flop
+     - ``SDFHx1``: two on ``clk`` in a slice group, one on ``clk`` in a top group, one on
+       ``clk`` and one on ``hclk`` in an AHB group
+     - D by tie low
+   * - Reset flop
+     - ``DFFASRHQNx1``, one on ``clk`` and one on ``hclk``, in AHB groups only
+     - D by tie low, ``SETN`` and ``RESETN`` by tie high
+   * - Ties
+     - one ``TIELOx1``, and a ``TIEHIx1`` in AHB groups
+     -
+
+Every gate input is held by the group's tie cell and never by a rail, so a metal change only
+cuts the tie's wire at the pins it needs. Outputs stay open. The gates take the group's
+flavour, regular or low threshold in a checkerboard over the grid, apart from ``INVx3`` and
+``NAND2x1``, which are super-low threshold so that a fix on a critical path has a fast gate at
+hand (a threshold swap would change base layers). The top has two group types that alternate on
+its grid and carry the inverter and buffer strengths in turn (``INVx1`` and ``BUFx2``, or
+``INVx3`` and ``BUFx4``), which keeps the top near 2% of its cells.
+
+The reset flop is the only register kind of the design with an asynchronous reset (the top's
+reset synchronizers). The kit has no scan flop with a reset, so these spares stay out of the
+chains, like the synchronizers they would serve, which test mode bypasses. The slice has no
+reset flops and so no such spare.
+
+Placement
+~~~~~~~~~
+
+The groups stand on a regular grid, each grid point moved to the nearest legal point within half
+a pitch, or dropped if there is none. A point is legal on a row piece long enough for the group,
+outside the excluded areas, and with registers within half a pitch of it. A point within half a
+pitch of one already taken is dropped too, since two grid points moved to the same edge of a
+macro would otherwise stand side by side. More groups stand at the centre of the registers of
+the control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Excluded
+     - Extra groups
+   * - Slice
+     - 20 x 20 um from (10, 10); at least 8 registers near a point
+     - the SRAMs (no rows)
+     - each lane's issue logic and in-flight table, the histogram
+   * - Top
+     - 23 x 35 um, the columns 11.5 um inside either edge of the spine; at least 1 register
+     - the slices and the keep-out (no rows), the channel between the north and south
+       slices, the trunk's track (4 um either side of the spine's centre line) and the
+       ``clk`` pin's run to it
+     - the AHB register block's ``clk`` and ``hclk`` sides, the water-filling unit
+
+The slice's SRAM channels hold each bank's read and write logic right at the macro pins, so they
+are logic area and carry groups on the grid like the rest. In the top, a group within half a pitch
+of an ``hclk`` register is an AHB group, with flops on both clocks, since the AHB block holds
+both. A group inside the AHB or water-filling fence joins the fence's group, or the placer would
+keep it out.
+
+The spares are created after global placement, when the registers have their places, and
+before the chains are stitched. The legalizer then settles them among the placed cells, and
+they are fixed where it puts them. The slice's outline is set at the floorplan from the
+synthesized area, before the spares exist, so it stays as frozen.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is joined to its clock's port net before the tree is built, so the tree
+builder hangs it on a leaf of the ungated tree of its own clock, and using it later changes no
+clock net. Spare scan flops have their scan enable on ``scan_en`` and only D held by a tie, and
+the stitcher takes them into the chains by location like every other scan flop. A fix that uses
+one keeps its chain whole, and the flop is tested like the rest.
+
+The gates and ties, and the tie nets, are ``dont_touch``, so repair leaves them alone. The
+flops are not, because a ``dont_touch`` flop stops the tree builder, and with D tied, repair has
+nothing to do on them except hold on their scan hops.
+
+Checks
+~~~~~~
+
+``make check-spares`` (``scripts/check_spares.py``) reads the placed DEF of each level and
+measures, for every register, the straight-line distance between cell centres to the nearest
+spare scan flop on the register's own clock and to the nearest spare of each gate kind. It fails
+when one is farther than 25 um. A straight line is used because the top's spine registers stand
+on the trunk's track, where no group may stand, and 25 um of straight line is at most 35 um of
+wire. It also reads the final DEF against the list of spares that placement writes
+(``spares.txt`` in the build folder): every spare is there with its planned cell, at its placed
+location and fixed, with every held pin on its group's tie, outputs open, scan enable on
+``scan_en``, and the clock traced to its port without a clock gate. ``make check-spares-cases``
+runs both checks on bad cases, each of which must fail for its own reason.
 
 RTL freeze
 ----------

@@ -1,4 +1,4 @@
-# Slice placement: global placement, scan chains by location, repair, legal placement
+# Slice placement: global placement, spare cells, scan chains by location, repair, legal placement
 set start_db 2_floorplan.odb
 source flow/slice/setup.tcl
 source flow/common/scan.tcl
@@ -6,6 +6,13 @@ source flow/common/report.tcl
 set block [ord::get_db_block]
 
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
+
+# Spare cells on a 20 um grid, and one more group at each lane's issue logic and in-flight
+# table and at the histogram
+source flow/common/spares.tcl
+spare_groups $block $build/spares.txt [dict create pitch {20.0 20.0} origin {10.0 10.0} min_registers 8 \
+  type slice regions {} clocks {} excluded {} scan_enable scan_en \
+  extra {g_lane*0*u_lane.u_issue.* g_lane*1*u_lane.u_issue.* g_lane*0*u_lane.u_inflight.* g_lane*1*u_lane.u_inflight.* u_hist.*}]
 
 # Ten chains on clk, about equal in length
 set ports {}
