@@ -341,11 +341,12 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 # Whole sign-off from a clean build, one level at a time, then the project's own checks
 include scripts/checks.mk
 include scripts/handoff.mk
-OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets
+include scripts/spares.mk
+OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-spares
 
 # make checks runs every check of the project's own on a build, and checks-cases their bad cases
-checks: check-floorplan check-slack check-route port-clocks port-budgets
-checks-cases: check-floorplan-cases check-slack-cases check-route-cases port-budgets-cases
+checks: check-floorplan check-slack check-route port-clocks port-budgets check-spares
+checks-cases: check-floorplan-cases check-slack-cases check-route-cases port-budgets-cases check-spares-cases
 
 # A whole sign-off of one level, after make has brought every file that it reads up to date.
 # RECORD names the levels whose run writes its figures to runs/signoff.csv instead of comparing
@@ -405,7 +406,7 @@ unit-mutants-cases:
 
 ci-flow: route-slice views-slice route-top check-route
 
-ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases
+ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases check-spares-placed
 
 ci-steps: ci-bench ci-unit unit-mutants unit-mutants-cases ci-flow ci-checks $(CI_EQUIV)
 
