@@ -36,13 +36,21 @@ equiv-cases: $(SLICE_EQUIV_DB) $(TOP_EQUIV_DB)
 	LEVEL=top_broken BREAK=1 $(top_equiv)
 
 # Mutants of the main testbench's mutation check that no test can show, each proved
-# equal to the RTL from a reset; and one that changes the fair rate, which must be
-# found different. The proofs take minutes each, so they stay out of CI.
+# equal to the RTL from a reset, then those proved through properties of their unit
+# (mutant-properties); and the bad cases of both, which must be found different.
+# The proofs take minutes each, so they stay out of CI. Every list runs even when
+# an earlier one fails.
 MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
 MUTANT_BUDGET ?= 5400
 
 mutant-proofs:
-	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh $(MUTANT_PROOFS) same
+	@status=0; \
+	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh $(MUTANT_PROOFS) same || status=1; \
+	$(MAKE) --no-print-directory mutant-properties || status=1; \
+	exit $$status
 
 mutant-proofs-cases:
-	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh tests/cases/mutant_proofs_bad.txt different
+	@status=0; \
+	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh tests/cases/mutant_proofs_bad.txt different || status=1; \
+	$(MAKE) --no-print-directory mutant-properties-cases || status=1; \
+	exit $$status
