@@ -42,7 +42,8 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
         ci ci-steps ci-bench ci-unit ci-flow ci-checks unit-mutants unit-mutants-cases \
-        images route-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff signoff-slice signoff-top check-route check-route-cases clean-slice clean-top FORCE
+        mutant-properties mutant-properties-cases \
+        images route-images spare-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff signoff-slice signoff-top check-route check-route-cases clean-slice clean-top FORCE
 
 all: slice top
 slice: gds-slice views-slice
@@ -248,6 +249,11 @@ $(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 	IMAGE_DEF=$*/3_place.def IMAGE_PNG=$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION) EXTRA_LEF="$(wildcard $(SLICE)/views/fre_slice.lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/image.tcl > $*/image.log 2>&1
 
+# Pictures of the placed levels with their registers and spare cell groups
+spare-images: $(SLICE)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/spare_picture.py $(SLICE)/3_place.def $(SLICE)/spares.png --scale 3
+	python3 scripts/spare_picture.py $(TOP)/3_place.def $(TOP)/spares.png --scale 1.6
+
 # The slice's pin order for integration, generated from its abstract
 pin-table: $(SLICE)/views/fre_slice.lef
 	python3 scripts/pin_table.py $< doc/slice_pins.rst
@@ -403,6 +409,17 @@ unit-mutants-cases:
 	  && grep -q '^never_built  *survived' build/unit_mutants_cases.log \
 	  || { cat build/unit_mutants_cases.log; echo "unit-mutants-cases: not refused for the expected reasons"; exit 1; }; \
 	  echo "unit-mutants-cases: bad list refused"
+
+# Mutants proved through properties of their unit rather than by equivalence, and edits
+# that those proofs must refute with a counterexample
+MUTANT_PROPERTIES ?= tests/cases/mutant_properties.txt
+
+mutant-properties:
+	$(PIN) scripts/mutant_property.sh $(MUTANT_PROPERTIES) proved
+
+mutant-properties-cases:
+	$(PIN) env MUTANT_PROPERTY_DIR=$(abspath build/mutant_properties_cases) \
+	  scripts/mutant_property.sh tests/cases/mutant_properties_bad.txt failed
 
 ci-flow: route-slice views-slice route-top check-route
 

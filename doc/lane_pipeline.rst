@@ -312,6 +312,18 @@ each descriptor and ager slot, to its own index 24 cycles after the slot
 choice, and none for a probe. A probe that wrote back the entry it read would
 change no port, so only this check can see it.
 
+Before the first input after a reset has passed, the reciprocal's output is
+the reset value of its result stage, so no use may depend on it. In those four
+cycles only an ager or probe slot in offset 7 can read it, and that slot's
+elapsed time is still 0. ``make mutant-properties`` proves, for every input
+sequence under the slice's issue phase and any SRAM data, that until the first
+result is out the lane has an elapsed time of 0 in offset 6 and no descriptor
+in offset 18
+(``tests/formal/fre_recip_check.sv``). That proof closes the mutant survivor
+that loads the chord and result stages in every cycle. The main testbench
+cannot hold the same check, since sign-off's design check refuses a bench that
+reaches inside the design.
+
 The window run (``make window``) builds one flow per case at k = 8 with a
 length of 128 bytes and a stamp gap g, then runs it at k = 17 or 18 with 64
 bytes for 4 x 2^k / g descriptors. It fails if the rate rises at any step or

@@ -151,47 +151,91 @@ five times in the abort run::
    BENCH FAIL 1982175 ps: core-side handshake 0100 rose at a clk edge inside a core reset
    BENCH FAIL 15571374 ps: core-side handshake 0010 rose at a clk edge inside a core reset
 
-Slice 29 (open)
----------------
+Slice 29
+--------
 
 Sign-off's draw of the slice also has survivor 29, lane 1's reciprocal
 stage-valid bit ``live[1]`` stuck at 1, which the record of run b1 named 31
-and counted as closed by mistake. It is not closed. With the bit stuck, the
-chord and result stages of ``fre_recip`` load in every cycle. Each stage is
-loaded in the cycle after the stage before it, so from the fourth cycle after
-the first input following a reset both hold what the original holds. Before
-that the idle result is 2^17 in place of 0, with the same shift. Both uses
-read the result in the cycle it becomes valid (offset 7 for the rate update,
-offset 18 for the drop test, whose input is taken at offset 14; Lane pipeline,
-Reciprocal). The only read inside that first window is by an ager or probe
-slot at offset 7, whose elapsed time is still 0, so the product is 0 either
-way. The specification defines the reciprocal's output only four cycles after
-an input, so no test of its own can see the idle value, and the lane bench
+and counted as closed by mistake. With the bit stuck, the chord and result
+stages of ``fre_recip`` load in every cycle. Each stage is loaded in the cycle
+after the stage before it, so from the fourth cycle after the first input
+following a reset both hold what the original holds. Before that the idle
+result is 2^17 in place of 0, with the same shift. Both uses read the result in
+the cycle it becomes valid (offset 7 for the rate update, offset 18 for the
+drop test, whose input is taken at offset 14; Lane pipeline, Reciprocal). The
+only read inside that first window is by an ager or probe slot at offset 7,
+whose elapsed time is still 0, so the product is 0 either way. The lane bench
 passed on a copy with the edit (8 runs, 81 s).
 
-The proof ``recip_live1_stuck`` in ``tests/cases/mutant_proofs.txt`` makes the
-edit in every lane and proves it on ``fre_lane``, the smallest unit that holds
-the reciprocal. It was undecided at the first two tries (CPUs 8 to 11, four threads,
-on the working tree of ``a6b70ee``):
-
-.. code-block:: text
+An equivalence proof of the edit on ``fre_lane``, the smallest unit that holds
+the reciprocal, was undecided three times (CPUs 8 to 11 on ``a6b70ee``, then
+CPUs 0 to 7 on ``72a6033``)::
 
    recip_live1_stuck: exit 2 in 3182 s: INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers was found
    recip_live1_stuck_boxed (SRAM channel, ager and issue as black boxes): exit 2 in 851 s: INCONCLUSIVE (exit 2)
-
-The lane has about 13,000 cells and 2,800 registers, and the relation that
-the proof needs ties the two stages to the in-flight table (either they are
-equal, or no input has passed and the elapsed times are still 0). Boxing the
-in-flight table, the rate update or the drop test would be unsound, since a
-free in-flight table can order offset 6 before offset 3. The first try had a
-budget of 3,400 s. A third, with the target's default budget of 5,400 s on
-eight threads (CPUs 0 to 7, on ``72a6033``), was undecided as well::
-
    recip_live1_stuck: exit 2 in 3502 s: INCONCLUSIVE (exit 2): budget-exhausted ... no relation between the registers was found
-   mutant-proofs: FAIL
 
-Until a proof decides it, ``make mutant-proofs`` fails on this line, a listed
-miss.
+The relation it needed ties the two reciprocals to the in-flight table, and
+the checker found none within its budget. We now split the claim in two and
+prove each part with properties, from a reset and for every input
+(``make mutant-properties``, line ``recip_live1_stuck`` of
+``tests/cases/mutant_properties.txt``, proof ``tests/formal/recip_read.sby``).
+Both parts use the same ``ready`` bit (``fre_recip_ready``), which rises in the
+fourth cycle after the first input that follows a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Unit
+     - Proved
+     - Method
+   * - ``stages``
+     - ``fre_recip`` beside its edited copy, on the same inputs
+     - the two shifts are equal in every cycle, and the two values are equal
+       while ``ready`` is high
+     - k-induction, 12 steps (6 cycles)
+   * - ``reads``
+     - ``fre_lane`` as written, its issue slot driven as the slice drives it,
+       for either lane, with any data from its SRAMs
+     - while ``ready`` is low, the elapsed time of offset 6 is 0 and no
+       descriptor is in offset 18 (``fre_recip_check``)
+     - PDR
+
+The reciprocal's outputs reach the lane's state through two loads only: the
+rate update's offset 7 stage (elapsed x R1 and 16 - lz, for every slot) and the
+drop test's offset 18 stage (fair rate x R2, length x R2 and lz, for
+descriptors). Before ``ready`` the first load multiplies by an elapsed time of 0
+and takes the same shift, and the second does not happen. From ``ready`` on,
+both reciprocals give the same outputs. So both loads take the same data in
+every cycle, the two lanes hold the same registers outside the reciprocal, and
+their outputs are equal. The edit is made in every lane, so one proof serves
+both lanes of every slice.
+
+The flow-table SRAMs are cut out of ``reads`` and return any data, which covers
+whatever they hold. The proof's top drives the lane's issue slot exactly as
+``fre_slice`` does, from a phase that toggles in every cycle after the reset,
+with either lane's polarity; the slice is the lane's only context, and the
+lane's own assertion ``slot_alternates``, which every run of sign-off's bench
+checks, holds the alternation once the lane runs. A version with the slot free
+in every cycle ends in a counterexample against that assertion (step 515), so
+the slot's drive is a real assumption, met by the slice's RTL. The
+reciprocal's flops that have the same inputs in both copies are merged in
+``stages``, which is sound because they are equal from the first clock edge
+and that edge comes in reset. The lane's clock gates are simulated with their
+latches (the unit tests' cell model) at two steps a cycle.
+
+The check was first also bound into every lane of the main testbench. Its
+bench runs passed, and a lane whose reciprocal never takes an input made both
+assertions fire, but sign-off's design check refuses a bench that reaches
+inside the design (``bench/inside: ... tb/fre_recip_check.sv:54 bind
+fre_lane``), so the check lives with the proofs only
+(``tests/formal/fre_recip_check.sv``).
+
+``make mutant-properties-cases`` must refute two edits with a counterexample:
+the chord stage loading a cycle early (``stages``, both assertions, at step 11)
+and the same unfed lane (``reads``, the drop test's read, at step 553, about
+270 cycles after the reset once the SRAMs are initialized).
 
 Bad cases
 ---------
@@ -231,8 +275,42 @@ Runs
      - 8 runs pass, with the SRAM write check
      - 85 s
 
-``make mutant-proofs-cases`` joins CI, and the three new unit mutants add about
-three minutes to ``make unit-mutants``. ``make mutant-proofs`` stays out of CI
-for its length, which varied from 21 to 42 minutes with the machine's load, so
-its budget is now 5,400 s. Not run: ``make ci`` as a whole and sign-off's own mutation
-check, whose count is unchanged because the main testbench was not changed.
+The proofs of slice 29 and their checks ran on the working tree of their
+change, based on ``462a0c9``, on CPUs 8 to 11 with four threads or fewer; the
+last two rows on the working tree of release 1.1 on CPUs 8 to 14, after the
+check moved out of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+     - Time
+   * - ``make mutant-proofs CPUS=8-11``
+     - both equivalence proofs exit 0 (2,741 s and 18 s), then
+       ``recip_live1_stuck``: ``stages`` PASS, ``reads`` PASS (343 s); exit 0
+     - 3,109 s
+   * - ``make mutant-proofs-cases CPUS=8-11``
+     - 2 mutants found different (4 s and 3 s), 2 edits refuted
+       (``stages`` FAIL in 3 s, ``reads`` FAIL in 121 s)
+     - 137 s
+   * - ``signoff run signoff/fre_slice.toml --only lock,design,bench``, the
+       check bound into the bench
+     - bench PASS 15 of 15, design FAIL (``bench/inside``); the same at the top
+     - 128 s
+   * - ``scripts/mutant_property.sh tests/cases/mutant_properties.txt proved``
+     - ``recip_live1_stuck``: ``stages`` PASS, ``reads`` PASS; exit 0
+     - 184 s
+   * - ``scripts/mutant_property.sh`` on the chord edit alone, five times
+     - refuted every time; sby itself ended two of them in ERROR, when the
+       induction step's solver failed to write its trace after the base case had
+       found the counterexample, which the script now counts as refuted
+     - 3 to 4 s each
+
+Sign-off's own mutation check on the build of release 1.1 (run s1 of the run
+record Release 1.1) proved mutant 29 equivalent within its minute and drew
+mutant 31 in its place, the drop test's reciprocal bit 1 inverted, which the
+unit mutant ``ratio_bit1`` already kills (``make -C tests/unit/lane boundary``).
+Which of the two a run leaves as a survivor depends on how fast that minute's
+proof goes, so both stay closed here. ``make mutant-proofs`` stays out of CI for
+its length, 21 to 52 minutes with the machine's load.
