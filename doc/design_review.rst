@@ -197,3 +197,64 @@ random start state and in each cycle of a crossing transfer, and make an
 access in the first cycle after each reset. ``+test=registers`` covers every
 register and error response, and the reciprocal's unit test covers its table
 and error bound.
+
+Release 1.1 plan review
+-----------------------
+
+The plan for release 1.1, spare cells in both levels for metal-only changes, was read once
+against the flow as released, looking for what would make a later metal-only change impossible
+or the release's sign-off fail. Five faults were found and fixed in the plan before it was
+built. Each row names the run or check that shows it handled on the build of run s1 (run
+record Release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 30 31
+
+   * - Finding
+     - Severity
+     - Fix
+     - Shown handled by
+   * - R1. Spare scan flops made after the scan swap are taken by the stitcher with their
+       scan enable tied low, so in shift they load their tied D and the chains read constants;
+       left out, the chain check, which counts every scan flop, fails.
+     - serious
+     - Spare flops have their scan enable on ``scan_en`` and only D tied, and are stitched like
+       every other flop; hold repair covers their hops, and the chain lengths are published.
+     - ``make check-spares`` (final: every spare scan flop's SE on ``scan_en``, SI and QN in a
+       chain); ``make scan-sim`` through all 10 and 46 chains; the lengths in Integration notes,
+       Test mode and scan
+   * - R2. ``dont_touch`` on every spare stops the clock tree builder at the first spare flop.
+     - serious
+     - ``dont_touch`` on spare gates, ties and tie nets only; the flops stay free.
+     - The clock stages of both levels; ``make check-spares`` (final: every spare in its
+       place, tied, each spare flop on its own clock with no clock gate); sign-off's clocks
+       check
+   * - R3. The AHB and water-filling fences are exclusive and filled by instance name, so
+       spares are kept out of them, and the AHB block's ``hclk`` registers need spare flops on
+       ``hclk``.
+     - serious
+     - A group inside a fence joins its group; a group near ``hclk`` registers carries flops on
+       both clocks; the distance check measures each register against spare flops on its own
+       clock.
+     - ``make check-spares`` (distance: every ``hclk`` register within 23.1 um of a spare flop
+       on ``hclk``; final: the two groups inside the AHB fence stay inside it)
+   * - R4. With slice survivor 29's proof undecided, its own-key row blocks ``--release``, and a
+       fallback row for spares would do the same.
+     - serious
+     - No row for spares, whose failures are faults to mend; the release run is made whatever
+       that row says, and the README states the verdict as it came.
+     - ``signoff/pending``, which has no spare row; the release run of run record Release 1.1
+   * - R5. Spare flops on the spine's leaf trees move the spine registers' mean, so an offset
+       traced on release 1.0's build would go stale.
+     - serious
+     - The offset is settled on the build with spares, with the stage count, offset and least
+       budget margin of both builds.
+     - ``make port-clocks`` and ``make port-budgets`` on run s1 (Floorplan and clocking,
+       Clocking; run record Spine clock offset)
+
+Building the plan found one more thing that the review had not. The fences hold only the cells
+that the scan swap does not replace, because the swap makes each flop anew outside any group, so
+the AHB block's registers and the water-filling unit stand in the spine (Floorplan and clocking,
+Regions). Putting the swapped flops back into their groups stopped the clock tree builder, so
+the fences stay as built, and the README lists this as open.

@@ -666,48 +666,74 @@ The top's clock stage (``flow/top/clock.tcl``) builds this in three steps:
    changes less from SS to FF than the top's leaves less the slice's tree do, so the stage
    count is set by the mean of the two corners' errors.
 
-The stage is deterministic, and on the current netlist it adds one delay stage. The project's
-own script (``scripts/port_clocks.tcl``, run by ``make port-clocks``) reads the arrival at every
-register behind a port or a slice pin on the routed, extracted levels, adds the slice's tree
-from its view at the pin's slew, and gave this on the clean ``make signoff`` of commit c336449,
-with the top built to the slice's budgets (run record Top built to the slice's port budgets):
+The stage is deterministic, and on both releases' netlists it adds one delay stage. The
+project's own script (``scripts/port_clocks.tcl``, run by ``make port-clocks``) reads the
+arrival at every register behind a port or a slice pin on the routed, extracted levels, and
+adds the slice's tree from its view at the pin's slew. Release 1.0's figures come from the clean
+``make signoff`` of commit c336449, with the top built to the slice's budgets (run record Top
+built to the slice's port budgets; the release run r1 gave the same), and release 1.1's from
+run s1 of the run record Release 1.1. Each cell gives the mean and the spread in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - SS mean (ps)
-     - SS spread (ps)
-     - FF mean (ps)
-     - FF spread (ps)
+     - 1.0, SS
+     - 1.0, FF
+     - 1.1, SS
+     - 1.1, FF
    * - Slice, behind its ports (344)
-     - 215.4
-     - 23.2
-     - 136.5
-     - 12.2
+     - 215.4, 23.2
+     - 136.5, 12.2
+     - 220.5, 16.2
+     - 139.4, 11.3
    * - Top, behind its ports (743)
-     - 340.0
-     - 44.1
-     - 230.3
-     - 32.5
+     - 340.0, 44.1
+     - 230.3, 32.5
+     - 352.3, 26.9
+     - 227.2, 27.3
    * - Top, spine side of the slice pins (1,312)
-     - 343.5
-     - 41.9
-     - 232.0
-     - 23.2
+     - 343.5, 41.9
+     - 232.0, 23.2
+     - 354.4, 22.6
+     - 228.4, 15.1
    * - Slice registers in the top, pin plus view (4 slices)
-     - 359.7 to 360.5
-     - 0.8
-     - 237.2 to 237.7
-     - 0.5
+     - 359.7 to 360.5, 0.8
+     - 237.2 to 237.7, 0.5
+     - 359.7 to 360.8, 1.2
+     - 234.3 to 235.2, 0.9
 
-The slices' registers are clocked 16 to 17 ps after the spine registers' mean at SS and 5 to
-6 ps after it at FF, which the port budgets absorb: ``make port-budgets`` finds every pin within
-them. On the build of ``ebdd81d``, before the top was built to the budgets, the same stage had
-the slices 7 ps late at SS and 1 to 2 ps early at FF. Why the spine registers now arrive 13 ps
-earlier and spread wider was not traced. A register counts as
-behind a port when at most four cells of logic lie between them; buffers and inverters, which
-repair adds, do not count.
+In release 1.1 the slices' registers are clocked 5.3 to 6.4 ps after the spine registers'
+mean at SS and 6.0 to 6.8 ps after it at FF, 6.1 ps on the mean of the corners, which is within
+half a stage of the plan (the stage measured 19.3 ps). In release 1.0 they were 16 to 17 ps
+after it at SS and 5 to 6 ps at FF (11.0 ps on the mean), outside that half stage, and on the
+build of ``ebdd81d``, before the top was built to the budgets, 7 ps late at SS and 1 to 2 ps
+early at FF. The port budgets absorbed each of these: ``make port-budgets`` found every pin
+within them, with a least margin of +12.4 ps in release 1.0 (``u_slice2/desc_ready``, setup at
+SS) and +12.3 ps in release 1.1 (``u_slice1/probe_rdata[41]``).
+
+Release 1.0's spine registers came 13 ps earlier and spread wider because the tree builder
+made a different leaf tree, not because of the trunk (run record Spine clock offset). Building
+the top to the budgets moved the spine registers little (a median of 2.1 um), but the tree
+builder picked another topology from that placement, with the spine registers nine buffers
+below the root in place of eight and behind 128 leaf buffers in place of 153. It balances every
+tree within 4 ps by its own delay model, but the timer puts the spine registers that the tree
+reaches through the strip (south of y = 150 um) later than the rest, 12 ps on the tree of
+``ebdd81d`` and 23 ps on release 1.0's, where the branch to the northern ones came out 12 ps
+faster. The one 19.8 ps stage then left the pins 6.3 ps late by the clock stage's estimate, and
+routing added 4.7 ps more at SS: the global route puts the spine registers about 3 ps later
+than extraction does (a few tenths of a picosecond on each of the nine levels), and the repairs
+after the clock stage add the rest. Release 1.1's placement, with the spares, gave the tree
+builder a tree like ``ebdd81d``'s again.
+
+A finer delay stage (``BUFx12f``, about 11 ps) would bring release 1.0's placement to 4.0 ps
+late on the mean of the corners and release 1.1's to 2.6 ps early, but it did not move the
+least port-budget margin (11 to 12.5 ps in all four builds), since the stages up to the ECO
+time the slices through the budget views and repair stops at the same point. Release 1.1 lands
+within the plan with the ``BUFx4`` stage, so the flow keeps it. The estimate-to-routed drift
+(-1 to +7 ps seen so far) is not controlled by the stage, and a worst case could still end
+just past half a stage. A register counts as behind a port when at most four cells of logic lie
+between them; buffers and inverters, which repair adds, do not count.
 
 Inside the slice the 16 SRAM clock pins are clocked 31 to 44 ps ahead of the registers that
 drive them, each through a buffer of its own on the register tree. ``hclk`` has a tree of its
@@ -729,10 +755,10 @@ on one.
      - Length
    * - Slice
      - 10 on ``clk``, ports ``scan_in[9:0]`` to ``scan_out[9:0]``
-     - 1,221 or 1,222 flops
+     - 1,233 flops, spares included
    * - Top
      - 40 through the slices (bits 10n to 10n + 9 are slice n's), 5 on ``clk``, 1 on ``hclk``
-     - 1,110 or 1,111 flops on ``clk``, 482 on ``hclk``
+     - 1,117 or 1,118 flops on ``clk``, 492 on ``hclk``, spares included
 
 The limit is about 1,500 flops a chain. The floorplan check traces every chain from its input
 to its output port, through the buffers that repair adds.
@@ -867,6 +893,23 @@ wire. It also reads the final DEF against the list of spares that placement writ
 location and fixed, with every held pin on its group's tie, outputs open, scan enable on
 ``scan_en``, and the clock traced to its port without a clock gate. ``make check-spares-cases``
 runs both checks on bad cases, each of which must fail for its own reason.
+
+.. figure:: ../runs/fre_slice_spares.png
+   :width: 35%
+
+   The placed slice of release 1.1 (run s1) in R0, spine edge on the left: SRAMs dark red,
+   registers grey, spare cells red (``make spare-images``).
+
+.. figure:: ../runs/fre_top_spares.png
+   :width: 45%
+
+   The placed top of release 1.1 (run s1): slices dark red, the fences grey, registers grey,
+   spare cells red.
+
+On the build of run s1 the slice has 767 spare cells in 59 groups (1.5% of its 50,648 placed
+cells) and the top 400 in 34 groups (1.5% of its 25,901). Every register is within 17.1 um of each
+kind of spare in the slice and within 23.4 um in the top. What the spares cost, against release
+1.0, is in the README (Release 1.1).
 
 RTL freeze
 ----------

@@ -15,7 +15,10 @@ and the project's own checks in that run, which gave SIGNOFF PASS at both levels
 every one of those checks. Pin, supply and keep-out figures were read from the final DEF by
 ``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing tables by
 ``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or on the
-SRAM's typical-only view are estimates, and the tables say so.
+SRAM's typical-only view are estimates, and the tables say so. Release 1.1 adds spare cells
+and new base layers (Spare cells, and Changes from release 1.0 at the end). The scan chain
+lengths, the timing model's figures and margins and the release 1.1 manifest are its own; the
+other figures are release 1.0's, and sign-off's record of release 1.1 is in the README.
 
 Outline and orientation
 -----------------------
@@ -706,18 +709,19 @@ flop to shift and opens every clock gate.
    * - 0 to 39 (10n to 10n + 9 in ``u_slice<n>``)
      - ``clk``
      - the slices
-     - 1,221 or 1,222
+     - 1,233 (1,221 or 1,222 in release 1.0)
    * - 40 to 44
      - ``clk``
      - the top
-     - 1,110 or 1,111
+     - 1,117 or 1,118 (1,110 or 1,111)
    * - 45
      - ``hclk``
-     - the register block
-     - 482
+     - the register block and the spare flops near its registers
+     - 492 (482)
 
-Each chain stays in one clock domain, so there are no lockup latches, and no chain ends on the
-first flop of a synchronizer. The ASAP7 scan flop has only an inverting output, so a chain
+From release 1.1 the chains also pass through the spare scan flops (Spare cells below), 118 in
+each slice and 44 in the top. Each chain stays in one clock domain, so there are no lockup
+latches, and no chain ends on the first flop of a synchronizer. The ASAP7 scan flop has only an inverting output, so a chain
 inverts at every flop, and a bit leaves a chain of odd length inverted. The scan shift
 simulation of run b1 shifted through all 46 chains of the layouts, with the slices' netlist
 in each copy, and passed.
@@ -789,6 +793,55 @@ of setup at SS and +10.5 ps of hold at FF (``we_in``). The read kept +329.8 ps a
 the read registers' worst paths start elsewhere, so the tables give no figure for the read
 alone. No SRAM path reaches the block's ports, so the port figures above do not rest on this
 view, but the slice's internal slack and its power do.
+
+Spare cells
+-----------
+
+From release 1.1 both levels carry spare cells for a later fix in metal and vias alone (Floorplan
+and clocking, Spare cells). They are placed and fixed in the base layers, their inputs held by
+tie cells and their outputs open, so in the functional mode they do nothing, and sign-off, the
+equivalence checks and gate-level simulation pass with them in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Where
+   * - Slice, each copy
+     - 59 (54 on a 20 um grid, 5 at the lanes' issue logic and in-flight tables and at the
+       histogram)
+     - 767: 118 inverters, 118 buffers, 59 each of NAND2, NOR2, AOI21, OAI21, XOR2 and
+       AO22, 118 scan flops on ``clk``, 59 ties
+     - the logic area and the SRAM channels
+   * - Top
+     - 34 (31 on a 23 by 35 um grid, 3 at the AHB block's two sides and the water-filling
+       unit); 10 of them carry both clocks
+     - 400: 44 inverters, 44 buffers, 34 each of NAND2, NOR2, AOI21, OAI21, XOR2 and AO22,
+       34 scan flops on ``clk`` and 10 on ``hclk``, 20 reset flops (10 on each clock), 44
+       ties
+     - the spine, clear of the trunk, and the strip
+
+Every register of either level has a spare scan flop on its own clock and a spare of each gate
+kind within 25 um (straight line between cell centres). The worst case is 17.1 um in the slice
+and 23.4 um in the top (``make check-spares``).
+
+A metal change uses a spare like this:
+
+* A gate: cut the wire from the group's tie to the inputs the fix needs, connect them and the
+  output, and leave the other inputs on the tie. ``INVx3`` and ``NAND2x1`` are super-low
+  threshold for a fix on a critical path; ``AO22x1`` with a spare inverter makes a 2:1 select.
+* A scan flop: cut D from the tie and connect it, and take the output from ``QN``, which
+  already drives the next flop's scan input. The flop stays in its chain and on its leaf of the
+  ungated clock tree, so no clock net and no chain changes. The output is inverted, as on every
+  flop of the design.
+* A reset flop (top only, for a new synchronizer): cut D, and ``RESETN`` or ``SETN`` from the
+  high tie as needed. It is not in a chain, like the synchronizers it would join.
+
+Every spare instance is named ``spare_g<nn>_<role>``, and ``spares.txt`` in each level's build
+folder lists them with their place and type. A fix that adds a load to a scan hop or a clock
+leaf must be timed again at FF for hold.
 
 Hand-off views
 --------------
@@ -911,8 +964,9 @@ pins alone, which bounds that delay from below for any driver. The late end stay
 pins. A timer that reads only ``capacitance`` and ignores the ranges would see the model as
 release 1.0 wrote it.
 
-On the release 1.0 layouts (run record Timing models, run m1) the differences are these (model slack minus flat slack, ps, the
-highest and the lowest of each group; the groups left out are in no row):
+On the release 1.1 layouts (``make handoff`` after the recorded sign-off, run s1 of the run
+record Release 1.1) the differences are these, model slack minus flat slack in ps, the highest
+and the lowest of each group (release 1.0's are in the run record Timing models, run m1):
 
 .. list-table::
    :header-rows: 1
@@ -925,63 +979,63 @@ highest and the lowest of each group; the groups left out are in no row):
      - Setup, TT
      - Hold, TT
    * - Descriptor inputs
-     - -2.5 / -10.0
-     - -0.2 / -27.6
-     - -1.0 / -5.7
-     - -0.1 / -10.6
-     - -1.5 / -7.5
-     - -0.2 / -16.9
+     - -3.8 / -11.8
+     - -0.2 / -27.7
+     - -1.5 / -6.6
+     - -0.2 / -10.8
+     - -2.3 / -8.9
+     - -0.2 / -17.0
    * - ``p<n>_desc_ready``
-     - -0.5 / -0.7
-     - -2.6 / -2.7
+     - -0.5 / -0.8
+     - -3.9 / -4.1
      - -0.3 / -0.4
-     - -1.3 / -1.4
-     - -0.5 / -0.5
      - -1.8 / -1.9
+     - -0.5 / -0.6
+     - -2.5 / -2.7
    * - Decisions
      - -0.4 / -0.8
-     - -2.6 / -2.8
-     - -0.2 / -0.4
-     - -1.3 / -1.5
-     - -0.3 / -0.6
-     - -1.8 / -2.0
+     - -3.9 / -4.1
+     - -0.3 / -0.5
+     - -1.8 / -1.9
+     - -0.4 / -0.7
+     - -2.5 / -2.7
    * - AHB-Lite inputs
-     - -0.7 / -26.5
-     - -13.7 / -28.9
-     - -0.9 / -11.0
-     - -7.1 / -13.0
-     - -0.8 / -16.7
-     - -9.7 / -19.3
+     - -0.4 / -27.0
+     - -12.4 / -32.1
+     - -0.7 / -11.3
+     - -6.9 / -14.5
+     - -0.6 / -16.9
+     - -9.2 / -21.2
    * - AHB-Lite outputs
-     - -0.7 / -2.7
-     - -16.0 / -22.1
-     - -0.8 / -3.0
-     - -6.3 / -7.7
-     - -0.8 / -3.3
-     - -9.4 / -12.4
+     - -0.4 / -2.9
+     - -14.1 / -23.1
+     - -0.6 / -3.3
+     - -5.6 / -8.0
+     - -0.6 / -3.6
+     - -8.3 / -12.9
    * - ``scan_in``
-     - -3.2 / -22.3
-     - -10.9 / -31.7
-     - -1.8 / -8.2
-     - -4.4 / -12.7
-     - -2.5 / -13.0
-     - -6.7 / -19.1
+     - -4.5 / -24.3
+     - -11.0 / -40.5
+     - -2.2 / -10.6
+     - -4.8 / -16.5
+     - -3.0 / -14.3
+     - -7.0 / -24.5
    * - ``scan_out``
-     - 0.0 / -2.4
-     - -2.8 / -21.9
-     - -0.1 / -2.6
-     - -1.2 / -7.4
-     - -0.1 / -2.9
-     - -1.9 / -12.2
+     - -0.1 / -2.8
+     - -4.4 / -23.1
+     - -0.3 / -3.2
+     - -1.7 / -7.9
+     - -0.2 / -3.7
+     - -2.8 / -12.8
 
 These are the ``func`` figures. The ``shift`` mode and the flow's constraints give the same
-figures on every group of this table, within 0.4 ps. Before the early loads were set, the same
+figures on every group of this table, within 0.5 ps. Before the early loads were set, the same
 comparison of release 1.0's own models read up to +8.3 ps (``scan_in[1]`` hold at SS), +6.4 ps
 (``p3_desc_data[26]``), +2.7 ps (``hwdata[0]``) and +2.2 ps (``hrdata[14]`` at FF), and refused
 1,425 checks of data ports across the three sets and corners.
 
-The model is pessimistic by up to 31.7 ps on hold at SS, on inputs with long wires
-(``scan_in[1]``, ``hwdata[13]``, ``p3_desc_data[25]``), and by up to 26.5 ps on setup. A chip
+The model is pessimistic by up to 40.5 ps on hold at SS, on inputs with long wires
+(``scan_in[45]``, ``hwdata``, ``p3_desc_data[26]``), and by up to 27.0 ps on setup. A chip
 that needs these margins back can time those ports flat with the hand-off netlist and SPEF.
 
 The reset and test pins have only a bound of ``set_max_delay -ignore_clock_latency``. The model
@@ -997,5 +1051,68 @@ matches no port, and the integration notes give the table that it reads:
 
 A row names the port, the sets of constraints (``func``, ``shift``, and ``func_flow`` for the
 flow's functional ones), the corners, the check and the margin, each the ceiling of the
-measured optimism on the release 1.0 layouts. ``test_mode`` is held in both sign-off modes, and
-``scan_en`` in ``shift``, so they have no figure there.
+measured optimism on the release 1.1 layouts (run s1). ``test_mode`` is held in both sign-off
+modes, and ``scan_en`` in ``shift``, so they have no figure there.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a new set of base layers for both levels, with the same RTL. For the chip it
+changes this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 against release 1.0
+   * - Outline, pins, supply pins and keep-out
+     - unchanged; the top's and the slice's LEF abstracts are the same files, byte for byte
+   * - Cells
+     - spare cells in both levels (Spare cells above)
+   * - Scan chains
+     - the same 46 ports, longer by the spare flops: 1,233 flops in each slice chain (was 1,221
+       or 1,222), 1,117 or 1,118 in chains 40 to 44 (1,110 or 1,111), 492 in chain 45 (482)
+   * - Liberty of the top
+     - the same 516 pins and arc kinds; each input's capacitance range starts at its pins alone
+       (Timing model); the delays and constraints follow the new layout (below)
+   * - Timing model margins
+     - new figures for the reset and test pins (Timing model)
+   * - Hand-off files
+     - the same twenty files; all but the two LEF abstracts have new contents
+
+The top's Liberty was compared with release 1.0's by ``scripts/lib_compare.py``, arc by arc,
+at each table's first entry (the least slew and load). The largest changes at SS are on the
+descriptor inputs (setup up to +106 ps, ``p2_desc_data[57]``), ``hrdata`` (clock to output up to
++180 ps) and the test pins (``scan_en`` setup -332 ps). On the descriptor inputs the change
+comes from repair: the descriptor pins are about 220 um from the spine's input registers, which
+stand where they stood in release 1.0, and release 1.0 drove that net with two cells, one of
+them super-low threshold, where release 1.1 has four ``BUFx3``. The other changes were not
+traced. Every port still meets the top's constraints in sign-off, which are the chip's
+contract, so only the slack beyond them changed; a chip that budgeted from release 1.0's model
+must take the new one.
+
+The manifest of the release 1.1 views, written by ``make handoff`` after the recorded sign-off
+(run s1 of the run record Release 1.1):
+
+.. code-block:: text
+
+   fre_slice/fre_slice.gds             85943640  eb008b70aac1710606f4dda4bd3a8e6b277d992d55bac0ac7284f630d9e24b8d
+   fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
+   fre_slice/fre_slice.v               18644058  c59622ce1f7620242671fcef6b6b7616c730b07ca694ca2da7b48871a7e6d8ad
+   fre_slice/fre_slice_FF.lib            885854  d16816812b260de7657069b4bf3db9d03745495ab99f0e42036e9c5375795833
+   fre_slice/fre_slice_FF.spef         63296182  a9416276af56d8a0bdd607a4fc39262ae33deefe737ec39c6bdf91b927e2f88c
+   fre_slice/fre_slice_SS.lib            915150  a0f428f80ea6c6dc981d756d696d3c7a620ea5e7c9e5d3cefda82adfa562bc75
+   fre_slice/fre_slice_SS.spef         63296182  ab40b45a51c90bf6e9c0fedd7e9c56634ce057a761ee7cc749110e02cff0ab69
+   fre_slice/fre_slice_TT.lib            887691  6ea82ba376fbd3e69c5c7cb71effb25efb8336e1820f7045c37bebaae203eed7
+   fre_slice/fre_slice_func.sdc          161365  1ee42f869173f0eed0e3082b0e885656f94a413ccf1bbeba102e94885315fee4
+   fre_slice/fre_slice_shift.sdc         161454  f8506f60a6a2e207c2e2bdcfbae64fbe9fefbcb419653d1b3d052ea201c1dda9
+   fre_top/fre_top.gds                200800096  7e513da50df3ba2e0cb5af09db5694b5c53b5664967a9434ef8dfb856846f1a9
+   fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
+   fre_top/fre_top.v                   47876882  ce729370cc7fc19904149140f2849d9083e084f9fd9d5f82ff30b767e7879d38
+   fre_top/fre_top_FF.lib               1390148  3234d362c75bb31cec41e731451de5ed009de2d83c6bd77e10db84e80dbd5e3a
+   fre_top/fre_top_FF.spef             33506478  c60fc3e34805b22f6f65098c251a0fc1677eed8b0653c3f8922a03bb694e737e
+   fre_top/fre_top_SS.lib               1418360  70c8dc86dadea7a193b06363d61db7cf7bb10bd3e1263298b3281145b80b86e3
+   fre_top/fre_top_SS.spef             33506478  24e37deba1acde26bc14556d43ad7fcf5c1b09b325f306bd64bfbc4d2e6bc194
+   fre_top/fre_top_TT.lib               1398882  17837d1e114a57fbf4919675afc0fc78c95ae3a6b14633999af4d910cfa37a7d
+   fre_top/fre_top_func.sdc              236741  1fb4888858de358e80e8abd893e2410e9c719a47d15645ca701faabba9426019
+   fre_top/fre_top_shift.sdc             236782  c1bce2301efd116afa979454df0aadc6c75aa92426def1febebe00de5c1686b0

@@ -420,6 +420,39 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 115 s hand-off, 24 s bad cases
+   * - `release_1_1 <release_1_1.rst>`_ (run f1)
+     - fre_top
+     - placement, fenced flops kept in their groups (then the clock stage)
+     - 25,439 (placed)
+     - -16.8 (placement)
+     - -257.2
+     - +42.1
+     - n/a
+     - n/a
+     - n/a
+     - clock tree builder stopped (CTS-0900)
+   * - `release_1_1 <release_1_1.rst>`_ (run s1)
+     - both
+     - GDS with spare cells, recorded sign-off, own checks, hand-off
+     - 50,648 / 25,901 (placed); 49,050 / 25,225 (sign-off)
+     - +20.8 / +12.1 (sign-off)
+     - 0
+     - +7.9 / +10.3 (sign-off)
+     - 0
+     - 0
+     - 29,236 / 155,986 (die)
+     - 6 min 34 s to GDS, 37 and 68 min sign-off
+   * - `spine_clock <spine_clock.rst>`_ (runs k1 to k5)
+     - fre_top
+     - clock stage to final on release 1.0's and 1.1's placements, ``ebdd81d`` rebuilt
+     - n/a
+     - +1.8 to +5.8 (final)
+     - 0
+     - +7.4 to +11.3 (final)
+     - 0
+     - 0
+     - n/a
+     - 3.5 min each (3 threads)
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
