@@ -639,6 +639,12 @@ is clocked at that reference, and flat timing understates it by the 20.2 ps betw
 picks. Hold on the same port reads +56.3 ps as
 sign-off reads it and +72.5 ps flat, for the same reason with the early clock.
 
+On the release 1.1 layouts (run s1) the same trace reads this path at +18.6 ps as sign-off
+reads it and +4.8 ps flat. The data path is longer (318.1 ps of cells, 7.5 ps of wire), and
+flat timing's pick starts the launch 13.7 ps later (``u_slice0/g_lane[1].u_lane.g_late[3]``
+against ``u_waterfill.u_divider.remainder[4]``), so +18.6 ps is the chip's margin on it in
+release 1.1. Hold reads +54.9 ps as sign-off reads it and +59.8 ps flat.
+
 Three port paths need care at the chip level:
 
 * ``hreadyout`` and ``hresp`` depend on ``hwdata`` in the same ``hclk`` cycle, because a

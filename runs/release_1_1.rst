@@ -197,3 +197,16 @@ the reset and test pins had been measured again on these layouts: the first run 
 ``rst_n`` at SS (+41.2 ps against the 4 ps listed for release 1.0) and ``scan_en`` by 1 to 2 ps.
 ``make handoff-cases`` passed in 30 s. Both levels' LEF abstracts are release 1.0's files, byte
 for byte.
+
+``make port-trace PORT=p0_desc_valid`` on run s1's sign-off (18 s) gave the same cause for
+the gap between flat timing and sign-off as on release 1.0: only the launch differs, taken at
+``u_waterfill.u_divider.remainder[4]`` (390.9 ps) by sign-off's side and at a slice register
+(404.6 ps) by flat timing.
+
+.. code-block:: text
+
+   setup:                     top         flat  difference
+     launch clock arrival   390.90       404.64      +13.74
+     data arrival          1017.70      1031.44      +13.74
+     data required         1036.27      1036.27       +0.00
+     slack                   18.58         4.83      -13.75
