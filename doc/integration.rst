@@ -1098,7 +1098,8 @@ contract, so only the slack beyond them changed; a chip that budgeted from relea
 must take the new one.
 
 The manifest of the release 1.1 views, written by ``make handoff`` after the recorded sign-off
-(run s1 of the run record Release 1.1):
+(run s1 of the run record Release 1.1). The release run of commit ``d46f7b6`` (run r2, from a
+clean checkout) gave the same manifest, file for file:
 
 .. code-block:: text
 

@@ -442,6 +442,28 @@ own (signoff_first_pass).
      - 0
      - 29,236 / 155,986 (die)
      - 6 min 34 s to GDS, 37 and 68 min sign-off
+   * - `release_1_1 <release_1_1.rst>`_ (run r2)
+     - both
+     - GDS, release sign-off (``--release``), own checks, hand-off
+     - 41,801 / 16,851 (synthesis), 50,648 / 25,901 (placed)
+     - +20.8 / +12.1 (sign-off)
+     - 0
+     - +7.9 / +10.3 (sign-off)
+     - 0
+     - 0
+     - 29,236 / 155,986 (die)
+     - 6,513 s with sign-off, 94 s hand-off
+   * - `ci_d46f7b6 <ci_d46f7b6.rst>`_
+     - both
+     - CI on a clean clone: bench, unit tests, flow to routing, checks, equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,207 s, passed
    * - `spine_clock <spine_clock.rst>`_ (runs k1 to k5)
      - fre_top
      - clock stage to final on release 1.0's and 1.1's placements, ``ebdd81d`` rebuilt

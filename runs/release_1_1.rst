@@ -210,3 +210,37 @@ the gap between flat timing and sign-off as on release 1.0: only the launch diff
      data arrival          1017.70      1031.44      +13.74
      data required         1036.27      1036.27       +0.00
      slack                   18.58         4.83      -13.75
+
+Release run (run r2)
+--------------------
+
+Release 1.1 is commit ``d46f7b6``, the first that holds its record. On 2026-12-25 we cloned
+it into a fresh checkout beside the project's locked limits, with an empty build folder, and
+ran two commands on eight threads (CPUs 0 to 7), with CI's run on CPUs 8 to 14 beside them
+(runs/ci_d46f7b6.rst):
+
+.. code-block:: text
+
+   CPUS=0-7 make signoff RELEASE=1     rc 0, 6,513 s (03:31 to 05:19)
+   CPUS=0-7 make handoff               rc 0, 94 s
+
+   SIGNOFF PASS fre_slice: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS fre_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+   fre_slice  PASS lock 2 of 2, rebuilt 4 of 4, mutants 2 of 2, faults 10 of 10 (255 s),
+              record 17 of 17
+   fre_top    PASS lock 2 of 2, mutants 2 of 2, levels 1 of 1, goals 3 of 3,
+              faults 5 of 5 (261 s), record 17 of 17
+   ABSTRACT PASS
+   MODEL PORTS PASS
+
+Nothing was open under ``--release``: ``signoff/pending`` is gone, since slice survivor 29
+is proved, and all fifteen design-review faults were caught. The rebuilt layouts are those of
+run s1, file for file (``3_place.def``, ``6_final.def``, ``6_final.gds`` and ``spares.txt`` of
+both levels, and the slice's Liberty), so the record check passed 17 of 17 at each level and
+every figure equals the README's. Every check of the project's own passed: scan shift through
+10 and 46 chains, the four-state run, flat timing, SLVT share, IR sum, floorplan, slack,
+routing (no shape of 1,308,211 in the keep-out), port clocks, port budgets and both spare
+checks. The hand-off's manifest equals the one that the integration notes list for release
+1.1, all twenty sizes and hashes. The slice's sign-off took 1,684 s to its IR check and the
+top's 3,427 s to its DRC check, the longest items.
