@@ -9,6 +9,7 @@
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
+. scripts/mutant_lines.sh
 list=${1:?list}
 expect=${2:-proved}
 work=${MUTANT_PROPERTY_DIR:-$root/build/mutant_properties}
@@ -30,13 +31,7 @@ status=0
 count=0
 while IFS= read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
-  fields=()
-  rest=$line
-  while [[ $rest == *" :: "* ]]; do
-    fields+=("${rest%% :: *}")
-    rest=${rest#* :: }
-  done
-  fields+=("$rest")
+  mutant_fields "$line"
   if [ ${#fields[@]} -ne 6 ]; then
     echo "mutant-properties: malformed line: $line"
     status=1
@@ -48,15 +43,7 @@ while IFS= read -r line; do
   rm -rf "$dir"
   mkdir -p "$dir/edited" "$dir/src"
 
-  # Edited copy
-  cp rtl/*.sv "$dir/edited/"
-  sed -i -e "$edit" "$dir/edited/${file#rtl/}" || { echo "$name: bad edit"; status=1; continue; }
-  if cmp -s "$file" "$dir/edited/${file#rtl/}"; then
-    echo "$name: the edit changes nothing"
-    status=1
-    continue
-  fi
-  diff "$file" "$dir/edited/${file#rtl/}" | grep '^[<>]' | sed 's/^/  /'
+  mutant_copy "$name" "$file" "$edit" "$dir/edited" || { status=1; continue; }
 
   # Sources of the proof: the originals, other edited files in their place, the unit's edited copy
   cp rtl/*.sv $models "$dir/src/"
