@@ -5,6 +5,7 @@
 set -uo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
+. scripts/mutant_lines.sh
 list=${1:?list}
 expect=${2:-same}
 work=$EQUIV_DIR/mutants
@@ -46,13 +47,7 @@ status=0
 count=0
 while IFS= read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
-  fields=()
-  rest=$line
-  while [[ $rest == *" :: "* ]]; do
-    fields+=("${rest%% :: *}")
-    rest=${rest#* :: }
-  done
-  fields+=("$rest")
+  mutant_fields "$line"
   if [ ${#fields[@]} -ne 8 ]; then
     echo "mutant-proofs: malformed line: $line"
     status=1
@@ -66,14 +61,7 @@ while IFS= read -r line; do
   mkdir -p "$dir/in" "$dir/src"
 
   # Mutated copy
-  cp rtl/*.sv "$dir/src/"
-  sed -i -e "$edit" "$dir/src/${file#rtl/}" || { echo "$name: bad edit"; status=1; continue; }
-  if cmp -s "$file" "$dir/src/${file#rtl/}"; then
-    echo "$name: the edit changes nothing"
-    status=1
-    continue
-  fi
-  diff "$file" "$dir/src/${file#rtl/}" | grep '^[<>]' | sed 's/^/  /'
+  mutant_copy "$name" "$file" "$edit" "$dir/src" || { status=1; continue; }
   mutated=$(for source in $sources; do echo "$dir/src/${source#rtl/}"; done)
 
   # A unit that is no RTL module is a harness of RTL modules in tests/cases/mutant_units
