@@ -252,7 +252,7 @@ $(TOP)/3_place.png: IMAGE_RESOLUTION = 0.6
 # Pictures of the placed levels with their registers and spare cell groups
 spare-images: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	python3 scripts/spare_picture.py $(SLICE)/3_place.def $(SLICE)/spares.png --scale 3
-	python3 scripts/spare_picture.py $(TOP)/3_place.def $(TOP)/spares.png --scale 1.6
+	python3 scripts/spare_picture.py $(TOP)/3_place.def $(TOP)/spares.png --scale 1.6 --lef $(SLICE)/views/fre_slice.lef
 
 # The slice's pin order for integration, generated from its abstract
 pin-table: $(SLICE)/views/fre_slice.lef

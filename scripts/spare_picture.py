@@ -1,25 +1,11 @@
 #!/usr/bin/env python3
-"""Picture of a placed level: macros, registers and the spare cell groups."""
+"""Picture of a placed level: macros, fences, registers and the spare cell groups."""
 import argparse
-import re
 import struct
+import sys
 import zlib
 
-SIZES = {"fakeram_256x64": (16.72, 42.0), "fre_slice": (139.536, 209.52)}
-
-
-def components(path):
-    text = open(path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) / units for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    body = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    cells = []
-    for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", body):
-        name, master, x, y, orient = match.groups()
-        cells.append((name, master, int(x) / units, int(y) / units, orient))
-    regions = [[int(value) / units for value in box] for box in
-               re.findall(r"- \S+ \( (\d+) (\d+) \) \( (\d+) (\d+) \) \+ TYPE FENCE", text)]
-    return die, cells, regions
+from check_spares import REGISTER, Layout, Unreadable, kit_library
 
 
 def write_png(path, width, height, pixels):
@@ -35,34 +21,40 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--scale", type=float, default=2.0, help="pixels per um")
+    parser.add_argument("--lef", nargs="*", default=[], help="more LEF files, such as a hardened block's abstract")
     arguments = parser.parse_args()
-    die, cells, regions = components(arguments.def_file)
-    width, height = int(die[2] * arguments.scale) + 1, int(die[3] * arguments.scale) + 1
+    try:
+        layout = Layout(arguments.def_file, kit_library(arguments.lef))
+    except Unreadable as error:
+        print(f"spare_picture: FAIL: {error}")
+        return 2
+    boxes = {name: layout.box(name) for name, (master, place) in layout.components.items() if place}
+    width = int(max(box[2] for box in boxes.values()) * arguments.scale) + 1
+    height = int(max(box[3] for box in boxes.values()) * arguments.scale) + 1
     pixels = bytearray(width * height * 3)
 
-    def fill(x0, y0, x1, y1, colour):
+    def fill(box, colour, grow=0.0):
+        x0, y0, x1, y1 = box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow
         for row in range(max(0, int(y0 * arguments.scale)), min(height, int(y1 * arguments.scale) + 1)):
             line = height - 1 - row
             for column in range(max(0, int(x0 * arguments.scale)), min(width, int(x1 * arguments.scale) + 1)):
                 pixels[(line * width + column) * 3:(line * width + column) * 3 + 3] = bytes(colour)
 
-    # Macros dark red, fences grey, registers light grey, spare groups red
-    for name, master, x, y, orient in cells:
-        if master in SIZES:
-            w, h = SIZES[master]
-            if orient in ("E", "W", "FE", "FW"):
-                w, h = h, w
-            fill(x, y, x + w, y + h, (90, 20, 20))
-    for x0, y0, x1, y1 in regions:
-        fill(x0, y0, x1, y1, (60, 60, 60))
-    for name, master, x, y, orient in cells:
-        if re.match(r"(SDFH|DFF)", master) and not name.startswith("spare_"):
-            fill(x, y, x + 0.5, y + 0.27, (150, 150, 150))
-    for name, master, x, y, orient in cells:
-        if name.startswith("spare_"):
-            fill(x - 0.6, y - 0.6, x + 1.0, y + 0.9, (255, 40, 40))
+    # Macros dark red, fences grey, registers light grey, spare cells red
+    for name, box in boxes.items():
+        if box[3] - box[1] > 1.0:
+            fill(box, (90, 20, 20))
+    for region in layout.regions.values():
+        for box in region:
+            fill(box, (60, 60, 60))
+    for name, box in boxes.items():
+        if REGISTER.match(layout.master(name)) and name not in layout.spares:
+            fill(box, (150, 150, 150))
+    for name in layout.spares:
+        fill(boxes[name], (255, 40, 40), grow=0.6)
     write_png(arguments.png, width, height, pixels)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
