@@ -1,12 +1,15 @@
 # Spare cell groups for metal-only changes (Floorplan and clocking, Spare cells)
 
-# Roles of flow/common/spare_cells.txt, one dict each
+# Roles of flow/common/spare_cells.txt, one dict each, keyed by the columns that its header
+# line names; the group types are the columns between kind and master
 proc spare_roles {} {
-  set columns {role kind slice top_a top_b ahb master clock low high}
+  set columns {}
   set roles {}
   set channel [open flow/common/spare_cells.txt]
   foreach line [split [read $channel] "\n"] {
+    if {[regexp {^#\s+role\s+kind\s} $line]} { set columns [lrange [regexp -all -inline {\S+} $line] 1 end] }
     if {[regexp {^\s*(#|$)} $line]} continue
+    if {![llength $columns]} { error "spares: no header line before the roles in spare_cells.txt" }
     set fields [regexp -all -inline {\S+} $line]
     if {[llength $fields] != [llength $columns]} { error "spares: bad line in spare_cells.txt: $line" }
     set role {}
@@ -129,8 +132,9 @@ proc spare_groups {block file options} {
   foreach role $roles {
     set master [$db findMaster [string map {{{vt}} R} [dict get $role master]]]
     if {$master eq "NULL"} { error "spares: no master [dict get $role master]" }
-    set count [tcl::mathfunc::max [dict get $role slice] [dict get $role top_a] [dict get $role top_b] [dict get $role ahb]]
-    incr width [expr {$count * [$master getWidth]}]
+    set keys [dict keys $role]
+    set counts [lmap type [lrange $keys [expr {[lsearch $keys kind] + 1}] [expr {[lsearch $keys master] - 1}]] {dict get $role $type}]
+    incr width [expr {[tcl::mathfunc::max {*}$counts] * [$master getWidth]}]
   }
   set settings [dict create width $width rows [spare_rows $block] bin $bin half $half \
     map [spare_register_map $block $bin] min_registers [dict get $options min_registers] \

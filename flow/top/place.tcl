@@ -21,15 +21,15 @@ set spine_west $width
 set spine_east 0.0
 set channel_south $height
 set channel_north 0.0
+set strip_top $height
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fre_slice"} continue
   set box [$inst getBBox]
   lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}] x0 y0 x1 y1
   if {$x1 <= $centerline} { set spine_west [expr {min($spine_west, $x1)}] } else { set spine_east [expr {max($spine_east, $x0)}] }
   if {$y0 > $height / 2} { set channel_north [expr {max($channel_north, $y0)}] } else { set channel_south [expr {min($channel_south, $y1)}] }
+  set strip_top [expr {min($strip_top, $y0)}]
 }
-set strip_top [lindex [lsort -real [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "fre_slice" ? [ord::dbu_to_microns [[$inst getBBox] yMin]] : $height}}]] 0]
 set excluded [list \
   [list 0.0 $channel_south $spine_west $channel_north] \
   [list $spine_east $channel_south $width $channel_north] \
