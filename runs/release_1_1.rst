@@ -244,3 +244,9 @@ routing (no shape of 1,308,211 in the keep-out), port clocks, port budgets and b
 checks. The hand-off's manifest equals the one that the integration notes list for release
 1.1, all twenty sizes and hashes. The slice's sign-off took 1,684 s to its IR check and the
 top's 3,427 s to its DRC check, the longest items.
+
+After the release, ``79b4c53`` changed the spare step (the group types read from the table's
+header) and the top's placement script (the strip's top found in the slice loop). Both
+placement stages, run again from run s1's ``2_floorplan.odb`` on 8 threads, wrote
+``3_place.def`` and ``spares.txt`` identical to run s1's, so the later stages and every figure
+above stand for that commit too. Nothing after the placement was run again.
