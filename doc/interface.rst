@@ -157,12 +157,52 @@ can come later.
 Registers
 ---------
 
-The AHB-Lite slave answers every transfer without wait states, except that an
-ERROR response takes two cycles. A transfer is taken at a rising ``hclk`` edge
-with ``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). IDLE and
-BUSY transfers get a zero-wait OKAY and change nothing. Only 32-bit word
-accesses are accepted. A read that follows a write to the same register
-returns the new value.
+The AHB-Lite slave answers every transfer without wait states, except a CONTROL
+write, which gets one wait state (below), and an ERROR response, which takes two
+cycles. A transfer is taken at a rising ``hclk`` edge with ``hsel``, ``hready``
+and ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait
+OKAY and change nothing. Only 32-bit word accesses are accepted. A read that
+follows a write to the same register returns the new value, also when its
+address phase is held through the write's wait state.
+
+Release 1.2 (ECO 1) gives a CONTROL write that no other rule refuses one wait
+state, so that its response is decided from a register and no output depends on
+an AHB input in the same ``hclk`` cycle. Release 1.1 answered that write without
+a wait state, with the window_shift check deciding ``hreadyout`` and ``hresp``
+in the data phase's only cycle. Every other transfer is answered as in release
+1.1. Edges E1, E2 and E3 below end the address phase and the first and second
+data-phase cycles of the CONTROL write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data-phase cycle of a CONTROL write
+     - ``hreadyout``
+     - ``hresp``
+     - What the slave does
+   * - 1 (wait)
+     - 0
+     - OKAY
+     - At E2 it writes CONTROL from ``hwdata`` if ``hwdata[12:8]`` is in 8 to
+       18, and registers the outcome of that check
+   * - 2, value in range
+     - 1
+     - OKAY
+     - the transfer ends at E3
+   * - 2, value out of range
+     - 0
+     - ERROR
+     - first cycle of the two-cycle ERROR response; nothing was written
+   * - 3, value out of range
+     - 1
+     - ERROR
+     - second cycle of the ERROR response
+
+The master holds ``hwdata`` through the wait state, as AHB-Lite requires, and
+the slave samples it at E2 only. A CONTROL write that is refused for another
+reason (its size or alignment) gets the two-cycle ERROR response at once,
+without the wait state, and an address phase held on the bus during the wait
+state is taken at the edge at which ``hreadyout`` is high, as for any slave.
 
 .. list-table::
    :header-rows: 1
@@ -279,12 +319,22 @@ These transfers get the two-cycle ERROR response (``hreadyout`` low and
 * ``haddr[1:0]`` other than 0
 * ``hsize`` other than a word (3'b010)
 * a write to a read-only register
-* a CONTROL write with window_shift outside 8 to 18
+* a CONTROL write with window_shift outside 8 to 18, after its wait state
 * a PROBE_INDEX write while core_ready is 0 or probe_pending is 1.
 
 A read that gets ERROR returns 0. The window_shift check depends on
-``hwdata``, which is only known in the data phase, so it decides the response in
-that same cycle.
+``hwdata``, which is only known in the data phase, so the slave registers its
+outcome at the end of the wait state and answers from that register: the ERROR
+response of an out-of-range CONTROL write occupies the second and third
+data-phase cycles. Every other ERROR response occupies the first and second.
+
+An AHB reset ends a wait state or an ERROR response at the first rising
+``hclk`` edge after ``hresetn`` falls. From that edge ``hreadyout`` is high and
+``hresp`` is OKAY, as for the rest of the reset, and CONTROL holds its reset
+value: a write caught in its wait state either was done at E2 and is then
+reset, or was not done. A master must drop a transfer that is open when
+``hresetn`` falls. A core reset does not touch the slave, so it changes neither
+the wait state nor an ERROR response.
 
 Configuration
 ~~~~~~~~~~~~~
