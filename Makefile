@@ -348,6 +348,7 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/spares.mk
+include scripts/eco1.mk
 OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-spares
 
 # make checks runs every check of the project's own on a build, and checks-cases their bad cases
