@@ -20,3 +20,90 @@ $(ECO1_DESIGN): $(ECO1)/src.stamp
 	cp -r rtl tb $(ECO1_SRC)/
 	$(foreach patch,$(ECO1_PATCHES),patch -s -p1 -d $(ECO1_SRC) < $(patch) &&) true
 	python3 scripts/eco_design.py designs/fre_top.json $(ECO1_SRC) $@
+
+# Synthesis of the patched copy, once, with the frozen script: the reference of the equivalence
+# checks. The layout is never made from it.
+ECO1_SYNTH ?= $(ECO1)/synth
+ECO1_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
+
+eco1-synth: $(ECO1_SYNTH)/synth.v
+
+$(ECO1_SYNTH)/synth.stamp: $(ECO1_DESIGN) FORCE
+	@$(stamp) $@ $(ECO1_RTL) $(SYNTH_SCRIPT) $(TOP_SDC)
+
+$(ECO1_SYNTH)/synth.v: $(ECO1_SYNTH)/synth.stamp
+	$(call run_logged,SYNTH_BLACKBOX=fre_slice $(SYNTH) fre_top $(ECO1_SYNTH) constraints/fre_top_func.sdc $(ECO1_RTL),$(ECO1_SYNTH)/synth.log)
+
+# The metal-only change, on release 1.1's routed top as the frozen flow rebuilds it
+ECO1_TOP ?= build/fre_top_eco1
+ECO1_CELLS ?= eco/eco1/cells.txt
+ECO1_START := eco/eco1/start.txt
+eco1_env = BUILD=$(ECO1_TOP) SLICE_VIEWS=$(SLICE)/views
+
+.PHONY: eco1 eco1-start eco1-patch eco1-route eco1-final
+
+eco1: $(ECO1_TOP)/6_final.gds
+eco1-start: $(ECO1_TOP)/start.txt
+eco1-patch: $(ECO1_TOP)/1_patch.def
+eco1-route: $(ECO1_TOP)/2_route.def
+eco1-final: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
+
+# The start must be release 1.1's own layout: its stream and netlist carry the hashes of that
+# release's hand-off manifest
+$(ECO1_TOP)/start.txt: $(TOP)/6_final.gds $(TOP)/6_final.v $(ECO1_START) scripts/eco_start.py
+	@mkdir -p $(ECO1_TOP)
+	python3 scripts/eco_start.py $(ECO1_START) $(TOP) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $@
+
+$(ECO1_TOP)/patch.stamp: $(ECO1_TOP)/start.txt FORCE
+	@$(stamp) $@ $(ECO1_TOP)/start.txt $(TOP)/6_final.def $(SLICE)/views/fre_slice.lef $(ECO1_CELLS) flow/eco1/patch.tcl flow/common/libraries.tcl
+
+$(ECO1_TOP)/1_patch.def: $(ECO1_TOP)/patch.stamp
+	$(call run_logged,$(eco1_env) START_DEF=$(TOP)/6_final.def ECO_CELLS=$(ECO1_CELLS) $(PNR) flow/eco1/patch.tcl,$(ECO1_TOP)/patch.log)
+
+$(ECO1_TOP)/route.stamp: $(ECO1_TOP)/1_patch.def FORCE
+	@$(stamp) $@ $(ECO1_TOP)/1_patch.def $(ECO1_TOP)/1_patch_nets.txt flow/eco1/route.tcl flow/common/libraries.tcl
+
+$(ECO1_TOP)/2_route.def: $(ECO1_TOP)/route.stamp
+	$(call run_logged,$(eco1_env) $(PNR) flow/eco1/route.tcl,$(ECO1_TOP)/route.log)
+
+$(ECO1_TOP)/splice.stamp: $(ECO1_TOP)/2_route.def FORCE
+	@$(stamp) $@ $(ECO1_TOP)/1_patch.def $(ECO1_TOP)/2_route.def flow/eco1/splice.py flow/eco1/database.tcl
+
+$(ECO1_TOP)/3_splice.odb: $(ECO1_TOP)/splice.stamp
+	$(call run_logged,python3 flow/eco1/splice.py $(ECO1_TOP)/1_patch.def $(ECO1_TOP)/2_route.def $(ECO1_TOP)/1_patch_nets.txt $(ECO1_TOP)/3_splice.def,$(ECO1_TOP)/splice.log)
+	$(call run_logged,$(eco1_env) $(PNR) flow/eco1/database.tcl,$(ECO1_TOP)/database.log)
+
+$(ECO1_TOP)/final.stamp: $(ECO1_TOP)/3_splice.odb FORCE
+	@$(stamp) $@ $(ECO1_TOP)/3_splice.def flow/eco1/final.tcl flow/top/setup.tcl $(SLICE)/views/fre_slice_SS.lib $(SLICE)/views/fre_slice_FF.lib $(COMMON_FLOW) $(TOP_SDC)
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/final.stamp
+	$(call run_logged,$(eco1_env) $(PNR) flow/eco1/final.tcl,$(ECO1_TOP)/final.log)
+
+$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/views/fre_slice.lef flow/common/gds.py
+	$(call run_logged,$(PYTHON_EXE) flow/common/gds.py $(ECO1_TOP)/6_final.def $@ $(KIT_GDS_ARGS) --lef $(SLICE)/views/fre_slice.lef --gds $(SLICE)/6_final.gds,$(ECO1_TOP)/gds.log)
+
+# The project's own checks on ECO 1's layout, as on release 1.1's: each reads the ECO's top and
+# sign-off's figures for it in place of the base top's, and runs even when an earlier one fails.
+# The ECO's stages are never remade from here.
+ECO1_CHECKS ?= build/checks_eco1
+ECO1_SIGNOFF = $(SIGNOFF_OUT)/fre_top_eco1
+ECO1_OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-route
+eco1_checks = $(MAKE) --no-print-directory TOP=$(ECO1_TOP) CHECKS=$(ECO1_CHECKS) CHECK_TOP_DB=$(ECO1_TOP)/6_final.odb \
+  FOURSTATE_DESIGN=$(ECO1_DESIGN) FLAT_TOP_NETLIST=$(ECO1_SIGNOFF)/layout/final.v \
+  FLAT_TOP_SPEF=$(ECO1_SIGNOFF)/parasitics/CORNER.spef FLAT_OPTIONS=--no-bus-response \
+  FLAT_LABEL="sign-off extraction of the slice and of ECO 1's top" IR_TOP_REPORT=$(ECO1_SIGNOFF)/report.json \
+  -o $(ECO1_TOP)/6_final.odb -o $(ECO1_TOP)/6_final.gds
+
+.PHONY: checks-eco1 flat-timing-eco1-cases
+
+checks-eco1:
+	@failed=0; \
+	for check in $(ECO1_OWN_CHECKS); do $(eco1_checks) $$check || { echo "checks-eco1: $$check failed"; failed=1; }; done; \
+	$(MAKE) --no-print-directory check-spares-eco1 || { echo "checks-eco1: check-spares-eco1 failed"; failed=1; }; \
+	exit $$failed
+
+# Release 1.1's flat timing must fail the ECO's bar on AHB input to response paths
+flat-timing-eco1-cases:
+	@$(call flat_inputs,$(call flat_logs,$(FLAT_DIR)/flat))
+	! $(call flat_summary,release 1.1 against the response bar,--no-bus-response $(call flat_logs,$(FLAT_DIR)/flat))
