@@ -411,6 +411,26 @@ def read_plan(path):
     return groups, cells
 
 
+def read_used(path):
+    """An ECO's cell list: for each cell that it changes, its group ('-' for a cell of the base
+    netlist) and the net of each listed pin."""
+    used = {}
+    for number, line in enumerate(read_lines(path), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) < 4:
+            raise Unreadable(f"{path}:{number}: expected instance, group, term and pins")
+        pins = {}
+        for word in words[3:]:
+            pin, equals, net = word.partition("=")
+            if not equals or not pin or not net:
+                raise Unreadable(f"{path}:{number}: '{word}' is not PIN=NET")
+            pins[pin] = net
+        used[words[0]] = {"group": words[1], "pins": pins, "line": number}
+    return used
+
+
 def spare_role(name, roles):
     """The group and role of a spare instance, from its name."""
     match = SPARE.match(name)
@@ -520,8 +540,9 @@ def describe(passed):
 
 
 class Audit:
-    def __init__(self, level, table, plan, placed, final, tolerance):
+    def __init__(self, level, table, plan, placed, final, tolerance, used=None):
         self.level = level
+        self.used = used or {}
         self.types, self.roles = table
         self.groups, self.cells = plan
         self.placed = placed
@@ -543,6 +564,36 @@ class Audit:
         for layout, stage in ((self.placed, "placed"), (self.final, "final")):
             for name in sorted(layout.spares - set(self.cells)):
                 self.miss(f"{name} is in the {stage} DEF and not in the spare list")
+        for name, change in sorted(self.used.items()):
+            if change["group"] == "-":
+                self.base_cell(name, change)
+            elif name not in self.cells:
+                self.miss(f"{name} is used by the ECO and not in the spare list")
+            elif self.cells[name]["group"]["name"] != change["group"]:
+                self.miss(f"{name} is used from group {change['group']}, the spare list puts it in {self.cells[name]['group']['name']}")
+
+    def base_cell(self, name, change):
+        if name not in self.final.components:
+            self.miss(f"{name}, a cell of the base netlist that the ECO reconnects, is missing from the final DEF")
+            return
+        for pin, net in change["pins"].items():
+            found = self.final.pin_net.get((name, pin))
+            if found != net:
+                self.miss(f"{name}/{pin} is on net {found}, the ECO's cell list gives {net}")
+
+    def used_pins(self, name, role, change):
+        """A spare that the ECO takes: every listed pin on its net, every listed output driving a load."""
+        final = self.final
+        master = final.master(name)
+        if role.kind in ("reset", "tie"):
+            self.miss(f"{name} ({role.kind}) is used by the ECO; only gates and scan flops may be")
+        for pin, net in change["pins"].items():
+            found = final.pin_net.get((name, pin))
+            if found != net:
+                self.miss(f"{name}/{pin} is on net {found}, the ECO's cell list gives {net}")
+            elif pin in final.library.outputs(master) and not final.loads(net):
+                self.miss(f"{name}/{pin} drives net {net}, which has no load")
+        return set(change["pins"])
 
     def group(self, group):
         name, type_ = group["name"], group["type"]
@@ -633,20 +684,25 @@ class Audit:
         name, group = cell["name"], cell["group"]
         role = self.roles[cell["role"]]
         master = final.master(name)
+        listed = self.used_pins(name, role, self.used[name]) if name in self.used else set()
         low = self.tie(group, "TIELO")
         for pin in role.held:
-            self.held(name, pin, low, "low tie")
+            if pin not in listed:
+                self.held(name, pin, low, "low tie")
 
         # Gate outputs open
         if role.kind not in NOT_GATES or role.kind == "reset":
             for pin in final.library.outputs(master):
+                if pin in listed:
+                    continue
                 net = final.pin_net.get((name, pin))
                 if net is not None and len(final.nets[net]) > 1:
                     self.miss(f"{name}/{pin} is connected to net {net} and must stay open")
 
         high = self.tie(group, "TIEHI")
         for pin in role.high:
-            self.held(name, pin, high, "high tie")
+            if pin not in listed:
+                self.held(name, pin, high, "high tie")
 
         if role.kind in ("flop", "reset"):
             clock, passed, problem = final.port_behind(name, "CLK")
@@ -705,6 +761,10 @@ class Audit:
         by_flavour = Counter(group["flavour"] for group in self.groups.values())
         print(f"spare final {design}: {len(self.groups)} groups ({', '.join(f'{type_} {count}' for type_, count in sorted(by_type.items()))}),"
               f" {len(self.cells)} cells")
+        if self.used:
+            spares = [name for name, change in self.used.items() if change["group"] != "-"]
+            print(f"used by the ECO: {len(spares)} spares in groups {', '.join(sorted({self.used[name]['group'] for name in spares}))},"
+                  f" {len(self.used) - len(spares)} cells of the base netlist reconnected")
         print("cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
         print("groups by flavour: " + ", ".join(f"{flavour} {count}" for flavour, count in sorted(by_flavour.items())))
 
@@ -720,7 +780,8 @@ def final(arguments):
         if layout.design != design:
             raise Unreadable(f"{layout.path} holds {layout.design}, not {design}")
 
-    audit = Audit(arguments.level, table, plan, placed, final_layout, arguments.plan_tolerance)
+    used = read_used(arguments.used) if arguments.used else None
+    audit = Audit(arguments.level, table, plan, placed, final_layout, arguments.plan_tolerance, used)
     audit.run()
     audit.summary(design)
     for message in audit.misses[:REPORT_LIMIT * 5]:
@@ -748,6 +809,7 @@ def main():
     last.add_argument("final")
     last.add_argument("--plan-tolerance", type=float, default=5.0,
                       help="largest shift in um from a cell's place in the spare list to its placed origin")
+    last.add_argument("--used", help="an ECO's cell list: these spares are checked as used, the rest as spares")
     for command in (near, last):
         command.add_argument("--cells", default="flow/common/spare_cells.txt")
         command.add_argument("--lef", action="append", default=[], help="more LEF files")

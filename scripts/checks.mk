@@ -72,6 +72,7 @@ scan-sim-cases: check-netlists $(SCAN_DIR)/cells.v
 FOURSTATE_DIR := $(CHECKS)/fourstate
 FOURSTATE_CASES := $(CHECKS)/cases/fourstate
 FOURSTATE_SEED ?= 1
+FOURSTATE_DESIGN ?= designs/fre_top.json
 
 .PHONY: fourstate fourstate-cases
 
@@ -81,7 +82,7 @@ fourstate_run = timeout 600 $(SIM_RUN) --top fourstate_tb +seed=$(FOURSTATE_SEED
 
 fourstate: $(SCAN_DIR)/cells.v
 	@mkdir -p $(FOURSTATE_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("designs/fre_top.json"))["files"]))' > $(FOURSTATE_DIR)/rtl.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(FOURSTATE_DESIGN)"))["files"]))' > $(FOURSTATE_DIR)/rtl.f
 	$(call fourstate_run,$(FOURSTATE_DIR)/rtl.f,$(FOURSTATE_DIR)/fourstate.log) || { tail -30 $(FOURSTATE_DIR)/fourstate.log; exit 1; }
 	tail -1 $(FOURSTATE_DIR)/fourstate.log | grep -qx 'FOURSTATE PASS' || { tail -30 $(FOURSTATE_DIR)/fourstate.log; exit 1; }
 	grep '^FOURSTATE' $(FOURSTATE_DIR)/fourstate.log
@@ -106,6 +107,7 @@ FLAT_TOP_NETLIST ?= $(SIGNOFF_OUT)/fre_top/layout/final.v
 FLAT_SLICE_SPEF ?= $(SIGNOFF_OUT)/fre_slice/parasitics/CORNER.spef
 FLAT_TOP_SPEF ?= $(SIGNOFF_OUT)/fre_top/parasitics/CORNER.spef
 FLAT_LABEL ?= sign-off extraction of both levels
+FLAT_OPTIONS ?=
 
 # Sign-off's two modes, and the flow's functional constraints with test_mode free. Only the last
 # times the paths from test_mode itself, which the other two hold constant.
@@ -139,7 +141,7 @@ flat-timing:
 	rm -f $(FLAT_DIR)/flat_*.log
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_run,$(mode),$(corner),propagated,$(FLAT_SLICE_NETLIST),$(FLAT_TOP_NETLIST),$(subst CORNER,$(corner),$(FLAT_SLICE_SPEF)),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF)),$(FLAT_DIR)/flat_$(mode)_$(corner).log);))
-	$(call flat_summary,$(FLAT_LABEL),$(call flat_logs,$(FLAT_DIR)/flat))
+	$(call flat_summary,$(FLAT_LABEL),$(FLAT_OPTIONS) $(call flat_logs,$(FLAT_DIR)/flat))
 
 # Before sign-off has extracted the top: each level's last database with placement estimates of its
 # wires. A top without its tree is timed with ideal clocks. Its figures are estimates.
@@ -216,8 +218,10 @@ slvt-share-cases: check-netlists
 
 .PHONY: ir-sum ir-sum-cases
 
+IR_TOP_REPORT ?= $(SIGNOFF_OUT)/fre_top/report.json
+
 ir-sum:
-	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/fre_slice/report.json $(SIGNOFF_OUT)/fre_top/report.json
+	python3 scripts/ir_sum.py $(SIGNOFF_OUT)/fre_slice/report.json $(IR_TOP_REPORT)
 
 # A sum over 3%, a report without the figure and a missing report must each fail
 ir-sum-cases:

@@ -38,6 +38,16 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_check_types -violators
 
+# Paths from the AHB inputs to the response outputs, timed or not. Release 1.2 has none, since
+# its response comes from registers.
+set bus_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set responses [get_ports {hreadyout hresp}]
+set response_paths [find_timing_paths -from $bus_inputs -to $responses -unconstrained -group_path_count 100 -sort_by_slack]
+if {[llength $response_paths] > 0} {
+  report_checks -from $bus_inputs -to $responses -unconstrained -group_path_count 2 -digits 1
+}
+puts "FLAT_PATHS $mode $corner bus_to_response [llength $response_paths]"
+
 set figures {}
 foreach {name value} [list setup_wns [sta::worst_slack_cmd max] setup_tns [sta::total_negative_slack_cmd max] \
                            hold_wns [sta::worst_slack_cmd min] hold_tns [sta::total_negative_slack_cmd min]] {

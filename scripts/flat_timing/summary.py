@@ -12,6 +12,7 @@ FLAT = re.compile(
     rf"^FLAT (\w+) (\w+) clocks (ideal|propagated) setup_wns {NUMBER} setup_tns {NUMBER} "
     rf"hold_wns {NUMBER} hold_tns {NUMBER} unannotated {COUNT} unloaded {COUNT}$"
 )
+PATHS = re.compile(r"^FLAT_PATHS (\w+) (\w+) bus_to_response (\d+)$")
 ERROR = re.compile(r"^(\[ERROR|Error)")
 
 
@@ -22,10 +23,13 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--allow-unannotated", action="store_true")
+    parser.add_argument("--no-bus-response", action="store_true",
+                        help="fail unless every log shows no path from an AHB input to hreadyout or hresp")
     args = parser.parse_args()
 
     faults = []
     rows = {}
+    response_paths = {}
     for log in args.logs:
         if not log.is_file():
             faults.append(f"{log} is missing")
@@ -46,6 +50,14 @@ def main():
             faults.append(f"{log}: no figures line, the session did not finish")
         if len(figures) > 1:
             faults.append(f"{log}: {len(figures)} figures lines, expected one")
+
+        for line in lines:
+            if line.startswith("FLAT_PATHS"):
+                match = PATHS.match(line)
+                if not match:
+                    faults.append(f"{log}: unparsed paths line: {line}")
+                else:
+                    response_paths[match.group(1), match.group(2)] = int(match.group(3))
 
         for match in found:
             mode, corner, clocks, *numbers = match.groups()
@@ -75,6 +87,15 @@ def main():
             faults.append(f"{mode} {corner}: setup misses by {-setup_wns:.1f} ps")
         if hold_wns < 0:
             faults.append(f"{mode} {corner}: hold misses by {-hold_wns:.1f} ps")
+    if response_paths:
+        print("paths from AHB inputs to hreadyout and hresp: "
+              + ", ".join(f"{mode} {corner} {count}" for (mode, corner), count in sorted(response_paths.items())))
+    if args.no_bus_response:
+        for mode, corner in rows:
+            if (mode, corner) not in response_paths:
+                faults.append(f"{mode} {corner}: no count of paths from AHB inputs to the response")
+            elif response_paths[mode, corner]:
+                faults.append(f"{mode} {corner}: {response_paths[mode, corner]} paths from AHB inputs to hreadyout or hresp")
     for fault in faults:
         print(f"  {fault}")
     print(f"flat-timing: {'FAIL' if faults else 'PASS'}: {args.label}")
