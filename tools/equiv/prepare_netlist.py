@@ -11,6 +11,9 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], dest="ports")
+    parser.add_argument("--registers", help="lines 'INSTANCE REGISTER': the instance takes the name that the reference "
+                        "netlist gives REGISTER, for an ECO whose spare flops hold registers of the new RTL")
+    parser.add_argument("--reference", help="the synthesized netlist that names the registers")
     parser.add_argument("--break-gate", action="store_true",
                         help="turn the first NAND2 into a NOR2, for a copy that must fail")
     args = parser.parse_args()
@@ -42,6 +45,22 @@ def main():
 
     # Tap and other physical cells have no pins, so nothing of the logic is lost with them
     body, physical = re.subn(r"^[ \t]*\S+[ \t]+\S+[ \t]*\([ \t]*\)[ \t]*;\n", "", body, flags=re.M)
+
+    # Spare flops that an ECO took, under their registers' names
+    if args.registers:
+        reference = open(args.reference).read()
+        for line in open(args.registers):
+            if not line.strip() or line.startswith("#"):
+                continue
+            instance, register = line.split()
+            names = sorted(set(re.findall(r"\\(%s\$\S*) " % re.escape(register), reference)))
+            if len(names) != 1:
+                sys.exit(f"prepare_netlist: {len(names)} registers named {register} in {args.reference}")
+            declaration = re.compile(r"^([ \t]*\S+[ \t]+)%s([ \t]*\()" % re.escape(instance), re.M)
+            body, count = declaration.subn(lambda match: f"{match.group(1)}\\{names[0]} {match.group(2)}", body)
+            if count != 1:
+                sys.exit(f"prepare_netlist: {count} instances {instance}")
+            print(f"prepare_netlist: {instance} is register {names[0]}")
 
     # Broken copy
     if args.break_gate:

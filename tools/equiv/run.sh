@@ -30,7 +30,7 @@ libraries="$libraries $lib_dir/fakeram_256x64.lib"
 EQUIV_DB=$(realpath "$DB") EQUIV_NETLIST=$work/in/place.v ${PNR:-laypnr -exit} tools/equiv/write_netlist.tcl > "$work/netlist.log" 2>&1 \
   || { tail -20 "$work/netlist.log"; exit 1; }
 python3 tools/equiv/prepare_netlist.py "$work/in/place.v" "$work/in/net.v" --top "$DESIGN" \
-  --remove-port scan_out ${BREAK:+--break-gate}
+  --remove-port scan_out ${BREAK:+--break-gate} ${REGISTERS:+--registers "$REGISTERS" --reference "$REFERENCE"}
 
 # Reference from the RTL
 ${SYNTH_TOOL:-gatesyn} ref --threads "$threads" --top "$DESIGN" ${BLACKBOX:+--blackbox $BLACKBOX} $(printf -- '--lib %s ' $libraries) \
@@ -51,6 +51,9 @@ grep -m1 'Verdict:' "$work/eqcheck.out" || tail -5 "$work/eqcheck.out"
 if [ -n "${BREAK:-}" ]; then
   [ $status -eq 1 ] || { echo "equiv: $LEVEL: the broken netlist was not found different (exit $status)" >&2; exit 1; }
   echo "equiv: $LEVEL: broken netlist found different, as it must be"
+elif [ -n "${DIFFERENT:-}" ]; then
+  [ $status -eq 1 ] || { echo "equiv: $LEVEL: the netlist was not found different (exit $status)" >&2; exit 1; }
+  echo "equiv: $LEVEL: found different, as it must be"
 else
   [ $status -eq 0 ] || { echo "equiv: $LEVEL: no proof (exit $status), see $work/eqcheck.out" >&2; exit 1; }
 fi
