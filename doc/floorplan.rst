@@ -208,6 +208,11 @@ blocks as written above. Putting the swapped flops back into their fence's group
 release's worst slack, but the clock tree builder then stopped on ``clk`` (the tree does not
 reach its root), so the fences stay as built, and the README lists this as open.
 
+Release 1.2 (ECO 1) takes away the AHB fence's timing reason. Its CONTROL write answers after a
+wait state from two registers, so no path runs from an AHB input to ``hreadyout`` or ``hresp``
+any more, and the 178 ps path is gone. ECO 1 changes only metal, so it leaves the fences as
+they are. The next base revision should decide its fences from the paths that remain.
+
 Power
 ~~~~~
 

@@ -188,9 +188,50 @@ The spares add 767 cells (82 um2) to each slice and 400 (92 um2) to the top. The
 switch nothing, so power fell slightly with the new placement, and they dilute the SLVT share.
 The top's least setup slack fell from +35.0 to +12.1 ps: its worst path is now inside the
 water-filling unit (``u_waterfill.table_entry[31][0]`` to ``u_waterfill.room[24]`` at SS),
-where release 1.0's worst was the ``hwdata`` to ``hresp`` feedthrough; the water-filling unit
-stands in the spine among the spine's spare groups, but the cause was not traced further. The
-slice's hold at FF, the least margin of release 1.0, rose from +6.3 to +7.9 ps.
+where release 1.0's worst was the ``hwdata`` to ``hresp`` feedthrough. The slice's hold at FF,
+the least margin of release 1.0, rose from +6.3 to +7.9 ps.
+
+The cause of the top's loss was traced after the release, on the layouts of runs r1
+(``a83b0b8``) and r2 (``d46f7b6``) with sign-off's extraction, SS, func mode. The path exists in
+both and reads +73.5 ps in release 1.0 against +12.0 ps in release 1.1. Its cells stand within
+1.1 um of their release 1.0 places and its nets are 19.6 um long against 18.3 um, so wire adds
+about 2.3 ps in both. The clock helps release 1.1 by 19.6 ps net (the capture edge comes 18.7 ps
+later). The loss is in the cells: eleven of the path's fifteen gates are LVT where release 1.0
+has SLVT and one is a size smaller, so clock to D takes 655.5 ps against 577.7 ps. Putting
+release 1.0's twelve cells back onto release 1.1's layout, with its wires and clocks, gives
++93.9 ps. The path never fell below the 5 ps repair margin in either build, and release 1.1's
+global route stage turned four of its SLVT gates back to LVT while recovering area. The nearest
+spare group (g13) stands 10.5 um from the launch flop, and the water-filling fence holds only its
+clock gate in both releases, so neither the spares' placement nor the empty fence moved the
+path. The sizer's choices already differ after placement, where the spares and the scan stitch
+come in ahead of repair; that the spares changed its starting point fits what was seen but was
+not shown. SLVT cells in the top fell from 2,670 to 2,300 in all. ECO 1 does not change this
+path.
+
+.. list-table:: Path ``table_entry[31][0]`` to ``room[24]``, SS, func, sign-off extraction
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (r1)
+     - Release 1.1 (r2)
+   * - Slack (ps)
+     - +73.5
+     - +12.0
+   * - Launch clock arrival (ps)
+     - 381.8
+     - 385.8
+   * - Clock to D (ps)
+     - 577.7
+     - 655.5
+   * - Capture clock arrival (ps)
+     - 325.7
+     - 344.4
+   * - SLVT gates on the path
+     - 14 of 15
+     - 3 of 15
+   * - Routed data nets (um)
+     - 18.3
+     - 19.6
 
 ``make handoff`` then passed (ABSTRACT PASS, MODEL PORTS PASS, 1 min 16 s) once the margins of
 the reset and test pins had been measured again on these layouts: the first run refused
