@@ -107,3 +107,11 @@ checks-eco1:
 flat-timing-eco1-cases:
 	@$(call flat_inputs,$(call flat_logs,$(FLAT_DIR)/flat))
 	! $(call flat_summary,release 1.1 against the response bar,--no-bus-response $(call flat_logs,$(FLAT_DIR)/flat))
+
+# The masks that ECO 1 changes, from a layer-by-layer comparison of release 1.1's and ECO 1's
+# merged GDS; RUN names the run whose layouts are compared
+.PHONY: eco1-masks
+eco1-masks:
+	@test -n "$(RUN)" || { echo "eco1-masks: RUN must name the run of the layouts"; exit 1; }
+	$(PYTHON_EXE) scripts/gds_layers.py $(TOP)/6_final.gds $(ECO1_TOP)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --rst doc/eco1_masks.rst --run "$(RUN)"

@@ -10,7 +10,10 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEF_CORNERS := SS FF
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-.PHONY: handoff handoff-cases model-ports
+.PHONY: handoff handoff-set handoff-cases model-ports
+
+# The layout that the set's top comes from, and the stage that wrote its netlist and extraction
+TOP_FINAL_LABEL ?= make final-top (flow/top/final.tcl)
 
 # Top views
 
@@ -106,14 +109,19 @@ SLICE_KEPT := views/fre_slice
 slice_kept = for view in $(SLICE_ABSTRACTS); do cmp -s $(1)/$$view $(SLICE_KEPT)/$$view \
   || { echo "handoff: FAIL: $(1)/$$view differs from $(SLICE_KEPT)/$$view"; exit 1; }; done
 
-handoff: $(HANDOFF_INPUTS)
+# Release 1.2: the top from ECO 1, the slice as in release 1.1. The ECO's stages are not remade here.
+handoff: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
+	@$(MAKE) --no-print-directory TOP=$(ECO1_TOP) TOP_FINAL_LABEL="make eco1 (flow/eco1/final.tcl)" \
+	  -o $(ECO1_TOP)/6_final.odb -o $(ECO1_TOP)/6_final.gds handoff-set
+
+handoff-set: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF) $(HANDOFF).new; mkdir -p $(HANDOFF).new/fre_top $(HANDOFF).new/fre_slice
 	@echo "handoff: top"
 	@cp $(TOP)/6_final.gds $(HANDOFF).new/fre_top/fre_top.gds
 	@cp $(TOP_VIEWS)/fre_top.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/fre_top_%.lib) $(HANDOFF_MODES:%=$(TOP_MODES)/fre_top_%.sdc) $(HANDOFF).new/fre_top/
-	@$(call handoff_view,$(TOP)/6_final.v,$(HANDOFF).new/fre_top/fre_top.v,"make final-top (flow/top/final.tcl)")
+	@$(call handoff_view,$(TOP)/6_final.v,$(HANDOFF).new/fre_top/fre_top.v,"$(TOP_FINAL_LABEL)")
 	@$(foreach corner,$(HANDOFF_SPEF_CORNERS),$(call handoff_view,$(TOP)/6_final.spef,$(HANDOFF).new/fre_top/fre_top_$(corner).spef,\
-	  "make final-top (flow/top/final.tcl)$(comma) the kit's one set of extraction rules$(comma) for $(corner)") &&) true
+	  "$(TOP_FINAL_LABEL)$(comma) the kit's one set of extraction rules$(comma) for $(corner)") &&) true
 	@echo "handoff: slice, with the abstracts that the top was built and signed off with"
 	@cp $(SLICE)/6_final.gds $(HANDOFF).new/fre_slice/fre_slice.gds
 	@cp $(SLICE)/views/fre_slice.lef $(VIEW_CORNERS:%=$(SLICE)/views/fre_slice_%.lib) $(HANDOFF_MODES:%=$(SLICE_MODES)/fre_slice_%.sdc) $(HANDOFF).new/fre_slice/

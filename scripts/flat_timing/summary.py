@@ -40,7 +40,7 @@ def main():
             faults.append(f"{log}: {errors[0]}")
 
         # Every figures line must parse in full. A session with nothing timed writes INF, which fails here.
-        figures = [line for line in lines if line.startswith("FLAT")]
+        figures = [line for line in lines if line.startswith("FLAT ")]
         found = [FLAT.match(line) for line in figures]
         for line, match in zip(figures, found):
             if not match:
