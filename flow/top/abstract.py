@@ -61,9 +61,21 @@ for line in lines:
 if not kept or not all(kept.values()):
     sys.exit(f"abstract: no supply pin with shapes on {args.supply_layer}: {kept}")
 
+# The writer lists pins in the database's order, which differs between a layout built by the
+# flow and one read from DEF, so the supply pins are put after the signal pins in every abstract
+pins = [match for match in re.finditer(r"^  PIN (\S+)\n.*?^  END \1\n", "\n".join(output), re.M | re.S)]
+text = "\n".join(output)
+if pins:
+    blocks = [match.group(0) for match in pins]
+    ordered = [block for block in blocks if not re.search(r"^    USE (POWER|GROUND) ;", block, re.M)]
+    ordered += [block for block in blocks if re.search(r"^    USE (POWER|GROUND) ;", block, re.M)]
+    span = text[pins[0].start():pins[-1].end()]
+    if span != "".join(blocks):
+        sys.exit("abstract: the writer's pins are not one run of PIN blocks")
+    text = text[:pins[0].start()] + "".join(ordered) + text[pins[-1].end():]
+
 # Obstructions
 # The writer obstructs the supply layer over the whole die, pins included; it is left free
-text = "\n".join(output)
 text, count = re.subn(rf"\n    LAYER {args.supply_layer} ;\n     RECT [^\n]*;", "", text)
 if count != 1:
     sys.exit(f"abstract: expected one obstruction on {args.supply_layer}, found {count}")
