@@ -647,12 +647,13 @@ release 1.1. Hold reads +54.9 ps as sign-off reads it and +59.8 ps flat.
 
 Three port paths need care at the chip level:
 
-* ``hreadyout`` and ``hresp`` depend on ``hwdata`` in the same ``hclk`` cycle, because a
-  CONTROL write with a window exponent out of range is refused in its data phase (Interface,
-  Error responses). With 900 ps outside on each side the block has 178 ps of the cycle
-  (2,000 - 900 - 900 - 22), and it meets that by 35.0 ps at SS in sign-off, the least setup
-  slack of the top, and by 2.6 ps in flat timing. The chip must keep to the 900 ps on both
-  sides of this path.
+* ``hreadyout`` and ``hresp`` come from ``hclk`` registers alone in release 1.2, so no AHB
+  input reaches them in the same cycle (Changes from release 1.1). A CONTROL write takes one
+  wait state, and its range check is registered at the end of it (Interface, Registers). In
+  release 1.1 they depended on ``hwdata`` in the same ``hclk`` cycle, which left the block
+  178 ps of it (2,000 - 900 - 900 - 22) between the two 900 ps port delays. Release 1.1's flat
+  timing met that path by 4.2 ps at SS (``hwdata[12]`` to ``hreadyout``), and a chip that uses
+  release 1.1 must keep to the 900 ps on both sides of it.
 * ``p<n>_desc_ready`` is its ready flop ANDed with the raw ``rst_n``, so it falls as soon as
   ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must not expect it
   to follow ``clk`` at that moment. The shift mode's worst path to it is this one, from
