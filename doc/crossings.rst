@@ -359,10 +359,13 @@ enable of PROBE_DATA and the flow-read state in the capture cycle only. Clock
 groups must not be declared asynchronous, since that would override the
 maximum delays and leave these paths untimed.
 
-The window-exponent check makes ``hwdata`` reach ``hresp`` and ``hreadyout``
-within one cycle, through the range compare and one AND-OR. With 0.9 ns of input and output delay that path has 0.2 ns,
-and a trial synthesis at the slow corner met it by 98 ps before wiring, so the
-block must be placed next to its AHB pins.
+In release 1.1 the window-exponent check made ``hwdata`` reach ``hresp`` and
+``hreadyout`` within one cycle, through the range compare and one AND-OR. With
+0.9 ns of input and output delay that path had 0.2 ns, and a trial synthesis at
+the slow corner met it by 98 ps before wiring, so the block was placed next to
+its AHB pins. Release 1.2 registers the check at the end of a CONTROL write's
+wait state, so both outputs come from ``hclk`` registers alone (Interface,
+Registers).
 
 No scan chain may end on the first flop of a synchronizer (``meta`` in every
 ``fre_sync`` and ``fre_reset_sync`` above).

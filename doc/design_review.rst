@@ -258,3 +258,64 @@ that the scan swap does not replace, because the swap makes each flop anew outsi
 the AHB block's registers and the water-filling unit stand in the spine (Floorplan and clocking,
 Regions). Putting the swapped flops back into their groups stopped the clock tree builder, so
 the fences stay as built, and the README lists this as open.
+
+Release 1.2 plan review
+-----------------------
+
+The plan for release 1.2, ECO 1 (a CONTROL write answered after one wait state from a
+register, made in metal only on release 1.1's top), was read once against the RTL, testbench,
+flow and sign-off configuration as released, looking for cases that break the AHB-Lite
+behaviour, the resets, scan, or a metal-only change that passes sign-off. Five faults were found
+and fixed in the plan before it was built. Each row names the test or run that shows it handled
+on the build of run e1 (run record Release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 30 31
+
+   * - Finding
+     - Severity
+     - Fix
+     - Shown handled by
+   * - E1. The address-phase registers load at every edge from a term that holds ``hready``,
+       which is low in the wait state: a legal CONTROL write loses its data phase at E2, and if
+       they hold instead, a refused write answers ERROR for ever.
+     - serious
+     - The write stays at E2 through release 1.1's commit term; cycles 2 and 3 are keyed on two
+       new registers, ``control_wait`` and ``control_bad``, never on ``hready``.
+     - Fault ``eco1_hold_on_hready`` (those registers load only while ``hready`` is high), caught
+       by ``+test=registers``; the back-to-back cases of ``+test=registers``
+   * - E2. An AHB reset in the new response: CONTROL was to stay unchanged, against the reset
+       of every register, and the master failed a correct slave when a reset cut a transfer.
+     - serious
+     - The response ends at the first ``hclk`` edge after ``hresetn`` falls and CONTROL takes
+       its reset value (Interface, Error responses); the master drops an open transfer with its
+       checks when ``hresetn`` falls.
+     - ``+test=reset_ahb`` (a reset in each cycle of the wait and the ERROR response, then the
+       first access); fault ``eco1_reset_survives`` (the new registers not reset), caught by
+       ``+test=reset_ahb``
+   * - E3. The master drives an address phase only with no data phase open, so no address
+       phase is held through a wait, and a slave that wrote CONTROL one edge late would pass.
+     - serious
+     - A pipelined transfer task that holds the next address phase through the wait, used by the
+       back-to-back cases.
+     - Fault ``eco1_late_write`` (CONTROL written at E3), caught by ``+test=registers``
+   * - E4. Routing on the routed database moves neighbouring nets and the clock trees, and a
+       lower top layer stops at the old guides, so the frozen layers and the bound on rerouted
+       nets would fail.
+     - serious
+     - Only the changed nets are routed, in a scratch session from the DEF with every other net
+       held as special wire, and spliced into the patched DEF; the used groups' tie nets are
+       counted, the port nets and port buffers kept.
+     - Sign-off's ``frozen`` on run e1: no change on the base layers, the clock tree, the pins or
+       any layer from V4 up, and 30 rerouted nets, as the cell list touches
+   * - E5. The bench already has the twelve runs that sign-off takes at most.
+     - serious
+     - The new cases go into ``registers``, ``reset_ahb`` and ``reset_core``.
+     - Sign-off's ``bench`` on run e1: twelve runs in 19.4 s of simulation
+
+The review's minor points were taken as well: the spare check reads ECO 1's cell list
+(``make check-spares-eco1``), a used spare flop's QN keeps driving the next scan input (the
+chain lengths of ``make scan-sim`` are release 1.1's), the ``htrans[0]`` allowance gives a
+reason that no longer calls the slave zero-wait, and the interface document and the integration
+notes describe the new response.

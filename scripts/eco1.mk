@@ -115,3 +115,10 @@ eco1-masks:
 	@test -n "$(RUN)" || { echo "eco1-masks: RUN must name the run of the layouts"; exit 1; }
 	$(PYTHON_EXE) scripts/gds_layers.py $(TOP)/6_final.gds $(ECO1_TOP)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --rst doc/eco1_masks.rst --run "$(RUN)"
+
+# ECO 1's window of the top: the spares it took, in bright red, and the wiring it added (M2 blue,
+# M3 green, M4 yellow) between the AHB groups and the AHB pins at the south edge
+.PHONY: eco1-image
+eco1-image: $(ECO1_TOP)/6_final.odb
+	python3 scripts/eco_picture.py $(ECO1_TOP)/6_final.def $(ECO1_TOP)/2_route.def $(ECO1_TOP)/1_patch_nets.txt $(ECO1_CELLS) \
+	  $(ECO1_TOP)/eco1_window.png --window 34 0 70 56 --scale 14 $(SPARE_TOP_LEF)
