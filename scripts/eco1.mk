@@ -122,3 +122,19 @@ eco1-masks:
 eco1-image: $(ECO1_TOP)/6_final.odb
 	python3 scripts/eco_picture.py $(ECO1_TOP)/6_final.def $(ECO1_TOP)/2_route.def $(ECO1_TOP)/1_patch_nets.txt $(ECO1_CELLS) \
 	  $(ECO1_TOP)/eco1_window.png --window 34 0 70 56 --scale 14 $(SPARE_TOP_LEF)
+
+# The start check must refuse a build whose top is not release 1.1's (ECO 1's own), and the
+# splice must refuse a scratch route with wire on a held layer
+ECO1_CASES := build/cases/eco1
+.PHONY: eco1-cases
+eco1-cases: $(ECO1_TOP)/6_final.gds
+	@mkdir -p $(ECO1_CASES)
+	@if python3 scripts/eco_start.py $(ECO1_START) $(ECO1_TOP) > $(ECO1_CASES)/start.log; then cat $(ECO1_CASES)/start.log; \
+	  echo "eco1-cases: ECO 1's own top passed as release 1.1's"; exit 1; fi; \
+	  echo "eco1-cases: wrong start refused: $$(grep -m1 FAIL $(ECO1_CASES)/start.log | cut -c1-120)"
+	@awk '/^    - eco1_hresp /{net=1} net && /^      NEW M3 /{sub(/NEW M3/, "NEW M5"); net=0} {print}' $(ECO1_TOP)/2_route.def > $(ECO1_CASES)/route_m5.def
+	@! cmp -s $(ECO1_TOP)/2_route.def $(ECO1_CASES)/route_m5.def || { echo "eco1-cases: no M3 wire to move"; exit 1; }
+	@if python3 flow/eco1/splice.py $(ECO1_TOP)/1_patch.def $(ECO1_CASES)/route_m5.def $(ECO1_TOP)/1_patch_nets.txt \
+	  $(ECO1_CASES)/splice_m5.def > $(ECO1_CASES)/splice.log 2>&1; then echo "eco1-cases: wire on M5 was spliced"; exit 1; fi; \
+	  grep -q "outside M1 M2 M3 M4" $(ECO1_CASES)/splice.log || { cat $(ECO1_CASES)/splice.log; exit 1; }; \
+	  echo "eco1-cases: held layer refused: $$(cat $(ECO1_CASES)/splice.log)"

@@ -1,0 +1,178 @@
+Release 1.2
+===========
+
+Release 1.2 is ECO 1: a CONTROL write is answered after one wait state, from a register, so
+that no output of the block depends on an AHB input in the same ``hclk`` cycle (Interface,
+Registers). It is a metal-only change of release 1.1's top. Release 1.1's RTL and scripts
+rebuild its routed top, a script on that database connects 15 of the top's spare cells and
+routes the changed nets on M2 to M4, and the RTL and testbench changes are patches in
+``eco/eco1`` that make applies to a copy of the sources. The slice and its views do not change.
+These runs built and checked it. Every run used 8 threads on CPUs 0 to 7 unless it says
+otherwise; run e1 is the development build of this change, on commits ``4854ac0`` to
+``6c59158``, whose layouts every later commit rebuilds file for file.
+
+Cells (eco/eco1/cells.txt)
+--------------------------
+
+The cells were listed before the script was written. The nets that ECO 1 taps were found in
+release 1.1's final netlist by tracing back from the ``hreadyout`` and ``hresp`` port buffers
+and from ``error_second``'s D. Synthesis left no net for the window-exponent range check alone
+(it is folded into ``hreadyout``'s AO32), so ECO 1 builds it again from the ``hwdata`` input
+buffers and two of the old path's nets. Two AHB groups next to the slave's registers give every
+cell: g01 at (58.9, 51.0) um and g00 at (38.6, 51.0) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Group
+     - Term
+     - Inputs
+   * - ``flop_h`` (SDFHx1)
+     - g01
+     - ``control_wait``
+     - D from ``control_wait_d``; CLK, SE, SI and QN as release 1.1 stitched them
+   * - ``flop_h`` (SDFHx1)
+     - g00
+     - ``control_bad``
+     - D from ``control_bad_d``; CLK, SE, SI and QN unchanged
+   * - ``nor2``
+     - g01
+     - ``wait_cycle`` = ``control_check`` and not ``refused``
+     - ``control_check`` inverted, ``refused``
+   * - ``select`` (AO22)
+     - g01
+     - ``control_wait_d`` = ``rst_n`` and ``wait_cycle``
+     - B1 and B2 stay on the tie
+   * - ``inv_large``, ``aoi21``
+     - g01
+     - ``shift_upper_ok``: ``hwdata[11:8]`` at most 2
+     - ``hwdata[8]``, ``hwdata[9]``, and release 1.1's ``hwdata[10]`` and ``hwdata[11]`` both low
+   * - ``aoi21``
+     - g00
+     - ``control_illegal`` = ``control_check`` and window exponent out of 8 to 18
+     - ``hwdata[12]``, ``shift_upper_ok``, release 1.1's term ``hwdata[11]`` and not
+       ``hwdata[12]``, or ``control_check`` low
+   * - ``select`` (AO22)
+     - g00
+     - ``control_bad_d`` = ``rst_n`` and ``control_illegal``
+     - ``reset_n`` (below)
+   * - ``inv_small``
+     - g00
+     - ``reset_n`` = ``rst_n``
+     - release 1.1's inverted ``rst_n`` of the slave, which drove only NOR2s
+   * - ``oai21``
+     - g01
+     - ``error_now`` = ``refused`` or (``control_wait`` and ``control_bad``)
+     - both new flops' QN, ``refused`` inverted
+   * - ``inv_small``
+     - g01
+     - ``error_now`` inverted
+     -
+   * - ``nor2``
+     - g00
+     - ``hreadyout`` = not (``error_now`` or ``wait_cycle``)
+     - drives the ``hreadyout`` port buffer
+   * - ``nand2``
+     - g01
+     - ``hresp`` = ``error_now`` or ``error_second``
+     - ``error_second`` inverted; drives the ``hresp`` port buffer
+   * - ``nand2``, ``inv_large``
+     - g00
+     - ``error_second``'s D = ``rst_n`` and ``error_now``
+     -
+
+Three pins of release 1.1's cells move: the A inputs of the ``hreadyout`` and ``hresp`` port
+buffers (``output2493``, ``output2494``) and ``error_second``'s D. The old path's gates stay
+connected; the AO32 that made ``hreadyout`` still feeds the commit term through its other load,
+and the NAND2 that made ``hresp`` and the AND2 that made ``error_second``'s D now drive nothing.
+No reset-kind spare is used. The two flops keep their places in the ``hclk`` chain.
+
+The change (run e1)
+-------------------
+
+``make eco1`` checks that the start is release 1.1's own layout, then runs four steps on it
+(``flow/eco1``), each redone only when its inputs change:
+
+.. code-block:: text
+
+   eco_start: PASS: fre_top/fre_top.gds from build/fre_top/6_final.gds: 200800096 bytes, 7e513da5...
+   eco_start: PASS: fre_top/fre_top.v from build/fre_top/6_final.v: 47876882 bytes, ce729370...
+   ECO 1: 43 pins moved, 13 new nets, 5 nets lost a pin, 12 gained pins
+   ECO 1: 26159 nets held with 441425 shapes, 30 nets to route
+   splice: 13 new, 3 rerouted and 12 branched nets into build/fre_top_eco1/3_splice.def;
+           2 changed nets have one pin and no wire
+   router markers after the ECO: 0                    (the router's check of the whole layout)
+   report_open_nets: 0 of 26155 nets unrouted
+
+A net that lost a pin (the two used groups' tie nets, and the three nets that lost a port
+buffer or ``error_second``'s D) is routed anew; none of them had wire above M4. A net that only
+gained pins keeps its wire, shape for shape, and gains a branch: in the scratch session its old
+wire and pins stand on a holder net of their own, and the branch is routed from the old pin
+nearest the new ones. This keeps, for example, the M5 wire that carries ``control_check`` from
+the slave's registers down to the AHB pins. The scratch route added 636 um of wire (M2 2 um, M3
+395 um, M4 238 um) and 260 vias (71 V1, 83 V2, 106 V3), in under 6 s. Its own report lists 24
+markers, all between a branch and the holder of its own net at the anchor pin, where the
+spliced layout has one net; the router's check of the spliced layout finds none. The longest
+branches run 40 to 61 um from the ``hwdata`` input buffers and the old path's gates at the
+south edge up to the groups.
+
+.. image:: fre_top_eco1_window.png
+   :width: 300
+   :alt: ECO 1's window of the top, x 34 to 70 um, y 0 to 56 um
+
+Made with ``make eco1-image``: the spares that ECO 1 took (bright red) and the wiring it added
+(M3 green, M4 yellow), x 34 to 70 um and y 0 to 56 um. The AHB fence west of the slave's
+registers holds almost no cells (Floorplan and clocking, Regions), so the branches cross it.
+
+``make equiv-eco1`` proved the ECO's routed netlist equal to the patched RTL (EQUIVALENT, mode
+replace, with the two used spare flops compared under the names of the registers they hold),
+and ``make equiv-eco1-cases`` found release 1.1's routed netlist and an ECO netlist with one
+gate changed both different from it.
+
+Testbench
+---------
+
+The bench patch (``eco/eco1/tb.patch``) was written from the interface document's new text.
+With it, the twelve runs pass on ECO 1's RTL in 19.4 s of simulation (release 1.1's bench took
+18.4 s). Sign-off's coverage is 98.97% of lines and 99.21% of branches, and nothing in
+``fre_ahb_regs.sv`` is uncovered. In sign-off's draw of mutants, 27 of 30 are caught and 17 of
+20 in control logic. The six survivors are release 1.1's six at the same lines (the flow total's
+bit 35, the spine's drop flag reset, the link reset, the FIFO gate's reset term, the ager's
+``taken`` and the config sender's ``idle``), in modules that ECO 1 does not change, and each is
+closed as for release 1.1 (runs/mutant_closure.rst, ``make unit-mutants``, ``make
+mutant-proofs``). None is in the new logic.
+
+On release 1.1's RTL (a copy with only the bench patch) all twelve runs fail. The new wait
+check fails in every run (``write of 0x004 took 0 wait states, expected 1``: 51 times in
+``registers``, 8 in ``reset_core``, 3 in ``reset_ahb``), and ``reset_ahb`` also finds writes
+that ended before a reset in their second and third cycle. Every other new check sits in a case
+that fails there through the wait check: the read-back values after a write, reads held through
+the wait, IDLE and deselected cycles after a write, size- and alignment-refused writes, refused
+transfers after a CONTROL write, the core reset leaving the response and CONTROL alone, a write
+on its own reaching the core, CONTROL's reset value after an AHB reset, and the transfers
+ignored at the first two edges after it.
+
+The plan review's three bench findings are planted as faults of the ECO's configuration
+(``tests/faults/eco1_*.patch``), each caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+     - First message
+   * - ``eco1_hold_on_hready``: ``control_wait`` and ``control_bad`` load only while ``hready``
+       is high
+     - ``registers`` (also ``config``, ``reset_core``, ``reset_ahb``)
+     - ``CONTROL write with window exponent 0: error 0``
+   * - ``eco1_late_write``: CONTROL written at E3
+     - ``registers``
+     - ``port 0 tag 12 stamp 4696: drop 1, model 0``
+   * - ``eco1_reset_survives``: the new registers left out of the reset
+     - ``reset_ahb``
+     - ``hreadyout 0, hresp 1 outside a data phase``
+
+The late write shows only at the core, since the configuration image is loaded from the old
+value at E3; the ``registers`` run gained a CONTROL write on its own, followed by traffic, for
+that.
