@@ -29,3 +29,18 @@ fre_top,setup_slack_ns,0.012055
 fre_top,synth_cells,16851
 fre_top,timed_endpoints,32054
 fre_top,wire_length_um,287483
+fre_top_eco1,bench_latency_cycles,30
+fre_top_eco1,bench_slice_mpps,1227.1
+fre_top_eco1,cell_area_um2,3975.48
+fre_top_eco1,core_area_um2,155986
+fre_top_eco1,die_area_um2,155986
+fre_top_eco1,excepted_endpoints,19822
+fre_top_eco1,exceptions,11
+fre_top_eco1,hold_slack_ns,0.01029
+fre_top_eco1,max_delays_ns,5.741
+fre_top_eco1,period_ns,0.741
+fre_top_eco1,power_mw,439.382
+fre_top_eco1,setup_slack_ns,0.012055
+fre_top_eco1,synth_cells,16714
+fre_top_eco1,timed_endpoints,32059
+fre_top_eco1,wire_length_um,288092
