@@ -19,6 +19,8 @@ SRAM's typical-only view are estimates, and the tables say so. Release 1.1 adds 
 and new base layers (Spare cells, and Changes from release 1.0 at the end). The scan chain
 lengths, the timing model's figures and margins and the release 1.1 manifest are its own; the
 other figures are release 1.0's, and sign-off's record of release 1.1 is in the README.
+Release 1.2 (ECO 1) changes the AHB-Lite response in metal only; what it changes for the chip,
+with its own figures and manifest, is in Changes from release 1.1 at the end.
 
 Outline and orientation
 -----------------------
@@ -847,7 +849,8 @@ A metal change uses a spare like this:
   high tie as needed. It is not in a chain, like the synchronizers it would join.
 
 Every spare instance is named ``spare_g<nn>_<role>``, and ``spares.txt`` in each level's build
-folder lists them with their place and type. A fix that adds a load to a scan hop or a clock
+folder lists them with their place and type. Release 1.2 (ECO 1) has taken 15 of the top's
+spares from groups g00 and g01 (Changes from release 1.1); the other 385 remain. A fix that adds a load to a scan hop or a clock
 leaf must be timed again at FF for hold.
 
 Hand-off views
@@ -1124,3 +1127,86 @@ clean checkout) gave the same manifest, file for file:
    fre_top/fre_top_TT.lib               1398882  17837d1e114a57fbf4919675afc0fc78c95ae3a6b14633999af4d910cfa37a7d
    fre_top/fre_top_func.sdc              236741  1fb4888858de358e80e8abd893e2410e9c719a47d15645ca701faabba9426019
    fre_top/fre_top_shift.sdc             236782  c1bce2301efd116afa979454df0aadc6c75aa92426def1febebe00de5c1686b0
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1's top changed in metal only (ECO 1), with the same slice. For the
+chip it changes this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - AHB-Lite response
+     - a CONTROL write that no other rule refuses gets one wait state; an out-of-range one then
+       gets the two-cycle ERROR response; every other transfer is answered as before (Interface,
+       Registers and Error responses)
+   * - Outline, pins, supply pins and keep-out
+     - unchanged; the top's LEF abstract is release 1.1's file, byte for byte
+   * - Liberty of the top
+     - ``hreadyout`` and ``hresp`` keep only their arcs from ``hclk``: their combinational arcs
+       from ``hwdata[8]`` to ``hwdata[12]``, five for each pin, are gone. The other arcs follow
+       the few changed wires (below)
+   * - Cells
+     - the same cells in the same places; 15 spares of groups g00 and g01 are connected
+       (``eco/eco1/cells.txt``), and three pins of release 1.1's cells move to them
+   * - Scan chains
+     - unchanged: 1,233 flops in each slice chain, 1,117 or 1,118 in chains 40 to 44, 492 in
+       chain 45; the two used spare flops keep their places in chain 45
+   * - Masks
+     - M1, V1, M2, V2, M3, V3 and M4 of the top change; every layer from V4 up, the base layers
+       and the slice are unchanged (table below)
+   * - Hand-off files
+     - the same twenty files; the slice's ten and the top's LEF are release 1.1's, the top's
+       GDS, netlist, Liberty, SPEF and SDC are new
+
+The masks were read from a layer-by-layer comparison of release 1.1's and release 1.2's merged
+GDS (``make eco1-masks``, on run e1 of the run record Release 1.2). All 265 cells below the top,
+the slice's layout among them, are equal, and so is every cell placement in the top. In the
+top cell, seven layers change and 45 do not. The via cells add their pads on the metals above
+and below, which is the only change on M1:
+
+.. include:: eco1_masks.rst
+
+Both outputs now start at ``hclk`` registers, the longest path of each from ``core_ready``'s
+synchronizer through the refusal term, and they meet the 900 ps output delay with room: at SS
+``make port-trace`` on run e1 reads +397.8 ps on ``hreadyout`` and +480.9 ps on ``hresp`` as the
+top's sign-off reads them (+382.0 and +465.2 ps flat), where release 1.1's flat timing read
++4.2 and +4.7 ps from ``hwdata[12]``. The views' clock-to-output arcs grow with the longer path
+(``scripts/lib_compare.py``, SS, first table entry): ``hreadyout`` 416 and 826 ps for its two
+``hclk`` arcs against 362 and 694 ps, ``hresp`` 353 and 736 ps against 374 and 684 ps.
+
+The SDC of each mode names another reference register for the ``hclk`` ports
+(``u_ahb.u_regs.u_config.held[23]`` in place of ``held[10]``), picked next to the mean clock
+arrival of the registers on the changed layout; the delays are the same. Why the pick moved was
+not traced.
+
+The manifest of the release 1.2 views, written by ``make handoff`` after the recorded sign-off
+of ECO 1 (run e1 of the run record Release 1.2, on the development build). The slice's ten
+files and the top's LEF are release 1.1's, byte for byte. Release 1.2's release run has not
+been made yet, so these hashes are run e1's:
+
+.. code-block:: text
+
+   fre_slice/fre_slice.gds             85943640  eb008b70aac1710606f4dda4bd3a8e6b277d992d55bac0ac7284f630d9e24b8d
+   fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
+   fre_slice/fre_slice.v               18644058  c59622ce1f7620242671fcef6b6b7616c730b07ca694ca2da7b48871a7e6d8ad
+   fre_slice/fre_slice_FF.lib            885854  d16816812b260de7657069b4bf3db9d03745495ab99f0e42036e9c5375795833
+   fre_slice/fre_slice_FF.spef         63296182  a9416276af56d8a0bdd607a4fc39262ae33deefe737ec39c6bdf91b927e2f88c
+   fre_slice/fre_slice_SS.lib            915150  a0f428f80ea6c6dc981d756d696d3c7a620ea5e7c9e5d3cefda82adfa562bc75
+   fre_slice/fre_slice_SS.spef         63296182  ab40b45a51c90bf6e9c0fedd7e9c56634ce057a761ee7cc749110e02cff0ab69
+   fre_slice/fre_slice_TT.lib            887691  6ea82ba376fbd3e69c5c7cb71effb25efb8336e1820f7045c37bebaae203eed7
+   fre_slice/fre_slice_func.sdc          161365  1ee42f869173f0eed0e3082b0e885656f94a413ccf1bbeba102e94885315fee4
+   fre_slice/fre_slice_shift.sdc         161454  f8506f60a6a2e207c2e2bdcfbae64fbe9fefbcb419653d1b3d052ea201c1dda9
+   fre_top/fre_top.gds                200818864  ba76926062b86a4bb36568c0a59d78ff815e8ae5408a5cb21675fc1bc5ceecfa
+   fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
+   fre_top/fre_top.v                   47877558  b13b048bb9a1971bf0a23cfef5968f66592a65846a4d2ede38c0c5ee3b9933cf
+   fre_top/fre_top_FF.lib               1359799  bf87bf720da3958b838e46fcad4c2828f63aa5e8da4fa98fe6349ba3b029fe86
+   fre_top/fre_top_FF.spef             34110460  4e18f3d890bce2fe2bad0cf6c42c1da9699c09942f5712818a28f4918045983d
+   fre_top/fre_top_SS.lib               1387195  7a365aa74d5d82d481b78162fee63e1c9ae971ef870013dc1d248f4b7d9090b5
+   fre_top/fre_top_SS.spef             34110460  b65a62824b50a965b73e8db7577f71d931a27795891e048fc49482570188fc9f
+   fre_top/fre_top_TT.lib               1371540  70c7d71e908f471f5c3fee2a1924a29ffeace0f31648ec47dbd3d70c9162895e
+   fre_top/fre_top_func.sdc              236741  cf42c131aadf0ce690caa6943fa8d9de956a60ff1ee61f12f7d31114315a6d06
+   fre_top/fre_top_shift.sdc             236782  3a2dc734f3b30e43997f6831f7fbc3ca103740176753eb6b4702f335c228f572

@@ -176,3 +176,141 @@ The plan review's three bench findings are planted as faults of the ECO's config
 The late write shows only at the core, since the configuration image is loaded from the old
 value at E3; the ``registers`` run gained a CONTROL write on its own, followed by traffic, for
 that.
+
+Sign-off of ECO 1 (run e1)
+--------------------------
+
+``make signoff-eco1 RECORD=fre_top_eco1`` on the development build (commit ``6c59158``, 79 min)
+wrote sign-off's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed
+   PASS  faults       6 of 6 items passed
+   PASS  goals        8 of 8 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=30
+   SIGNOFF PASS fre_top_eco1: 31 passed; not applicable: antenna, rebuilt, record
+
+``frozen`` judged every item that ``signoff/fre_top_eco1.toml`` keeps against release 1.1's
+final DEF: the ports, the clock tree, the base layers, the pins and their order, the outline
+and each layer from V4 up, with no change on any of them. Before the bench patch existed, an
+``--only`` run of the layout and logic groups had passed the same way, and its ``faults`` and
+``power`` checks had failed only because release 1.1's bench refuses the wait state. The six
+mutant survivors of the draw are the ones named under Testbench; coverage is 98.97% of lines and
+99.21% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 top (run s1)
+     - ECO 1 (run e1)
+   * - Setup / hold slack, worst mode and corner (ps)
+     - +12.1 / +10.3
+     - +12.1 / +10.3
+   * - Power at TT, sign-off's workload (mW)
+     - 439.4
+     - 439.4
+   * - Static IR drop of the top (``ir_drop_pct``)
+     - 1.13%
+     - 1.13%
+   * - Wire length (um)
+     - 287,483
+     - 288,092
+   * - Timed endpoints
+     - 32,054
+     - 32,059
+   * - Cells of the synthesized netlist (``synth_cells``; the layout is release 1.1's)
+     - 16,851
+     - 16,714
+
+The worst paths are release 1.1's; the ECO's own paths have margin to spare. Sign-off's
+``synth_cells`` counts the patched copy's own synthesis, which only the equivalence checks
+read.
+
+The project's own checks (run e1)
+---------------------------------
+
+``make checks-eco1`` ran the project's checks on ECO 1's layout, with sign-off's netlist and
+extraction of run e1, and passed every one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (run s1)
+     - ECO 1 (run e1)
+   * - Scan shift through every chain (``scan-sim``)
+     - 46 chains: 1,233 flops a slice chain, 1,117 or 1,118 in 40 to 44, 492 in 45
+     - the same lengths, every chain passes
+   * - Four-state simulation on the RTL (``fourstate``)
+     - pass
+     - pass, on the patched copy
+   * - Flat timing, SS setup / FF hold, ``func``
+     - +4.2 ps (``hwdata[12]`` to ``hreadyout``) / +8.0 ps
+     - +4.8 ps (``p0_desc_valid`` to ``out_data[49]``, release 1.1's too) / +8.0 ps
+   * - Paths from an AHB input to ``hreadyout`` or ``hresp``, every mode and corner
+     - 2
+     - 0
+   * - Least ``hclk`` path in flat timing, SS
+     - +4.2 ps, ``hwdata[12]`` to ``hreadyout``
+     - +37.7 ps, ``hwdata[12]`` to ``control_bad``
+   * - Slice port budgets (``port-budgets``)
+     - least +12.3 ps (``u_slice1/probe_rdata[41]``)
+     - the same
+   * - SLVT share, slice / top / all
+     - 20.2% / 9.1% / 18.9%
+     - the same
+   * - IR sum, VDD / VSS (``ir-sum``)
+     - 1.62% / 1.94%
+     - 1.62% / 1.94%
+   * - Routing and keep-out (``check-route``)
+     - no marker, no open net, no shape in the keep-out
+     - the same; 0 markers after the ECO, final slack +7.3 / +8.0 ps (release 1.1: +5.3 /
+       +8.0 ps)
+   * - Spare cells (``check-spares-eco1``)
+     - every spare in place and tied
+     - the 15 used spares on their listed nets, the other 385 in place and tied
+
+``make flat-timing-eco1-cases`` ran the summary with the ECO's bar on release 1.1's flat timing
+logs, and it failed with two paths from the AHB inputs in every mode and corner, as it must.
+``make eco1-cases`` refused a start build that is ECO 1's own and a scratch route with one
+segment on M5. ``scripts/gds_layers.py`` on release 1.0's and release 1.1's merged GDS (a change
+of the base layers) failed on the cells that only one of them holds and on the moved
+placements, as it must.
+
+Masks and views
+---------------
+
+``make eco1-masks`` compared release 1.1's and ECO 1's merged GDS in 91 s: all 265 cells below
+the top are equal, every cell placement in the top is equal, and in the top cell M1, V1, M2, V2,
+M3, V3 and M4 change while 45 layers do not (Integration notes, Changes from release 1.1). M1
+changes only by the pads of the added V1 vias.
+
+``make handoff`` built release 1.2's views (ABSTRACT PASS, MODEL PORTS PASS). The model
+comparison ran on ECO 1's top, with the margins of the reset and test pins as measured on
+release 1.1 (``doc/model_margins.csv``), which still hold. The top's LEF abstract is release
+1.1's file, byte for byte, once ``flow/top/abstract.py`` puts the supply pins last: the
+writer lists pins in the database's order, and ECO 1's database, read from its spliced DEF, has
+them first. The slice's ten files are release 1.1's. The top's Liberty lost the combinational
+arcs from ``hwdata[8]`` to ``hwdata[12]`` to ``hreadyout`` and ``hresp``.
+
+CI (commit 6c59158)
+-------------------
+
+``.ci/run`` on a clean clone of ``6c59158``, with an empty HOME and ``CPUS=8-14``, passed in
+4,613 s beside run e1 on CPUs 0 to 7 (runs/ci_6c59158.rst). By the files' times, the ECO's
+steps took about 8 minutes of it: 3.5 for the patched copy's design and bench checks, and 4 for
+the ECO stage on CI's own routed top with its start check (3 minutes, most of it the GDS
+merge), the spare check and its bad cases, the copy's synthesis and the equivalence proof.
+CI is far above the requirements' aim of 30 minutes; the flow of both levels is most of it.
+
+Not run
+-------
+
+- Release 1.2's release run, one ``make signoff RELEASE=1`` of the slice, release 1.1's top and
+  ECO 1 from a clean checkout, and ``make handoff`` after it.
+- ``make mutant-proofs`` on the patched copy: the six survivors lie in modules that ECO 1 does
+  not change, where their proofs and unit tests stand as for release 1.1.
+- Gate-level simulation of the ECO's netlist beyond sign-off's ``gatesim`` (the twelve runs on
+  the synthesized and the final netlist, from three random starts and all ones).
