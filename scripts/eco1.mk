@@ -48,6 +48,10 @@ eco1-patch: $(ECO1_TOP)/1_patch.def
 eco1-route: $(ECO1_TOP)/2_route.def
 eco1-final: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
 
+# The checks and the hand-off read the ECO's layout as the top in a make of their own, which
+# must not see these stages as the top's
+ifneq ($(TOP),$(ECO1_TOP))
+
 # The start must be release 1.1's own layout: its stream and netlist carry the hashes of that
 # release's hand-off manifest
 $(ECO1_TOP)/start.txt: $(TOP)/6_final.gds $(TOP)/6_final.v $(ECO1_START) scripts/eco_start.py
@@ -82,6 +86,8 @@ $(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/final.stamp
 
 $(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(SLICE)/6_final.gds $(SLICE)/views/fre_slice.lef flow/common/gds.py
 	$(call run_logged,$(PYTHON_EXE) flow/common/gds.py $(ECO1_TOP)/6_final.def $@ $(KIT_GDS_ARGS) --lef $(SLICE)/views/fre_slice.lef --gds $(SLICE)/6_final.gds,$(ECO1_TOP)/gds.log)
+
+endif
 
 # The project's own checks on ECO 1's layout, as on release 1.1's: each reads the ECO's top and
 # sign-off's figures for it in place of the base top's, and runs even when an earlier one fails.
