@@ -1150,8 +1150,12 @@ chip it changes this:
        from ``hwdata[8]`` to ``hwdata[12]``, five for each pin, are gone. The other arcs follow
        the few changed wires (below)
    * - Cells
-     - the same cells in the same places; 15 spares of groups g00 and g01 are connected
-       (``eco/eco1/cells.txt``), and three pins of release 1.1's cells move to them
+     - the same cells in the same places; 15 spares are connected (``eco/eco1/cells.txt``):
+       ``flop_h``, ``nor2``, ``select``, ``oai21``, ``aoi21``, ``nand2``, ``inv_small`` and
+       ``inv_large`` of group g01, and ``flop_h``, ``nor2``, ``select``, ``aoi21``, ``nand2``,
+       ``inv_small`` and ``inv_large`` of group g00. Three pins of release 1.1's cells move to
+       them: the A inputs of the ``hreadyout`` and ``hresp`` port buffers and
+       ``error_second``'s D
    * - Scan chains
      - unchanged: 1,233 flops in each slice chain, 1,117 or 1,118 in chains 40 to 44, 492 in
        chain 45; the two used spare flops keep their places in chain 45
