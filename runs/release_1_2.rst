@@ -304,6 +304,9 @@ steps took about 8 minutes of it: 3.5 for the patched copy's design and bench ch
 the ECO stage on CI's own routed top with its start check (3 minutes, most of it the GDS
 merge), the spare check and its bad cases, the copy's synthesis and the equivalence proof.
 CI is far above the requirements' aim of 30 minutes; the flow of both levels is most of it.
+A second clean-clone run, of ``7ae7cdf`` (the ECO's stage rules kept out of the makes that read
+its layout as the top), passed in 4,916 s on the same CPUs, beside the release-bar run of ECO 1
+below.
 
 Not run
 -------
