@@ -308,6 +308,24 @@ A second clean-clone run, of ``7ae7cdf`` (the ECO's stage rules kept out of the 
 its layout as the top), passed in 4,916 s on the same CPUs, beside the release-bar run of ECO 1
 below.
 
+Release bars on ECO 1 alone (run e2)
+------------------------------------
+
+As a check ahead of the release run, ``signoff run signoff/fre_top_eco1.toml --release`` on the
+same development build (commit ``7ae7cdf``, its layout run e1's) ran every check with the
+release bars, beside the CI run of ``7ae7cdf`` on CPUs 8 to 14, in 2 h 8 min (the rule check
+alone 6,738 s with CI beside it):
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS fre_top_eco1: 32 passed; not applicable: antenna, rebuilt
+
+The two faults marked ``release`` were caught as well, and every figure equalled run e1's
+record. This is not the release run: it neither rebuilt from a clean checkout nor signed off the
+slice and release 1.1's top in the same command.
+
 Not run
 -------
 
