@@ -2,45 +2,32 @@
 """Picture of an ECO's window of the top: cells, the spares that it took, and the wiring that
 its scratch route added, coloured by layer."""
 import argparse
+import os
 import re
 import sys
 
 from check_spares import Layout, Unreadable, kit_library
-from spare_picture import write_png
+from spare_picture import Picture
+
+# The ECO's own reader of a DEF's net entries and their wiring
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "eco1"))
+from splice import net_entries, routing  # noqa: E402
 
 LAYER_COLOURS = {"M1": (200, 200, 200), "M2": (60, 140, 255), "M3": (60, 220, 90), "M4": (255, 200, 40)}
 HALF_WIDTH = {"M1": 0.009, "M2": 0.012, "M3": 0.012, "M4": 0.016}
+SEGMENT = r"(?:ROUTED|NEW) (M\d) \( (\S+) (\S+) (?:\S+ )?\) \( (\S+) (\S+) (?:\S+ )?\)"
 
 
-def routed_segments(def_file, nets):
+def routed_segments(def_file, nets, units):
     """(layer, x0, y0, x1, y1) in um of the listed nets' wire paths in a DEF's NETS section."""
+    lines = open(def_file).readlines()
     segments = []
-    inside = False
-    current = None
-    units = 1000.0
-    with open(def_file) as handle:
-        for line in handle:
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            if line.startswith("NETS "):
-                inside = True
-                continue
-            if line.startswith("END NETS"):
-                break
-            if not inside:
-                continue
-            match = re.match(r"\s*- (\S+)", line)
-            if match:
-                current = match.group(1)
-            if current not in nets:
-                continue
-            match = re.search(r"(?:ROUTED|NEW) (M\d) \( (\S+) (\S+) (?:\S+ )?\) \( (\S+) (\S+) (?:\S+ )?\)", line)
-            if match:
-                layer, x0, y0, x1, y1 = match.groups()
-                x1 = x0 if x1 == "*" else x1
-                y1 = y0 if y1 == "*" else y1
-                segments.append((layer, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
+    for start, end, name in net_entries(lines):
+        wiring = routing(lines[start:end]) if name in nets else None
+        for layer, x0, y0, x1, y1 in re.findall(SEGMENT, wiring or ""):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            segments.append((layer, int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
     return segments
 
 
@@ -63,39 +50,29 @@ def main():
     nets = {line.split()[1] for line in open(arguments.changes) if line.strip() and not line.startswith("#")}
     used = {line.split()[0] for line in open(arguments.cells) if line.strip() and not line.startswith("#")}
     x0, y0, x1, y1 = arguments.window
-    scale = arguments.scale
-    width, height = int((x1 - x0) * scale) + 1, int((y1 - y0) * scale) + 1
-    pixels = bytearray(b"\x10" * (width * height * 3))
+    picture = Picture(arguments.window, arguments.scale, background=(16, 16, 16))
 
-    def fill(box, colour):
-        for row in range(max(0, int((box[1] - y0) * scale)), min(height, int((box[3] - y0) * scale) + 1)):
-            line = height - 1 - row
-            for column in range(max(0, int((box[0] - x0) * scale)), min(width, int((box[2] - x0) * scale) + 1)):
-                pixels[(line * width + column) * 3:(line * width + column) * 3 + 3] = bytes(colour)
-
-    # Cells dim, spares of the groups dark red, the ones the ECO took bright red
+    # Cells dim and spares of the groups dark red; the ones the ECO took come last, bright red
     for name, (master, place) in layout.components.items():
-        if not place or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+        if not place or master.startswith(("FILLER", "DECAP", "TAPCELL")) or name in used:
             continue
         box = layout.box(name)
         if box[2] < x0 or box[0] > x1 or box[3] < y0 or box[1] > y1:
             continue
-        colour = (255, 50, 50) if name in used else (120, 30, 30) if name in layout.spares else (55, 55, 65)
-        grow = 0.15 if name in used else 0.0
-        fill((box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow), colour)
+        picture.fill(box, (120, 30, 30) if name in layout.spares else (55, 55, 65))
 
-    # The added wiring, lower layers first, then the used spares again on top
-    used_boxes = [layout.box(name) for name in used if name in layout.components and layout.components[name][1]]
-    segments = routed_segments(arguments.route_def, nets)
+    # The added wiring, lower layers first
+    segments = routed_segments(arguments.route_def, nets, layout.units)
     for layer in ("M1", "M2", "M3", "M4"):
-        grow = HALF_WIDTH[layer] * 1.5
         for segment_layer, a, b, c, d in segments:
             if segment_layer == layer:
-                fill((min(a, c) - grow, min(b, d) - grow, max(a, c) + grow, max(b, d) + grow), LAYER_COLOURS[layer])
-    for box in used_boxes:
-        fill((box[0] - 0.15, box[1] - 0.15, box[2] + 0.15, box[3] + 0.15), (255, 50, 50))
-    write_png(arguments.png, width, height, pixels)
-    print(f"eco_picture: {len(segments)} added wire paths of {len(nets)} nets, {len(used)} cells of the cell list, {width} x {height} pixels")
+                picture.fill((min(a, c), min(b, d), max(a, c), max(b, d)), LAYER_COLOURS[layer], grow=HALF_WIDTH[layer] * 1.5)
+    for name in used:
+        if name in layout.components and layout.components[name][1]:
+            picture.fill(layout.box(name), (255, 50, 50), grow=0.15)
+    picture.write(arguments.png)
+    print(f"eco_picture: {len(segments)} added wire paths of {len(nets)} nets, {len(used)} cells of the cell list, "
+          f"{picture.width} x {picture.height} pixels")
     return 0
 
 

@@ -16,6 +16,29 @@ def write_png(path, width, height, pixels):
                    + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
+class Picture:
+    """A window of a layout in um, drawn as filled boxes at a scale in pixels per um."""
+
+    def __init__(self, window, scale, background=(0, 0, 0)):
+        self.x0, self.y0, x1, y1 = window
+        self.scale = scale
+        self.width = int((x1 - self.x0) * scale) + 1
+        self.height = int((y1 - self.y0) * scale) + 1
+        self.pixels = bytearray(bytes(background) * (self.width * self.height))
+
+    def fill(self, box, colour, grow=0.0):
+        x0, y0 = (box[0] - grow - self.x0) * self.scale, (box[1] - grow - self.y0) * self.scale
+        x1, y1 = (box[2] + grow - self.x0) * self.scale, (box[3] + grow - self.y0) * self.scale
+        for row in range(max(0, int(y0)), min(self.height, int(y1) + 1)):
+            line = self.height - 1 - row
+            for column in range(max(0, int(x0)), min(self.width, int(x1) + 1)):
+                start = (line * self.width + column) * 3
+                self.pixels[start:start + 3] = bytes(colour)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -29,16 +52,8 @@ def main():
         print(f"spare_picture: FAIL: {error}")
         return 2
     boxes = {name: layout.box(name) for name, (master, place) in layout.components.items() if place}
-    width = int(max(box[2] for box in boxes.values()) * arguments.scale) + 1
-    height = int(max(box[3] for box in boxes.values()) * arguments.scale) + 1
-    pixels = bytearray(width * height * 3)
-
-    def fill(box, colour, grow=0.0):
-        x0, y0, x1, y1 = box[0] - grow, box[1] - grow, box[2] + grow, box[3] + grow
-        for row in range(max(0, int(y0 * arguments.scale)), min(height, int(y1 * arguments.scale) + 1)):
-            line = height - 1 - row
-            for column in range(max(0, int(x0 * arguments.scale)), min(width, int(x1 * arguments.scale) + 1)):
-                pixels[(line * width + column) * 3:(line * width + column) * 3 + 3] = bytes(colour)
+    picture = Picture((0, 0, max(box[2] for box in boxes.values()), max(box[3] for box in boxes.values())), arguments.scale)
+    fill = picture.fill
 
     # Macros dark red, fences grey, registers light grey, spare cells red
     for name, box in boxes.items():
@@ -52,7 +67,7 @@ def main():
             fill(box, (150, 150, 150))
     for name in layout.spares:
         fill(boxes[name], (255, 40, 40), grow=0.6)
-    write_png(arguments.png, width, height, pixels)
+    picture.write(arguments.png)
     return 0
 
 
