@@ -475,6 +475,61 @@ own (signoff_first_pass).
      - 0
      - n/a
      - 3.5 min each (3 threads)
+   * - `release_1_2 <release_1_2.rst>`_ (run e0)
+     - ECO 1
+     - sign-off's logic, timing, layout, decks and project groups before the bench patch
+     - 25,225 (sign-off, release 1.1's cells)
+     - +12.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 155,986 (die)
+     - failed: power, IR and faults (release 1.1's bench refuses the wait state), record
+   * - `release_1_2 <release_1_2.rst>`_ (run e1)
+     - ECO 1
+     - ECO stage on release 1.1's top, recorded sign-off, own checks, hand-off
+     - 25,225 (sign-off); 15 spares used, 30 nets rerouted
+     - +12.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 155,986 (die)
+     - about 3 min ECO stage, 79 min sign-off
+   * - `release_1_2 <release_1_2.rst>`_ (run e2)
+     - ECO 1
+     - sign-off with the release bars on run e1's build
+     - 25,225 (sign-off)
+     - +12.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 155,986 (die)
+     - 2 h 8 min, CI beside it
+   * - `ci_6c59158 <ci_6c59158.rst>`_
+     - both and ECO 1
+     - CI on a clean clone, ECO 1's stage and proof included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,613 s, passed
+   * - CI of ``7ae7cdf`` (`release_1_2 <release_1_2.rst>`_)
+     - both and ECO 1
+     - CI on a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,916 s, passed
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

@@ -193,9 +193,12 @@ wrote sign-off's figures to ``runs/signoff.csv``:
 
 ``frozen`` judged every item that ``signoff/fre_top_eco1.toml`` keeps against release 1.1's
 final DEF: the ports, the clock tree, the base layers, the pins and their order, the outline
-and each layer from V4 up, with no change on any of them. Before the bench patch existed, an
-``--only`` run of the layout and logic groups had passed the same way, and its ``faults`` and
-``power`` checks had failed only because release 1.1's bench refuses the wait state. The six
+and each layer from V4 up, with no change on any of them. Before the bench patch existed, run
+e0, sign-off's logic, timing, layout, decks and project groups on the same layout, had passed
+``frozen``, ``equiv``, ``rtl``, ``drc``, ``lvs`` and the timing checks the same way. It failed
+``power`` and ``ir`` (release 1.1's workload run refused the wait state of its first CONTROL
+write), ``faults`` (two reset runs of release 1.1's bench failed without any fault), ``goals``
+(no bench figure, since the bench was not in the run) and ``record`` (no row yet). The six
 mutant survivors of the draw are the ones named under Testbench; coverage is 98.97% of lines and
 99.21% of branches.
 
@@ -325,6 +328,22 @@ alone 6,738 s with CI beside it):
 The two faults marked ``release`` were caught as well, and every figure equalled run e1's
 record. This is not the release run: it neither rebuilt from a clean checkout nor signed off the
 slice and release 1.1's top in the same command.
+
+Runs that failed on the way
+---------------------------
+
+- The first ``make equiv-eco1`` ended with no answer (exit 2, no relation found between the
+  registers): the used spare flops kept their spare names, which the checker could not pair
+  with ``control_wait`` and ``control_bad``. The checker's copy of the netlist now gives them
+  their registers' names from the cell list.
+- The first ``make equiv-eco1-cases`` passed release 1.1's netlist as equal, because make
+  expanded the ECO's own database into the command. With the database an argument, release
+  1.1's netlist is found different.
+- The first ECO run of ``make checks-eco1`` failed flat timing on its own summary, which read
+  the new paths line as a second figures line; the figures lines are now matched with their
+  space.
+- The first ``gds_layers.py`` with the vias' pads took over 2 minutes a layer, walking every via
+  of the top for each layer; it now walks only the added and removed vias (91 s in all).
 
 Not run
 -------
