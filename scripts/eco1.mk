@@ -122,6 +122,20 @@ eco1-masks:
 	$(PYTHON_EXE) scripts/gds_layers.py $(TOP)/6_final.gds $(ECO1_TOP)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --rst doc/eco1_masks.rst --run "$(RUN)"
 
+# Why the hclk ports' reference register moved: every hclk register's clock arrival at SS on
+# release 1.1's top and on ECO 1, the reference that the constraints pick, and the hclk clock nets
+# whose extracted load changed
+.PHONY: eco1-arrivals
+eco1-arrivals:
+	BUILD=$(TOP) SLICE_VIEWS=$(SLICE)/views CLOCK=hclk OUT=$(ECO1_TOP)/arrivals_base.txt \
+	  $(PNR) scripts/clock_arrivals.tcl > $(ECO1_TOP)/arrivals_base.log 2>&1 \
+	  || { tail -20 $(ECO1_TOP)/arrivals_base.log; exit 1; }
+	BUILD=$(ECO1_TOP) SLICE_VIEWS=$(SLICE)/views CLOCK=hclk OUT=$(ECO1_TOP)/arrivals_eco1.txt \
+	  $(PNR) scripts/clock_arrivals.tcl > $(ECO1_TOP)/arrivals_eco1.log 2>&1 \
+	  || { tail -20 $(ECO1_TOP)/arrivals_eco1.log; exit 1; }
+	python3 scripts/compare_arrivals.py $(ECO1_TOP)/arrivals_base.txt $(ECO1_TOP)/arrivals_eco1.txt \
+	  $(TOP)/6_final.spef $(ECO1_TOP)/6_final.spef --clock hclk
+
 # ECO 1's window of the top: the spares it took, in bright red, and the wiring it added (M2 blue,
 # M3 green, M4 yellow) between the AHB groups and the AHB pins at the south edge
 .PHONY: eco1-image
