@@ -1184,8 +1184,12 @@ top's sign-off reads them (+382.0 and +465.2 ps flat), where release 1.1's flat 
 
 The SDC of each mode names another reference register for the ``hclk`` ports
 (``u_ahb.u_regs.u_config.held[23]`` in place of ``held[10]``), picked next to the mean clock
-arrival of the registers on the changed layout; the delays are the same. Why the pick moved was
-not traced.
+arrival of the registers on the changed layout; the delays are the same. ECO 1's new wires run
+next to or across two nets of the ``hclk`` tree and add 0.24 fF to its root net (+14.5%) and
+0.64 fF to one leaf net (+18.3%), so every ``hclk`` register's clock arrives 0.14 to 0.91 ps
+later at SS and their mean 0.36 ps later; ``held[23]``'s clock arrives 0.08 ps before
+``held[10]``'s and now lies nearer the mean as the constraints read it (``make eco1-arrivals``
+on the layouts of run r3 of the run record Release 1.2).
 
 The manifest of the release 1.2 views, written by ``make handoff`` after the recorded sign-off
 of ECO 1 (run e1 of the run record Release 1.2, on the development build). The slice's ten
