@@ -1167,10 +1167,10 @@ chip it changes this:
        GDS, netlist, Liberty, SPEF and SDC are new
 
 The masks were read from a layer-by-layer comparison of release 1.1's and release 1.2's merged
-GDS (``make eco1-masks``, on run e1 of the run record Release 1.2). All 265 cells below the top,
-the slice's layout among them, are equal, and so is every cell placement in the top. In the
-top cell, seven layers change and 45 do not. The via cells add their pads on the metals above
-and below, which is the only change on M1:
+GDS (``make eco1-masks``, on the release run r3 of the run record Release 1.2; run e1 gave the
+same table). All 265 cells below the top, the slice's layout among them, are equal, and so is
+every cell placement in the top. In the top cell, seven layers change and 45 do not. The via
+cells add their pads on the metals above and below, which is the only change on M1:
 
 .. include:: eco1_masks.rst
 
@@ -1191,10 +1191,10 @@ later at SS and their mean 0.36 ps later; ``held[23]``'s clock arrives 0.08 ps b
 ``held[10]``'s and now lies nearer the mean as the constraints read it (``make eco1-arrivals``
 on the layouts of run r3 of the run record Release 1.2).
 
-The manifest of the release 1.2 views, written by ``make handoff`` after the recorded sign-off
-of ECO 1 (run e1 of the run record Release 1.2, on the development build). The slice's ten
-files and the top's LEF are release 1.1's, byte for byte. Release 1.2's release run has not
-been made yet, so these hashes are run e1's:
+The manifest of the release 1.2 views, written by ``make handoff`` after the release run of
+commit ``63e5572`` (run r3 of the run record Release 1.2); the development build's run e1 gave
+the same twenty sizes and hashes. The slice's ten files and the top's LEF are release 1.1's,
+byte for byte:
 
 .. code-block:: text
 

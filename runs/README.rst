@@ -530,6 +530,40 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 4,916 s, passed
+   * - `release_1_2 <release_1_2.rst>`_ (run r3)
+     - both and ECO 1
+     - release run of ``63e5572``: the slice, release 1.1's top and ECO 1 rebuilt, signed off
+       with the release bars, own checks on both tops, hand-off
+     - 49,050 slice, 25,225 top and ECO 1 (sign-off)
+     - +20.8 slice, +12.1 top and ECO 1 (sign-off)
+     - 0
+     - +7.9 slice, +10.3 top and ECO 1 (sign-off)
+     - 0
+     - 0
+     - 155,986 (top die)
+     - 12,661 s and 94 s hand-off, CI beside it
+   * - `ci_63e5572 <ci_63e5572.rst>`_ (stop)
+     - both and ECO 1
+     - CI at the end of the session of ``63e5572``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed after 2,963 s: the disk was full at ECO 1's database
+   * - `ci_63e5572 <ci_63e5572.rst>`_
+     - both and ECO 1
+     - CI on a clean clone, beside run r3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,414 s, passed
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

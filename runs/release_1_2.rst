@@ -9,7 +9,8 @@ routes the changed nets on M2 to M4, and the RTL and testbench changes are patch
 ``eco/eco1`` that make applies to a copy of the sources. The slice and its views do not change.
 These runs built and checked it. Every run used 8 threads on CPUs 0 to 7 unless it says
 otherwise; run e1 is the development build of this change, on commits ``4854ac0`` to
-``6c59158``, whose layouts every later commit rebuilds file for file.
+``6c59158``, whose layouts every later commit rebuilds file for file, and run r3 is the release
+run of commit ``63e5572``.
 
 Cells (eco/eco1/cells.txt)
 --------------------------
@@ -329,6 +330,86 @@ The two faults marked ``release`` were caught as well, and every figure equalled
 record. This is not the release run: it neither rebuilt from a clean checkout nor signed off the
 slice and release 1.1's top in the same command.
 
+Release run (run r3)
+--------------------
+
+Release 1.2 is commit ``63e5572``. On 2026-12-25 we cloned it into a fresh checkout beside the
+project's locked limits, with an empty build folder, and ran two commands on eight threads (CPUs
+0 to 7), with a clean-clone CI run of the same commit on CPUs 8 to 14 beside the first
+(runs/ci_63e5572.rst):
+
+.. code-block:: text
+
+   CPUS=0-7 make signoff RELEASE=1     rc 0, 12,661 s (13:21 to 16:52)
+   CPUS=0-7 make handoff               rc 0, 94 s
+
+   SIGNOFF PASS fre_slice: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS fre_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   SIGNOFF PASS fre_top_eco1: 32 passed; not applicable: antenna, rebuilt
+
+   fre_slice     PASS lock 2 of 2, rebuilt 4 of 4, mutants 2 of 2, faults 10 of 10 (545 s),
+                 record 17 of 17
+   fre_top       PASS lock 2 of 2, mutants 2 of 2, levels 1 of 1, goals 3 of 3,
+                 faults 5 of 5 (299 s), record 17 of 17
+   fre_top_eco1  PASS lock 2 of 2, frozen 18 of 18, mutants 2 of 2, levels 1 of 1,
+                 goals 8 of 8, faults 8 of 8 (860 s), record 17 of 17
+   ABSTRACT PASS
+   MODEL PORTS PASS
+
+The one command built the slice, release 1.1's top and ECO 1 to GDS in 14 minutes (ECO 1's
+start check passed on the rebuilt top), signed off all three with the release bars, and then
+ran the project's own checks on release 1.1's top (``make checks``) and on ECO 1's (``make
+checks-eco1``). Nothing was open under ``--release``: no pending list exists, all eight faults of
+ECO 1's configuration were caught (the plan review's E1 to E3 among them), and ``frozen`` passed
+with 0 cells added, removed, moved or resized and 30 nets rerouted. Sign-off's figures equal the
+record at every level: setup +12.1 ps and hold +10.3 ps at the top and at ECO 1, +20.8 and
++7.9 ps in the slice, 439.4 mW at the top.
+
+The layouts are run e1's, file for file: the SHA-256 of the slice's and release 1.1's top's
+final GDS and DEF, and of ECO 1's spliced DEF, final DEF, GDS, netlist and SPEF, equal those of
+the development build. The hand-off's manifest equals the one that the integration notes list
+for release 1.2, all twenty sizes and hashes, so the notes now name this run. The table of
+changed masks, made again from this run's two merged GDS (``make eco1-masks``, 108 s), is run
+e1's table, and ``doc/eco1_masks.rst`` now names run r3.
+
+Every check of the project's own passed on both tops, with run e1's figures on ECO 1:
+
+.. code-block:: text
+
+   scan-sim          46 chains; 1,233 flops in each slice chain, 1,117 to 1,118 in 40 to 44,
+                     492 in chain 45 (hclk), on both tops
+   four-state        30,704 checks, 0 unknown, on both tops
+   flat timing       release 1.1: least setup +4.2 ps (func SS), 2 AHB-input-to-response
+                     paths in every mode and corner; ECO 1: +4.8 ps, 0 such paths; hold +8.0 ps
+                     at FF on both
+   SLVT share        20.17% slice, 9.12% top, 18.91% over all
+   IR sum            VDD 1.62%, VSS 1.94%
+   routing           0 of 1,308,211 DEF shapes (release 1.1) and 0 of 1,308,896 (ECO 1)
+                     in the keep-out
+   port budgets      344 budgeted pins of 4 slices, every margin 0 or better, on both tops
+   spares            release 1.1's spares all in their state; ECO 1's 15 used as listed
+
+The slice's sign-off took 2,287 s to its IR check, release 1.1's top 3,363 s and ECO 1 3,955 s
+to their DRC checks, the longest items. The build folder, sampled every three minutes, held
+25.7 GB at its largest sample (25.5 GB at the end, before the hand-off).
+
+The ``hclk`` clock arrivals of both tops, read on this run's layouts with ``make
+eco1-arrivals`` (a commit after the release), show why the hand-off SDC of ECO 1 names
+``u_config.held[23]`` where release 1.1's named ``held[10]``: ECO 1's wires add 0.24 fF to the
+``hclk`` tree's root net and 0.64 fF to one leaf net, every ``hclk`` register's clock arrives
+0.14 to 0.91 ps later at SS, the mean 0.36 ps later, and ``held[23]``'s clock arrives 0.08 ps
+before ``held[10]``'s:
+
+.. code-block:: text
+
+   hclk: 515 registers in both layouts
+   arrival shift (midway between early and late), ps: min +0.142 median +0.219 max +0.910
+   mean arrival, ps: 205.751 -> 206.113 (+0.362)
+   reference register: u_ahb.u_regs.u_config.held[10]$_DFF_P_/CLK -> u_ahb.u_regs.u_config.held[23]$_DFF_P_/CLK
+   hclk clock nets whose total capacitance changed: 8
+     clknet_leaf_2_hclk          3.506 ->    4.148 fF (+18.3%)
+     clknet_0_hclk               1.643 ->    1.882 fF (+14.5%)
+
 Runs that failed on the way
 ---------------------------
 
@@ -342,14 +423,16 @@ Runs that failed on the way
 - The first ECO run of ``make checks-eco1`` failed flat timing on its own summary, which read
   the new paths line as a second figures line; the figures lines are now matched with their
   space.
+- The CI run of ``63e5572`` at the end of the session that made it failed after 2,963 s, when
+  the router could not write ECO 1's spliced database for want of disk space; old build folders
+  filled the disk. A clean-clone run of the same commit passed in 4,414 s beside run r3
+  (runs/ci_63e5572.rst), and ``.ci/run`` now checks the free space first.
 - The first ``gds_layers.py`` with the vias' pads took over 2 minutes a layer, walking every via
   of the top for each layer; it now walks only the added and removed vias (91 s in all).
 
 Not run
 -------
 
-- Release 1.2's release run, one ``make signoff RELEASE=1`` of the slice, release 1.1's top and
-  ECO 1 from a clean checkout, and ``make handoff`` after it.
 - ``make mutant-proofs`` on the patched copy: the six survivors lie in modules that ECO 1 does
   not change, where their proofs and unit tests stand as for release 1.1.
 - Gate-level simulation of the ECO's netlist beyond sign-off's ``gatesim`` (the twelve runs on
