@@ -564,6 +564,17 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 4,414 s, passed
+   * - `ci_63e5572 <ci_63e5572.rst>`_ (``5e67fb5``)
+     - both and ECO 1
+     - CI on a clean clone, with the disk check, alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,585 s, passed
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

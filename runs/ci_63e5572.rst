@@ -46,3 +46,11 @@ The last line was ``ci: 4414 s, passed``. ``make mutant-proofs`` is not part of 
 Since this run, ``.ci/run`` checks for 10 GB free in the clone's folder before ``make ci``
 (``CI_DISK_MB`` sets another figure) and stops at once with the free and the needed space when
 there is less.
+
+Clean-clone run (5e67fb5)
+-------------------------
+
+``.ci/run`` with the disk check, on a fresh clone of ``5e67fb5`` (this run's record, the trace
+of the ``hclk`` reference register and the disk check on top of ``63e5572``), with an empty HOME
+and ``CPUS=0-7``, nothing else running, passed in 3,585 s on 2026-12-25. The last line was
+``ci: 3585 s, passed``.
