@@ -1,6 +1,7 @@
 # Clock arrival and skew at the port registers of one level, slices counted with their own trees
 # Run in the router: BUILD, DESIGN (fre_slice or fre_top), CORNER, and SLICE_VIEWS at the top
 source flow/common/libraries.tcl
+source scripts/arrivals.tcl
 set build $::env(BUILD)
 set design $::env(DESIGN)
 
@@ -27,11 +28,12 @@ if {$design eq "fre_top"} {
 }
 
 proc clock_arrival {pin_name} {
-  with_output_to_variable text { report_arrival -digits 3 $pin_name }
-  if {[regexp {\((clk|hclk) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
-    return [list $clock [expr {($early + $late) / 2}]]
+  set arrival [rising_arrival $pin_name 3 {clk|hclk}]
+  if {$arrival eq ""} {
+    return ""
   }
-  return ""
+  lassign $arrival clock early late
+  return [list $clock [expr {($early + $late) / 2}]]
 }
 
 # Port registers: behind the level's own ports and, at the top, behind the slice pins

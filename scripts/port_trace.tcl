@@ -1,6 +1,7 @@
 # One port's worst setup and hold path, as flat timing reads it (SIDE=flat, the slices' netlists
 # linked) or as the top's sign-off reads it (SIDE=top, the slices as their Liberty view)
 source flow/common/libraries.tcl
+source scripts/arrivals.tcl
 set_thread_count $::env(THREADS)
 set side $::env(SIDE)
 set port $::env(PORT)
@@ -64,10 +65,11 @@ if {$side eq "flat"} {
 puts $channel "parasitics [join $parasitics {, }]"
 
 proc arrival_line {label pin_name} {
-  with_output_to_variable text {report_arrival -digits 2 $pin_name}
-  if {![regexp {\((\w+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+  set arrival [rising_arrival $pin_name 2]
+  if {$arrival eq ""} {
     error "port_trace: no rising clock arrival at $pin_name"
   }
+  lassign $arrival clock early late
   return "$label $clock $pin_name early $early late $late"
 }
 
