@@ -217,10 +217,10 @@ Power
 ~~~~~
 
 The top's grid has the rails and M5 and M6 straps every 5.4 um where the top has cells, M7
-straps every 21.6 um over the whole die, and M8 and M9 straps of 1.6 um every 21.6 um, with
-the supply pins on M9. Over each slice the M7 straps meet the slice's M6 pins. The vias
-between M6 and M7 use a cut pitch of 0.34 by 0.08 um, and those between M8 and M9 one of
-0.114 um, because the default arrays break the kit's cut spacing there.
+straps every 21.6 um over the whole die and every 5.4 um over each slice, M8 straps of 1.6 um
+every 10.8 um, and M9 straps of 1.6 um every 21.6 um, with the supply pins on M9. Over each
+slice the M7 straps meet the slice's M6 pins. The vias between M6 and M7 use a cut pitch of
+0.34 by 0.08 um, and those between M8 and M9 one of 0.114 um, because the default arrays break the kit's cut spacing there.
 
 Placement
 ~~~~~~~~~

@@ -4,9 +4,11 @@ Interface
 Sardonyx-FRE takes packet descriptors on four ports and gives one drop or pass
 decision for each, with the fair rate and the configuration behind them in
 AHB-Lite registers. The core runs on ``clk`` (741 ps) and the register block on
-``hclk`` (2.0 ns), which is asynchronous to it. Both clocks must run during
-either reset. The arithmetic behind every decision is in the Sardonyx-FRE
-specification.
+``hclk`` (2.0 ns), which is asynchronous to it. ``hclk`` may run at 2.0 ns or
+slower. Figures in cycles of either clock assume 2.0 ns, and Clock-domain
+crossings gives them in Tc and Th. Both clocks must run during either reset.
+Outside a reset, ``hclk`` may stop between transfers. The arithmetic behind
+every decision is in the Sardonyx-FRE specification.
 
 Top ports
 ---------
@@ -238,7 +240,7 @@ state is taken at the edge at which ``hreadyout`` is high, as for any slave.
      - FAIR_RATE
      - RO
      - 0x0000_0000
-     - ``[23:0]`` fair rate of the latest parameter set
+     - ``[23:0]`` fair rate of the parameter set launched last (offset 384)
    * - 0x014
      - EPOCH
      - RO
@@ -272,13 +274,13 @@ state is taken at the edge at which ``hreadyout`` is high, as for any slave.
      - entry ``[63:32]`` of the last completed flow read
 
 Unused bits read as 0 and are ignored on a write. The reset column gives the
-value after an AHB reset.
+value after an AHB reset, except STATUS.core_ready, which follows the core.
 
 STATUS, FAIR_RATE, EPOCH and the counters are copies of a status image that
 the core sends again and again. A read returns a value that the core held at
-most 64 ``clk`` cycles earlier. After an AHB reset these fields read 0 until
-the first image arrives, at most 32 ``hclk`` cycles after the slave leaves
-reset. After a core reset the core restarts its counters and epoch at 0 and its
+most 64 ``clk`` cycles before the end of its address phase. After an AHB reset
+these fields read 0 until the first image arrives, at most 32 ``hclk`` cycles
+after the slave leaves reset. After a core reset the core restarts its counters and epoch at 0 and its
 fair rate at all ones (0xFF_FFFF, the set in force after reset), and the next
 image carries those values.
 
@@ -295,7 +297,7 @@ The status bits are defined as follows.
        initialization
      - by a core reset, from the second ``hclk`` edge after ``rst_n`` falls
    * - probe_pending
-     - by an accepted PROBE_INDEX write
+     - by an accepted PROBE_INDEX write, and read as 1 by the next transfer
      - when the result is taken, or the read is aborted
    * - probe_done
      - when the result of the pending read is taken
@@ -322,9 +324,9 @@ These transfers get the two-cycle ERROR response (``hreadyout`` low and
 * a CONTROL write with window_shift outside 8 to 18, after its wait state
 * a PROBE_INDEX write while core_ready is 0 or probe_pending is 1.
 
-A read that gets ERROR returns 0. The window_shift check depends on
-``hwdata``, which is only known in the data phase, so the slave registers its
-outcome at the end of the wait state and answers from that register: the ERROR
+The read data of an ERROR response is not defined. The window_shift check
+depends on ``hwdata``, which is only known in the data phase, so the slave
+registers its outcome at the end of the wait state and answers from that register: the ERROR
 response of an out-of-range CONTROL write occupies the second and third
 data-phase cycles. Every other ERROR response occupies the first and second.
 
@@ -350,7 +352,8 @@ Flow read
 
 A flow read returns the 64-bit entry that one slice holds at one index, laid
 out as in the specification's flow entry. The index selects the lane
-(``[0]``), the bank (``[3:1]``) and the row (``[11:4]``).
+(``[0]``), the bank (``[3:1]``) and the row (``[11:4]``). With LANES = 1 a
+flow read ignores index[0].
 
 1. Read STATUS, and wait for core_ready = 1 and probe_pending = 0.
 2. Write PROBE_INDEX with the port and the index. probe_pending sets, and
@@ -508,7 +511,7 @@ Ordering and collisions
      - Forwarding makes the entry, the decisions and the histogram exactly as
        if the descriptors of the lane ran one at a time in their FIFO order,
        which is their order at the port. Back-to-back descriptors of one flow
-       run at full rate.
+       run at one every two cycles, less the ager's forced slot in every 64.
    * - Two flows on one index
      - Both are in the same lane. The entry holds the flow of the last
        descriptor that wrote it, and a descriptor of the other flow finds a

@@ -660,14 +660,16 @@ The sum increment is below 2^17 x 2^6 = 2^23, and a slice's bins together stay
 below 2^10 x 2^23 = 2^33 in an epoch, and no bin of 36 bits saturates. The
 merged S(b) and any Sbelow(k) stay below 2^35, inside 38 bits.
 
-As an example, take one flow of 64-byte frames every 2 cycles on each of the
-four ports, with a capacity of 64 B/cycle. Each flow offers 32 B/cycle and
-the fair share is 16. Each port sends 512 descriptors in an epoch, each with
-``sum_inc`` = 64 x 64 = 4,096, and each slice reports a sum of 2^21 (32.0
-B/cycle). With exact arithmetic rate' is 32.0, which has its leading one at bit
-21 and lies in bin 26. ``count_inc`` is then 128 and each slice reports one
-flow (65,536). The merged table has N(26) = 4.0 flows and S(26) = 128 B/cycle,
-and all other bins are empty. The scan runs as follows.
+As an example, take one flow of 64-byte frames offered back to back on each of
+the four ports, with a capacity of 64 B/cycle. A lane busy with one flow takes a
+descriptor every two cycles and gives the ager one slot in 64, so each port has
+504 descriptors taken in an epoch, and the fair share is 64 / 4 = 16 B/cycle.
+Each descriptor has ``sum_inc`` = 64 x 64 = 4,096, and each slice reports a
+sum of 2,064,384 (31.5 B/cycle). With exact arithmetic rate' is 31.5, which has
+its leading one at bit 20 and bit 19 set, and lies in bin 25. ``count_inc`` is
+then 130 and each slice reports 504 x 130 = 65,520 (0.9998 flows). The merged
+table has N(25) = 262,080 (3.999 flows) and S(25) = 126 B/cycle, and all other
+bins are empty. The scan runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -681,45 +683,53 @@ and all other bins are empty. The scan runs as follows.
    * - 0
      - 0.0059
      - 0
-     - 4
+     - 3.999
      - 0.023
      - no
    * - 16
      - 1.5
      - 0
-     - 4
-     - 6
+     - 3.999
+     - 5.999
      - no
    * - 20
      - 6
      - 0
-     - 4
-     - 24
+     - 3.999
+     - 23.99
      - no
    * - 22
      - 12
      - 0
-     - 4
-     - 48
+     - 3.999
+     - 47.99
      - no
    * - 23
      - 16
      - 0
-     - 4
-     - 64
+     - 3.999
+     - 63.98
+     - no
+   * - 24
+     - 24
+     - 0
+     - 3.999
+     - 95.98
      - yes
 
-The scan stops at k = 23 with Nge = 4, and rule 5 gives (64 - 0) / 4 = 16.0
-(1,048,576). Each flow is then above the fair rate, the ratio is 0.5, and half
-its descriptors are dropped, which leaves 16 B/cycle per port and 64 in all.
+The scan stops at k = 24 with Nge = 3.999 flows, and rule 5 gives
+floor(64 x 2^32 / 262,080) = 1,048,832 (16.004 B/cycle). Each flow is then
+above the fair rate, the ratio is 0.508, and about half its descriptors are
+dropped, which leaves about 16 B/cycle per port and 64 in all.
 
-Evaluated with the formulas above from an empty entry at k = 16, the rate
-update settles at rate' = 31.812 (2,084,840), not 32.0. Rounding leaves a dead
-band of half an LSB per update, which the window turns into W / (2 x gap) LSBs
-of rate (0.25 B/cycle here), and a rate that climbs from 0 stops at its lower
-edge. The flow then sits in bin 25, ``count_inc`` is 128, and each slice reports
-exactly 1.0 flow. The scan still stops at k = 23 and the fair rate is exactly
-16.0, so half of each flow's descriptors are dropped.
+Evaluated with the formulas above from an empty entry at k = 16, with 62 gaps
+of 2 cycles and one of 4 in every 128 cycles, the rate update settles between
+rate' = 31.3223 (2,052,736) and 31.3235 (2,052,816), not 31.5. Rounding leaves
+a dead band of half an LSB per update, which the window turns into
+W / (2 x gap) LSBs of rate (0.25 B/cycle here), and a rate that climbs from 0
+stops near its lower edge. The flow still sits in bin 25 with ``count_inc`` =
+130, so the table, the scan and the fair rate are as above, and the ratio is
+0.511.
 
 Saturation
 ~~~~~~~~~~
