@@ -10,7 +10,7 @@ gds = "build/fre_top/6_final.gds"
 [[allow]]
 what = "unread_input"
 names = ["htrans[0]"]
-reason = "a zero-wait-state slave treats SEQ like NONSEQ and BUSY like IDLE, so only htrans[1] decides whether a transfer starts"
+reason = "the slave treats SEQ like NONSEQ and BUSY like IDLE, since it keeps no burst state and its one wait state comes from the transfer's own address, so only htrans[1] decides whether a transfer starts"
 
 # Design review findings, each planted back into the top's RTL
 [[fault]]
@@ -35,3 +35,16 @@ says = "CDC FAIL held"
 patch = "tests/faults/zero_divide.patch"
 fails = "bench:run/test=fair_switch"
 release = true
+
+# Plan review findings of the one-wait CONTROL write, planted back
+[[fault]]
+patch = "tests/faults/eco1_hold_on_hready.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco1_late_write.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/eco1_reset_survives.patch"
+fails = "bench:run/test=reset_ahb"

@@ -115,6 +115,7 @@ module fre_tb;
 
   fre_ahb_master ahb (
     .hclk      (hclk),
+    .hresetn   (hresetn),
     .hsel      (hsel),
     .haddr     (haddr),
     .htrans    (htrans),
@@ -455,6 +456,24 @@ module fre_tb;
       fail($sformatf("%s: read of 0x%03h with ERROR returns 0x%08h", what, address, read_data));
   endtask
 
+  // Back-to-back transfers, each with the response and read data that it expects
+  task automatic expect_pipelined(ahb_transfer_list_t transfers, string what);
+    ahb_response_list_t responses;
+    ahb.pipelined(transfers, responses);
+    foreach (transfers[position]) begin
+      ahb_transfer_t transfer = transfers[position];
+      if (responses[position].dropped)
+        fail($sformatf("%s: transfer %0d dropped", what, position));
+      else if (responses[position].error != transfer.error)
+        fail($sformatf("%s: transfer %0d, %s of 0x%03h, got %s", what, position, transfer.write ? "write" : "read",
+                       transfer.address, responses[position].error ? "ERROR" : "OKAY"));
+      else if (!transfer.write && transfer.select && transfer.trans[1] && !transfer.error
+               && responses[position].read_data !== transfer.data)
+        fail($sformatf("%s: transfer %0d, read of 0x%03h returns 0x%08h, expected 0x%08h", what, position,
+                       transfer.address, responses[position].read_data, transfer.data));
+    end
+  endtask
+
   // Configuration goes to the model at the write, away from the latch at offset 128
   task automatic configure(bit drop_enable, int unsigned window_shift, int unsigned capacity);
     write_reg(REG_CONTROL, control_word(drop_enable, window_shift));
@@ -469,6 +488,15 @@ module fre_tb;
   task automatic check_config_regs();
     expect_reg(REG_CONTROL, control_word(shadow_drop_enable, shadow_window_shift), "CONTROL");
     expect_reg(REG_CAPACITY, shadow_capacity, "CAPACITY");
+  endtask
+
+  // Window exponents that a CONTROL write must be refused for, next to both ends of the range
+  localparam int unsigned OUT_OF_RANGE_SHIFTS[4] = '{7, 19, 0, 31};
+
+  // Moves a configuration write clear of the latch at offset 128
+  task automatic wait_away_from_latch();
+    if (now % EPOCH_CYCLES < 200 || now % EPOCH_CYCLES > 900)
+      wait_stamp((now / EPOCH_CYCLES + ((now % EPOCH_CYCLES > 900) ? 1 : 0)) * EPOCH_CYCLES + 200);
   endtask
 
   function automatic logic [31:0] status_probe_bits();
@@ -644,18 +672,11 @@ module fre_tb;
   endtask
 
   // After an AHB reset the slave ignores the transfers at the first two hclk edges and takes the
-  // third, so a CONTROL write at the first edge must leave the reset value in place
+  // third, so CONTROL writes at the first two edges must leave the reset value in place
   task automatic ahb_first_access();
-    logic [31:0] data;
-    bit error;
-    int waits;
-    ahb.transfer(1, HTRANS_NONSEQ, 1, REG_CONTROL, HSIZE_WORD, control_word(1, 12), data, error, waits);
-    if (error || waits != 0)
-      fail($sformatf("transfer at the first edge after an AHB reset: error %0d, %0d wait states", error,
-                     waits));
-    ahb.transfer(1, HTRANS_NONSEQ, 0, REG_CONTROL, HSIZE_WORD, '0, data, error, waits);
-    if (error || waits != 0 || data !== control_word(0, 16))
-      fail($sformatf("third edge after an AHB reset: CONTROL reads 0x%08h, error %0d", data, error));
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 12)),
+                       write_transfer(REG_CONTROL, control_word(1, 13)),
+                       read_transfer(REG_CONTROL, control_word(0, 16))}, "first edges after an AHB reset");
   endtask
 
   task automatic pulse_core_reset();
@@ -1230,14 +1251,6 @@ module fre_tb;
     expect_reg(REG_CONTROL, 32'h0000_1201, "CONTROL with every unused bit written");
     write_reg(REG_CAPACITY, 32'hFFFF_FFFF);
     expect_reg(REG_CAPACITY, 32'h01FF_FFFF, "CAPACITY with every unused bit written");
-    for (int unsigned shift = 0; shift < 32; shift++) begin
-      ahb.write(REG_CONTROL, control_word(shift % 2, shift), error);
-      if (error != (shift < 8 || shift > 18))
-        fail($sformatf("CONTROL write with window exponent %0d: error %0d", shift, error));
-      if (!error)
-        expect_reg(REG_CONTROL, control_word(shift % 2, shift), "CONTROL readback");
-    end
-    expect_reg(REG_CONTROL, control_word(0, 18), "CONTROL after refused writes");
     configure(1, 8, 0);
     check_config_regs();
 
@@ -1315,6 +1328,95 @@ module fre_tb;
     probe_flow(2, 12'h5A3, "empty entry");
     expect_reg(REG_PROBE_INDEX, {18'b0, 2'd2, 12'h5A3}, "PROBE_INDEX");
     check_status(1);
+
+    // CONTROL writes, each read back. Every one gets a wait state, then OKAY for a window
+    // exponent of 8 to 18, else ERROR with nothing written.
+    for (int unsigned shift = 0; shift < 32; shift++) begin
+      ahb.write(REG_CONTROL, control_word(shift % 2, shift), error);
+      if (error != (shift < 8 || shift > 18))
+        fail($sformatf("CONTROL write with window exponent %0d: error %0d", shift, error));
+      if (!error) begin
+        shadow_drop_enable = shift % 2;
+        shadow_window_shift = shift;
+      end
+      expect_reg(REG_CONTROL, control_word(shadow_drop_enable, shadow_window_shift), "CONTROL readback");
+    end
+    expect_reg(REG_CONTROL, control_word(0, 18), "CONTROL after refused writes");
+
+    // Refused for its size or alignment, a CONTROL write gets ERROR without a wait state
+    expect_error(1, REG_CONTROL, 3'b001, control_word(1, 12), "CONTROL write of a halfword");
+    expect_error(1, REG_CONTROL, 3'b011, control_word(1, 12), "CONTROL write of a doubleword");
+    expect_error(1, REG_CONTROL + 12'd2, HSIZE_WORD, control_word(1, 12), "misaligned CONTROL write");
+    check_config_regs();
+
+    // Back-to-back transfers after a CONTROL write. The next address phase is held through the
+    // wait state and taken at the end of the write, so a read of CONTROL returns the new value.
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 9)),
+                       read_transfer(REG_CONTROL, control_word(1, 9)),
+                       write_transfer(REG_CAPACITY, 32'h0012_3456),
+                       read_transfer(REG_CAPACITY, 32'h0012_3456),
+                       read_transfer(REG_CONTROL, control_word(1, 9))}, "CONTROL then CAPACITY");
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(0, 17)),
+                       write_transfer(REG_CONTROL, control_word(1, 19), 1),
+                       read_transfer(REG_CONTROL, control_word(0, 17)),
+                       write_transfer(REG_CONTROL, control_word(1, 7), 1),
+                       write_transfer(REG_CAPACITY, 32'h0000_0456),
+                       write_transfer(REG_CONTROL, control_word(1, 0), 1),
+                       read_transfer(REG_CAPACITY, 32'h0000_0456),
+                       write_transfer(REG_CONTROL, control_word(0, 31), 1),
+                       read_transfer(REG_CONTROL, control_word(0, 17))}, "refused CONTROL writes");
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 10)),
+                       write_transfer(REG_CONTROL, control_word(0, 11)),
+                       write_transfer(REG_CONTROL, control_word(1, 18)),
+                       read_transfer(REG_CONTROL, control_word(1, 18))}, "CONTROL writes");
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(0, 8)),
+                       write_transfer(REG_ID, 32'h1, 1),
+                       read_transfer(12'h018, 32'h0, 1),
+                       read_transfer(REG_CONTROL, control_word(0, 8)),
+                       write_transfer(REG_CONTROL, control_word(1, 12)),
+                       write_transfer(REG_STATUS, 32'h1, 1),
+                       write_transfer(REG_CONTROL, control_word(1, 13), 1, 3'b000),
+                       read_transfer(REG_CONTROL, control_word(1, 12))}, "refused transfers after CONTROL writes");
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 14)),
+                       read_transfer(REG_PROBE_INDEX, shadow_probe_index),
+                       write_transfer(REG_CONTROL, control_word(0, 15)),
+                       write_transfer(REG_PROBE_INDEX, {18'b0, 2'd1, 12'h3C6}),
+                       read_transfer(REG_PROBE_INDEX, {18'b0, 2'd1, 12'h3C6}),
+                       read_transfer(REG_CONTROL, control_word(0, 15))}, "CONTROL then PROBE_INDEX");
+    shadow_probe_index = {18'b0, 2'd1, 12'h3C6};
+    probe_pending = 1;
+    probe_done = 0;
+    probe_aborted = 0;
+    wait_probe();
+    check_probe_data(model.probe(1, 12'h3C6), "flow read after a CONTROL write");
+
+    // IDLE and an unselected transfer right after a CONTROL write change nothing and get OKAY
+    expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 16)),
+                       '{1'b1, HTRANS_IDLE, 1'b1, REG_CAPACITY, HSIZE_WORD, 32'h77, 1'b0},
+                       read_transfer(REG_CAPACITY, 32'h0000_0456),
+                       write_transfer(REG_CONTROL, control_word(0, 9)),
+                       '{1'b0, HTRANS_NONSEQ, 1'b1, REG_CAPACITY, HSIZE_WORD, 32'h77, 1'b0},
+                       read_transfer(REG_CAPACITY, 32'h0000_0456),
+                       read_transfer(REG_CONTROL, control_word(0, 9))}, "IDLE and unselected after CONTROL writes");
+
+    // A CONTROL write alone reaches the core: with dropping turned off, nothing is dropped from
+    // the next parameter set on, although the capacity is 0
+    configure(1, 8, 0);
+    wait_hclk(40);
+    wait_away_from_latch();
+    write_reg(REG_CONTROL, control_word(0, 8));
+    shadow_drop_enable = 0;
+    model.set_config(0, 8, 0);
+    begin
+      longint unsigned epoch = now / EPOCH_CYCLES + 1;
+      drop_rules.push_back('{-1, at(epoch, 512), at(epoch + 1, 0), 1'b0});
+      for (int port = 0; port < PORTS; port++)
+        for (int unsigned count = 0; count < 4; count++)
+          source[port].schedule(at(epoch, 600) + count * 5, $urandom(), 17'($urandom_range(1518, 64)));
+      wait_stamp(at(epoch, 640));
+    end
+    check_counters_quiet();
+    check_config_regs();
   endtask
 
   // The first status image after a core reset carries epoch 0 and the all-ones fair rate. Until it
@@ -1380,6 +1482,34 @@ module fre_tb;
     check_image_restart(old_epoch, old_fair);
     expect_error(1, REG_PROBE_INDEX, HSIZE_WORD, 32'h1, "flow read while the core initializes");
     check_config_regs();
+
+    // A core reset in each cycle of a CONTROL write, from its address phase to the end of its
+    // response, changes neither the response nor what the write does
+    for (int unsigned illegal = 0; illegal < 2; illegal++)
+      for (int unsigned cycle = 0; cycle < 3 + illegal; cycle++) begin
+        ahb_transfer_list_t transfers;
+        ahb_response_list_t responses;
+        int unsigned shift = illegal ? OUT_OF_RANGE_SHIFTS[cycle] : cycle + 9;
+        transfers = '{write_transfer(REG_CONTROL, control_word(1, shift), illegal)};
+        wait_hclk(1);
+        fork
+          ahb.pipelined(transfers, responses);
+          begin
+            wait_hclk(cycle);
+            off_edge_delay();
+            pulse_core_reset();
+          end
+        join
+        if (responses[0].dropped || responses[0].error != illegal)
+          fail($sformatf("CONTROL write with window exponent %0d and a core reset in its cycle %0d: error %0d",
+                         shift, cycle, responses[0].error));
+        if (!illegal) begin
+          shadow_drop_enable = 1;
+          shadow_window_shift = shift;
+          model.set_config(1, shift, shadow_capacity);
+        end
+        check_config_regs();
+      end
 
     // The configuration is sent again, so the first parameter set carries it
     wait_started();
@@ -1458,6 +1588,31 @@ module fre_tb;
       check_probe_data(model.probe(3, next_index),
                        $sformatf("read right after an AHB reset %0d hclk cycles into another", delay));
     end
+
+    // An AHB reset in each cycle of a CONTROL write, from its address phase to the end of its
+    // response. The write is dropped, the response ends at the first edge of the reset, and
+    // CONTROL holds its reset value after it.
+    for (int unsigned illegal = 0; illegal < 2; illegal++)
+      for (int unsigned cycle = 0; cycle < 3 + illegal; cycle++) begin
+        ahb_transfer_list_t transfers;
+        ahb_response_list_t responses;
+        int unsigned shift = illegal ? OUT_OF_RANGE_SHIFTS[3 - cycle] : cycle + 10;
+        wait_away_from_latch();
+        transfers = '{write_transfer(REG_CONTROL, control_word(1, shift), illegal)};
+        wait_hclk(1);
+        fork
+          ahb.pipelined(transfers, responses);
+          begin
+            wait_hclk(cycle);
+            off_edge_delay();
+            pulse_ahb_reset();
+          end
+        join
+        if (!responses[0].dropped)
+          fail($sformatf("CONTROL write with window exponent %0d ended before an AHB reset in its cycle %0d",
+                         shift, cycle));
+        check_config_regs();
+      end
   endtask
 
   // Both resets together from a random start, then a reset in each cycle of a crossing. A

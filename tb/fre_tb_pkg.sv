@@ -31,6 +31,37 @@ package fre_tb_pkg;
 
   localparam longint unsigned EPOCH_CYCLES = 1024;
 
+  // One transfer of a back-to-back sequence, with the response that the test expects. A read
+  // that gets OKAY must return 'data'.
+  typedef struct {
+    bit select;
+    logic [1:0] trans;
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [31:0] data;
+    bit error;
+  } ahb_transfer_t;
+
+  typedef struct {
+    logic [31:0] read_data;
+    bit error;
+    int waits;
+    bit dropped;
+  } ahb_response_t;
+
+  typedef ahb_transfer_t ahb_transfer_list_t[$];
+  typedef ahb_response_t ahb_response_list_t[$];
+
+  function automatic ahb_transfer_t write_transfer(logic [11:0] address, logic [31:0] data, bit error = 0,
+                                                   logic [2:0] size = HSIZE_WORD);
+    return '{1'b1, HTRANS_NONSEQ, 1'b1, address, size, data, error};
+  endfunction
+
+  function automatic ahb_transfer_t read_transfer(logic [11:0] address, logic [31:0] data, bit error = 0);
+    return '{1'b1, HTRANS_NONSEQ, 1'b0, address, HSIZE_WORD, data, error};
+  endfunction
+
   // Hash with a chosen index and flow tag; the top bits are free
   function automatic logic [31:0] make_hash(logic [11:0] index, logic [10:0] ftag, logic [8:0] upper);
     return {upper, ftag, index ^ {3'b000, upper}};
