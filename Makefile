@@ -41,7 +41,7 @@ run_logged = $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
         final-slice gds-slice views-slice slice-abstracts \
         synth-top floorplan-top place-top clock-top grt-top route-top eco-top final-top gds-top check-floorplan check-floorplan-cases \
         early-slice early-top check-slack check-slack-cases \
-        ci ci-steps ci-bench ci-unit ci-flow ci-checks ci-eco1 signoff-eco1 unit-mutants unit-mutants-cases \
+        ci ci-steps ci-bench ci-unit ci-flow ci-checks unit-mutants unit-mutants-cases \
         mutant-properties mutant-properties-cases \
         images route-images spare-images pin-table port-clocks port-budgets port-budget-table port-budgets-cases signoff signoff-slice signoff-top check-route check-route-cases clean-slice clean-top FORCE
 
@@ -346,7 +346,6 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 
 # Whole sign-off from a clean build, one level at a time, then the project's own checks
 include scripts/checks.mk
-include scripts/eco1.mk
 include scripts/handoff.mk
 include scripts/spares.mk
 OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-spares
@@ -370,21 +369,14 @@ signoff-top: slice top
 	@mkdir -p build/signoff
 	$(call signoff_run,signoff/fre_top.toml$(call signoff_flags,fre_top),build/signoff/fre_top)
 
-# ECO 1 on release 1.1's top, with the patched copy's sources and synthesis
-signoff-eco1: slice top eco1 eco1-synth
-	@mkdir -p build/signoff
-	$(call signoff_run,signoff/fre_top_eco1.toml$(call signoff_flags,fre_top_eco1),build/signoff/fre_top_eco1)
-
-# The slice, release 1.1's top (the ECO's start, which stays buildable) and ECO 1
+# Both levels from a clean build, then the project's own checks
 signoff:
-	rm -rf $(SLICE) $(TOP) $(ECO1) $(ECO1_TOP)
-	$(MAKE) --no-print-directory all eco1 eco1-synth
+	rm -rf $(SLICE) $(TOP)
+	$(MAKE) --no-print-directory all
 	failed=0; \
 	$(MAKE) --no-print-directory signoff-slice || failed=1; \
 	$(MAKE) --no-print-directory signoff-top || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || failed=1; \
 	$(MAKE) --no-print-directory checks || failed=1; \
-	$(MAKE) --no-print-directory checks-eco1 || failed=1; \
 	exit $$failed
 
 # Continuous integration
@@ -394,11 +386,9 @@ UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 UNIT_MAKEFILES := $(sort $(wildcard tests/unit/*/Makefile))
 CI_EQUIV := $(if $(wildcard tools/equiv.mk),equiv-slice equiv-top mutant-proofs-cases)
 
-# Line and branch coverage and the mutants run with the testbench at both levels, and ECO 1's
-# patched copy through its lock, design and bench checks
-ci-bench: eco1-src
+# Line and branch coverage and the mutants run with the testbench at both levels
+ci-bench:
 	@mkdir -p $(CI_OUT)
-	$(call signoff_run,signoff/fre_top_eco1.toml --only lock$(comma)design$(comma)bench,$(CI_OUT)/eco1_bench)
 	$(call signoff_run,signoff/fre_top.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_OUT)/top_bench)
 	$(call signoff_run,signoff/fre_slice.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,$(CI_OUT)/slice_bench)
 
@@ -436,10 +426,7 @@ ci-flow: route-slice views-slice route-top check-route
 
 ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases check-spares-placed
 
-# ECO 1 on CI's own routed top, with its spare check and its equivalence proof
-ci-eco1: eco1 eco1-synth check-spares-eco1 check-spares-eco1-cases $(if $(wildcard tools/equiv.mk),equiv-eco1)
-
-ci-steps: ci-bench ci-unit unit-mutants unit-mutants-cases ci-flow ci-checks ci-eco1 $(CI_EQUIV)
+ci-steps: ci-bench ci-unit unit-mutants unit-mutants-cases ci-flow ci-checks $(CI_EQUIV)
 
 ci:
 	@start=$$(date +%s); status=0; $(MAKE) --no-print-directory ci-steps || status=$$?; \

@@ -109,10 +109,7 @@ SLICE_KEPT := views/fre_slice
 slice_kept = for view in $(SLICE_ABSTRACTS); do cmp -s $(1)/$$view $(SLICE_KEPT)/$$view \
   || { echo "handoff: FAIL: $(1)/$$view differs from $(SLICE_KEPT)/$$view"; exit 1; }; done
 
-# Release 1.2: the top from ECO 1, the slice as in release 1.1. The ECO's stages are not remade here.
-handoff: $(ECO1_TOP)/6_final.odb $(ECO1_TOP)/6_final.gds
-	@$(MAKE) --no-print-directory TOP=$(ECO1_TOP) TOP_FINAL_LABEL="make eco1 (flow/eco1/final.tcl)" \
-	  -o $(ECO1_TOP)/6_final.odb -o $(ECO1_TOP)/6_final.gds handoff-set
+handoff: handoff-set
 
 handoff-set: $(HANDOFF_INPUTS)
 	@rm -rf $(HANDOFF) $(HANDOFF).new; mkdir -p $(HANDOFF).new/fre_top $(HANDOFF).new/fre_slice

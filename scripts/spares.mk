@@ -48,29 +48,3 @@ check-spares-cases:
 	@echo "check-spares-cases: the good top passed both checks"
 	@for case in $(SPARE_DISTANCE_BAD); do $(call spare_case,$$case,$(call spare_distance,$(SPARE_CASES)/$$case/placed.def)); done
 	@for case in $(SPARE_FINAL_BAD); do $(call spare_case,$$case,$(call spare_final,$(call spare_files,$(SPARE_CASES)/$$case))); done
-
-# ECO 1's layout: the spares in its cell list are checked as used, every other one as a spare
-ECO1_SPARE_CASES := build/cases/spares_eco1
-spare_eco1 = $(SPARE_CHECK) final top $(TOP)/spares.txt $(TOP)/3_place.def $(ECO1_TOP)/6_final.def --cells $(SPARE_CELLS) $(SPARE_TOP_LEF)
-
-.PHONY: check-spares-eco1 check-spares-eco1-cases
-
-check-spares-eco1:
-	$(spare_eco1) --used $(ECO1_CELLS)
-
-# Without the list, with one pin's net changed in it, and with a reset-kind spare taken, the
-# check must fail, each for its own reason
-# eco1_spare_case CASE, REASON, COMMAND
-eco1_spare_case = log=$(ECO1_SPARE_CASES)/$(1).log; \
-  if $(3) > $$log; then cat $$log; echo "check-spares-eco1-cases: $(1) passed"; exit 1; fi; \
-  grep -qF "$(2)" $$log || { tail -20 $$log; echo "check-spares-eco1-cases: $(1) failed for another reason"; exit 1; }; \
-  echo "check-spares-eco1-cases: $(1) refused: $$(grep -m1 -F "$(2)" $$log)"
-
-check-spares-eco1-cases:
-	@mkdir -p $(ECO1_SPARE_CASES)
-	@sed 's/^\(spare_g00_select .*A2=\)eco1_control_illegal/\1eco1_shift_upper_ok/' $(ECO1_CELLS) > $(ECO1_SPARE_CASES)/wrong_net.txt
-	@! cmp -s $(ECO1_CELLS) $(ECO1_SPARE_CASES)/wrong_net.txt || { echo "check-spares-eco1-cases: wrong_net changed nothing"; exit 1; }
-	@{ cat $(ECO1_CELLS); echo "spare_g01_reset_h  g01  spare  D=eco1_control_wait_d"; } > $(ECO1_SPARE_CASES)/reset_used.txt
-	@$(call eco1_spare_case,unlisted,not by its group's low tie,$(spare_eco1))
-	@$(call eco1_spare_case,wrong_net,the ECO's cell list gives eco1_shift_upper_ok,$(spare_eco1) --used $(ECO1_SPARE_CASES)/wrong_net.txt)
-	@$(call eco1_spare_case,reset_used,only gates and scan flops may be,$(spare_eco1) --used $(ECO1_SPARE_CASES)/reset_used.txt)
