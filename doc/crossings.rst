@@ -138,11 +138,20 @@ Resets and core ready
    * - ``u_hclk_reset``
      - hclk
      - ``hresetn``
-     - every register of the AHB side
+     - ``slave_rst_n``
+   * - ``slave_rst_n`` (register)
+     - hclk
+     - ``u_hclk_reset``
+     - every register of the AHB side (``fre_ahb_regs``)
    * - ``u_core_reset_hclk``
      - hclk
      - raw ``rst_n``
-     - the synchronizer of ``core_ready``
+     - ``core_ready_rst_n``
+   * - ``core_ready_rst_n`` (register)
+     - hclk
+     - ``u_core_reset_hclk``
+     - the synchronizer of ``core_ready`` and its edge history
+       ``core_ready_last``
    * - ``u_core_ready_sync``
      - hclk
      - ``core_ready``
@@ -156,22 +165,41 @@ Resets and core ready
      - raw ``rst_n``
      - every register of the core side
 
+A reset synchronizer's output falls at any time in the cycle, because its
+flops are cleared asynchronously. The registers behind ``hrdata``,
+``hreadyout`` and ``hresp`` therefore take each ``hclk`` reset through one more
+plain ``hclk`` flop (``slave_rst_n``, ``core_ready_rst_n``). Its output changes
+just after an edge and is timed against ``hclk`` like any other path, so every
+register of the slave clears on the same edge, the second after ``hresetn``
+falls. In ``test_mode`` these flops are ordinary scan flops.
+
 Core ready in ``hclk`` is the output of a two-flop synchronizer of
-``core_ready`` whose reset comes from ``rst_n`` through a reset synchronizer in
-``hclk``. It therefore falls at the first ``hclk`` edge after ``rst_n`` falls,
-without waiting for ``init_done`` to fall and cross, and it rises two ``hclk``
-edges after ``core_ready`` rises. On the ``clk`` side the synchronized
-``hresetn`` is registered once more before use, because it asserts at any time
-and every user must see it in the same cycle.
+``core_ready`` whose reset comes from ``rst_n`` through a reset synchronizer and
+``core_ready_rst_n``. It therefore falls at the second ``hclk`` edge after
+``rst_n`` falls, without waiting for ``init_done`` to fall and cross, and it
+rises two ``hclk`` edges after ``core_ready`` rises. On the ``clk`` side the
+synchronized ``hresetn`` is registered once more before use, because it asserts
+at any time and every user must see it in the same cycle.
+
+The slave sends the configuration again when core ready rises, which it sees
+as core ready high while the register ``core_ready_last`` still holds it low.
+That register takes the same reset as the synchronizer, ``core_ready_rst_n``,
+so both clear together in a core reset and an AHB reset touches neither. An
+AHB reset therefore shows no rise, and the defaults go out in one image. If
+the AHB reset cleared ``core_ready_last`` alone, the first edge after it would
+see a rise that never happened, while the image of the reset loads on that same
+edge, and a second image would follow one round later.
 
 A reset of one side alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A reset clears the request of a sender and the acknowledge and synchronizers of
-a receiver from its first edge on, so no request or acknowledge of the side in
-reset rises at an edge at which its reset is asserted, and no transfer is taken
-in that edge. The held image is never reset. The outcome depends on the phase
-the crossing is in when the reset arrives:
+a receiver from the first edge at which it reaches them (the first edge after
+``rst_n`` falls on the ``clk`` side, the second after ``hresetn`` falls on the
+``hclk`` side), so no request or acknowledge of the side in reset rises at an
+edge at which its reset is asserted, and no transfer is taken in that edge. The
+held image is never reset. The outcome depends on the phase the crossing is in
+when the reset arrives:
 
 .. list-table::
    :header-rows: 1
@@ -204,9 +232,9 @@ During a core reset alone, the AHB side keeps answering, STATUS.core_ready
 reads 0 and a PROBE_INDEX write gets ERROR. The status registers keep the last
 image until the counters restart at 0. During an AHB reset alone the core keeps
 its configuration, and the register defaults reach it after the reset ends. The
-AHB side is held in reset until the second ``hclk`` edge after ``hresetn``
-rises. A transfer whose address phase falls before then is answered OKAY and
-has no effect.
+AHB side is held in reset up to the third ``hclk`` edge after ``hresetn``
+rises and runs again from the fourth. A transfer whose address phase ends at
+the third edge or before is answered OKAY and has no effect.
 
 Minimum reset lengths
 ---------------------
@@ -216,7 +244,12 @@ largest delay of any crossing path (the set_max_delay below). A raw reset low
 for ``L`` passes a reset synchronizer that asserts at once and releases on the
 second edge after the input rises. The registers behind it see the reset from
 the first edge after the fall (edge ``a``) until the first edge at which they
-run again (edge ``e``), and ``e - a > L + T`` for a clock of period ``T``.
+run again (edge ``e``), and ``e - a > L + T`` for a clock of period ``T``. The
+slave's registers take the reset through ``slave_rst_n``, so for them ``a`` and
+``e`` are both one edge later and the relation holds as well. A reset that
+falls within the setup and hold window of edge ``a`` can reach them one edge
+later still, which shortens ``e - a`` by no more than that window. The figures
+below leave far more margin than that.
 
 A signal launched on an edge of one clock is acted on by the other, after its
 two synchronizer flops, at most ``d + 3T`` later, with ``T`` the receiver's
@@ -236,9 +269,9 @@ while the sender loads the next image. The sender drops that request at most
 the receiver by ``e``. So ``L + Tr >= 2d + 2Ts``.
 
 Both sides together (``hresetn`` on the flow-read crossings). The hclk request
-falls at most ``Th`` after ``hresetn`` falls and must reach the clk receiver
-before it runs again, at least ``3Tc`` after ``hresetn`` rises. So
-``L >= Th + d - 3Tc``.
+falls at most ``2Th`` after ``hresetn`` falls, at the slave's second edge, and
+must reach the clk receiver before it runs again, at least ``3Tc`` after
+``hresetn`` rises. So ``L >= 2Th + d - 3Tc``.
 
 .. list-table::
    :header-rows: 1
@@ -265,12 +298,12 @@ before it runs again, at least ``3Tc`` after ``hresetn`` rises. So
      - 0.964 ns
    * - ``hresetn``
      - flow-read crossings, both sides
-     - ``L >= Th + d - 3Tc``
-     - 0.518 ns
+     - ``L >= 2Th + d - 3Tc``
+     - 2.518 ns
 
 For the crossings, ``rst_n`` must therefore be low for at least 6.741 ns, which
 is 10 ``clk`` cycles and 4 ``hclk`` cycles, and ``hresetn`` for at least
-1.705 ns, which is 3 ``clk`` cycles and 1 ``hclk`` cycle. Core ready in
+2.518 ns, which is 4 ``clk`` cycles and 2 ``hclk`` cycles. Core ready in
 ``hclk`` adds nothing: ``core_ready`` falls at most five ``clk`` cycles after
 ``rst_n`` (two top flops, the slice input register, ``init_done`` and the top's
 register), well before the ``hclk`` synchronizer leaves reset. The figure in
@@ -282,7 +315,7 @@ reaches ``u_ahb`` while ``core_rst_n`` is still low and is ignored, as long as
 the slice delay (3 cycles) and the top's return registers together stay below
 16 cycles.
 
-The unit testbench runs these lengths and also 6.8 ns and 1.8 ns. A core reset
+The unit testbench runs these lengths and also 6.8 ns and 2.6 ns. A core reset
 of 3.0 ns makes its hold check fail within a few microseconds (run ``random``,
 seeds 11 to 13).
 

@@ -167,13 +167,10 @@ OKAY and change nothing. Only 32-bit word accesses are accepted. A read that
 follows a write to the same register returns the new value, also when its
 address phase is held through the write's wait state.
 
-Release 1.2 (ECO 1) gives a CONTROL write that no other rule refuses one wait
-state, so that its response is decided from a register and no output depends on
-an AHB input in the same ``hclk`` cycle. Release 1.1 answered that write without
-a wait state, with the window_shift check deciding ``hreadyout`` and ``hresp``
-in the data phase's only cycle. Every other transfer is answered as in release
-1.1. Edges E1, E2 and E3 below end the address phase and the first and second
-data-phase cycles of the CONTROL write.
+A CONTROL write that no other rule refuses gets one wait state, so that its
+response is decided from a register and no output depends on an AHB input in the
+same ``hclk`` cycle. Edges E1, E2 and E3 below end the address phase and the
+first and second data-phase cycles of the CONTROL write.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +292,8 @@ The status bits are defined as follows.
    * - core_ready
      - once the core is out of reset and every slice has finished
        initialization
-     - by a core reset, from the second ``hclk`` edge after ``rst_n`` falls
+     - by a core reset. A read whose data phase ends at the third ``hclk``
+       edge after ``rst_n`` falls, or later in the reset, returns 0
    * - probe_pending
      - by an accepted PROBE_INDEX write, and read as 1 by the next transfer
      - when the result is taken, or the read is aborted
@@ -330,13 +328,14 @@ registers its outcome at the end of the wait state and answers from that registe
 response of an out-of-range CONTROL write occupies the second and third
 data-phase cycles. Every other ERROR response occupies the first and second.
 
-An AHB reset ends a wait state or an ERROR response at the first rising
-``hclk`` edge after ``hresetn`` falls. From that edge ``hreadyout`` is high and
-``hresp`` is OKAY, as for the rest of the reset, and CONTROL holds its reset
-value: a write caught in its wait state either was done at E2 and is then
-reset, or was not done. A master must drop a transfer that is open when
-``hresetn`` falls. A core reset does not touch the slave, so it changes neither
-the wait state nor an ERROR response.
+An AHB reset ends a wait state or an ERROR response at the second rising
+``hclk`` edge after ``hresetn`` falls (Resets). From that edge ``hreadyout`` is
+high and ``hresp`` is OKAY, as for the rest of the reset, and CONTROL holds its
+reset value. The slave still runs at the first edge, so a CONTROL write whose
+wait state ends there is written at E2 and then reset, and an out-of-range one
+starts its ERROR response for one cycle. A master must drop a transfer that is
+open when ``hresetn`` falls. A core reset does not touch the slave, so it
+changes neither the wait state nor an ERROR response.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -581,9 +580,47 @@ fallen, through the reset and the slices' initialization. It rises 256 to 300
 which is the cycle in which the timestamp counter reads 0. The AHB-Lite slave
 keeps answering during a core reset. During an AHB reset it answers nothing,
 because ``hresetn`` resets it. ``hreadyout`` is then high, ``hresp`` is OKAY
-and no transfer is taken. The slave takes its first transfer at the third
-rising ``hclk`` edge at which ``hresetn`` is high, once its synchronizer has
-released, and a transfer offered at the two edges before is ignored.
+and no transfer is taken.
+
+The registers behind the decision outputs and behind the slave's outputs take
+their reset from the synchronizer through one more register of their own
+clock. The reset therefore reaches each of them at a known point of the clock
+cycle, and every output of a port clears on the same edge. Each output acts as
+follows, with edges counted from the first rising edge of its clock after the
+reset falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Reset
+     - In the reset
+     - After the reset
+   * - ``p<n>_desc_ready``
+     - ``rst_n``
+     - low at once, without a clock edge
+     - rises 256 to 300 ``clk`` cycles after ``rst_n`` rises
+   * - ``p<n>_dec_valid``, ``p<n>_dec_drop``, ``p<n>_dec_tag``
+     - ``rst_n``
+     - a whole decision can still leave after the first edge, and
+       ``p<n>_dec_valid`` is low from the second edge on
+     - low until the decision of a descriptor transferred after the reset
+   * - ``hreadyout``, ``hresp``
+     - ``hresetn``
+     - the slave still runs at the first edge, and from the second edge on
+       ``hreadyout`` is high and ``hresp`` OKAY
+     - the first transfer is taken at the fourth rising edge at which
+       ``hresetn`` is high, and one offered at the three edges before is
+       ignored
+   * - STATUS.core_ready in ``hrdata``
+     - ``rst_n``
+     - 0 in a read whose data phase ends at the third ``hclk`` edge or later
+     - 1 again from two ``hclk`` edges after the core is ready
+
+When a reset falls within the setup and hold window of the first edge, the
+register can take it one edge later, so every figure of the "In the reset"
+column can also be one edge later. A reset that rises within that window of an
+edge can likewise add one edge to the "After the reset" column.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +640,9 @@ released, and a transfer offered at the two edges before is ignored.
    * - AHB alone
      - The registers return to their reset values and a pending flow read is
        forgotten. Traffic goes on with the configuration the core holds, and
-       the register defaults reach the core after the reset ends, because the
-       configuration image is sent again then. A result of a read from before
-       the reset is dropped by the core.
+       the register defaults reach the core after the reset ends in exactly one
+       configuration image, so config_epoch moves once. A result of a read from
+       before the reset is dropped by the core.
    * - Both
      - Each side does as above. The configuration image with the defaults is
        sent once the slave is out of reset and the core is ready.
@@ -632,8 +669,9 @@ captures with one register after them. Tc and Th below are the ``clk`` and
    * - ``rst_n``
      - every flop of the top and the slices is cleared
      - the synchronizer asserts at once and releases two edges after ``rst_n``
-       rises, and the two top flops and the slice's input register delay the
-       reset without shortening it
+       rises, and the flops after it (one for the spine, two in the top and
+       the slice's input register for the slices) delay the reset without
+       shortening it
      - 1 ``clk`` edge
    * - ``rst_n``
      - the top sees ``init_done`` low before it leaves reset
@@ -651,29 +689,30 @@ captures with one register after them. Tc and Th below are the ``clk`` and
      - 4 Th - Tc
    * - ``rst_n``
      - the ``hclk`` side sees core_ready low and aborts a pending read
-     - core_ready comes from ``rst_n`` through a reset synchronizer in
-       ``hclk``, asserted at once and released two edges after ``rst_n``
-       rises
+     - core_ready in ``hclk`` is cleared from ``rst_n`` through a reset
+       synchronizer and one register in ``hclk``, which hold it low until
+       three edges after ``rst_n`` rises
      - any
    * - ``hresetn``
      - every flop of the slave is cleared
-     - as for ``rst_n``
+     - the synchronizer and the register after it delay the reset without
+       shortening it
      - 1 ``hclk`` edge
    * - ``hresetn``
      - the core has captured or let go of every configuration image and
        flow-read request before the slave loads a new one
-     - the request falls at the first ``hclk`` edge, the last capture can
+     - the request falls at the second ``hclk`` edge, the last capture can
        come three ``clk`` edges later and the acknowledge falls one edge after
-       that, and the slave can load again two ``hclk`` edges after
+       that, and the slave can load again three ``hclk`` edges after
        ``hresetn`` rises
      - 4 Tc - Th
    * - ``hresetn``
      - the core drops results in flight and its result channel restarts
        cleanly
      - the core's own synchronizer of ``hresetn`` asserts at once, the
-       slave's acknowledge falls at its first edge, and the core must see it
+       slave's acknowledge falls at its second edge, and the core must see it
        low through its two acknowledge flops before it leaves reset
-     - Th + Tc
+     - 2 Th + Tc
 
 The initialization after a core reset needs no cover from the reset itself,
 because ``desc_ready`` and core_ready stay low until it has finished.
@@ -682,6 +721,11 @@ So ``rst_n`` must be low for at least 16 ``clk`` cycles and at least 4
 ``hclk`` cycles, and ``hresetn`` for at least 4 ``hclk`` cycles and at least 8
 ``clk`` cycles. Each figure covers the largest term of its table at any ratio
 of the two periods, with margin for a register that the layout may add on
-``init_done`` or on the reset tree. At the design's periods ``rst_n`` needs
+``init_done`` or on the reset tree. The slave's reset register makes the last
+``hresetn`` term 2 Th + Tc (4.7 ns at the design's periods), which 4 ``hclk``
+cycles still cover, and it moves both ends of the other terms by one edge. A
+reset that falls within the setup and hold window of an edge can reach the
+spine or the slave one edge later, which shortens a term by no more than that
+window. At the design's periods ``rst_n`` needs
 11.9 ns (16 Tc) and ``hresetn`` 8.0 ns (4 Th). The testbench applies each reset
 at exactly these lengths, alone and together.

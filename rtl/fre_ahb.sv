@@ -64,6 +64,8 @@ module fre_ahb
   // Resets in hclk
   logic hrst_n;
   logic core_rst_hclk_n;
+  logic slave_rst_n;
+  logic core_ready_rst_n;
   logic core_ready_hclk;
 
   fre_reset_sync u_hclk_reset (
@@ -73,8 +75,8 @@ module fre_ahb
     .rst_n     (hrst_n)
   );
 
-  // Core ready falls at the first hclk edge of a core reset, without waiting
-  // for init_done to fall and cross
+  // Core ready falls early in a core reset, without waiting for init_done to
+  // fall and cross
   fre_reset_sync u_core_reset_hclk (
     .clk       (hclk),
     .arst_n    (rst_n_raw),
@@ -82,9 +84,18 @@ module fre_ahb
     .rst_n     (core_rst_hclk_n)
   );
 
+  // A synchronizer's output falls whenever its raw reset does, so the registers
+  // behind hrdata, hreadyout and hresp take each reset through one more hclk
+  // flop. Its assertion is then timed against hclk and they all clear on the
+  // same edge.
+  always_ff @(posedge hclk) begin
+    slave_rst_n <= hrst_n;
+    core_ready_rst_n <= core_rst_hclk_n;
+  end
+
   fre_sync u_core_ready_sync (
     .clk   (hclk),
-    .rst_n (core_rst_hclk_n),
+    .rst_n (core_ready_rst_n),
     .d     (core_ready),
     .q     (core_ready_hclk)
   );
@@ -115,7 +126,8 @@ module fre_ahb
 
   fre_ahb_regs u_regs (
     .hclk         (hclk),
-    .rst_n        (hrst_n),
+    .rst_n        (slave_rst_n),
+    .core_rst_n   (core_ready_rst_n),
     .scan_en      (scan_en),
     .hsel         (hsel),
     .haddr        (haddr),

@@ -14,6 +14,7 @@ module fre_ahb_regs
 ) (
   input  logic                 hclk,
   input  logic                 rst_n,
+  input  logic                 core_rst_n,
   input  logic                 scan_en,
 
   // AHB-Lite
@@ -201,18 +202,25 @@ module fre_ahb_regs
   logic config_waiting;
   logic config_load;
 
+  // The edge history clears with core ready's own synchronizer and never with
+  // the AHB reset, which would otherwise show a rise after every AHB reset and
+  // send a second image.
+  always_ff @(posedge hclk) begin
+    if (!core_rst_n) begin
+      core_ready_last <= 1'b0;
+    end else begin
+      core_ready_last <= core_ready;
+    end
+  end
+
   // Waiting from reset, so that the defaults reach the core after an AHB reset
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
-      core_ready_last <= 1'b0;
       config_waiting <= 1'b1;
-    end else begin
-      core_ready_last <= core_ready;
-      if ((commit && (write_control || write_capacity)) || (core_ready && !core_ready_last)) begin
-        config_waiting <= 1'b1;
-      end else if (config_load) begin
-        config_waiting <= 1'b0;
-      end
+    end else if ((commit && (write_control || write_capacity)) || (core_ready && !core_ready_last)) begin
+      config_waiting <= 1'b1;
+    end else if (config_load) begin
+      config_waiting <= 1'b0;
     end
   end
 

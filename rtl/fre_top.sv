@@ -66,6 +66,15 @@ module fre_top
     .rst_n     (core_rst_n)
   );
 
+  // The spine takes the core reset through one more flop, so that its assertion
+  // is timed against clk and all 17 flops of a decision output clear on the
+  // same edge.
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
   // Port arrays
   logic [PORTS-1:0]              port_desc_valid;
   logic [PORTS-1:0]              port_desc_ready;
@@ -237,7 +246,7 @@ module fre_top
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     fre_spine u_spine (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (port_rst_n),
       .rst_n_raw        (rst_n),
       .core_ready_next  (core_ready_next),
       .time_count       (time_count),

@@ -410,7 +410,8 @@ module fre_ahb_tb;
   end
 
   // AHB-Lite master: transfers are pipelined, and each response is checked
-  // for its kind and its number of cycles
+  // for its kind and its number of cycles. A CONTROL write that is refused for
+  // no other reason than its value takes one wait state before its response.
   typedef struct {
     logic        select;
     logic [1:0]  trans;
@@ -466,7 +467,9 @@ module fre_ahb_tb;
     int        data_cycles;
     int        guard;
     bit        ready;
+    bit        control_wait;
     address_busy = 1'b0;
+    control_wait = 1'b0;
     data_busy = 1'b0;
     data_cycles = 0;
     guard = 0;
@@ -492,7 +495,8 @@ module fre_ahb_tb;
       if (data_busy) begin
         data_cycles++;
         if (!hreadyout) begin
-          if (bus_checked && (!hresp || !data_item.error || data_cycles != 1)) begin
+          if (bus_checked && !(data_cycles == 1 && control_wait && !hresp)
+              && !(data_cycles == 1 + int'(control_wait) && data_item.error && hresp)) begin
             fail($sformatf("unexpected wait state at %h", data_item.address));
           end
         end else begin
@@ -500,8 +504,12 @@ module fre_ahb_tb;
             fail($sformatf("%s %h answered %s", data_item.write ? "write" : "read",
                            data_item.address, hresp ? "ERROR" : "OKAY"));
           end
-          if (bus_checked && data_item.error && data_cycles != 2) begin
+          if (bus_checked && data_item.error && data_cycles != 2 + int'(control_wait)) begin
             fail("ERROR response not two cycles long");
+          end
+          if (bus_checked && !data_item.error && data_cycles != 1 + int'(control_wait)) begin
+            fail($sformatf("%s %h took %0d cycles", data_item.write ? "write" : "read",
+                           data_item.address, data_cycles));
           end
           if (!data_item.write) begin
             read_value = hrdata;
@@ -522,6 +530,7 @@ module fre_ahb_tb;
           data_item = address_item;
           data_busy = 1'b1;
           data_cycles = 0;
+          control_wait = data_item.write && data_item.address == CONTROL && data_item.size == 3'b010;
           if (data_item.write) begin
             hwdata = data_item.data;
           end
@@ -587,9 +596,15 @@ module fre_ahb_tb;
     end
   endtask
 
+  // Returns just after the hclk edge that releases the slave's reset register,
+  // so an address phase driven now is taken at the next edge. The register can
+  // still be high for one edge after a short hresetn, so the wait starts there.
   task automatic wait_ahb_out_of_reset();
-    while (!dut.hrst_n) begin
+    @(posedge hclk);
+    #1;
+    while (!dut.slave_rst_n) begin
       @(posedge hclk);
+      #1;
     end
   endtask
 

@@ -337,8 +337,8 @@
       write_register(PROBE_INDEX, {18'd0, 2'(step), 12'(step * 41)});
       #(step * 500);
       ahb_reset(hrst_ps);
-      wait (dut.hrst_n);
-      #20;
+      wait_ahb_out_of_reset();
+      #19;
       put_write(PROBE_INDEX, {18'd0, 2'(step + 2), 12'(step * 41 + 9)});
       run_bus_aligned();
       wait_probe(status);
@@ -365,8 +365,8 @@
       #(step * 250);
       if (step % 2 == 0) begin
         ahb_reset(hrst_ps);
-        wait (dut.hrst_n);
-        #20;
+        wait_ahb_out_of_reset();
+        #19;
         put_read(CONTROL, 32'h0000_1000);
         put_write(CONTROL, control);
         put_read(CONTROL, control);
@@ -391,7 +391,7 @@
         bus_checked = 1'b1;
       end
     join
-    wait (dut.hrst_n);
+    wait_ahb_out_of_reset();
     put_read(CONTROL, 32'h0000_1000);
     put_read(CAPACITY, 32'h0000_0000);
     run_bus();
@@ -478,6 +478,139 @@
     end
   endtask
 
+  // Configuration requests, counted at the sender
+  int config_requests = 0;
+
+  always @(posedge dut.u_regs.u_config.req) begin
+    config_requests++;
+  end
+
+  task automatic check_one_image(input int requests, input int images, input string after);
+    if (config_requests - requests != 1 || cfg_valid_count - images != 1) begin
+      fail($sformatf("%s gave %0d configuration requests and %0d images", after,
+                     config_requests - requests, cfg_valid_count - images));
+    end
+  endtask
+
+  // An AHB reset alone, with the core ready and the bus idle, sends the register
+  // defaults to the core in exactly one image, and a core reset alone sends the
+  // registers once when the core is ready again, at any phase of either clock
+  task automatic test_image();
+    int requests;
+    int images;
+    start();
+    started = 1'b1;
+    for (int step = 0; step < 40; step++) begin
+      write_register(CONTROL, 32'h0000_0E01);
+      write_register(CAPACITY, 32'(step + 1));
+      check_config_settled();
+      #($urandom_range(1999, 0));
+      requests = config_requests;
+      images = cfg_valid_count;
+      ahb_reset(hrst_ps);
+      wait_ahb_out_of_reset();
+      wait_ns(100);
+      check_one_image(requests, images, "an AHB reset");
+      check_config_settled();
+      if (config_output != {1'b0, 5'd16, 25'd0}) begin
+        fail("core configuration not at the defaults after an AHB reset");
+      end
+    end
+    for (int step = 0; step < 10; step++) begin
+      write_register(CAPACITY, 32'(step + 100));
+      check_config_settled();
+      #($urandom_range(1999, 0));
+      requests = config_requests;
+      images = cfg_valid_count;
+      core_reset(rst_ps);
+      wait_core_ready();
+      wait_ns(100);
+      check_one_image(requests, images, "a core reset");
+      check_config_settled();
+    end
+  endtask
+
+  // The hclk edge at which each reset reaches the slave's outputs, counted from
+  // the first edge after it falls, and the first transfer after an AHB reset
+  logic [31:0] data_before_edge;
+  logic [31:0] seen [1:4];
+
+  always @(negedge hclk) begin
+    data_before_edge = hrdata;
+  end
+
+  task automatic read_every_cycle(input logic [11:0] address);
+    @(posedge hclk);
+    #20;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    repeat (2) @(posedge hclk);
+    #($urandom_range(1980, 20));
+  endtask
+
+  task automatic watch_edges();
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(posedge hclk);
+      seen[edge_count] = data_before_edge;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
+  task automatic test_first();
+    start();
+    started = 1'b1;
+    for (int step = 0; step < 20; step++) begin
+      // An AHB reset under a read in every cycle
+      write_register(CONTROL, 32'h0000_0E01);
+      read_every_cycle(CONTROL);
+      fork
+        ahb_reset(hrst_ps);
+      join_none
+      watch_edges();
+      if (seen[1] != 32'h0000_0E01 || seen[2] != 32'h0000_0E01) begin
+        fail($sformatf("reads up to the second edge of an AHB reset gave %h, %h", seen[1], seen[2]));
+      end
+      if (seen[3] == 32'h0000_0E01 || seen[4] == 32'h0000_0E01) begin
+        fail("CONTROL still read after the second edge of an AHB reset");
+      end
+      if (!hreadyout || hresp) begin
+        fail("response during an AHB reset");
+      end
+
+      // The third edge with hresetn high ignores a transfer and the fourth takes one
+      wait (hresetn);
+      repeat (2) @(posedge hclk);
+      #20;
+      bus_checked = 1'b0;
+      put_write(CONTROL, 32'h0000_0901);
+      put_write(CAPACITY, 32'(step + 7));
+      run_bus_aligned();
+      bus_checked = 1'b1;
+      put_read(CONTROL, 32'h0000_1000);
+      put_read(CAPACITY, 32'(step + 7));
+      run_bus();
+      check_config_settled();
+
+      // A core reset under a read of STATUS in every cycle
+      read_every_cycle(STATUS);
+      fork
+        core_reset(rst_ps);
+      join_none
+      watch_edges();
+      if (!seen[1][0] || !seen[2][0] || seen[3][0] || seen[4][0]) begin
+        fail($sformatf("STATUS.core_ready over the first four edges of a core reset: %b%b%b%b",
+                       seen[1][0], seen[2][0], seen[3][0], seen[4][0]));
+      end
+      wait (rst_n);
+      wait_core_ready();
+      check_config_settled();
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "registers": test_registers();
@@ -488,6 +621,8 @@
       "resets": test_resets();
       "random": test_random();
       "writes": test_writes();
+      "image": test_image();
+      "first": test_first();
       default: fail({"unknown test ", name});
     endcase
   endtask

@@ -24,7 +24,7 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
   || { cat "$build/build.log"; exit 1; }
 
 # Each run: test, seed and reset lengths; the last two use the shortest resets
-# that the crossings allow (rst_n 6.8 ns, hresetn 1.8 ns)
+# that the crossings allow (rst_n 6.8 ns, hresetn 2.6 ns)
 runs=(
   "+test=registers +seed=1"
   "+test=errors +seed=2"
@@ -33,9 +33,12 @@ runs=(
   "+test=sequence +seed=5"
   "+test=resets +seed=6"
   "+test=random +seed=7"
-  "+test=random +seed=8 +rst_ps=6800 +hrst_ps=1800"
-  "+test=resets +seed=9 +rst_ps=6800 +hrst_ps=1800"
+  "+test=random +seed=8 +rst_ps=6800 +hrst_ps=2600"
+  "+test=resets +seed=9 +rst_ps=6800 +hrst_ps=2600"
   "+test=writes +seed=10"
+  "+test=image +seed=11"
+  "+test=image +seed=12 +rst_ps=6800 +hrst_ps=2600"
+  "+test=first +seed=13"
 )
 
 failed=0

@@ -89,6 +89,22 @@ module tb_top_core;
     end
   end
 
+  logic [PORTS-1:0][TAG_W+1:0] spine_before;
+
+  function automatic logic [PORTS-1:0] spine_valid_all();
+    return {dut.g_port[3].u_spine.spine_valid, dut.g_port[2].u_spine.spine_valid,
+            dut.g_port[1].u_spine.spine_valid, dut.g_port[0].u_spine.spine_valid};
+  endfunction
+
+  function automatic logic [PORTS-1:0][TAG_W+1:0] spine_decisions();
+    logic [PORTS-1:0][TAG_W+1:0] decisions;
+    decisions[0] = {dut.g_port[0].u_spine.spine_valid, dut.g_port[0].u_spine.spine_drop, dut.g_port[0].u_spine.spine_tag};
+    decisions[1] = {dut.g_port[1].u_spine.spine_valid, dut.g_port[1].u_spine.spine_drop, dut.g_port[1].u_spine.spine_tag};
+    decisions[2] = {dut.g_port[2].u_spine.spine_valid, dut.g_port[2].u_spine.spine_drop, dut.g_port[2].u_spine.spine_tag};
+    decisions[3] = {dut.g_port[3].u_spine.spine_valid, dut.g_port[3].u_spine.spine_drop, dut.g_port[3].u_spine.spine_tag};
+    return decisions;
+  endfunction
+
   initial begin
     for (int port = 0; port < PORTS; port++) begin
       accepted[port] = 0;
@@ -135,6 +151,26 @@ module tb_top_core;
       check(dut.drop_count[port] == 32'(drops_sent[port]), $sformatf("drop count %0d", port));
     end
     check(scan_out == '0, "scan outputs low");
+
+    // A core reset with decisions in the spine: the decision outputs take the
+    // reset through one more flop, so the first edge still moves a whole
+    // decision out and every output is low from the second edge on
+    traffic = 1'b1;
+    repeat (60) @(negedge clk);
+    while (spine_valid_all() == '0) @(negedge clk);
+    spine_before = spine_decisions();
+    #2 rst_n = 1'b0;
+    #1 check(desc_ready == '0, "ready falls with the raw reset");
+    @(negedge clk);
+    for (int port = 0; port < PORTS; port++) begin
+      check({dec_valid[port], dec_drop[port], dec_tag[port]} == spine_before[port],
+            $sformatf("port %0d moves its decision out at the first edge of a core reset", port));
+    end
+    repeat (4) begin
+      @(negedge clk);
+      check(dec_valid == '0 && dec_drop == '0 && dec_tag == '0, "decision outputs low from the second edge");
+    end
+    traffic = 1'b0;
 
     $display("latency %0d cycles", latency_max);
     $display("%0d passed, %0d failed", passed, failed);
