@@ -348,7 +348,7 @@ port-budgets-cases: $(TOP)/6_final.odb $(SLICE)/views/fre_slice.lef
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/spares.mk
-OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-spares
+OWN_CHECKS := scan-sim fourstate flat-timing slvt-share ir-sum port-budgets check-spares check-reset-timing
 
 # make checks runs every check of the project's own on a build, and checks-cases their bad cases
 checks: check-floorplan check-slack check-route port-clocks port-budgets check-spares
@@ -424,7 +424,8 @@ mutant-properties-cases:
 
 ci-flow: route-slice views-slice route-top check-route
 
-ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases check-spares-placed
+ci-checks: early-slice early-top check-floorplan check-floorplan-cases check-slack check-slack-cases check-route-cases port-budgets port-budgets-cases check-spares-placed \
+  check-reset-timing check-reset-timing-cases
 
 ci-steps: ci-bench ci-unit unit-mutants unit-mutants-cases ci-flow ci-checks $(CI_EQUIV)
 

@@ -1,4 +1,5 @@
-# The project's own checks beside sign-off: scan shift, four-state reset, flat timing, SLVT share, IR sum
+# The project's own checks beside sign-off: scan shift, four-state reset, flat timing, SLVT share, IR sum,
+# reset timing at the top's ports
 
 CHECKS ?= build/checks
 CHECK_THREADS ?= 4
@@ -11,7 +12,7 @@ CHECK_TOP_DB ?= $(lastword $(sort $(wildcard $(TOP)/[3-9]_*.odb)))
 
 .PHONY: checks check-netlists scan-sim scan-sim-slice scan-sim-top scan-sim-cases
 
-checks: scan-sim fourstate flat-timing slvt-share ir-sum
+checks: scan-sim fourstate flat-timing slvt-share ir-sum check-reset-timing
 
 # Netlists, written afresh from each level's last database on every run (under a second each)
 
@@ -231,5 +232,54 @@ ir-sum-cases:
 	! python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_0.4.json $(CHECKS)/cases/ir/none.json
 	python3 scripts/ir_sum.py $(CHECKS)/cases/ir/slice_0.4.json $(CHECKS)/cases/ir/top_1.9.json
 
+# Reset timing at the top's ports
+
+RESET_TIMING_NETLIST ?= $(TOP)/synth.v
+RESET_TIMING_SDC := constraints/fre_top_func_case.sdc
+RESET_TIMING_PORTS := p*_dec_valid p*_dec_drop p*_dec_tag[*] p*_desc_ready hrdata[*] hreadyout hresp
+RESET_TIMING_SKIP := scan_out[*]
+RESET_TIMING_VIEWS := SLICE_LEF=$(SLICE_VIEWS_KEPT)/fre_slice.lef SLICE_LIB=$(SLICE_VIEWS_KEPT)/fre_slice_SS.lib
+RESET_TIMING_CASES := build/cases/reset_timing
+
+.PHONY: check-reset-timing check-reset-timing-cases
+
+# reset_timing NETLIST, DESIGN, SDC, PORTS, SKIP, HELD LOW, SLICE VIEWS, LOG
+reset_timing = NETLIST=$(1) DESIGN=$(2) SDC=$(3) PORTS='$(4)' SKIP='$(5)' HELD_LOW='$(6)' $(7) \
+  timeout 600 $(PNR) scripts/reset_timing.tcl > $(8) 2>&1
+
+# Every register behind a functional output of the synthesized top, in the functional mode
+check-reset-timing:
+	@mkdir -p $(TOP)
+	@$(call reset_timing,$(RESET_TIMING_NETLIST),fre_top,$(RESET_TIMING_SDC),$(RESET_TIMING_PORTS),$(RESET_TIMING_SKIP),scan_en,$(RESET_TIMING_VIEWS),$(TOP)/reset_timing.log); \
+	  status=$$?; grep '^FAIL' $(TOP)/reset_timing.log | head -20; \
+	  if [ $$status -eq 0 ] && tail -1 $(TOP)/reset_timing.log | grep -q '^RESET TIMING PASS'; then tail -1 $(TOP)/reset_timing.log; \
+	  else tail -3 $(TOP)/reset_timing.log; echo "check-reset-timing: the paths are in $(TOP)/reset_timing.log"; exit 1; fi
+
+# reset_timing_case NAME, PORTS, SKIP, NETLIST, SDC: a session on the case netlist's own constraints
+reset_timing_case = $(call reset_timing,$(4),reset_timing_case,$(or $(5),tests/cases/reset_timing_case.sdc),$(2),$(3),,,$(RESET_TIMING_CASES)/$(1).log)
+
+# reset_timing_refused NAME, REASON, PORTS, SKIP, NETLIST, SDC
+reset_timing_refused = if $(call reset_timing_case,$(1),$(3),$(4),$(5),$(6)); then echo "check-reset-timing-cases: $(1) passed"; exit 1; fi; \
+  grep -qF '$(2)' $(RESET_TIMING_CASES)/$(1).log \
+  || { tail -5 $(RESET_TIMING_CASES)/$(1).log; echo "check-reset-timing-cases: $(1) failed for another reason"; exit 1; }; \
+  echo "check-reset-timing-cases: $(1) refused: $$(grep -m1 -F '$(2)' $(RESET_TIMING_CASES)/$(1).log)"
+
+# The case's register on the synchronizer's own output must fail and its register behind a
+# registered copy must pass. The first must still fail with its path declared false, and an
+# output left out, no port and no netlist must each fail too.
+RESET_TIMING_CASE_NETLIST := tests/cases/reset_timing_case.v
+
+check-reset-timing-cases:
+	@rm -rf $(RESET_TIMING_CASES) && mkdir -p $(RESET_TIMING_CASES)
+	@$(call reset_timing_refused,synchronizer,FAIL register direct_reg on clk behind direct_out,direct_out copied_out,,$(RESET_TIMING_CASE_NETLIST))
+	@! grep '^FAIL register copied_reg' $(RESET_TIMING_CASES)/synchronizer.log \
+	  || { echo "check-reset-timing-cases: the register behind the registered copy was refused"; exit 1; }
+	@$(call reset_timing_case,copy,copied_out,direct_out,$(RESET_TIMING_CASE_NETLIST)) && tail -1 $(RESET_TIMING_CASES)/copy.log | grep '^RESET TIMING PASS' \
+	  || { tail -5 $(RESET_TIMING_CASES)/copy.log; echo "check-reset-timing-cases: the register behind the registered copy failed"; exit 1; }
+	@$(call reset_timing_refused,hidden,FAIL register direct_reg takes data from sync_held,direct_out copied_out,,$(RESET_TIMING_CASE_NETLIST),tests/cases/reset_timing_case_hidden.sdc)
+	@$(call reset_timing_refused,left_out,FAIL output port direct_out is neither judged nor left out,copied_out,,$(RESET_TIMING_CASE_NETLIST))
+	@$(call reset_timing_refused,no_ports,no port to judge,,,$(RESET_TIMING_CASE_NETLIST))
+	@$(call reset_timing_refused,no_netlist,is missing or empty,copied_out,direct_out,$(RESET_TIMING_CASES)/none.v)
+
 .PHONY: checks-cases
-checks-cases: scan-sim-cases fourstate-cases flat-timing-cases slvt-share-cases ir-sum-cases
+checks-cases: scan-sim-cases fourstate-cases flat-timing-cases slvt-share-cases ir-sum-cases check-reset-timing-cases
