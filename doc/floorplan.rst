@@ -21,10 +21,11 @@ Slice
 Outline
 ~~~~~~~
 
-The outline is set from the cell and SRAM area of the synthesized netlist at 62% utilization,
-with the height 1.5 times the width. The width is rounded to 0.432 um (the site and the M5
-pitch) and the height to 2.16 um (the row height and the M4 pitch), so that macros and pins
-placed on round numbers land on tracks. For the latest netlist:
+The outline was set at RTL freeze from the cell and SRAM area of the synthesized netlist at
+62% utilization, with the height 1.5 times the width, and it stays fixed, because the top's
+floorplan and the slice's abstract rest on it. The width is rounded to 0.432 um (the site and
+the M5 pitch) and the height to 2.16 um (the row height and the M4 pitch), so that macros and
+pins placed on round numbers land on tracks. For the netlist at RTL freeze:
 
 .. code-block:: text
 
@@ -34,7 +35,8 @@ placed on round numbers land on tracks. For the latest netlist:
    height  = 1.5 x 139.536 = 209.3 um, rounded to 209.52 um
 
 The plan expected about 147 x 220 um from an estimate of 72,000 cells. The RTL synthesizes to
-about 42,000 cells, so the outline is smaller, and it will grow again if the RTL does.
+about 42,000 cells, so the outline is smaller. The script reports the share that the netlist
+fills at the floorplan, 62.2% for the 27-bit count increment of release 1.3 (18,173 um2).
 
 SRAM columns
 ~~~~~~~~~~~~

@@ -3,18 +3,16 @@ source flow/slice/setup.tcl
 source flow/common/scan.tcl
 set block [ord::get_db_block]
 
-# Outline from the synthesized area
-set utilization 0.62
-set aspect 1.5
+# Outline, fixed at RTL freeze; the top's floorplan and the slice's abstract rest on it
+set width 139.536
+set height 209.52
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-# Width on 0.432 um (site and M5 pitch), height on 2.16 um (row and M4 pitch)
-set width [expr {round(sqrt($area / $utilization / $aspect) / 0.432) * 0.432}]
-set height [expr {round($width * $aspect / 2.16) * 2.16}]
-puts [format "floorplan: %.1f um2 of cells and macros, outline %.3f x %.3f um" $area $width $height]
+puts [format "floorplan: %.1f um2 of cells and macros, outline %.3f x %.3f um, %.1f%% used" \
+  $area $width $height [expr {100.0 * $area / ($width * $height)}]]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
