@@ -259,13 +259,18 @@ edge is ``hi(b)`` = ``lo(b + 1)``, with ``hi(31)`` = 2^24 - 1 and
 
 With ``R2`` and ``lz2`` as in the drop test, the increments are::
 
-    sum_inc   = L << 6                                     (23 bits; L / 1024 in rate units)
-    count_inc = min(2^19, floor(L * R2 * 2^lz2 / 2^18))     (20 bits; L / (1024 x rate'), at most 8.0)
+    sum_inc   = L << 6                                         (23 bits; L / 1024 in rate units)
+    count_inc = min(2^27 - 1, floor(L * R2 * 2^lz2 / 2^18))     (27 bits; L / (1024 x rate') in flows)
 
 Over an epoch a flow of rate r then adds about r to its bin's sum and about 1
-to its count, whatever its packet rate. The clamp at 8.0 flows bounds the
-weight of a flow that sends less than one packet every eight epochs. Both bin
-fields add with saturation.
+to its count, whatever its packet rate. A flow that sends one descriptor every
+G cycles settles at a rate' near L / G, so each of its descriptors counts
+G / 1024 flows. For example, 1,500-byte descriptors every 12,288 cycles at
+k = 8 settle at rate' = 0.12207 B/cycle (bin 9), and each counts 11.9998
+flows, so the flow adds 12 flows in one epoch of twelve and none in the
+others. Every descriptor's ``sum_inc`` / ``count_inc`` is therefore its own
+rate', inside its bin, up to the rounding of ``count_inc``. No descriptor
+reaches the clamp (Histogram bounds). Both bin fields add with saturation.
 
 There are two banks of 32 bins in flops, chosen by ``s[10]`` (the parity of
 the descriptor's own epoch). When the slice sees ``hist_req``, it streams the
@@ -388,9 +393,22 @@ Water-filling
 ~~~~~~~~~~~~~
 
 At epoch offset 128 the top raises ``hist_req`` to all four slices on the same
-cycle. The four streams are added bin by bin into a table of merged counts
-``N(b)`` (31 bits) and sums ``S(b)`` (38 bits). With the capacity ``C`` held
-at offset 128::
+cycle. The four streams are added bin by bin. The merged sum ``S(b)`` is held
+clamped at 2^25 - 1, the capacity's width, and the merged count is raised to
+the flows that ``S(b)`` needs at the bin's upper edge::
+
+    Nsum(b) = ceil(S(b) * m(b) * 2^(16 - t(b)) / 64)
+    N(b)    = max(Ncount(b), Nsum(b))                       (33 bits)
+
+``Ncount(b)`` is the sum of the four slices' counts, t(b) = 8 + ceil(b / 2)
+for b below 31 and t(31) = 23, and m(b) is 64 in the odd bins below 31, 43 in
+the even bins and 33 in bin 31. So 2^t(b) x 64 / m(b) is hi(b) itself in the
+odd bins, 0.992 x hi(b) in the even bins and 0.970 x hi(b) in bin 31, and in
+every bin::
+
+    N(b) * hi(b) >= S(b) * 2^16
+
+With the capacity ``C`` held at offset 128::
 
     Sbelow(k) = S(0) + ... + S(k - 1)
     Nge(k)    = N(k) + ... + N(31)
@@ -409,6 +427,33 @@ and the fair rate follows from the first of these rules that applies:
 
 The new set carries this fair rate, the window exponent and drop enable held
 at offset 128, and applies from offset 512 of the current epoch.
+
+When every flow counts once an epoch, a bin's count already covers its sum,
+because its flows' rates are below hi(b), and the raise changes nothing. It
+takes over when a slice's bin count saturates, and it absorbs the rounding of
+``count_inc``. It can also raise a count by up to 0.8% in an even bin and 3%
+in bin 31, when the flows sit at the top of the bin. With the raise, and C above 0, the rules
+give the following.
+
+* Rules 3 and 4 never fire. Let k be the bin that stops the scan. For k = 0,
+  Sbelow(0) = 0 is below C, and the stop test gives Nge(0) > 0. For k above 0,
+  bin k - 1 did not stop the scan, so Sbelow(k - 1) x 2^16 + Nge(k - 1) x
+  hi(k - 1) < C x 2^16. Because Nge(k - 1) x hi(k - 1) >= (S(k - 1) x 2^16 +
+  Nge(k) x hi(k - 1)), this gives Sbelow(k) < C, and the stop test at k then
+  needs Nge(k) > 0. The two rules stay in place as guards.
+* Rule 2 fires only when the merged sum of all bins, the rate that the flows
+  offered in the epoch, is below C, because the test at bin 31 covers
+  Sbelow(31) + S(31).
+* Rule 5 at k above 0 gives a fair rate above hi(k - 1) and at most hi(k), by
+  the same two inequalities. At k = 0 it gives floor(C x 2^16 / Nge(0)), which
+  is 0 only when the max-min share is below one LSB of the rate.
+
+The clamp of ``S(b)`` acts only on a bin of 512 B/cycle or more, beyond the
+296 B/cycle that four 800GbE ports can carry. Such a bin fills any capacity
+alone, since its raised count gives N(b) x hi(b) >= (2^25 - 1) x 2^16 >=
+C x 2^16, so the scan still stops at that bin or below it with rule 5, and the
+statements above hold. Its ``Nsum`` is that of 512 B/cycle, though, so the
+stopping bin and the fair rate can differ from those of the full sum.
 
 Counters
 ~~~~~~~~
@@ -433,8 +478,8 @@ channels:
      - Sent
    * - Configuration (drop enable, window exponent, capacity)
      - ``hclk`` to ``clk``
-     - after every write to CONTROL or CAPACITY, after an AHB reset, and
-       whenever the core becomes ready
+     - after every write to CONTROL or CAPACITY, once after an AHB reset,
+       and whenever the core becomes ready
    * - Status (counters, fair rate, epoch, configuration epoch)
      - ``clk`` to ``hclk``
      - again and again, one round after the other
@@ -461,6 +506,14 @@ domain, and all other flops have a synchronous reset. The synchronized core
 reset reaches the slices through two flops in the top and the slice's input
 register. The enable of each clock gate includes its domain's reset, to clear
 gated registers as well.
+
+A synchronizer's output falls at any point of the cycle, since its flops are
+cleared asynchronously. The registers behind the ports of each clock (the
+spine in the core, the AHB-Lite slave in ``hclk``) therefore take their reset
+through one more flop of that clock, whose output is timed against the clock,
+so all outputs of a port clear on the same edge. The register that holds the
+last value of a signal to detect its edge is reset together with that signal,
+so that a reset never shows an edge that did not happen.
 
 During a core reset alone the register block keeps answering and reports the
 core not ready. During an AHB reset alone traffic goes on with the last
@@ -646,19 +699,36 @@ Histogram bounds
 A slice accepts at most one descriptor per cycle, and each is stamped in one
 epoch, which gives a bank at most 1,024 descriptors. Each adds to one bin only.
 
-The count increment is clamped at 2^19 (8.0 flows), and a bin can reach at most
-1,024 x 2^19 = 2^29 before saturation, and the 29-bit field saturates one LSB
-short of that only when all descriptors of an epoch fall in one bin with a
-clamped weight. The 16 fraction bits are needed for fast flows of small
-frames. A flow of 32 B/cycle in 64-byte frames adds 1/512 of a flow per
-descriptor, which is 128 LSBs at 16 fraction bits but half an LSB at 8, and
-would truncate to nothing. The merged count N(b) is at most 4 x (2^29 - 1),
-which 31 bits hold. The sum of a slice's bins is also at most 2^29, and Nge(k)
-can reach 2^31 and needs 32 bits.
+The count increment is largest for the lowest rate'. For an entry that is kept,
+elapsed is below 2^20 (Ager bound) and W is at most 2^18, and the old rate can
+only add to rate', so rate' is at least c, which is about L x 2^16 /
+(elapsed + W) rounded to nearest, and ``count_inc`` is about L x 2^22 /
+max(rate', 1). The worst case is a rate' that rounds down to 1 from just below
+1.5, with L near 1.5 x (elapsed + W) / 2^16, which gives about 1.5 x
+(2^20 + 2^18) x 2^6 = 1.875 x 2^26. We evaluated the formulas above for every
+k from 8 to 18, every L from 1 to 2^17 - 1 and the lowest q over every elapsed
+time below 2^20, with an old rate of 0, and took for each the largest
+R2 x 2^lz2 at or above that rate' (model self-test). The largest increment is
+125,829,120 (1.875 x 2^26, at L = 30 and k = 18, where rate' = 1), below the
+clamp of 2^27 - 1 = 134,217,727, so the clamp never acts.
+
+A bin gains at most 1,024 increments in an epoch, and its 29-bit count
+saturates at 2^29 - 1 (8,192 flows). That takes more flows counted in one bin
+and epoch of one slice than twice the 4,096 flows that its table holds, which
+slow flows can reach only when many of them send in the same epoch. The raise
+in Water-filling then keeps the merged count up with the sum. The 16 fraction
+bits are needed for fast flows of small frames. A flow of 32 B/cycle in 64-byte
+frames adds 1/512 of a flow per descriptor, which is 128 LSBs at 16 fraction
+bits but half an LSB at 8, and would truncate to nothing.
+
+The counted part of N(b) is at most 4 x (2^29 - 1), below 2^31, and ``Nsum``
+is below 2^25 x 2^8 = 2^33 because m(b) <= 64 and t(b) >= 8. So N(b) needs 33
+bits, and Nge(k), at most 32 of them, needs 38 bits, as does the divider's
+denominator.
 
 The sum increment is below 2^17 x 2^6 = 2^23, and a slice's bins together stay
 below 2^10 x 2^23 = 2^33 in an epoch, and no bin of 36 bits saturates. The
-merged S(b) and any Sbelow(k) stay below 2^35, inside 38 bits.
+merged S(b) is clamped at 2^25 - 1 (Water-filling).
 
 As an example, take one flow of 64-byte frames offered back to back on each of
 the four ports, with a capacity of 64 B/cycle. A lane busy with one flow takes a
@@ -668,8 +738,10 @@ Each descriptor has ``sum_inc`` = 64 x 64 = 4,096, and each slice reports a
 sum of 2,064,384 (31.5 B/cycle). With exact arithmetic rate' is 31.5, which has
 its leading one at bit 20 and bit 19 set, and lies in bin 25. ``count_inc`` is
 then 130 and each slice reports 504 x 130 = 65,520 (0.9998 flows). The merged
-table has N(25) = 262,080 (3.999 flows) and S(25) = 126 B/cycle, and all other
-bins are empty. The scan runs as follows.
+sum is S(25) = 8,257,536 (126 B/cycle). Bin 25 is odd with t = 21, so
+Nsum(25) = 8,257,536 / 32 = 258,048 (3.94 flows), below the counted 262,080,
+and N(25) = 262,080 (3.999 flows). All other bins are empty. The scan runs as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -731,6 +803,53 @@ stops near its lower edge. The flow still sits in bin 25 with ``count_inc`` =
 130, so the table, the scan and the fair rate are as above, and the ratio is
 0.511.
 
+Slow flows are the other case to check. Take 140 flows on each port, each
+sending one 1,500-byte descriptor every 12,288 cycles at its own random phase
+(0.122 B/cycle each, 68.4 B/cycle in all), with k = 8 and C = 60 B/cycle. About
+47 of the 560 flows send in each epoch, and each of their descriptors counts
+12.0 flows in bin 9, so the merged table holds about 560 flows and 68 B/cycle
+there. The scan stops at bin 9 (upper edge 0.125) with a fair rate near the
+max-min share of 60 / 560 = 0.107. In an epoch in which fewer flows send, the
+merged sum can stay below C, and rule 2 then gives all ones for that one set.
+The model self-test runs such populations with every flow on its own index,
+after three gaps to settle, and gives the figures below (median of the sets
+that are not all ones, bytes passed over the measured epochs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Population
+     - k
+     - C (B/cycle)
+     - Sets
+     - Fair rate (B/cycle)
+     - Share
+     - Passed of offered (B/cycle)
+   * - 560 flows, one descriptor every 12,288 cycles
+     - 8
+     - 60
+     - 12, of which 3 all ones
+     - 0.083 to 0.114, median 0.106
+     - 0.107
+     - 60.9 of 69.4
+   * - the same and one flow of 1,536 bytes every 64 cycles
+     - 8
+     - 60
+     - 12
+     - 0.091 to 0.119 in 11 sets, 2.87 in one, median 0.111
+     - 0.107
+     - 60.5 of 92.0
+   * - 4,000 flows, one descriptor every 20,480 cycles
+     - 12
+     - 148
+     - 20
+     - 0.033 to 0.046, median 0.037
+     - 0.037
+     - 144.3 of 293.1
+
+The one set of 2.87 comes from an epoch in which the slow flows offered less
+than C, so the fast flow got the rest of the capacity.
+
 Saturation
 ~~~~~~~~~~
 
@@ -745,7 +864,8 @@ The following cases reach the saturation rules.
   rates of 35.2, 70.0, 104.8, 139.4, 173.9, 208.2 and 242.4 B/cycle. The
   eighth would be 276.5 and saturates to 255.99998, as do all after it.
 * A capacity of 256 B/cycle with one flow at 200 B/cycle (bin 31) does not stop
-  the scan, because hi(31) x 1 = 255.99998 is below 256. Rule 2 gives the
+  the scan, because hi(31) x 1 = 255.99998 is below 256. Its sum needs
+  Nsum(31) = 52,800 (0.81 flows), less than its count. Rule 2 gives the
   all-ones fair rate and nothing is dropped.
 * Rule 5 never reaches its saturation. The stop condition gives
   (C - Sbelow(k)) x 2^16 <= Nge(k) x hi(k), so the quotient is at most hi(k), and

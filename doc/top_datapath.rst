@@ -144,16 +144,34 @@ into a 32-entry table, scans the table from bin 0 and divides once.
 
 The merge first registers the four streams, because they come from slice stages
 at both ends of the spine, and then adds the slices in two pairs and the pairs,
-with one register after each add. A merged entry holds ``N(b)`` in 31 bits and
-``S(b)`` clamped at 2^25 - 1. The clamp changes no result: once a bin's sum
-reaches it, ``Sbelow`` of every later bin is at least C, and the scan stops
-there with rule 4 or earlier. The flow count ``Nge(0)`` is summed in a register
-of its own while the table fills. The table is a shift register on a gated
+with one register after each add. The sum is clamped at 2^25 - 1 on the way.
+The merge then raises each count to ``Nsum(b)`` (Specification, Water-filling)
+in four more stages, each with its own register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Scale
+     - ``S(b) x m(b)``, with m(b) = 64 a shift, and 43 or 33 a sum of four or
+       two shifted copies
+   * - Round
+     - the scaled sum times 4, plus 2^j - 1 with j = t(b) - 8 (34 bits)
+   * - Shift
+     - right shift by j, 0 to 15, which gives ``Nsum(b)`` (33 bits)
+   * - Maximum
+     - compare with the counted flows and take the larger
+
+The merge counts the beats of the stream to know the bin, because a stream is
+always 32 beats in a row. A merged entry holds ``N(b)`` in 33 bits and
+``S(b)`` in 25. The flow count ``Nge(0)`` is summed in a register of its own
+while the table fills. The table is a shift register on a gated
 clock, whose enable includes the reset, and its head is always the bin under
 test.
 
 The scan keeps ``room`` = C - ``Sbelow`` (26 bits, signed) in place of
-``Sbelow``, and ``Nge`` (36 bits). ``Sbelow >= C`` is then just ``room <= 0``,
+``Sbelow``, and ``Nge`` (38 bits). ``Sbelow >= C`` is then just ``room <= 0``,
 and ``room`` never falls to -2^25 because the scan stops at the first bin where
 it is 0 or less. The product ``Nge x hi(k)`` needs no multiplier, because
 ``hi(k)`` is 2^p or 3 x 2^(p - 1) for k below 31 and 2^24 - 1 for k = 31. It is
@@ -163,6 +181,9 @@ high copy shifted right once, or ``Nge`` itself in bin 31. The stop test
 complement in bin 31) and the complement of ``room x 2^16``, added with the
 constants in carry-save form. A high copy of 2^42 or more always stops the
 scan, so it is flagged from a mask of ``Nge`` instead of being kept in full.
+The mask covers bits 42 - p to 37 of ``Nge``, which is four bits or more,
+because p is at least 8. With the raise in the merge, ``room <= 0`` and ``Nge = 0`` never stop
+the scan while C is above 0, and they stay as guards.
 
 Each bin takes four cycles.
 
@@ -188,7 +209,7 @@ at 64 and ``Nge`` at 4 flows up to bin 23, whose upper edge is 16 B/cycle. There
 4 x 16 reaches 64 and the scan stops, and the divider gives 64 / 4 = 16.0.
 
 The divider (``fre_divider``) is a non-restoring divider of
-``room`` x 2^16 (41 bits) by ``Nge`` (36 bits). Its start is registered from
+``room`` x 2^16 (41 bits) by ``Nge`` (38 bits). Its start is registered from
 the Decide cycle, and it loads both operands, so the scan need not hold them.
 It then takes 25 steps of one bit each. The first step gives the bit above the
 quotient width, and a 1 there ends the division at once with the all-ones rate.
@@ -202,26 +223,27 @@ With F the cycle of the first beat at the unit's input, the schedule is:
 
    * - Cycle
      - Event
-   * - F + 3 to F + 34
+   * - F + 7 to F + 38
      - merged beats of bins 0 to 31 shift into the table
-   * - F + 35
+   * - F + 39
      - ``Nge(0)``, ``room`` = C and the capacity-zero flag are loaded
-   * - F + 36 + 4k to F + 39 + 4k
+   * - F + 40 + 4k to F + 43 + 4k
      - terms, sum, compare and decide of bin k
-   * - F + 163
+   * - F + 167
      - decide of bin 31, the latest stop
-   * - F + 164
+   * - F + 168
      - divider start (registered)
-   * - F + 165 to F + 189
+   * - F + 169 to F + 193
      - division steps
-   * - F + 191
+   * - F + 195
      - fair rate held for the launch
 
-So the unit needs at most 191 cycles after its first beat, and F + 191 must not
-exceed 384, which bounds the slice's histogram delay Ls at 63 cycles. An
+So the unit needs at most 195 cycles after its first beat, and F + 195 must not
+exceed 384, which bounds the slice's histogram delay Ls at 59 cycles. An
 assertion in ``fre_top`` checks at each launch that the unit is idle. With the
-stand-in slice of the unit test (Ls = 2) the table is full at offset 166 and the
-latest result is ready at offset 323.
+stand-in slice of the unit test (Ls = 2) the table is full at offset 170 and the
+latest result is ready at offset 327. ``tb_waterfill`` measures 199 cycles from
+its start pulse to the result.
 
 Every stage of the scan, the merge and the divider holds a single operation
 (one shifter, one carry-save row, one carry chain or one adder), to leave 80 ps
@@ -329,8 +351,11 @@ them fails.
      - edge cases and 2,000 random divisions against integer division
    * - ``tb_waterfill``
      - hand-computed histograms (capacity 0, no congestion, empty, four flows
-       of 32 B/cycle against 64 giving 16.0, bin 31, rules 3 and 4, saturated
-       sums) and 400 random histograms against a wide reference of the rules
+       of 32 B/cycle against 64 giving 16.0, bin 31, sums above their counts,
+       slow flows as in the specification's examples, saturated counts and
+       sums) and 400 random histograms, each against a wide reference of the
+       rules and the model, with the fair rate checked against 0, all ones
+       and the max-min share
    * - ``tb_spine``
      - order, stamps, registered ready, one descriptor per cycle, 2 cycles to
        the slice, decisions 2 cycles later, counter events, a core reset in

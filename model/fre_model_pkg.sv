@@ -37,7 +37,8 @@ package fre_model_pkg;
     localparam longint unsigned ONE = 64'h1_0000;
     localparam longint unsigned COUNT_MAX = (64'd1 << 29) - 1;
     localparam longint unsigned SUM_MAX = (64'd1 << 36) - 1;
-    localparam longint unsigned COUNT_INC_MAX = 64'd1 << 19;
+    localparam longint unsigned COUNT_INC_MAX = (64'd1 << 27) - 1;
+    localparam longint unsigned MERGED_SUM_MAX = (64'd1 << 25) - 1;
     localparam logic [15:0] LFSR_SEED = 16'hACE1;
 
     int unsigned desc_count[PORTS];
@@ -412,15 +413,48 @@ package fre_model_pkg;
       return {length, 6'b0};
     endfunction
 
-    static function logic [19:0] count_increment(logic [16:0] length, logic [23:0] rate);
+    static function logic [26:0] count_increment(logic [16:0] length, logic [23:0] rate);
       logic [17:0] r;
       logic [4:0] lz;
       recip((rate == 0) ? 24'd1 : rate, r, lz);
-      return 20'(saturate(((64'(length) * 64'(r)) << lz) >> 18, COUNT_INC_MAX));
+      return 27'(saturate(((64'(length) * 64'(r)) << lz) >> 18, COUNT_INC_MAX));
+    endfunction
+
+    // Flows that a bin's sum needs at its upper edge: ceil(sum x 2^16 x m / (64 x 2^t)), where
+    // 2^t x 64 / m is at most hi(bin), with m = 64 in the odd bins below 31, 43 in the even bins
+    // and 33 in bin 31
+    static function int unsigned edge_exponent(int unsigned bin);
+      return (bin == BINS - 1) ? 23 : 8 + (bin + 1) / 2;
+    endfunction
+
+    static function int unsigned edge_factor(int unsigned bin);
+      if (bin == BINS - 1)
+        return 33;
+      return (bin % 2 == 1) ? 64 : 43;
+    endfunction
+
+    static function logic [32:0] count_from_sum(logic [24:0] sum, int unsigned bin);
+      int unsigned shift;
+      shift = edge_exponent(bin) - 8;
+      return 33'(((64'(sum) * 64'(edge_factor(bin)) * 4) + (64'd1 << shift) - 1) >> shift);
+    endfunction
+
+    // The merged table as the scan sees it: sums clamped at the capacity's width, and each
+    // count raised to what its sum needs
+    static function void merged_table(input logic [30:0] count[BINS], input logic [37:0] sum[BINS],
+                                      output logic [32:0] flows[BINS], output logic [24:0] clamped[BINS]);
+      logic [32:0] needed;
+      for (int bin = 0; bin < BINS; bin++) begin
+        clamped[bin] = 25'(saturate(64'(sum[bin]), MERGED_SUM_MAX));
+        needed = count_from_sum(clamped[bin], bin);
+        flows[bin] = (needed > 33'(count[bin])) ? needed : 33'(count[bin]);
+      end
     endfunction
 
     // Water-filling on the merged table
     static function logic [23:0] waterfill(logic [30:0] count[BINS], logic [37:0] sum[BINS], logic [24:0] capacity);
+      logic [32:0] flows[BINS];
+      logic [24:0] clamped[BINS];
       logic [79:0] below;
       logic [79:0] at_or_above;
       logic [79:0] demand;
@@ -431,10 +465,11 @@ package fre_model_pkg;
       if (capacity == 0)
         return '0;
 
+      merged_table(count, sum, flows, clamped);
       below = '0;
       at_or_above = '0;
       for (int bin = 0; bin < BINS; bin++)
-        at_or_above += 80'(count[bin]);
+        at_or_above += 80'(flows[bin]);
       limit = 80'(capacity) << 16;
       stopped = 0;
       for (int bin = 0; bin < BINS && !stopped; bin++) begin
@@ -442,8 +477,8 @@ package fre_model_pkg;
         if (demand >= limit)
           stopped = 1;
         else begin
-          below += 80'(sum[bin]);
-          at_or_above -= 80'(count[bin]);
+          below += 80'(clamped[bin]);
+          at_or_above -= 80'(flows[bin]);
         end
       end
 

@@ -32,7 +32,7 @@ module fre_drop_test
   output logic                 hist_valid,
   output logic                 hist_bank,
   output logic [4:0]           hist_bin,
-  output logic [19:0]          hist_count_inc,
+  output logic [COUNT_INC_W-1:0] hist_count_inc,
   output logic [22:0]          hist_sum_inc,
   output logic                 dropped
 );
@@ -72,17 +72,17 @@ module fre_drop_test
   logic [41:0] ratio_wide;
   logic [16:0] ratio_next;
   logic [39:0] count_wide;
-  logic [19:0] count_next;
+  logic [COUNT_INC_W-1:0] count_next;
   logic [16:0] ratio;
-  logic [19:0] count;
+  logic [COUNT_INC_W-1:0] count;
 
   assign ratio_wide = fair_product >> (5'd24 - shift_19);
   assign ratio_next = ratio_wide > 42'h10000 ? 17'h10000 : ratio_wide[16:0];
   assign count_wide = 40'((58'(length_product) << shift_19) >> 18);
-  assign count_next = |count_wide[39:19] ? 20'(COUNT_INC_MAX) : {1'b0, count_wide[18:0]};
+  assign count_next = |count_wide[39:COUNT_INC_W] ? COUNT_INC_W'(COUNT_INC_MAX) : count_wide[COUNT_INC_W-1:0];
 
   fre_lane_stage #(
-    .WIDTH (17 + 20)
+    .WIDTH (17 + COUNT_INC_W)
   ) u_weights (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -120,7 +120,7 @@ module fre_drop_test
   assign hist_sum_inc = {sum_length, 6'b0};
 
   fre_lane_stage #(
-    .WIDTH (2 + TAG_W + 2 + 5 + 20 + LEN_W)
+    .WIDTH (2 + TAG_W + 2 + 5 + COUNT_INC_W + LEN_W)
   ) u_outputs (
     .clk     (clk),
     .rst_n   (rst_n),

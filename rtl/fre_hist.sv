@@ -16,7 +16,7 @@ module fre_hist
   input  logic               update_valid,
   input  logic               update_bank,
   input  logic [4:0]         update_bin,
-  input  logic [19:0]        update_count_inc,
+  input  logic [COUNT_INC_W-1:0] update_count_inc,
   input  logic [22:0]        update_sum_inc,
 
   input  logic               stream_req,
@@ -75,7 +75,7 @@ module fre_hist
   logic        take_valid;
   logic        take_bank;
   logic [4:0]  take_bin;
-  logic [19:0] take_count_inc;
+  logic [COUNT_INC_W-1:0] take_count_inc;
   logic [22:0] take_sum_inc;
 
   always_ff @(posedge clk) begin
@@ -135,7 +135,7 @@ module fre_hist
   logic [4:0]         add_bin;
   logic [COUNT_W-1:0] add_count;
   logic [SUM_W-1:0]   add_sum;
-  logic [19:0]        add_count_inc;
+  logic [COUNT_INC_W-1:0] add_count_inc;
   logic [22:0]        add_sum_inc;
   logic [COUNT_W-1:0] count_result;
   logic [SUM_W-1:0]   sum_result;

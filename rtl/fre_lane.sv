@@ -47,7 +47,7 @@ module fre_lane
   output logic                 hist_valid,
   output logic                 hist_bank,
   output logic [4:0]           hist_bin,
-  output logic [19:0]          hist_count_inc,
+  output logic [COUNT_INC_W-1:0] hist_count_inc,
   output logic [22:0]          hist_sum_inc,
 
   // Status

@@ -24,7 +24,8 @@ package fre_pkg;
   localparam int BINS = 32;
   localparam int COUNT_W = 29;
   localparam int SUM_W = 36;
-  localparam int COUNT_INC_MAX = 1 << 19;
+  localparam int COUNT_INC_W = 27;
+  localparam int COUNT_INC_MAX = (1 << COUNT_INC_W) - 1;
 
   // Window exponent
   localparam int KSHIFT_MIN = 8;

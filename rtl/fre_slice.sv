@@ -184,7 +184,7 @@ module fre_slice
   logic [LANES-1:0]     lane_hist_valid;
   logic [LANES-1:0]     lane_hist_bank;
   logic [4:0]           lane_hist_bin [LANES];
-  logic [19:0]          lane_hist_count_inc [LANES];
+  logic [COUNT_INC_W-1:0] lane_hist_count_inc [LANES];
   logic [22:0]          lane_hist_sum_inc [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -286,7 +286,7 @@ module fre_slice
   logic [63:0]        merged_probe_rdata;
   logic               merged_hist_bank;
   logic [4:0]         merged_hist_bin;
-  logic [19:0]        merged_hist_count_inc;
+  logic [COUNT_INC_W-1:0] merged_hist_count_inc;
   logic [22:0]        merged_hist_sum_inc;
 
   always_comb begin

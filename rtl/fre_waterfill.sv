@@ -22,7 +22,8 @@ module fre_waterfill
   output logic [RATE_W-1:0]             fair_rate
 );
 
-  localparam int N_W = COUNT_W + 2;
+  // A raised count is below 2^25 x 2^8
+  localparam int N_W = CAP_W + 8;
   localparam int NGE_W = N_W + 5;
   localparam int ROOM_W = CAP_W + 1;
   localparam int TERM_W = 42;
@@ -60,7 +61,9 @@ module fre_waterfill
   logic [N_W-1:0]     beat_count;
   logic [CAP_W-1:0]   beat_sum;
 
-  fre_waterfill_merge u_merge (
+  fre_waterfill_merge #(
+    .N_W (N_W)
+  ) u_merge (
     .clk        (clk),
     .rst_n      (unit_rst_n),
     .hist_valid (hist_valid),

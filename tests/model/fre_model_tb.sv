@@ -143,8 +143,90 @@ module fre_model_tb;
     check("count increment L = 1024 at 1.0", fre_model::count_increment(17'd1024, 24'h1_0000), 65536);
     check("count increment L = 1500 at 1.5", fre_model::count_increment(17'd1500, 24'd98304), 63999);
     check("count increment L = 8192 at 1.0", fre_model::count_increment(17'd8192, 24'h1_0000), 524288);
-    check("count increment L = 8193 at 1.0 clamps", fre_model::count_increment(17'd8193, 24'h1_0000), 524288);
-    check("count increment at rate 0 clamps", fre_model::count_increment(17'd9000, 24'd0), 524288);
+    check("count increment L = 8193 at 1.0", fre_model::count_increment(17'd8193, 24'h1_0000), 524352);
+    check("count increment at rate 0 clamps", fre_model::count_increment(17'd9000, 24'd0), 27'h7FF_FFFF);
+    check("flows for a sum in bin 9", fre_model::count_from_sum(25'd1000, 9), 8000);
+    check("flows for a sum in bin 8", fre_model::count_from_sum(25'd1000, 8), 10750);
+    check("flows for a sum in bin 0", fre_model::count_from_sum(25'd1, 0), 172);
+    check("flows for a sum in bin 30", fre_model::count_from_sum(25'd1000, 30), 6);
+    check("flows for a sum in bin 31", fre_model::count_from_sum(25'd1000, 31), 5);
+  endtask
+
+  // A flow that sends once every G cycles counts G / 1024 flows a descriptor once its rate settles
+  task automatic test_slow_flow(int unsigned window_shift, int unsigned gap, int unsigned flows);
+    logic [23:0] rate;
+    logic [26:0] count;
+
+    rate = fre_model::rate_update(24'd0, 20'd0, 17'd1500, window_shift);
+    for (int n = 0; n < 6; n++)
+      rate = fre_model::rate_update(rate, 20'(gap), 17'd1500, window_shift);
+    count = fre_model::count_increment(17'd1500, rate);
+    $display("gap %0d at k = %0d: rate 0x%06h, count increment %0d (%0.4f flows)", gap, window_shift, rate, count,
+             real'(count) / 65536.0);
+    check($sformatf("count increment after a gap of %0d within 1%% of %0d flows", gap, flows),
+          count > flows * 65536 * 99 / 100 && count < flows * 65536 * 101 / 100, 1);
+  endtask
+
+  // No descriptor reaches the count clamp. For an entry that is kept, elapsed < 2^20, and the old
+  // rate can only add to rate', so the lowest rate' of a length L at window exponent k comes from
+  // the lowest q over every elapsed time, with an old rate of 0. The count increment at rate' or
+  // above is at most L x (largest R x 2^lz at or above rate') / 2^18, and R x 2^lz of a higher
+  // octave stays below every value of a lower one, so that largest value is a suffix maximum of
+  // R over the mantissas of rate's own octave.
+  task automatic test_count_bound();
+    logic [17:0] r;
+    logic [4:0] lz;
+    longint unsigned suffix[longint unsigned];
+    longint unsigned best;
+    longint unsigned q;
+    longint unsigned q_low;
+    longint unsigned rate;
+    longint unsigned count;
+    longint unsigned bound;
+    longint unsigned largest_count;
+    longint unsigned largest_bound;
+    longint unsigned worst_length;
+    int unsigned worst_shift;
+
+    best = 0;
+    for (longint unsigned mantissa = 64'h1_FFFF; mantissa >= 64'h1_0000; mantissa--) begin
+      fre_model::recip(24'(mantissa << 7), r, lz);
+      if (64'(r) > best)
+        best = 64'(r);
+      suffix[mantissa] = best;
+    end
+
+    largest_count = 0;
+    largest_bound = 0;
+    worst_length = 0;
+    worst_shift = 0;
+    for (int unsigned k = 8; k <= 18; k++) begin
+      q_low = 64'h100_0000;
+      for (longint unsigned elapsed = 0; elapsed < (64'd1 << 20); elapsed++) begin
+        q = 64'(fre_model::window_factor(20'(elapsed), k));
+        if (q < q_low)
+          q_low = q;
+      end
+      for (longint unsigned length = 1; length < (64'd1 << 17); length++) begin
+        rate = fre_model::saturate((length * q_low + (64'd1 << (k + 7))) >> (k + 8), 64'hFF_FFFF);
+        if (rate == 0)
+          rate = 1;
+        fre_model::recip(24'(rate), r, lz);
+        count = ((length * 64'(r)) << lz) >> 18;
+        bound = ((length * suffix[((rate << lz) >> 7) & 64'h1_FFFF]) << lz) >> 18;
+        if (count > largest_count)
+          largest_count = count;
+        if (bound > largest_bound) begin
+          largest_bound = bound;
+          worst_length = length;
+          worst_shift = k;
+        end
+      end
+    end
+    $display("count increment: largest %0d (%0.4f x 2^26), bound %0d (%0.4f x 2^26) at L = %0d, k = %0d",
+             largest_count, real'(largest_count) / real'(64'd1 << 26), largest_bound,
+             real'(largest_bound) / real'(64'd1 << 26), worst_length, worst_shift);
+    check("count increment bound below the clamp", largest_bound < (64'd1 << 27) - 1, 1);
   endtask
 
   // Water-filling on hand-made tables
@@ -181,12 +263,14 @@ module fre_model_tb;
     count[31] = '0;
     sum[31] = '0;
 
-    // Sum of bin 5 alone reaches the capacity at k = 6, with nothing at or above
+    // Bin 5 (upper edge 2^11) counts 1/256 of a flow with a sum of 1.0. Its count is raised to
+    // 2^16 x 2^16 / 2^11 = 2,097,152 (32 flows), so the scan stops at bin 5 and not at bin 6,
+    // where neither rule 3 nor rule 4 may fire with a capacity above 0.
     count[5] = 31'd256;
     sum[5] = 38'h1_0000;
-    check("stop with no flow at or above", fre_model::waterfill(count, sum, 25'h1_0000), ALL_ONES);
+    check("sum above its count, nothing above", fre_model::waterfill(count, sum, 25'h1_0000), 2048);
     count[20] = 31'(1 << 16);
-    check("stop with the sum below at capacity", fre_model::waterfill(count, sum, 25'h1_0000), 0);
+    check("sum above its count, a flow above", fre_model::waterfill(count, sum, 25'h1_0000), 1985);
     count[5] = '0;
     sum[5] = '0;
     count[20] = '0;
@@ -274,14 +358,14 @@ module fre_model_tb;
     model.descriptor(0, 1536, make_descriptor(15'h0, 17'd256, 32'h0000_0020), drop, tag);
     check("rate at stamp 1536", model.probe(0, 12'h020), make_entry(1, 0, 11'h0, 20'd1536, 24'd65536));
 
-    // Epoch 1 holds 8.0 flows in bin 0 and 0.25 in bin 16, far from a capacity of 64
+    // Epoch 1 holds 64.0 flows in bin 0 and 0.25 in bin 16, far from a capacity of 64
     model.advance_to(2000);
     model.set_config(0, 8, 64 << 16);
     model.advance_to(2175);
     check("config epoch before the next latch", model.config_epoch(), 1);
     model.advance_to(2176);
     check("config epoch at epoch 2", model.config_epoch(), 2);
-    check("merged count of bin 0", model.merged_count[0], 524288);
+    check("merged count of bin 0", model.merged_count[0], 4194304);
     check("merged count of bin 16", model.merged_count[16], 16384);
     check("merged sum of bin 0", model.merged_sum[0], 16384);
     check("merged sum of bin 16", model.merged_sum[16], 16384);
@@ -360,6 +444,110 @@ module fre_model_tb;
       check("four ports: no drops when disabled", dropped, 0);
   endtask
 
+  // Many slow flows against a capacity, every flow on its own index with a random phase. After
+  // three gaps to settle, the fair rate of every set and the bytes passed are measured.
+  typedef struct {
+    longint unsigned stamp_time;
+    int port;
+    logic [31:0] hash;
+    logic [16:0] length;
+  } arrival_t;
+
+  task automatic test_population(string name, int flows_per_port, int unsigned gap, int unsigned window_shift,
+                                 int unsigned capacity, int epochs, bit elephant, real share);
+    fre_model model;
+    arrival_t arrivals[$];
+    arrival_t arrival;
+    bit drop;
+    logic [14:0] tag;
+    longint unsigned start;
+    longint unsigned finish;
+    longint unsigned passed;
+    longint unsigned offered;
+    int unsigned next_epoch;
+    real fair;
+    real fairs[$];
+    real passed_rate;
+    longint unsigned epoch_sum;
+    int unsigned uncongested;
+    string rates;
+
+    model = new();
+    model.set_config(1, window_shift, capacity << 16);
+    start = 3 * gap;
+    start = (start + 1023) / 1024 * 1024;
+    finish = start + 64'(epochs) * 1024;
+    for (int port = 0; port < 4; port++)
+      for (int flow = 0; flow < flows_per_port; flow++) begin
+        longint unsigned phase;
+        phase = $urandom_range(gap - 1);
+        for (longint unsigned now = phase; now < finish; now += gap) begin
+          arrival.stamp_time = now;
+          arrival.port = port;
+          arrival.hash = 32'(flow);
+          arrival.length = 17'd1500;
+          arrivals.push_back(arrival);
+        end
+      end
+    if (elephant)
+      for (longint unsigned now = 5; now < finish; now += 64) begin
+        arrival.stamp_time = now;
+        arrival.port = 0;
+        arrival.hash = 32'd4095;
+        arrival.length = 17'd1536;
+        arrivals.push_back(arrival);
+      end
+    arrivals.sort() with (item.stamp_time);
+
+    passed = 0;
+    offered = 0;
+    uncongested = 0;
+    rates = "";
+    next_epoch = int'(start / 1024);
+    foreach (arrivals[position]) begin
+      arrival = arrivals[position];
+      // Fair rate of each set that applies inside the window. All ones is right only in an epoch
+      // whose flows offered less than the capacity.
+      while (64'(next_epoch) * 1024 + 512 <= arrival.stamp_time && next_epoch < start / 1024 + epochs) begin
+        model.advance_to(64'(next_epoch) * 1024 + 128);
+        fair = real'(model.fair_rate()) / 65536.0;
+        epoch_sum = 0;
+        for (int bin = 0; bin < 32; bin++)
+          epoch_sum += 64'(model.merged_sum[bin]);
+        check({name, ": fair rate above 0"}, model.fair_rate() != 0, 1);
+        if (model.fair_rate() == ALL_ONES) begin
+          check({name, ": all ones only below the capacity"}, epoch_sum < (64'(capacity) << 16), 1);
+          uncongested++;
+          rates = {rates, " ones"};
+        end else begin
+          fairs.push_back(fair);
+          rates = {rates, $sformatf(" %0.4f", fair)};
+        end
+        next_epoch++;
+      end
+      model.descriptor(arrival.port, arrival.stamp_time, make_descriptor(15'(position), arrival.length, arrival.hash),
+                       drop, tag);
+      if (arrival.stamp_time >= start + 512) begin
+        offered += 64'(arrival.length);
+        if (!drop)
+          passed += 64'(arrival.length);
+      end
+    end
+
+    // The median is taken because an epoch in which few slow flows sent leaves room for the fast one
+    passed_rate = real'(passed) / real'(finish - start - 512);
+    fairs.sort();
+    $display("%s: fair rates%s", name, rates);
+    $display("%s: median fair rate %0.4f (%0d sets, %0d uncongested), share %0.4f; %0.1f of %0.1f B/cycle passed, capacity %0d",
+             name, fairs[fairs.size() / 2], fairs.size(), uncongested, share, passed_rate,
+             real'(offered) / real'(finish - start - 512), capacity);
+    check({name, ": sets measured"}, next_epoch - start / 1024, epochs);
+    check({name, ": median fair rate within 10% of the share"},
+          fairs[fairs.size() / 2] > share * 0.9 && fairs[fairs.size() / 2] < share * 1.1, 1);
+    check({name, ": bytes passed within 5% of the capacity"},
+          passed_rate > real'(capacity) * 0.95 && passed_rate < real'(capacity) * 1.05, 1);
+  endtask
+
   initial begin
     test_recip();
     test_rate_update();
@@ -371,6 +559,12 @@ module fre_model_tb;
     test_drop_counts();
     test_four_ports(0);
     test_four_ports(1);
+    test_slow_flow(8, 12288, 12);
+    test_slow_flow(12, 20480, 20);
+    test_population("case A", 140, 12288, 8, 60, 12, 0, 60.0 / 560.0);
+    test_population("case A with 24 B/cycle", 140, 12288, 8, 60, 12, 1, 60.0 / 561.0);
+    test_population("case B", 1000, 20480, 12, 148, 20, 0, 148.0 / 4000.0);
+    test_count_bound();
 
     if (failures != 0) begin
       $display("MODEL FAIL: %0d of %0d checks", failures, checks);

@@ -1,4 +1,4 @@
-# Lane unit tests: make recip, make lane, make window, make probes, make boundary (or make, for all)
+# Lane unit tests: make recip, make lane, make window, make probes, make boundary, make gaps (or make, for all)
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/lane/unit
 RTL := $(ROOT)/rtl
@@ -12,9 +12,9 @@ LANE_RTL := $(RTL)/fre_pkg.sv $(RTL)/fre_lane_pkg.sv $(RTL)/fre_clock_gate.sv \
   $(RTL)/fre_sram_channel.sv $(RTL)/fre_rate_update.sv $(RTL)/fre_drop_test.sv \
   $(RTL)/fre_lane.sv
 
-.PHONY: all recip lane window probes boundary lint
+.PHONY: all recip lane window probes boundary gaps lint
 
-all: recip lane window probes boundary
+all: recip lane window probes boundary gaps
 
 recip: $(BUILD)/recip/Vrecip_tb
 	$< $(ARGS)
@@ -38,10 +38,13 @@ probes: $(BUILD)/lane/Vlane_tb
 boundary: $(BUILD)/lane/Vlane_tb
 	$< +boundary +cycles=24000 $(ARGS)
 
-$(BUILD)/lane/Vlane_tb: lane_tb.sv $(LANE_RTL)
+gaps: $(BUILD)/lane/Vlane_tb
+	$< +gaps $(ARGS)
+
+$(BUILD)/lane/Vlane_tb: lane_tb.sv $(LANE_RTL) $(ROOT)/model/fre_model_pkg.sv
 	mkdir -p $(BUILD)/lane
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/lane --top-module lane_tb \
-	  $(LANE_RTL) $(MODELS) lane_tb.sv
+	  $(LANE_RTL) $(ROOT)/model/fre_model_pkg.sv $(MODELS) lane_tb.sv
 
 # The shared package holds parameters that only other units read
 lint:

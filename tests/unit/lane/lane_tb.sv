@@ -3,6 +3,7 @@
 module lane_tb;
 
   import fre_pkg::*;
+  import fre_model_pkg::*;
 
   localparam int LANE = 1;
   localparam logic [1:0] SLICE = 2'd2;
@@ -10,6 +11,8 @@ module lane_tb;
   localparam int PROBE_LATENCY = 24;
   localparam int WRITE_LATENCY = 24;
   localparam int DEPTH = 11;
+  localparam int COUNT_BITS = 27;
+  localparam longint COUNT_LIMIT = (longint'(1) << COUNT_BITS) - 1;
 
   // Device
   logic clk = 1'b0;
@@ -37,7 +40,7 @@ module lane_tb;
   logic hist_valid;
   logic hist_bank;
   logic [4:0] hist_bin;
-  logic [19:0] hist_count_inc;
+  logic [COUNT_BITS-1:0] hist_count_inc;
   logic [22:0] hist_sum_inc;
   logic init_done;
 
@@ -120,7 +123,7 @@ module lane_tb;
     logic [TAG_W-1:0] tag;
     logic bank;
     logic [4:0] bin;
-    logic [19:0] count_inc;
+    logic [COUNT_BITS-1:0] count_inc;
     logic [22:0] sum_inc;
   } decision_t;
 
@@ -211,7 +214,8 @@ module lane_tb;
     lfsr = leap(lfsr);
     drop = head_params.drop_enable && rate_new > longint'(head_params.fair_rate) && longint'(lfsr) < thresh;
     if (drop) drops_seen++;
-    count_inc = minimum(1 << 19, (((longint'(head_length) * r2) << lz2) >> 18));
+    count_inc = minimum(COUNT_LIMIT, (((longint'(head_length) * r2) << lz2) >> 18));
+    if (gap_mode) gap_check(rate_new, count_inc);
     decision.cycle = cycle + DECISION_LATENCY;
     decision.drop = drop;
     decision.tag = head_tag;
@@ -220,7 +224,7 @@ module lane_tb;
     for (int b = 8; b < 24; b++) begin
       if (rate_new[b]) decision.bin = 5'(2 * (b - 8) + int'(rate_new[b - 1]));
     end
-    decision.count_inc = 20'(count_inc);
+    decision.count_inc = COUNT_BITS'(count_inc);
     decision.sum_inc = {head_length, 6'b0};
     decisions.push_back(decision);
     entry.valid = 1'b1;
@@ -377,6 +381,62 @@ module lane_tb;
       window_step = 0;
     end
   endtask
+
+  // Gap cases: one flow of 1,500-byte descriptors every 12,288 cycles at k = 8, then one every
+  // 20,480 cycles at k = 12. Once its rate settles near L / gap, every descriptor must count
+  // gap / 1024 flows (12.0 and 20.0), against the model's increment.
+  localparam int GAP_CASES = 2;
+  localparam int GAP_STEPS = 12;
+  localparam int GAP_SETTLED = 6;
+  localparam int GAP_INDEX = 1200;
+
+  logic gap_mode = 1'b0;
+  int gap_case = 0;
+  int gap_step = 0;
+  int gap_checked = 0;
+
+  function automatic int gap_cycles();
+    return gap_case == 0 ? 12288 : 20480;
+  endfunction
+
+  task automatic next_gap_descriptor();
+    {head_bank, head_row} = 11'(GAP_INDEX + gap_case);
+    head_ftag = FTAG_W'(gap_case + 1);
+    head_tag = TAG_W'(gap_step);
+    head_length = LEN_W'(1500);
+    window_stamp = window_stamp + STAMP_W'(gap_cycles());
+    head_stamp = window_stamp;
+    head_params.window_shift = KSHIFT_W'(gap_case == 0 ? 8 : 12);
+    head_params.fair_rate = '1;
+    head_params.drop_enable = 1'b0;
+  endtask
+
+  function automatic void gap_check(input longint rate, input longint count_inc);
+    longint flows;
+    flows = longint'(gap_cycles() / 1024) << 16;
+    if (gap_step >= GAP_SETTLED) begin
+      gap_checked++;
+      if (count_inc != longint'(fre_model::count_increment(17'(1500), 24'(rate)))) begin
+        $display("ERROR gap %0d step %0d: count increment %0d, model %0d", gap_cycles(), gap_step, count_inc,
+                 fre_model::count_increment(17'(1500), 24'(rate)));
+        errors++;
+      end
+      if (count_inc < flows - flows / 100 || count_inc > flows + flows / 100) begin
+        $display("ERROR gap %0d step %0d: count increment %0d not within 1%% of %0d", gap_cycles(), gap_step,
+                 count_inc, flows);
+        errors++;
+      end
+    end
+    if (gap_step == GAP_STEPS - 1) begin
+      $display("gap %0d: rate %0.5f B/cycle, count increment %0d (%0.4f flows)", gap_cycles(), real'(rate) / 65536.0,
+               count_inc, real'(count_inc) / 65536.0);
+    end
+    gap_step++;
+    if (gap_step == GAP_STEPS) begin
+      gap_case++;
+      gap_step = 0;
+    end
+  endfunction
 
   // Probe runs: a flow is built with a known drop count, then a probe and a
   // second slot of the same index follow at every distance from 1 to 11, with
@@ -606,7 +666,8 @@ module lane_tb;
     window_mode = $test$plusargs("window");
     probe_mode = $test$plusargs("probes");
     boundary_mode = $test$plusargs("boundary");
-    if (window_mode || probe_mode) cycles = 64'h7fff_ffff_ffff;
+    gap_mode = $test$plusargs("gaps");
+    if (window_mode || probe_mode || gap_mode) cycles = 64'h7fff_ffff_ffff;
     if (probe_mode) plan_probe_rounds();
     void'($urandom(seed));
     jump_every = 9000;
@@ -629,7 +690,8 @@ module lane_tb;
       slot = cycle[0];
       time_stamp = time_stamp + 1'b1;
       if (cycle % jump_every == 0) time_stamp = time_stamp + STAMP_W'($urandom_range(1 << 19, 1 << 17));
-      if (window_mode) time_stamp = window_stamp;
+      if (window_mode || gap_mode) time_stamp = window_stamp;
+      if (gap_mode && gap_case == GAP_CASES && cycles > cycle) cycles = cycle;
       if (window_mode && window_case == WINDOW_CASES && cycles > cycle) cycles = cycle;
       if (probe_mode && steps.size() == 0 && cycles == 64'h7fff_ffff_ffff) cycles = cycle + 64;
 
@@ -644,6 +706,17 @@ module lane_tb;
         if (!probe_valid && sweep < 0 && window_probes > 0) begin
           {probe_bank, probe_row} = 11'(WINDOW_INDEX + window_case - (window_step == 0 ? 1 : 0));
           window_probes--;
+          probe_valid = 1'b1;
+        end
+      end
+      if (slot && init_done && gap_mode) begin
+        if (!head_valid && sweep < 0 && gap_case < GAP_CASES) begin
+          next_gap_descriptor();
+          head_valid = 1'b1;
+        end
+        if (!probe_valid && sweep >= 0 && sweep < 2048) begin
+          {probe_bank, probe_row} = 11'(sweep);
+          sweep++;
           probe_valid = 1'b1;
         end
       end
@@ -663,7 +736,7 @@ module lane_tb;
           head_valid = 1'b1;
         end
       end
-      if (slot && init_done && !probe_mode && !boundary_mode) begin
+      if (slot && init_done && !probe_mode && !boundary_mode && !gap_mode) begin
         if (!window_mode && !head_valid && sweep < 0 && $urandom_range(99) < load) begin
           next_descriptor();
           head_valid = 1'b1;
@@ -710,6 +783,11 @@ module lane_tb;
       $display("lane: %0d probe rounds", PROBE_ROUNDS);
       if (steps.size() != 0 || drops_seen == 0 || sweep < 2048) begin
         $display("ERROR: probe rounds not run to the end");
+        errors++;
+      end
+    end else if (gap_mode) begin
+      if (gap_case != GAP_CASES || gap_checked != GAP_CASES * (GAP_STEPS - GAP_SETTLED) || sweep < 2048) begin
+        $display("ERROR: %0d of %0d gap cases run, %0d descriptors checked", gap_case, GAP_CASES, gap_checked);
         errors++;
       end
     end else if (boundary_mode) begin

@@ -8,7 +8,7 @@ module hist_tb;
   logic               update_valid = 1'b0;
   logic               update_bank = 1'b0;
   logic [4:0]         update_bin = '0;
-  logic [19:0]        update_count_inc = '0;
+  logic [26:0]        update_count_inc = '0;
   logic [22:0]        update_sum_inc = '0;
   logic               request = 1'b0;
   logic               request_bank = 1'b0;
@@ -136,7 +136,7 @@ module hist_tb;
     update_valid <= ($urandom_range(0, 7) != 0);
     update_bank <= 1'($urandom());
     update_bin <= 5'(BINS - 1 - $urandom_range(0, hot_bins - 1));
-    update_count_inc <= big ? 20'hFFFFF : 20'($urandom_range(0, 1 << 19));
+    update_count_inc <= big ? 27'h7FF_FFFF : 27'($urandom_range(0, 1 << 26));
     update_sum_inc <= big ? 23'h7FFFFF : 23'($urandom());
   endtask
 

@@ -127,7 +127,7 @@ module slice_tb;
     return chosen;
   endfunction
 
-  function automatic logic [COUNT_W-1:0] add_count(logic [COUNT_W-1:0] a, logic [19:0] b);
+  function automatic logic [COUNT_W-1:0] add_count(logic [COUNT_W-1:0] a, logic [26:0] b);
     logic [COUNT_W:0] total;
     total = {1'b0, a} + (COUNT_W + 1)'(b);
     return total[COUNT_W] ? '1 : total[COUNT_W-1:0];

@@ -55,7 +55,7 @@ run_bench() {
 }
 
 run_bench tb_divider "$rtl/fre_divider.sv"
-run_bench tb_waterfill "$rtl/fre_pkg.sv" "$rtl/fre_clock_gate.sv" "$here/icg_model.sv" \
+run_bench tb_waterfill "$rtl/fre_pkg.sv" "$root/model/fre_model_pkg.sv" "$rtl/fre_clock_gate.sv" "$here/icg_model.sv" \
   "$rtl/fre_divider.sv" "$rtl/fre_waterfill_merge.sv" "$rtl/fre_waterfill.sv"
 run_bench tb_spine "$rtl/fre_pkg.sv" "$rtl/fre_spine_skid.sv" "$rtl/fre_spine.sv"
 run_bench tb_top_core "${sources[@]}" "$here/icg_model.sv" "$here/slice_model.sv" \

@@ -1,6 +1,7 @@
-// Water-filling against hand-computed histograms and a wide reference
+// Water-filling against hand-computed histograms, a wide reference and the model
 module tb_waterfill;
   import fre_pkg::*;
+  import fre_model_pkg::*;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -46,13 +47,24 @@ module tb_waterfill;
     return (128'(1) << p) + ((b % 2 == 1) ? (128'(1) << (p - 1)) : 128'(0));
   endfunction
 
-  // The rules of the water-filling, in wide arithmetic
-  function automatic logic [RATE_W-1:0] reference(input logic [CAP_W-1:0] cap);
-    logic [127:0] merged_count [BINS];
-    logic [127:0] merged_sum [BINS];
-    logic [127:0] below;
-    logic [127:0] above;
-    logic [127:0] fair;
+  // Largest power of two at or below the upper edge, and the factor that
+  // brings it to at most the edge: 1 in odd bins below 31, 64 / 43 in even
+  // bins and 64 / 33 in bin 31
+  function automatic int edge_exponent(input int bin);
+    for (int t = 24; t >= 0; t--) begin
+      if ((upper_edge(bin) >> t) != 0) begin
+        return t;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Merged table as the scan sees it: sums clamped at the capacity's width and
+  // every count raised to what its sum needs at the bin's upper edge
+  function automatic void merged_table(output logic [127:0] merged_count [BINS], output logic [127:0] merged_sum [BINS]);
+    logic [127:0] needed;
+    logic [127:0] factor;
+    logic [127:0] scale;
     for (int b = 0; b < BINS; b++) begin
       merged_count[b] = 0;
       merged_sum[b] = 0;
@@ -60,7 +72,29 @@ module tb_waterfill;
         merged_count[b] += 128'(count_bins[s][b]);
         merged_sum[b] += 128'(sum_bins[s][b]);
       end
+      if (merged_sum[b] > 128'((1 << CAP_W) - 1)) begin
+        merged_sum[b] = 128'((1 << CAP_W) - 1);
+      end
+      factor = (b == 31) ? 33 : (b % 2 == 1) ? 64 : 43;
+      scale = 128'(64) << edge_exponent(b);
+      if (scale > factor * upper_edge(b)) begin
+        $fatal(1, "bin %0d: edge factor above the upper edge", b);
+      end
+      needed = ((merged_sum[b] << 16) * factor + scale - 1) / scale;
+      if (needed > merged_count[b]) begin
+        merged_count[b] = needed;
+      end
     end
+  endfunction
+
+  // The rules of the water-filling, in wide arithmetic
+  function automatic logic [RATE_W-1:0] reference(input logic [CAP_W-1:0] cap);
+    logic [127:0] merged_count [BINS];
+    logic [127:0] merged_sum [BINS];
+    logic [127:0] below;
+    logic [127:0] above;
+    logic [127:0] fair;
+    merged_table(merged_count, merged_sum);
     for (int k = 0; k < BINS; k++) begin
       below = 0;
       above = 0;
@@ -134,6 +168,74 @@ module tb_waterfill;
     end else begin
       failed++;
       $display("FAIL %s: fair %h, expected %h, busy %b", name, fair_rate, expected, busy);
+    end
+    if (model_rate(cap) == expected) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s: model %h, expected %h", name, model_rate(cap), expected);
+    end
+    check_rules(name, cap);
+  endtask
+
+  function automatic logic [RATE_W-1:0] model_rate(input logic [CAP_W-1:0] cap);
+    logic [30:0] count [BINS];
+    logic [37:0] sum [BINS];
+    for (int b = 0; b < BINS; b++) begin
+      count[b] = '0;
+      sum[b] = '0;
+      for (int s = 0; s < PORTS; s++) begin
+        count[b] += 31'(count_bins[s][b]);
+        sum[b] += 38'(sum_bins[s][b]);
+      end
+    end
+    return fre_model::waterfill(count, sum, cap);
+  endfunction
+
+  // With a capacity above 0 the fair rate is 0 only when the share is below one
+  // LSB of the rate, and all ones only when the flows offer less than the capacity
+  task automatic check_rules(input string name, input logic [CAP_W-1:0] cap);
+    logic [127:0] merged_count [BINS];
+    logic [127:0] merged_sum [BINS];
+    logic [127:0] flows;
+    logic [127:0] offered;
+    merged_table(merged_count, merged_sum);
+    flows = 0;
+    offered = 0;
+    for (int b = 0; b < BINS; b++) begin
+      flows += merged_count[b];
+      offered += merged_sum[b];
+    end
+    if (cap != 0 && fair_rate == '0 && (128'(cap) << 16) >= flows) begin
+      failed++;
+      $display("FAIL %s: fair rate 0 with capacity %h", name, cap);
+    end else if (fair_rate == '1 && offered >= 128'(cap)) begin
+      failed++;
+      $display("FAIL %s: fair rate all ones with %h offered against %h", name, offered, cap);
+    end else begin
+      passed++;
+    end
+  endtask
+
+  // Fair rate of a known flow population against its max-min share
+  task automatic check_share(input string name, input real share, input real tolerance);
+    real fair;
+    fair = real'(fair_rate) / 65536.0;
+    $display("%s: fair rate %0.5f B/cycle, share %0.5f", name, fair, share);
+    if (fair > share * (1.0 + tolerance) || fair < share * (1.0 - tolerance)) begin
+      failed++;
+      $display("FAIL %s: fair rate %0.5f not within %0.0f%% of %0.5f", name, fair, 100.0 * tolerance, share);
+    end else begin
+      passed++;
+    end
+  endtask
+
+  // Each slice reports senders of one descriptor of the given length in the
+  // epoch, each counting the given flows, in the bin of their rate
+  task automatic slow_flows(input int bin, input int senders, input int length, input logic [COUNT_W-1:0] flows_each);
+    for (int s = 0; s < PORTS; s++) begin
+      count_bins[s][bin] = COUNT_W'(senders * flows_each);
+      sum_bins[s][bin] = SUM_W'(senders * length * 64);
     end
   endtask
 
@@ -214,16 +316,63 @@ module tb_waterfill;
     sum_bins[2][31] = 36'(200 << 16);
     run_case("one flow of 200, 256", 25'(256 << 16), '1);
 
-    // Sum below reaches C with no flow above: all ones (rule 3 before rule 4)
+    // One flow counted in bin 10 (upper edge 0.1875) with 20 B/cycle. Without
+    // the raise the scan passed bin 10 and stopped at bin 11 with no flow above
+    // (rule 3, all ones), or with a flow above (rule 4, 0). The raise gives bin
+    // 10 ceil(20 x 43 x 4 x 2^16 / 2^5) = 7,045,120 (107.5 flows), so the scan
+    // stops at bin 8 (upper edge 0.09375) and rule 5 gives
+    // floor(10 x 2^32 / 7,045,120) = 6,096.
     clear_bins();
     count_bins[3][10] = 29'h1_0000;
     sum_bins[3][10] = 36'(20 << 16);
-    run_case("sum below, no flow above", 25'(10 << 16), '1);
-
-    // Sum below reaches C with a flow above: 0
+    run_case("sum above its count, nothing above", 25'(10 << 16), 24'd6096);
     count_bins[0][20] = 29'h1_0000;
     sum_bins[0][20] = 36'(4 << 16);
-    run_case("sum below, flow above", 25'(10 << 16), '0);
+    run_case("sum above its count, a flow above", 25'(10 << 16), reference(25'(10 << 16)));
+
+    // Case A: 140 flows a port, 1,500 bytes every 12,288 cycles (0.122 B/cycle,
+    // bin 9) against 60 B/cycle, 12 senders a slice in this epoch. Each stands
+    // for 12.0 flows. Counts clamped at 8.0 leave the sum above the count, and
+    // without the raise the scan passes bin 9 and rule 4 or rule 3 decides.
+    clear_bins();
+    slow_flows(9, 12, 1500, 29'(8 << 16));
+    run_case("case A, counts clamped at 8", 25'(60 << 16), reference(25'(60 << 16)));
+    check_share("case A, counts clamped at 8", 60.0 / 576.0, 0.05);
+    slow_flows(9, 12, 1500, 29'(12 << 16));
+    run_case("case A", 25'(60 << 16), reference(25'(60 << 16)));
+    check_share("case A", 60.0 / 576.0, 0.05);
+
+    // With a flow of 24 B/cycle (bin 25) on one port, 1,536 bytes every 64 cycles
+    count_bins[0][25] = 29'h1_0000;
+    sum_bins[0][25] = 36'(16 * 1536 * 64);
+    run_case("case A with 24 B/cycle", 25'(60 << 16), reference(25'(60 << 16)));
+    check_share("case A with 24 B/cycle", 60.0 / 577.0, 0.05);
+    slow_flows(9, 12, 1500, 29'(8 << 16));
+    run_case("case A with 24 B/cycle, counts clamped at 8", 25'(60 << 16), reference(25'(60 << 16)));
+    check_share("case A with 24 B/cycle, counts clamped at 8", 60.0 / 577.0, 0.05);
+
+    // Case B: 1,000 flows a port, 1,500 bytes every 20,480 cycles (0.073 B/cycle,
+    // bin 8) against 148 B/cycle, 46 senders a slice. Each stands for 20.0 flows.
+    // With counts clamped at 8 the raised count rests on the bin's upper edge,
+    // which is 1.28 times the flows' rate here.
+    clear_bins();
+    slow_flows(8, 46, 1500, 29'(20 << 16));
+    run_case("case B", 25'(148 << 16), reference(25'(148 << 16)));
+    check_share("case B", 148.0 / 3680.0, 0.05);
+    slow_flows(8, 46, 1500, 29'(8 << 16));
+    run_case("case B, counts clamped at 8", 25'(148 << 16), reference(25'(148 << 16)));
+    check_share("case B, counts clamped at 8", 148.0 / 3680.0, 0.5);
+
+    // Saturated counts: 12,000 flows a slice at 0.005 B/cycle (bin 0) count
+    // 8,192 each, and their 60 B/cycle a slice outrun that. Without the raise
+    // the scan stops at bin 1 with no flow at or above it (rule 3).
+    clear_bins();
+    for (int s = 0; s < PORTS; s++) begin
+      count_bins[s][0] = '1;
+      sum_bins[s][0] = 36'(60 << 16);
+    end
+    run_case("saturated counts", 25'(200 << 16), reference(25'(200 << 16)));
+    check_share("saturated counts", 200.0 / 48000.0, 0.2);
 
     // Saturated slice sums
     clear_bins();
