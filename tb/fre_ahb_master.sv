@@ -47,36 +47,42 @@ module fre_ahb_master (
       $display("[%0t] AHB: %s", $time, text);
   endfunction
 
-  // An AHB reset ends an open transfer at the first hclk edge after hresetn falls, and the slave
-  // takes its first transfer at the third edge with hresetn high
+  // The master drops an open transfer when hresetn falls. The slave still runs at the first hclk
+  // edge after the fall and answers OKAY with hreadyout high from the second, and it takes its
+  // first transfer at the fourth edge with hresetn high.
+  localparam int RESET_RUNNING_EDGES = 2;
+  localparam int RESET_IGNORED_EDGES = 3;
+
   bit reset_fell = 0;
-  bit reset_acting = 0;
+  int unsigned reset_edges_left = 0;
   int unsigned edges_out_of_reset = 0;
 
   always @(negedge hresetn) begin
     reset_fell = 1;
-    reset_acting = 1;
+    reset_edges_left = RESET_RUNNING_EDGES;
   end
 
   // The count is updated non-blocking, so that a task woken by the same edge reads the count
   // from before it
   always @(posedge hclk) begin
-    reset_acting = 0;
-    edges_out_of_reset <= !hresetn ? 0 : (edges_out_of_reset < 3) ? edges_out_of_reset + 1 : 3;
+    if (reset_edges_left != 0)
+      reset_edges_left--;
+    edges_out_of_reset <= !hresetn ? 0
+                        : (edges_out_of_reset < RESET_IGNORED_EDGES) ? edges_out_of_reset + 1 : RESET_IGNORED_EDGES;
   end
 
-  // With no data phase open the slave must be ready and answer OKAY, except in the cycle in which
-  // hresetn falls. This is sampled on the falling edge to stay clear of the tasks, which close a
-  // data phase on the rising one.
+  // With no data phase open the slave must be ready and answer OKAY, except between the fall of
+  // hresetn and the second edge after it. This is sampled on the falling edge to stay clear of
+  // the tasks, which close a data phase on the rising one.
   always @(negedge hclk)
-    if (checking && !in_transfer && !reset_acting && (!hreadyout || hresp))
+    if (checking && !in_transfer && reset_edges_left == 0 && (!hreadyout || hresp))
       protocol_error($sformatf("hreadyout %0d, hresp %0d outside a data phase", hreadyout, hresp));
 
   // A CONTROL write that no other rule refuses gets one wait state, before its OKAY or its ERROR
   // response. Every other transfer, and every transfer that the slave ignores, gets none.
   function automatic int expected_waits(ahb_transfer_t transfer);
     bit taken;
-    taken = transfer.select && transfer.trans[1] && hresetn && edges_out_of_reset >= 2;
+    taken = transfer.select && transfer.trans[1] && hresetn && edges_out_of_reset >= RESET_IGNORED_EDGES;
     return (taken && transfer.write && transfer.address == REG_CONTROL && transfer.size == HSIZE_WORD) ? 1 : 0;
   endfunction
 

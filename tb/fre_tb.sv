@@ -170,6 +170,7 @@ module fre_tb;
   bit pending[PORTS][TAGS];
   bit expected_drop[PORTS][TAGS];
   longint unsigned accepted_stamp[PORTS][TAGS];
+  logic [16:0] accepted_length[PORTS][TAGS];
   int unsigned outstanding[PORTS];
   logic [14:0] next_tag[PORTS];
   int unsigned decided[PORTS];
@@ -183,6 +184,17 @@ module fre_tb;
   longint unsigned measure_from = 0;
   longint unsigned measure_to = 0;
   int unsigned measured[PORTS];
+
+  // Bytes of the descriptors stamped in a window, at acceptance and at decision
+  longint unsigned bytes_from = 0;
+  longint unsigned bytes_to = 0;
+  longint unsigned bytes_accepted = 0;
+  longint unsigned bytes_decided = 0;
+  longint unsigned bytes_passed = 0;
+
+  // A whole decision from before a core reset can still leave after the reset's first edge
+  bit leftover_decisions = 0;
+  int unsigned leftovers_seen = 0;
 
   // Decisions that a test knows without the model, by stamp window
   typedef struct {
@@ -305,9 +317,12 @@ module fre_tb;
           pending[port][tag] = 1;
           expected_drop[port][tag] = drop;
           accepted_stamp[port][tag] = now;
+          accepted_length[port][tag] = desc_data[port][48:32];
           outstanding[port]++;
           if (now >= measure_from && now < measure_to)
             measured[port]++;
+          if (now >= bytes_from && now < bytes_to)
+            bytes_accepted += desc_data[port][48:32];
         end
         next_tag[port]++;
       end
@@ -318,7 +333,13 @@ module fre_tb;
         tag = dec_tag[port];
         if (!pending[port][tag])
           fail($sformatf("port %0d: decision with tag %0d that no open descriptor has", port, tag));
-        else begin
+        else if (leftover_decisions) begin
+          pending[port][tag] = 0;
+          leftovers_seen++;
+          if (dec_drop[port] != expected_drop[port][tag])
+            fail($sformatf("port %0d tag %0d stamp %0d: drop %0d after a core reset, model %0d", port, tag,
+                           accepted_stamp[port][tag], dec_drop[port], expected_drop[port][tag]));
+        end else begin
           pending[port][tag] = 0;
           outstanding[port]--;
           decided[port]++;
@@ -332,6 +353,11 @@ module fre_tb;
           if (now - accepted_stamp[port][tag] < longint'(min_latency))
             min_latency = int'(now - accepted_stamp[port][tag]);
           check_rules(port, accepted_stamp[port][tag], dec_drop[port]);
+          if (accepted_stamp[port][tag] >= bytes_from && accepted_stamp[port][tag] < bytes_to) begin
+            bytes_decided += accepted_length[port][tag];
+            if (!dec_drop[port])
+              bytes_passed += accepted_length[port][tag];
+          end
           if (log_decisions)
             decision_log.push_back('{port, accepted_stamp[port][tag], dec_drop[port]});
         end
@@ -341,9 +367,16 @@ module fre_tb;
       dropped_history[port][clk_cycles % 256] = dropped[port];
     end
 
-    // A core reset loses every open descriptor
-    if (core_reset_seen) begin
+    // A core reset loses every open descriptor. The decision outputs clear from the reset's
+    // second edge, so the decisions seen at that edge may still be whole ones from before it. The
+    // bench's resets fall well clear of a clock edge, so the extra edge that a reset inside an
+    // edge's setup and hold window may take does not apply.
+    if (leftover_decisions) begin
       forget_outstanding();
+      leftover_decisions = 0;
+    end
+    if (core_reset_seen) begin
+      leftover_decisions = 1;
       model.core_reset();
       started = 0;
       core_reset_seen = 0;
@@ -671,11 +704,12 @@ module fre_tb;
                      error, waits));
   endtask
 
-  // After an AHB reset the slave ignores the transfers at the first two hclk edges and takes the
-  // third, so CONTROL writes at the first two edges must leave the reset value in place
+  // After an AHB reset the slave ignores the transfers at the first three hclk edges and takes the
+  // fourth, so CONTROL writes at the first three edges must leave the reset value in place
   task automatic ahb_first_access();
     expect_pipelined('{write_transfer(REG_CONTROL, control_word(1, 12)),
                        write_transfer(REG_CONTROL, control_word(1, 13)),
+                       write_transfer(REG_CONTROL, control_word(1, 14)),
                        read_transfer(REG_CONTROL, control_word(0, 16))}, "first edges after an AHB reset");
   endtask
 
@@ -988,6 +1022,146 @@ module fre_tb;
     check_counters_quiet();
   endtask
 
+  // Max-min fair share of a capacity among flows of the given rates, or -1 without congestion
+  function automatic real max_min_share(real capacity, real rates[$]);
+    real left = capacity;
+    rates.sort();
+    foreach (rates[position]) begin
+      if (rates[position] * real'(rates.size() - position) >= left)
+        return left / real'(rates.size() - position);
+      left -= rates[position];
+    end
+    return -1.0;
+  endfunction
+
+  // Slow flows. Every port has 'flows' flows, each on an index of its own so that no two share an
+  // entry, and each sends SLOW_LENGTH bytes once a gap. The flows are dealt round the epochs of the
+  // gap in turn, each at a random offset in its epoch, so every epoch holds the same number of
+  // descriptors to within one. A flow opens with a short descriptor whose new-flow rate, length /
+  // W, is its settled rate SLOW_LENGTH / gap, so it holds that rate from its second descriptor on
+  // and a single gap settles the case. From 'fast_start' on, port 0 also sends 1,536 bytes every
+  // 64 cycles as one flow (24 B/cycle).
+  localparam int unsigned SLOW_LENGTH = 1500;
+
+  task automatic slow_flow_traffic(int unsigned flows, longint unsigned gap, int unsigned window_shift,
+                                   longint unsigned start, longint unsigned stop, longint unsigned fast_start);
+    logic [16:0] opening;
+    opening = 17'(((longint'(SLOW_LENGTH) << window_shift) + gap / 2) / gap);
+    for (int port = 0; port < PORTS; port++) begin
+      int unsigned indices[$];
+      scripted_desc_t events[$];
+      logic [31:0] hash;
+      longint unsigned stamp;
+
+      for (int unsigned index = 0; index < 4096; index++)
+        indices.push_back(index);
+      indices.shuffle();
+      for (int unsigned flow = 0; flow < flows; flow++) begin
+        hash = make_hash(12'(indices[flow]), 11'($urandom()), 9'($urandom()));
+        stamp = start + longint'((port * flows + flow) % (gap / EPOCH_CYCLES)) * EPOCH_CYCLES
+                + longint'($urandom_range(int'(EPOCH_CYCLES) - 1));
+        events.push_back('{stamp, hash, opening});
+        for (longint unsigned next = stamp + gap; next < stop; next += gap)
+          events.push_back('{next, hash, 17'(SLOW_LENGTH)});
+      end
+
+      if (port == 0) begin
+        hash = make_hash(12'(indices[flows]), 11'($urandom()), 9'($urandom()));
+        for (stamp = fast_start; stamp < stop; stamp += 64)
+          events.push_back('{stamp, hash, 17'd1536});
+      end
+
+      events.sort() with (item.at);
+      source[port].script = events;
+      source[port].mode = SOURCE_SCRIPT;
+    end
+  endtask
+
+  // Fair rate of every set of 'sets' epochs from 'first', and the bytes passed while they apply.
+  // The bands come from the spread of descriptors per epoch. An epoch holds n or n + 1 of the
+  // slow flows' descriptors (46 or 47 for 560 flows in 12 epochs, 200 for 4,000 in 20), and each
+  // settled descriptor counts gap / 1024 flows, so the count behind a set is within 1 / n of the
+  // true number of flows (2.2% at n = 46) and its fair rate within as much of the share. We allow
+  // 10%, which also rules out 0 and all ones. Every flow sends exactly one descriptor in the whole
+  // gap that the sets cover, so the bytes offered are exact. The bytes passed stray by the ratio of
+  // successive epochs' n (within 2.2%) and by the random drops, whose standard deviation,
+  // sqrt(D p (1 - p)) descriptors for D descriptors each passed with probability p, is 1.6% of the
+  // capacity in both cases. We allow 8%.
+  task automatic judge_fair_share(string name, longint unsigned first, int unsigned sets, real share,
+                                  real capacity);
+    logic [31:0] data;
+    real fair;
+    real offered;
+    real passed;
+    int unsigned outside = 0;
+
+    bytes_from = at(first, 512);
+    bytes_to = at(first + sets, 512);
+    bytes_accepted = 0;
+    bytes_decided = 0;
+    bytes_passed = 0;
+    for (longint unsigned epoch = first; epoch < first + sets; epoch++) begin
+      wait_stamp(at(epoch, 600));
+      check_epoch_regs();
+      read_reg(REG_FAIR_RATE, data);
+      fair = real'(data) / 65536.0;
+      $display("%s: set of epoch %0d, fair rate %0.4f B/cycle, max-min share %0.4f", name, epoch, fair, share);
+      if (data == 32'h0 || data == 32'h00FF_FFFF || fair < share * 0.9 || fair > share * 1.1)
+        outside++;
+    end
+    if (outside != 0)
+      fail($sformatf("%s: %0d of %0d sets have a fair rate outside %0.4f to %0.4f B/cycle", name, outside, sets,
+                     share * 0.9, share * 1.1));
+
+    wait_stamp(bytes_to + 64);
+    offered = real'(bytes_accepted) / real'(bytes_to - bytes_from);
+    passed = real'(bytes_passed) / real'(bytes_to - bytes_from);
+    $display("%s: %0.2f B/cycle passed of %0.2f offered, capacity %0.2f", name, passed, offered, capacity);
+    if (bytes_decided != bytes_accepted)
+      fail($sformatf("%s: %0d bytes decided of %0d accepted", name, bytes_decided, bytes_accepted));
+    if (passed < capacity * 0.92 || passed > capacity * 1.08)
+      fail($sformatf("%s: %0.2f B/cycle passed, outside %0.2f to %0.2f", name, passed, capacity * 0.92,
+                     capacity * 1.08));
+    bytes_from = 0;
+    bytes_to = 0;
+  endtask
+
+  // Flows that send far less than one descriptor an epoch, together above the capacity. The
+  // first gap settles the flows, and the sets made from the second gap's histograms are judged
+  // over one whole gap. With 'fast' set, the 24 B/cycle flow joins after that, and the sets from
+  // two epochs later, once its own histogram is whole, are judged over another gap.
+  task automatic test_slow_flows(int unsigned flows, int unsigned gap_epochs, int unsigned window_shift,
+                                 int unsigned capacity, bit fast);
+    longint unsigned gap = longint'(gap_epochs) * EPOCH_CYCLES;
+    longint unsigned first;
+    longint unsigned judged;
+    longint unsigned fast_judged;
+    longint unsigned stop;
+    real rates[$];
+    string name;
+
+    log_decisions = 0;
+    wait_away_from_latch();
+    configure(1, window_shift, capacity << 16);
+    first = now / EPOCH_CYCLES + 2;
+    judged = first + gap_epochs + 1;
+    fast_judged = judged + gap_epochs + 2;
+    stop = fast ? at(fast_judged + gap_epochs, 512) : at(judged + gap_epochs, 512);
+    slow_flow_traffic(flows, gap, window_shift, at(first, 0), stop, at(judged + gap_epochs, 512));
+
+    for (int unsigned flow = 0; flow < PORTS * flows; flow++)
+      rates.push_back(real'(SLOW_LENGTH) / real'(gap));
+    name = $sformatf("%0d flows every %0d epochs", PORTS * flows, gap_epochs);
+    judge_fair_share(name, judged, gap_epochs, max_min_share(real'(capacity), rates), real'(capacity));
+    if (fast) begin
+      rates.push_back(24.0);
+      judge_fair_share({name, " and one at 24 B/cycle"}, fast_judged, gap_epochs,
+                       max_min_share(real'(capacity), rates), real'(capacity));
+    end
+    sources_off();
+    check_counters_quiet();
+  endtask
+
   // Water-filling against histograms worked out by hand. Port 0 sends 320 bytes every 128 cycles
   // (2.5 bytes per cycle, bin 18) and ports 1 to 3 send 1,280 bytes every 128 cycles (10 bytes per
   // cycle, bin 22), each as one flow at k = 8, so every flow adds one to its bin's count per epoch.
@@ -1065,6 +1239,10 @@ module fre_tb;
       fail($sformatf("capacity 20: %0d drops in %0d descriptors", drops, drops + passes));
     sources_off();
     check_counters_quiet();
+
+    // 560 flows of 1,500 bytes every 12 epochs (0.122 B/cycle each, 68.4 in all) at k = 8 against
+    // 60 B/cycle, then with a 24 B/cycle flow beside them
+    test_slow_flows(140, 12, 8, 60, 1);
   endtask
 
   // The fair rate changes on the same stamp in all four slices, with every port full around it
@@ -1132,6 +1310,10 @@ module fre_tb;
     read_lane_flows("rounding edge of the reciprocal at k = 16");
     sources_off();
     check_counters_quiet();
+
+    // 4,000 flows of 1,500 bytes every 20 epochs (0.073 B/cycle each, 293 in all) at k = 12
+    // against 148 B/cycle
+    test_slow_flows(1000, 20, 12, 148, 0);
   endtask
 
   // Configuration changes between epoch events, with traffic on every port
@@ -1453,8 +1635,8 @@ module fre_tb;
     read_reg(REG_FAIR_RATE, old_fair);
 
     // rst_n falls between two hclk edges, 0.2 ns after a clk edge, and a STATUS read has its
-    // address phase at the next hclk edge and its data phase at the second, which must show
-    // core_ready cleared.
+    // address phase at the second hclk edge after the fall and its data phase at the third, which
+    // must show core_ready cleared.
     start_probe(0, 12'($urandom()));
     fork
       begin
@@ -1465,9 +1647,10 @@ module fre_tb;
         hold_core_reset();
       end
       begin
+        wait_hclk(1);
         read_reg(REG_STATUS, data);
         if (data[STATUS_CORE_READY])
-          fail($sformatf("STATUS reads 0x%08h at the second hclk edge after rst_n falls", data));
+          fail($sformatf("STATUS reads 0x%08h at the third hclk edge after rst_n falls", data));
         wait_hclk(1);
         read_reg(REG_STATUS, data);
         if (data[STATUS_CORE_READY] || data[STATUS_PROBE_PENDING] || !data[STATUS_PROBE_ABORTED])
@@ -1521,7 +1704,13 @@ module fre_tb;
     check_epoch_regs();
     sources_off();
     check_counters_quiet();
+    $display("%0d whole decisions left after the first edge of a core reset", leftovers_seen);
   endtask
+
+  // Planned clk cycles from the rise of hresetn to the configuration latch. The reset is held for
+  // four hclk edges, whose time varies with its phase to hclk, so the rise comes within two cycles
+  // of the plan.
+  localparam int unsigned LATCH_LEADS[4] = '{24, 20, 16, 12};
 
   // AHB reset alone in mid-traffic, with a flow result still on its way
   task automatic test_reset_ahb();
@@ -1590,7 +1779,7 @@ module fre_tb;
     end
 
     // An AHB reset in each cycle of a CONTROL write, from its address phase to the end of its
-    // response. The write is dropped, the response ends at the first edge of the reset, and
+    // response. The write is dropped, the response ends at the second edge of the reset, and
     // CONTROL holds its reset value after it.
     for (int unsigned illegal = 0; illegal < 2; illegal++)
       for (int unsigned cycle = 0; cycle < 3 + illegal; cycle++) begin
@@ -1613,6 +1802,42 @@ module fre_tb;
                          shift, cycle));
         check_config_regs();
       end
+
+    // An AHB reset that ends 10 to 24 clk cycles before the configuration latch at offset 128 of
+    // epoch e, with the bus idle. The slave sends its defaults once, so config_epoch moves once: to
+    // e when the image reaches the core before the latch, or to e + 1 when it comes too late for
+    // it. It must read the same after the set of epoch e + 1.
+    foreach (LATCH_LEADS[position]) begin
+      longint unsigned epoch = now / EPOCH_CYCLES + 2;
+      longint unsigned lead;
+      logic [31:0] previous;
+      logic [31:0] first;
+      logic [31:0] second;
+
+      wait_stamp(at(epoch - 1, 600));
+      read_reg(REG_STATUS, previous);
+      wait_stamp(at(epoch, 128) - LATCH_LEADS[position] - 10);
+      off_edge_delay();
+      hresetn = 0;
+      ahb_side_reset();
+      hold_ahb_reset();
+      hresetn = 1;
+      lead = at(epoch, 128) - now;
+      wait_stamp(at(epoch, 600));
+      read_reg(REG_STATUS, first);
+      wait_stamp(at(epoch + 1, 600));
+      read_reg(REG_STATUS, second);
+      $display("hresetn rose %0d clk cycles before offset 128 of epoch %0d: config_epoch %0d before, %0d and %0d after",
+               lead, epoch, previous[25:16], first[25:16], second[25:16]);
+      if (!first[STATUS_CORE_READY] || !second[STATUS_CORE_READY])
+        fail($sformatf("STATUS 0x%08h and 0x%08h after an AHB reset", first, second));
+      if (first[25:16] == 10'(epoch) && second[25:16] != 10'(epoch))
+        fail($sformatf("config_epoch moves from %0d to %0d at the set after an AHB reset's image", first[25:16],
+                       second[25:16]));
+      else if (first[25:16] != 10'(epoch) && (first[25:16] != previous[25:16] || second[25:16] != 10'(epoch + 1)))
+        fail($sformatf("config_epoch reads %0d, then %0d after an AHB reset before epoch %0d's latch, from %0d",
+                       first[25:16], second[25:16], epoch, previous[25:16]));
+    end
   endtask
 
   // Both resets together from a random start, then a reset in each cycle of a crossing. A
