@@ -71,6 +71,10 @@ patch = "tests/faults/tag_not_forwarded.patch"
 fails = "bench:run/test=same_flow"
 
 [[fault]]
+patch = "tests/faults/count_clamp_8_flows.patch"
+fails = "bench:run/test=waterfill"
+
+[[fault]]
 patch = "tests/faults/count_fraction_8.patch"
 fails = "bench:run/test=waterfill"
 release = true

@@ -48,3 +48,19 @@ fails = "bench:run/test=registers"
 [[fault]]
 patch = "tests/faults/eco1_reset_survives.patch"
 fails = "bench:run/test=reset_ahb"
+
+# Release 1.2's defects, planted back
+[[fault]]
+patch = "tests/faults/ahb_reset_second_image.patch"
+fails = "bench:run/test=reset_ahb"
+
+[[fault]]
+patch = "tests/faults/decision_reset_untimed.patch"
+command = "env BENCHES=tb_top_core bash tests/unit/top/run.sh"
+says = "tb_top_core: FAIL"
+
+[[fault]]
+patch = "tests/faults/waterfill_no_count_guard.patch"
+command = "env BENCHES=tb_waterfill bash tests/unit/top/run.sh"
+says = "tb_waterfill: FAIL"
+release = true

@@ -30,9 +30,13 @@ else
   echo "lint: pass"
 fi
 
+# BENCHES, when set, names the benches to run (the lint runs always)
 run_bench() {
   local bench="$1"
   shift
+  if [ -n "${BENCHES:-}" ] && [[ " $BENCHES " != *" $bench "* ]]; then
+    return
+  fi
   local log="$build/$bench.log"
   if ! verilator --binary --timing --assert -Wno-fatal --top-module "$bench" \
       -Mdir "$build/$bench" -o "$bench" "$@" "$here/$bench.sv" >"$build/$bench.build.log" 2>&1; then
