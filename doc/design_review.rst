@@ -135,8 +135,8 @@ are runs of the top-level testbench.
        64-byte frames added half an LSB per descriptor, which truncated to 0,
        so the flow was never counted. (second review)
      - serious
-     - The count has 16 fraction bits (29 bits per slice, 31 merged), and
-       each increment is clamped at 8.0 flows.
+     - The count has 16 fraction bits (29 bits per slice, 33 merged), and
+       each increment is 27 bits (Specification, Histogram bounds).
      - ``+test=waterfill``
      - ``count_fraction_8``
    * - A reset of the sending side of a crossing could change the held data

@@ -689,10 +689,11 @@ lengths) and Clock-domain crossings (Minimum reset lengths):
 
 After ``rst_n`` rises, the slices clear their SRAMs, and ``p<n>_desc_ready`` rises 256 to 300
 ``clk`` cycles later, in the same cycle at all four ports. No descriptor is taken before
-then, and decisions in flight at a core reset are lost, so the queue manager must treat their
-tags as lost. During a core reset alone the register block keeps answering and STATUS reads
-core not ready. After ``hresetn`` rises the register block takes its first transfer at the
-third rising ``hclk`` edge. During an AHB reset alone traffic goes on with the configuration
+then. A port can still give one whole decision at the second ``clk`` edge after ``rst_n``
+falls, and every other decision in flight at a core reset is lost, so the queue manager must
+treat the tags it has not seen decided as lost. During a core reset alone the register block
+keeps answering and STATUS reads core not ready. After ``hresetn`` rises the register block takes its first transfer at the
+fourth rising ``hclk`` edge. During an AHB reset alone traffic goes on with the configuration
 the core holds. Interface (Resets) gives the outcome of each reset in full.
 
 In ``test_mode`` both synchronizers are bypassed, so the tester drives every register's reset

@@ -283,6 +283,13 @@ Resets
        reaches the slice pin after the first edge, release after the second.
    * - ``core_rst_n`` to the water-filling unit
      - one flop, so the table's reset tree starts next to it
+   * - ``core_rst_n`` to the four spines
+     - one flop (``port_rst_n``), so the reset's assertion reaches the port
+       registers timed against ``clk`` and a decision output clears on one
+       edge
+   * - ``hresetn`` to the AHB slave
+     - ``fre_reset_sync`` in ``hclk`` and one flop (``slave_rst_n``), for the
+       same reason on ``hrdata``, ``hreadyout`` and ``hresp``
    * - ``rst_n`` to ``pN_desc_ready``
      - none, an AND with the ready flop
    * - every other top flop
