@@ -319,3 +319,51 @@ The review's minor points were taken as well: the spare check reads ECO 1's cell
 chain lengths of ``make scan-sim`` are release 1.1's), the ``htrans[0]`` allowance gives a
 reason that no longer calls the slave zero-wait, and the interface document and the integration
 notes describe the new response.
+
+Release 1.3 review
+------------------
+
+Release 1.3 mends three defects of release 1.2: flows slower than one packet in eight epochs
+counted less than once an epoch, so a bin's sum outran its count and the fair rate fell to 0
+or rose to all ones; an AHB reset queued a second configuration image; and the decision
+outputs could take the core reset's assertion on different edges. The mends were read once,
+after they were written and before layout, by working cases through the documents and
+confirming them on the RTL and the model. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 30 31
+
+   * - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1. With the slave's reset one ``hclk`` flop later, a CONTROL write with window_shift
+       31 whose wait state meets the fall of ``hresetn`` drove ``hreadyout`` low and ``hresp``
+       high at the second edge and OKAY at the third: a one-cycle ERROR during a reset, where
+       the slave must keep ``hreadyout`` high.
+     - moderate
+     - The slave's reset flop also idles ``hreadyout`` and ``hresp`` from the first edge after
+       ``hresetn`` falls, one edge before the registers behind them clear (Interface, Error
+       responses).
+     - ``+test=reset_ahb``: the master requires ``hreadyout`` high and OKAY outside a data
+       phase from the first edge after the fall (it fails without the fix)
+   * - V2. A CAPACITY write that ends at the slave's last edge before its registers clear
+       still sends its own image, and the defaults follow, so config_epoch can move twice
+       when the two straddle the latch at offset 128.
+     - minor
+     - None: the write was done, and holding its image back would need the reset's untimed
+       assertion again. Interface (Resets) states the case.
+     - Interface, Resets, row AHB alone
+   * - V3. The merge's raise overstates the flows by up to 0.8% in an even bin (3% in bin 31),
+       so flows offering 0.3% less than C (four flows at 47.9 B/cycle against 192) are scanned
+       to a fair rate of 47.75 and lose about 0.3% of their descriptors, where release 1.2 gave
+       all ones.
+     - minor
+     - None: the binning itself makes larger errors of this kind, and a closer factor costs a
+       wider constant product in the merge. Specification, Water-filling states it.
+     - Specification, Water-filling
+
+The review also found two sentences of the specification that overstated (the saturation of a
+bin's count, and rule 5 at the lower edge) and one of the integration notes on ``test_mode``,
+and they are corrected.

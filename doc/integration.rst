@@ -696,8 +696,8 @@ keeps answering and STATUS reads core not ready. After ``hresetn`` rises the reg
 fourth rising ``hclk`` edge. During an AHB reset alone traffic goes on with the configuration
 the core holds. Interface (Resets) gives the outcome of each reset in full.
 
-In ``test_mode`` both synchronizers are bypassed, so the tester drives every register's reset
-straight from the pin.
+In ``test_mode`` both synchronizers are bypassed, so the tester drives the resets from the
+pins, through the reset flops of the spines, the slave and the slices' stages.
 
 Test mode and scan
 ------------------

@@ -328,13 +328,13 @@ registers its outcome at the end of the wait state and answers from that registe
 response of an out-of-range CONTROL write occupies the second and third
 data-phase cycles. Every other ERROR response occupies the first and second.
 
-An AHB reset ends a wait state or an ERROR response at the second rising
+An AHB reset ends a wait state or an ERROR response at the first rising
 ``hclk`` edge after ``hresetn`` falls (Resets). From that edge ``hreadyout`` is
-high and ``hresp`` is OKAY, as for the rest of the reset, and CONTROL holds its
-reset value. The slave still runs at the first edge, so a CONTROL write whose
-wait state ends there is written at E2 and then reset, and an out-of-range one
-starts its ERROR response for one cycle. A master must drop a transfer that is
-open when ``hresetn`` falls. A core reset does not touch the slave, so it
+high and ``hresp`` is OKAY, as for the rest of the reset. The registers behind
+them still run at that edge and clear at the second, so a CONTROL write whose
+wait state ends at the first edge is written at E2 and then reset, and CONTROL
+holds its reset value from the second edge. A master must drop a transfer that
+is open when ``hresetn`` falls. A core reset does not touch the slave, so it
 changes neither the wait state nor an ERROR response.
 
 Configuration
@@ -607,8 +607,8 @@ reset falls:
      - low until the decision of a descriptor transferred after the reset
    * - ``hreadyout``, ``hresp``
      - ``hresetn``
-     - the slave still runs at the first edge, and from the second edge on
-       ``hreadyout`` is high and ``hresp`` OKAY
+     - from the first edge on ``hreadyout`` is high and ``hresp`` OKAY, and
+       the registers behind them clear at the second
      - the first transfer is taken at the fourth rising edge at which
        ``hresetn`` is high, and one offered at the three edges before is
        ignored
@@ -640,8 +640,11 @@ edge can likewise add one edge to the "After the reset" column.
    * - AHB alone
      - The registers return to their reset values and a pending flow read is
        forgotten. Traffic goes on with the configuration the core holds, and
-       the register defaults reach the core after the reset ends in exactly one
-       configuration image, so config_epoch moves once. A result of a read from
+       the register defaults reach the core after the reset ends in one
+       configuration image, so config_epoch moves once. A CONTROL or CAPACITY
+       write that ends at most two ``hclk`` edges before the slave's registers
+       clear can still send its own image ahead of the defaults, and
+       config_epoch can then move twice. A result of a read from
        before the reset is dropped by the core.
    * - Both
      - Each side does as above. The configuration image with the defaults is

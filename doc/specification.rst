@@ -432,8 +432,9 @@ When every flow counts once an epoch, a bin's count already covers its sum,
 because its flows' rates are below hi(b), and the raise changes nothing. It
 takes over when a slice's bin count saturates, and it absorbs the rounding of
 ``count_inc``. It can also raise a count by up to 0.8% in an even bin and 3%
-in bin 31, when the flows sit at the top of the bin. With the raise, and C above 0, the rules
-give the following.
+in bin 31, when the flows sit at the top of the bin, so a scan can stop, and a
+few descriptors are dropped, when the flows offer that much less than C. With
+the raise, and C above 0, the rules give the following.
 
 * Rules 3 and 4 never fire. Let k be the bin that stops the scan. For k = 0,
   Sbelow(0) = 0 is below C, and the stop test gives Nge(0) > 0. For k above 0,
@@ -444,7 +445,7 @@ give the following.
 * Rule 2 fires only when the merged sum of all bins, the rate that the flows
   offered in the epoch, is below C, because the test at bin 31 covers
   Sbelow(31) + S(31).
-* Rule 5 at k above 0 gives a fair rate above hi(k - 1) and at most hi(k), by
+* Rule 5 at k above 0 gives a fair rate at or above hi(k - 1) and at most hi(k), by
   the same two inequalities. At k = 0 it gives floor(C x 2^16 / Nge(0)), which
   is 0 only when the max-min share is below one LSB of the rate.
 
@@ -714,8 +715,9 @@ clamp of 2^27 - 1 = 134,217,727, so the clamp never acts.
 
 A bin gains at most 1,024 increments in an epoch, and its 29-bit count
 saturates at 2^29 - 1 (8,192 flows). That takes more flows counted in one bin
-and epoch of one slice than twice the 4,096 flows that its table holds, which
-slow flows can reach only when many of them send in the same epoch. The raise
+and epoch of one slice than twice the 4,096 flows that its table holds, but a
+few slow flows that send in the same epoch reach it: five descriptors at the
+largest increment (1,920 flows each) saturate a bin. The raise
 in Water-filling then keeps the merged count up with the sum. The 16 fraction
 bits are needed for fast flows of small frames. A flow of 32 B/cycle in 64-byte
 frames adds 1/512 of a flow per descriptor, which is 128 LSBs at 16 fraction

@@ -47,10 +47,10 @@ module fre_ahb_master (
       $display("[%0t] AHB: %s", $time, text);
   endfunction
 
-  // The master drops an open transfer when hresetn falls. The slave still runs at the first hclk
-  // edge after the fall and answers OKAY with hreadyout high from the second, and it takes its
-  // first transfer at the fourth edge with hresetn high.
-  localparam int RESET_RUNNING_EDGES = 2;
+  // The master drops an open transfer when hresetn falls. The slave answers OKAY with hreadyout
+  // high from the first hclk edge after the fall, its registers clear at the second, and it takes
+  // its first transfer at the fourth edge with hresetn high.
+  localparam int RESET_RUNNING_EDGES = 1;
   localparam int RESET_IGNORED_EDGES = 3;
 
   bit reset_fell = 0;
@@ -72,7 +72,7 @@ module fre_ahb_master (
   end
 
   // With no data phase open the slave must be ready and answer OKAY, except between the fall of
-  // hresetn and the second edge after it. This is sampled on the falling edge to stay clear of
+  // hresetn and the first edge after it. This is sampled on the falling edge to stay clear of
   // the tasks, which close a data phase on the rising one.
   always @(negedge hclk)
     if (checking && !in_transfer && reset_edges_left == 0 && (!hreadyout || hresp))
