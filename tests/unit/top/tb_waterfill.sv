@@ -330,6 +330,19 @@ module tb_waterfill;
     sum_bins[0][20] = 36'(4 << 16);
     run_case("sum above its count, a flow above", 25'(10 << 16), reference(25'(10 << 16)));
 
+    // Every bin of every slice at its largest count, but bins 0 and 1 in two
+    // slices only: the merged flow total reaches 124 x (2^29 - 1), past bits 35
+    // and 36 of its sum, after an odd number of beats
+    clear_bins();
+    for (int s = 0; s < PORTS; s++) begin
+      for (int b = 0; b < BINS; b++) begin
+        count_bins[s][b] = (b < 2 && s >= 2) ? '0 : '1;
+        sum_bins[s][b] = 36'h1_0000;
+      end
+    end
+    run_case("every count saturated", 25'(100 << 16), reference(25'(100 << 16)));
+    run_case("every count saturated, capacity at its largest", '1, reference('1));
+
     // Case A: 140 flows a port, 1,500 bytes every 12,288 cycles (0.122 B/cycle,
     // bin 9) against 60 B/cycle, 12 senders a slice in this epoch. Each stands
     // for 12.0 flows. Counts clamped at 8.0 leave the sum above the count, and
