@@ -208,6 +208,7 @@ check-floorplan-cases: $(SLICE)/3_place.odb $(TOP)/3_place.odb
 	python3 tests/cases/bad_floorplans.py $(SLICE)/3_place.def $(TOP)/3_place.def build/cases
 	! python3 scripts/check_floorplan.py slice build/cases/slice_rotated_sram.def
 	! python3 scripts/check_floorplan.py slice build/cases/slice_pin_off_edge.def
+	! python3 scripts/check_floorplan.py slice build/cases/slice_wide_outline.def
 	! python3 scripts/check_floorplan.py top build/cases/top_cell_in_keepout.def --lef $(SLICE)/views/fre_slice.lef
 
 # Placed slack of each level against the placement target (5% of the period, ideal clocks),

@@ -20,6 +20,7 @@ KIT_LEFS = [
 
 # Targets of the floorplan
 SLICE_UTILIZATION = (0.55, 0.78)
+SLICE_OUTLINE = (139.536, 209.52)
 SLICE_ASPECT = (1.4, 1.6)
 SLICE_MACRO_SPAN = 0.75
 CHANNEL_MIN = 14.0
@@ -218,8 +219,11 @@ def check_slice(design, sizes, settings, faults):
     aspect = height / width
     if not SLICE_ASPECT[0] <= aspect <= SLICE_ASPECT[1]:
         faults.append("outline %.1f x %.1f um has aspect %.2f" % (width, height, aspect))
-    if settings.get("utilization") != 0.62:
-        faults.append("floorplan setting utilization is %s, not 0.62" % settings.get("utilization"))
+    if (settings.get("width"), settings.get("height")) != SLICE_OUTLINE:
+        faults.append("floorplan setting outline is %s x %s um, not %s x %s um at RTL freeze"
+                      % (settings.get("width"), settings.get("height"), *SLICE_OUTLINE))
+    if abs(width - SLICE_OUTLINE[0]) > 0.001 or abs(height - SLICE_OUTLINE[1]) > 0.001:
+        faults.append("outline %.3f x %.3f um, not %s x %s um at RTL freeze" % (width, height, *SLICE_OUTLINE))
     if settings.get("channel", 0) < CHANNEL_MIN:
         faults.append("floorplan setting channel is %s um" % settings.get("channel"))
 

@@ -3,8 +3,9 @@
 
 usage: bad_floorplans.py SLICE_DEF TOP_DEF OUT_DIR
 Writes slice_rotated_sram.def (one SRAM turned by 180 degrees), slice_pin_off_edge.def (one pin
-moved off the spine edge) and top_cell_in_keepout.def (one cell of the top moved into the
-process monitor keep-out). Each must make the check fail.
+moved off the spine edge), slice_wide_outline.def (the outline 0.432 um wider than at RTL
+freeze) and top_cell_in_keepout.def (one cell of the top moved into the process monitor
+keep-out). Each must make the check fail.
 """
 
 import os
@@ -26,6 +27,13 @@ def move_first_pin(text):
     return text[:match.start(2)] + "20000" + text[match.end(2):]
 
 
+def widen_outline(text):
+    match = re.search(r"(DIEAREA \( 0 0 \) \( )(\d+)( \d+ \))", text)
+    if not match:
+        raise SystemExit("no DIEAREA in the slice DEF")
+    return text[:match.start(2)] + str(int(match.group(2)) + 432) + text[match.end(2):]
+
+
 def move_cell_into_keepout(text):
     width = int(re.search(r"DIEAREA \( 0 0 \) \( (\d+) \d+ \)", text).group(1))
     match = re.search(r"(- u_waterfill\.\S+ \S+ \+ PLACED \( )(-?\d+) (-?\d+)( \))", text)
@@ -44,6 +52,7 @@ def main():
     cases = {
         "slice_rotated_sram.def": rotate_first_sram(slice_text),
         "slice_pin_off_edge.def": move_first_pin(slice_text),
+        "slice_wide_outline.def": widen_outline(slice_text),
         "top_cell_in_keepout.def": move_cell_into_keepout(top_text),
     }
     for name, text in cases.items():
