@@ -68,6 +68,11 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 set_max_delay 741 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
+# The raw AHB reset also idles hreadyout and hresp without a clock edge. The master, in the
+# same reset, samples them at the next hclk edge at the earliest, so the path is bounded by one
+# hclk period, less the output delay
+set_max_delay 2000 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
+
 # Crossings
 # clk and hclk are asynchronous. Every crossing is a four-phase handshake with held data
 # behind a two-flop synchronizer, so a bound of one core period keeps the data ahead of

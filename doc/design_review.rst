@@ -293,7 +293,8 @@ on the build of run e1 (run record Release 1.2).
        checks when ``hresetn`` falls.
      - ``+test=reset_ahb`` (a reset in each cycle of the wait and the ERROR response, then the
        first access); fault ``eco1_reset_survives`` (the new registers not reset), caught by
-       ``+test=reset_ahb``
+       ``+test=reset_ahb`` in release 1.2 (the reset's guard on the response leaves it no
+       effect from release 1.3 on), and fault ``ahb_reset_outputs_unguarded`` (below)
    * - E3. The master drives an address phase only with no data phase open, so no address
        phase is held through a wait, and a slave that wrote CONTROL one edge late would pass.
      - serious
@@ -343,11 +344,13 @@ confirming them on the RTL and the model. Three faults were found.
        high at the second edge and OKAY at the third: a one-cycle ERROR during a reset, where
        the slave must keep ``hreadyout`` high.
      - moderate
-     - The slave's reset flop also idles ``hreadyout`` and ``hresp`` from the first edge after
-       ``hresetn`` falls, one edge before the registers behind them clear (Interface, Error
-       responses).
+     - The raw ``hresetn`` idles ``hreadyout`` and ``hresp`` at once, as the raw ``rst_n``
+       does ``p<n>_desc_ready``, one edge before the registers behind them clear (Interface,
+       Error responses). Idling them from the slave's reset flop instead put that flop, which
+       samples the synchronizer's untimed fall, behind the two ports, and
+       ``make check-reset-timing`` refused it.
      - ``+test=reset_ahb``: the master requires ``hreadyout`` high and OKAY outside a data
-       phase from the first edge after the fall (it fails without the fix)
+       phase from the first edge after the fall; fault ``ahb_reset_outputs_unguarded``
    * - V2. A CAPACITY write that ends at the slave's last edge before its registers clear
        still sends its own image, and the defaults follow, so config_epoch can move twice
        when the two straddle the latch at offset 128.

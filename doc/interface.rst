@@ -328,12 +328,12 @@ registers its outcome at the end of the wait state and answers from that registe
 response of an out-of-range CONTROL write occupies the second and third
 data-phase cycles. Every other ERROR response occupies the first and second.
 
-An AHB reset ends a wait state or an ERROR response at the first rising
-``hclk`` edge after ``hresetn`` falls (Resets). From that edge ``hreadyout`` is
-high and ``hresp`` is OKAY, as for the rest of the reset. The registers behind
-them still run at that edge and clear at the second, so a CONTROL write whose
-wait state ends at the first edge is written at E2 and then reset, and CONTROL
-holds its reset value from the second edge. A master must drop a transfer that
+An AHB reset ends a wait state or an ERROR response as soon as ``hresetn``
+falls, without a clock edge (Resets): ``hreadyout`` is high and ``hresp`` is
+OKAY from then on, as for the rest of the reset. The registers behind them
+still run at the first ``hclk`` edge and clear at the second, so a CONTROL write
+whose wait state ends at the first edge is written at E2 and then reset, and
+CONTROL holds its reset value from the second edge. A master must drop a transfer that
 is open when ``hresetn`` falls. A core reset does not touch the slave, so it
 changes neither the wait state nor an ERROR response.
 
@@ -607,8 +607,8 @@ reset falls:
      - low until the decision of a descriptor transferred after the reset
    * - ``hreadyout``, ``hresp``
      - ``hresetn``
-     - from the first edge on ``hreadyout`` is high and ``hresp`` OKAY, and
-       the registers behind them clear at the second
+     - ``hreadyout`` high and ``hresp`` OKAY at once, without a clock edge,
+       and the registers behind them clear at the second edge
      - the first transfer is taken at the fourth rising edge at which
        ``hresetn`` is high, and one offered at the three edges before is
        ignored

@@ -124,6 +124,15 @@ module fre_ahb
   logic                 status_ack;
   logic [STATUS_W-1:0]  status_held;
 
+  // The raw AHB reset idles the response at once, as the desc_ready guard does
+  // for the core: the registers behind it clear only at the second hclk edge, and
+  // a slave in reset must neither hold the bus nor answer ERROR
+  logic regs_hreadyout;
+  logic regs_hresp;
+
+  assign hreadyout = regs_hreadyout || !hresetn;
+  assign hresp = regs_hresp && hresetn;
+
   fre_ahb_regs u_regs (
     .hclk         (hclk),
     .rst_n        (slave_rst_n),
@@ -137,8 +146,8 @@ module fre_ahb
     .hwdata       (hwdata),
     .hready       (hready),
     .hrdata       (hrdata),
-    .hreadyout    (hreadyout),
-    .hresp        (hresp),
+    .hreadyout    (regs_hreadyout),
+    .hresp        (regs_hresp),
     .core_ready   (core_ready_hclk),
     .config_req   (config_req),
     .config_ack   (config_ack),

@@ -165,11 +165,8 @@ module fre_ahb_regs
   // the second of a CONTROL write whose value is out of range
   assign error_now = refused || (control_wait && control_bad);
 
-  // The reset register idles both outputs from its first edge in an AHB reset,
-  // one edge before the registers behind them clear, since a slave in reset must
-  // not hold the bus or answer ERROR
-  assign hreadyout = !rst_n || !(error_now || (control_check && !refused));
-  assign hresp = rst_n && (error_now || error_second);
+  assign hreadyout = !(error_now || (control_check && !refused));
+  assign hresp = error_now || error_second;
 
   // Writable registers
   logic                drop_enable;

@@ -46,7 +46,7 @@ patch = "tests/faults/eco1_late_write.patch"
 fails = "bench:run/test=registers"
 
 [[fault]]
-patch = "tests/faults/eco1_reset_survives.patch"
+patch = "tests/faults/ahb_reset_outputs_unguarded.patch"
 fails = "bench:run/test=reset_ahb"
 
 # Release 1.2's defects, planted back
