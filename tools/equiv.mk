@@ -43,9 +43,12 @@ equiv-cases: $(SLICE_EQUIV_DB) $(TOP_EQUIV_DB)
 MUTANT_PROOFS ?= tests/cases/mutant_proofs.txt
 MUTANT_BUDGET ?= 5400
 
+# A list with no mutant left has nothing to prove by equivalence; the property proofs still run
 mutant-proofs:
 	@status=0; \
-	$(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh $(MUTANT_PROOFS) same || status=1; \
+	if grep -qv '^[[:space:]]*\(#\|$$\)' $(MUTANT_PROOFS); then \
+	  $(PIN) env $(equiv_env) MUTANT_BUDGET=$(MUTANT_BUDGET) tools/equiv/mutant_proof.sh $(MUTANT_PROOFS) same || status=1; \
+	else echo "mutant-proofs: $(MUTANT_PROOFS) lists no mutant to prove by equivalence"; fi; \
 	$(MAKE) --no-print-directory mutant-properties || status=1; \
 	exit $$status
 
