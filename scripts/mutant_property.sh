@@ -45,9 +45,10 @@ while IFS= read -r line; do
 
   mutant_copy "$name" "$file" "$edit" "$dir/edited" || { status=1; continue; }
 
-  # Sources of the proof: the originals, other edited files in their place, the unit's edited copy
+  # Sources of the proof: the originals, other edited files in their place, the unit's edited copy,
+  # and the harnesses of the equivalence proofs
   cp rtl/*.sv $models "$dir/src/"
-  cp -n tests/formal/*.sv tests/formal/*.v "$dir/src/"
+  cp -n tests/formal/*.sv tests/formal/*.v tests/cases/mutant_units/*.sv "$dir/src/"
   [ "${file#rtl/}" = "$unit.sv" ] || cp "$dir/edited/${file#rtl/}" "$dir/src/"
   sed "s/^module $unit\b/module ${unit}_edited/" "$dir/edited/$unit.sv" > "$dir/src/${unit}_edited.sv"
   grep -q "^module ${unit}_edited" "$dir/src/${unit}_edited.sv" || { echo "$name: no module $unit"; status=1; continue; }

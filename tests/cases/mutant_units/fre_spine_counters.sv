@@ -37,13 +37,19 @@ module fre_spine_counters
     .rst_n     (core_rst_n)
   );
 
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= core_rst_n;
+  end
+
   logic [PORTS-1:0] desc_accepted;
   logic [PORTS-1:0] desc_dropped;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     fre_spine u_spine (
       .clk              (clk),
-      .rst_n            (core_rst_n),
+      .rst_n            (port_rst_n),
       .rst_n_raw        (rst_n),
       .core_ready_next  (core_ready_next),
       .time_count       (time_count),
