@@ -114,8 +114,8 @@ Placement
 .. figure:: ../runs/fre_slice_place.png
    :width: 45%
 
-   The placed slice in R0, spine edge on the left, from the run Placement with bounded test
-   pins. Colour is cell density in bins of 4 um, and the SRAMs are the dark red columns.
+   The placed slice of release 1.3 (run d1 of the run record Release 1.3) in R0, spine edge
+   on the left. Colour is cell density in bins of 4 um, and the SRAMs are the dark red columns.
 
 The pipeline region next to the pins and the middle band are full, and each inner channel holds
 its banks' read and write logic. Parts of the outer channels stay empty.
@@ -222,7 +222,8 @@ The top's grid has the rails and M5 and M6 straps every 5.4 um where the top has
 straps every 21.6 um over the whole die and every 5.4 um over each slice, M8 straps of 1.6 um
 every 10.8 um, and M9 straps of 1.6 um every 21.6 um, with the supply pins on M9. Over each
 slice the M7 straps meet the slice's M6 pins. The vias between M6 and M7 use a cut pitch of
-0.34 by 0.08 um, and those between M8 and M9 one of 0.114 um, because the default arrays break the kit's cut spacing there.
+0.34 by 0.08 um, and those between M8 and M9 one of 0.114 um, because the default arrays
+break the kit's cut spacing there.
 
 Placement
 ~~~~~~~~~
@@ -230,8 +231,8 @@ Placement
 .. figure:: ../runs/fre_top_place.png
    :width: 60%
 
-   The placed top, from the run Placement with bounded test pins. The four slices are the
-   large blocks, and the grey boxes in the south strip are the AHB and water-filling fences.
+   The placed top of release 1.3 (run d1). The four slices are the large blocks, and the
+   grey boxes in the south strip are the AHB and water-filling fences.
 
 Port budgets
 ------------
@@ -904,13 +905,13 @@ runs both checks on bad cases, each of which must fail for its own reason.
 .. figure:: ../runs/fre_slice_spares.png
    :width: 35%
 
-   The placed slice of release 1.1 (run s1) in R0, spine edge on the left: SRAMs dark red,
+   The placed slice of release 1.3 (run d1) in R0, spine edge on the left: SRAMs dark red,
    registers grey, spare cells red (``make spare-images``).
 
 .. figure:: ../runs/fre_top_spares.png
    :width: 45%
 
-   The placed top of release 1.1 (run s1): slices dark red, the fences grey, registers grey,
+   The placed top of release 1.3 (run d1): slices dark red, the fences grey, registers grey,
    spare cells red.
 
 On the build of run s1 the slice has 767 spare cells in 59 groups (1.5% of its 50,648 placed

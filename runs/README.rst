@@ -575,6 +575,40 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 3,585 s, passed
+   * - CI of ``2b57648`` (stop 18)
+     - both and ECO 1
+     - CI at the end of the session of ``2b57648``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,361 s, passed
+   * - `release_1_3 <release_1_3.rst>`_ (run d1)
+     - both
+     - development build of release 1.3: ``make all``, then ``make signoff-slice
+       RECORD=fre_slice`` and ``make signoff-top RECORD=fre_top``, own checks, hand-off
+     - 41,683 slice, 18,365 top (synthesis)
+     - +16.9 slice, +5.7 top (flow); +20.0 slice, +7.7 top (sign-off)
+     - 0
+     - +8.8 slice, +8.3 top (flow); +8.3 slice, +7.8 top (sign-off)
+     - 1 track before detailed routing (top)
+     - 0
+     - 29,236 (slice die), 155,986 (top die)
+     - about 15 min each level's flow; sign-off 37 min slice, 54 min top
+   * - `release_1_3 <release_1_3.rst>`_ (CI of ``2e403cd``)
+     - both
+     - CI on a clean clone, beside the slice's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed after 3,623 s at the floorplan check (the outline setting)
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

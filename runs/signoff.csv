@@ -1,34 +1,34 @@
 name,figure,value
 fre_slice,bench_latency_cycles,30
 fre_slice,bench_slice_mpps,1227.1
-fre_slice,cell_area_um2,8570.4
+fre_slice,cell_area_um2,8595.7
 fre_slice,core_area_um2,29235.6
 fre_slice,die_area_um2,29235.6
-fre_slice,excepted_endpoints,25016
+fre_slice,excepted_endpoints,25100
 fre_slice,exceptions,4
-fre_slice,hold_slack_ns,0.007917
+fre_slice,hold_slack_ns,0.008334
 fre_slice,max_delays_ns,5
 fre_slice,period_ns,0.741
-fre_slice,power_mw,106.913
-fre_slice,setup_slack_ns,0.020778
-fre_slice,synth_cells,41801
-fre_slice,timed_endpoints,64624
-fre_slice,wire_length_um,376628
+fre_slice,power_mw,107.206
+fre_slice,setup_slack_ns,0.019993
+fre_slice,synth_cells,41683
+fre_slice,timed_endpoints,64834
+fre_slice,wire_length_um,377124
 fre_top,bench_latency_cycles,30
 fre_top,bench_slice_mpps,1227.1
-fre_top,cell_area_um2,3975.48
+fre_top,cell_area_um2,4260.47
 fre_top,core_area_um2,155986
 fre_top,die_area_um2,155986
-fre_top,excepted_endpoints,19816
-fre_top,exceptions,11
-fre_top,hold_slack_ns,0.010292
-fre_top,max_delays_ns,5.741
+fre_top,excepted_endpoints,16786
+fre_top,exceptions,12
+fre_top,hold_slack_ns,0.007794
+fre_top,max_delays_ns,7.741
 fre_top,period_ns,0.741
-fre_top,power_mw,439.381
-fre_top,setup_slack_ns,0.012055
-fre_top,synth_cells,16851
-fre_top,timed_endpoints,32054
-fre_top,wire_length_um,287483
+fre_top,power_mw,441.372
+fre_top,setup_slack_ns,0.007725
+fre_top,synth_cells,18425
+fre_top,timed_endpoints,34213
+fre_top,wire_length_um,298958
 fre_top_eco1,bench_latency_cycles,30
 fre_top_eco1,bench_slice_mpps,1227.1
 fre_top_eco1,cell_area_um2,3975.48

@@ -1,0 +1,207 @@
+Release 1.3
+===========
+
+Release 1.3 mends three defects of release 1.2 in the RTL and lays both levels out again from
+sources that hold ECO 1's change. These runs built and checked it. Every run used 8 threads on
+CPUs 0 to 7 unless it says otherwise.
+
+The defects
+-----------
+
+**Slow flows.** A descriptor's flow count was clamped at 8.0 flows, so a flow with more than
+8,192 cycles between packets counted less than once an epoch while its sum counted in full.
+The bin then held more rate than its flows could carry, the scan passed it with too few flows,
+and rule 4 gave a fair rate of 0 (or rule 3 all ones). The increment is now 27 bits with a clamp
+that no descriptor reaches (1.875 x 2^26 at most, checked over every k, length and elapsed
+time), and the water-filling merge raises every bin's count to what its sum needs at an edge
+at or just below its upper edge. Figures of the top-level bench (``+test=waterfill`` and
+``+test=fair_switch``, one whole gap judged after one gap of settling):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Max-min share (B/cycle)
+     - Release 1.2: fair rates, passed
+     - Release 1.3: fair rates, passed
+   * - A: 560 flows, 1,500 bytes every 12,288 cycles, k = 8, C = 60
+     - 0.1071
+     - all ones in 12 of 12 sets; 68.36 of 68.36 B/cycle
+     - 0.1064 or 0.1087; 59.45 B/cycle
+   * - A with one flow of 24 B/cycle more
+     - 0.1070
+     - 0 in 12 of 12 sets; 0.00 of 92.36 B/cycle
+     - 0.1062 or 0.1085; 58.47 B/cycle
+   * - B: 4,000 flows, 1,500 bytes every 20,480 cycles, k = 12, C = 148
+     - 0.0370
+     - 0.0925 in 20 of 20 sets; 292.97 of 292.97 B/cycle
+     - 0.0370; 148.10 B/cycle
+
+The bench's release 1.2 column comes from a copy of release 1.2's sources (``d25cab8``) with
+the new cases and release 1.2's reset timing. With the phases of the flows drawn independently,
+the model alone gave case A a median of 0.106 (three of twelve sets all ones, from epochs whose
+measured sum was below C, as rule 2 allows), case B 0.033 to 0.046, and 60.9 and 144.3 B/cycle
+passed; the bench spreads the phases evenly over the gap's epochs so that every set can be
+judged. A plain power-of-two edge for the raise was tried first in the model: it overcounts
+every even bin (case B 4,688 flows, fair rate 0.0316, 126 B/cycle passed), hence the factor
+m(b).
+
+**A second configuration image after an AHB reset.** ``core_ready_last`` was reset by the AHB
+reset while core ready in ``hclk`` is reset by the core reset only, so the first edge after an
+AHB reset saw a rise of core ready and queued a second image. It now takes core ready's own
+reset. On release 1.2, four minimum-length AHB resets rising 23, 18 and 16 clk cycles before
+offset 128 moved config_epoch from 6 to 7 at the next set; on release 1.3 it stays. The AHB
+unit bench's 40 resets each give one image (release 1.2: two).
+
+**A split decision at the start of a core reset.** The decision registers took the reset
+synchronizer's output, whose fall is not timed to ``clk``. The spines now take ``port_rst_n``,
+one ``clk`` flop after the synchronizer, and the AHB slave ``slave_rst_n``, one ``hclk`` flop
+after its own. ``make check-reset-timing`` looks for a path from a top input through an
+asynchronous clear to the data pin of any register behind a functional output. On release
+1.2's synthesized top::
+
+   RESET TIMING FAIL: 106 ports, 496 port registers, 496 reached through an asynchronous clear or preset, 0 not analysed
+
+and on the top of run d1::
+
+   RESET TIMING PASS: 106 ports, 496 port registers, 0 reached through an asynchronous clear or preset, 0 not analysed
+
+Review and what followed
+------------------------
+
+The three mends were reviewed by working cases through the documents (Design review, Release
+1.3 review). The moderate finding, a one-cycle ERROR inside an AHB reset because the slave now
+clears one edge later, was first fixed by idling ``hreadyout`` and ``hresp`` from
+``slave_rst_n``. That put the flop behind the two ports, and the reset timing check refused
+the rebuilt top::
+
+   FAIL register u_ahb.slave_rst_n$_DFF_P_ on hclk behind hreadyout, hresp
+   RESET TIMING FAIL: 106 ports, 497 port registers, 1 reached through an asynchronous clear or preset, 0 not analysed
+
+The top's sign-off of that build also failed one fault: ``eco1_reset_survives`` (the wait
+state's registers without their reset) was no longer caught, because the idle response covers
+them through the reset. The response is now idled by the raw ``hresetn``, as
+``p<n>_desc_ready`` is by the raw ``rst_n``, with the path bounded by one ``hclk`` period; the
+top's configuration plants that guard's removal instead, which ``+test=reset_ahb`` catches.
+
+The slice's floorplan had derived its outline from the synthesized area at 62%, and the wider
+increment gave 139.968 x 209.52 um, above the locked die area. The outline is now the
+RTL-freeze one, written as numbers, and the floorplan check holds the script and the DEF to it.
+A clean-clone CI run of ``2e403cd`` failed there (``floorplan setting utilization is None, not
+0.62``) after 3,623 s; the check was changed with a bad case of its own.
+
+Sign-off's mutant draw on the top keeps survivor 1, bit 35 of the water-filling flow total
+inverted at each beat. The 32 inversions cancelled in the 36-bit total, and a proof had shown it
+equal; in the 38-bit total they do not once the sum passes bit 35 after an odd number of
+beats, so the water-filling unit bench gained that case and ``make unit-mutants`` now kills
+it. Survivor 11, the spine's drop flag without its reset, differs with the spines' later reset
+only for a core reset shorter than its minimum length; its proof (below) assumes that length.
+
+Build (run d1)
+--------------
+
+``make all`` from an empty build folder built the slice from the sources of ``d7d3525``
+(unchanged since) and the top from those of ``81a9c47``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, worst setup / hold (ps)
+     - Slice
+     - Top
+   * - Placement (ideal clocks)
+     - +30.6 / +32.4
+     - -7.4 / +40.5
+   * - Clock tree
+     - +21.6 / +5.9
+     - -7.3 / +7.7
+   * - Global route
+     - +14.1 / +9.3
+     - +7.3 / +8.9
+   * - After the routed ECO stage
+     -
+     - +4.9 / +8.3
+   * - Final (the flow's own extraction)
+     - +16.9 / +8.8
+     - +5.7 / +8.3
+
+.. code-block:: text
+
+   slice  floorplan: 18172.5 um2 of cells and macros, outline 139.536 x 209.520 um, 62.2% used
+          spares: 767 cells in 59 groups
+          scan_stitch: ten chains on clk of 1237 or 1238 flops
+   top    spares: 422 cells in 35 groups
+          scan_stitch: five chains on clk of 1203 flops, one on hclk of 498
+          clock: SS slice registers against the spine registers: +2.0 +1.7 +2.6 +2.3 ps
+          clock: FF slice registers against the spine registers: -4.4 -4.6 -3.9 -4.1 ps
+
+Both levels route with no router marker and no unrouted net; the top's global route reports an
+overflow of 1 track on 1 gcell edge, which detailed routing cleared. The top's worst path at
+the final stage is ``p1_desc_valid`` into the north skid stage (+5.7 ps); the flow's placement
+and clock stages read -7.4 and -7.3 ps on the same kind of port path before repair.
+
+Sign-off and own checks (run d1)
+--------------------------------
+
+``make signoff-slice RECORD=fre_slice`` (36 min 53 s) and ``make signoff-top RECORD=fre_top``
+(54 min, 04:23 to 05:17) ran on the layouts above; both wrote their figures to
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_slice: 30 passed; not applicable: frozen, antenna, levels, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail fre_slice: build/signoff/fre_slice/report.json says PASS, but changed since: rtl/fre_ahb_regs.sv, rtl/fre_ahb.sv
+   PASS  faults       8 of 8 items passed, 636 s
+   SIGNOFF FAIL fre_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
+
+The slice's run was made before the last two changes of the AHB slave, whose sources the
+slice's bench (the top-level testbench) also reads, so the top's ``levels`` check refused its
+report. The slice's layout does not depend on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, 1.1 (run s1)
+     - Slice, 1.3
+     - Top, 1.1 (run s1)
+     - Top, 1.3
+   * - Setup / hold slack, sign-off (ps)
+     - +20.8 / +7.9
+     - +20.0 / +8.3
+     - +12.1 / +10.3
+     - +7.7 / +7.8
+   * - Cells at sign-off's synthesis
+     - 41,801
+     - 41,683
+     - 16,851
+     - 18,425
+   * - Power at TT, sign-off's workload (mW)
+     - 106.9
+     - 107.2
+     - 439.4
+     - 441.4
+   * - Static IR drop, VDD / VSS (``make ir-sum``)
+     - 0.49% / 0.92%
+     - 0.54% / 0.81%
+     - 1.13% / 1.02%
+     - 1.13% / 1.02%
+   * - SLVT share of cells (``make slvt-share``)
+     - 20.2%
+     - 20.3%
+     - 9.1%
+     - 10.3%
+
+``make checks`` passed every check in 2 min 48 s: scan shift through 10 and 46 chains, the
+four-state simulation (30,704 samples, no unknown), flat timing (``func`` +11.3 ps setup at
+SS and +3.0 ps hold at FF, no path from an AHB input to ``hreadyout`` or ``hresp``), the SLVT
+share (19.1% over the top and four slices), the IR sum (VDD 1.67%, VSS 1.83%), the reset
+timing check, the floorplan, slack, routing and spare checks, and the port budgets (every pin
+of the four slices at SS and FF, in both modes). ``make handoff`` then gave ABSTRACT PASS and,
+once the timing model's margins on the reset and test pins were listed again, MODEL PORTS
+PASS. The equivalence proofs of both levels (``make equiv-slice equiv-top``) and the mutant
+proofs' bad cases passed; the property proof of the spine's drop flag took 1,466 s.
+
+Not run on this build: the release run, and ``make mutant-proofs`` as a whole (its one
+equivalence entry left the list; the recip property proof passed in 67 s in a run of its own).
