@@ -396,9 +396,9 @@ In release 1.1 the window-exponent check made ``hwdata`` reach ``hresp`` and
 ``hreadyout`` within one cycle, through the range compare and one AND-OR. With
 0.9 ns of input and output delay that path had 0.2 ns, and a trial synthesis at
 the slow corner met it by 98 ps before wiring, so the block was placed next to
-its AHB pins. Release 1.2 registers the check at the end of a CONTROL write's
-wait state, so both outputs come from ``hclk`` registers alone (Interface,
-Registers).
+its AHB pins. The check is now registered at the end of a CONTROL write's wait
+state, so both outputs come from ``hclk`` registers alone, apart from the raw
+``hresetn`` that idles them (Interface, Registers and Resets).
 
 No scan chain may end on the first flop of a synchronizer (``meta`` in every
 ``fre_sync`` and ``fre_reset_sync`` above).

@@ -210,10 +210,10 @@ blocks as written above. Putting the swapped flops back into their fence's group
 release's worst slack, but the clock tree builder then stopped on ``clk`` (the tree does not
 reach its root), so the fences stay as built, and the README lists this as open.
 
-Release 1.2 (ECO 1) takes away the AHB fence's timing reason. Its CONTROL write answers after a
-wait state from two registers, so no path runs from an AHB input to ``hreadyout`` or ``hresp``
-any more, and the 178 ps path is gone. ECO 1 changes only metal, so it leaves the fences as
-they are. The next base revision should decide its fences from the paths that remain.
+The AHB fence's first timing reason is gone: a CONTROL write answers after a wait state from
+two registers, so no path runs from an AHB input to ``hreadyout`` or ``hresp`` any more. The
+fences stay as they were built, and a later revision should decide them from the paths that
+remain.
 
 Power
 ~~~~~
@@ -763,10 +763,10 @@ on one.
      - Length
    * - Slice
      - 10 on ``clk``, ports ``scan_in[9:0]`` to ``scan_out[9:0]``
-     - 1,233 flops, spares included
+     - 1,237 or 1,238 flops, spares included
    * - Top
      - 40 through the slices (bits 10n to 10n + 9 are slice n's), 5 on ``clk``, 1 on ``hclk``
-     - 1,117 or 1,118 flops on ``clk``, 492 on ``hclk``, spares included
+     - 1,203 flops on ``clk``, 498 on ``hclk``, spares included
 
 The limit is about 1,500 flops a chain. The floorplan check traces every chain from its input
 to its output port, through the buffers that repair adds.
@@ -914,10 +914,10 @@ runs both checks on bad cases, each of which must fail for its own reason.
    The placed top of release 1.3 (run d1): slices dark red, the fences grey, registers grey,
    spare cells red.
 
-On the build of run s1 the slice has 767 spare cells in 59 groups (1.5% of its 50,648 placed
-cells) and the top 400 in 34 groups (1.5% of its 25,901). Every register is within 17.1 um of each
-kind of spare in the slice and within 23.4 um in the top. What the spares cost, against release
-1.0, is in the README (Release 1.1).
+On release 1.3's build (run d1) the slice has 767 spare cells in 59 groups (1.5% of its 50,432
+placed cells) and the top 422 in 35 groups (1.5% of its 27,580). Every register is within
+16.7 um of each kind of spare in the slice and within 21.8 um in the top. What the spares cost,
+against release 1.0, is in the run record Release 1.1.
 
 RTL freeze
 ----------
