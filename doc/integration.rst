@@ -9,18 +9,19 @@ resets and a scan interface of 46 chains. Its only opening is the process monito
 the south edge. What the ports do is in Interface, and this page keeps to what placing and
 connecting the block needs.
 
-Unless a table names another source, each figure below comes from the clean make signoff of
-commit e2e885f (run b1, 2026-12-24): the top's final DEF, sign-off's reports of both levels
-and the project's own checks in that run, which gave SIGNOFF PASS at both levels and passed
-every one of those checks. Pin, supply and keep-out figures were read from the final DEF by
-``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing tables by
-``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or on the
-SRAM's typical-only view are estimates, and the tables say so. Release 1.1 adds spare cells
-and new base layers (Spare cells, and Changes from release 1.0 at the end). The scan chain
-lengths, the timing model's figures and margins and the release 1.1 manifest are its own; the
-other figures are release 1.0's, and sign-off's record of release 1.1 is in the README.
-Release 1.2 (ECO 1) changes the AHB-Lite response in metal only; what it changes for the chip,
-with its own figures and manifest, is in Changes from release 1.1 at the end.
+This page describes release 1.3 as its development build made it (run d1 of the run record
+Release 1.3), with the slice built from the sources of commit ``d7d3525`` and the top from those
+of ``81a9c47``. The release run of 1.3, one ``make signoff RELEASE=1`` from a clean checkout,
+has not been made, so the views below are the development build's. Unless a table names another
+source, each figure comes from run d1: the final DEFs of both levels, sign-off's reports of both
+levels, the project's own checks on that build and the hand-off that ``make handoff`` wrote from
+it. The slice's sign-off gave SIGNOFF PASS. The top's passed 29 checks and failed its levels
+check, because the slice's report was older than a change to ``rtl/fre_ahb_regs.sv`` and
+``rtl/fre_ahb.sv``, so the top is not signed off on run d1. Pin, supply and keep-out figures
+were read from the top's final DEF by ``scripts/die_figures.py pins``, and the slack at the
+ports from sign-off's timing tables by ``scripts/die_figures.py ports``. Figures that rest on
+the slice's abstract views or on the SRAM's typical-only view are estimates, and the text says
+so. What release 1.3 changes for the chip is in Changes from release 1.2 at the end.
 
 Outline and orientation
 -----------------------
@@ -310,11 +311,12 @@ on its west, north and east sides, so those wires must enter it across the die e
 between x 162.648 and 202.648. Whether the monitor takes its supply from the straps above it
 is for the chip to decide.
 
-The routing check of run b1 read 1,305,894 shapes on M1 to M7 and V1 to V7 from the final DEF
-(wires, vias, fill and cells) and 807,480 from the merged GDS, and none of them lies inside the
-area. The LEF abstract leaves M1 to M7 open over the area too, so that the chip's router can
-reach the monitor. Its obstructions go around the final DEF's blockages there, and ``make
-handoff`` fails on an abstract whose obstruction closes the area.
+The routing check (``scripts/check_route.py --keepout``) read 1,371,598 shapes on M1 to M7 and
+V1 to V7 from the final DEF of run d1 (wires, vias, fill and cells) and 826,009 from its merged
+GDS, and none of them lies inside the area. The LEF abstract leaves M1 to M7 open over the area
+too, so that the chip's router can reach the monitor. Its obstructions go around the final
+DEF's blockages there, and ``make handoff`` fails on an abstract whose obstruction closes the
+area.
 
 Clocks
 ------
@@ -326,12 +328,10 @@ trees for the top's own registers, and ``hclk`` reaches only the register block 
 and clocking, Clocking). The constraints drive both pins, like every input, through
 ``BUFx4_ASAP7_75t_R``. In the scan shift both clocks run at 10 ns on the same trees.
 
-The figures below were read by the timer from sign-off's netlist and per-corner extraction of
-run b1, one corner a session, with propagated clocks and the functional constraints. Each
-register counts the mean of its early and late arrival, so the 5% derates cancel. The slices'
-registers count the arrival at the slice's ``clk`` pin plus the shortest and the longest tree
-of the slice's timing view at that pin's slew, which makes them estimates from an abstract,
-and their mean is the midpoint of those two trees.
+The figures below are sign-off's clock arrivals in run d1, read from its timing tables of the
+functional mode at each corner (propagated clocks on its own extraction, with 5% OCV). They
+count every register of the top's own cells, spare flops included, and are measured from the
+block's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -343,88 +343,79 @@ and their mean is the midpoint of those two trees.
      - FF min
      - FF mean
      - FF max
-   * - ``clk``, the top's 5,562 registers
-     - 346.2
-     - 357.4
-     - 392.5
-     - 233.9
-     - 246.0
-     - 273.0
-   * - ``clk``, the four slices' clock pins
-     - 169.9
-     - 171.4
-     - 172.8
-     - 120.1
-     - 121.3
-     - 122.5
-   * - ``clk``, the slices' registers and SRAMs (pin plus view, estimate)
-     - 328.4
-     - 367.2
-     - 406.1
-     - 222.5
-     - 244.9
-     - 267.3
-   * - ``clk``, the whole block
-     - 328.4
-     -
-     - 406.1
-     - 222.5
-     -
-     - 273.0
-   * - ``hclk``, the register block's 491 registers
-     - 211.4
-     - 215.9
-     - 224.3
-     - 131.9
-     - 137.3
-     - 141.3
+   * - ``clk``, the top's 6,035 registers
+     - 358.8
+     - 367.3
+     - 400.5
+     - 241.8
+     - 251.7
+     - 277.6
+   * - ``hclk``, the register block's 519 registers
+     - 208.9
+     - 216.5
+     - 220.5
+     - 128.8
+     - 136.8
+     - 142.1
 
-Across the whole block ``clk`` thus spreads over 77.7 ps at SS and 50.5 ps at FF, and ``hclk``
-over 12.8 ps and 9.4 ps. Sign-off judges the skew only where it meets the ports: the 763
-registers on ``clk`` paths to or from the ports lie within 35.2 ps of their mean at SS and 26.8
-ps at FF (limit 37.05 ps, 5% of the period), and its 427 on ``hclk`` within 8.2 ps and 5.4 ps.
-Its skew figure is 46.4 ps, the spread of the top's own registers at SS in the table above, and
-the clock slew at typical is at most 29.2 ps (limit 60).
+Across the top's own registers ``clk`` thus spreads over 41.7 ps at SS and 35.8 ps at FF, and
+``hclk`` over 11.6 ps and 13.3 ps. The slices' registers do not appear in the top's tables.
+``make port-clocks`` on the same layouts, with the flow's extraction and each register at the
+mean of its early and late arrival, puts the four slice clock pins at 169.7 to 170.1 ps at SS
+and 116.1 to 116.6 ps at FF. With the tree of the slice's timing view added, the slices'
+registers come to 356.2 to 356.6 ps at SS and 233.1 to 233.7 ps at FF, which is 2.3 to 2.8 ps
+after the spine's registers at SS and 3.5 to 4.1 ps before them at FF. These slice figures are
+estimates from an abstract.
+
+Sign-off judges the skew only where it meets the ports: the 763 registers on ``clk`` paths to or
+from the ports lie within 32.5 ps of sign-off's mean at SS and 24.8 ps at FF (limit 37.05 ps, 5%
+of the period), and the 430 on ``hclk`` within 7.6 ps and 8.0 ps (limit 100 ps). Its skew figure
+is 41.7 ps, the spread of the top's own registers at SS in the table above, and the clock slew
+at typical is at most 30.5 ps (limit 60).
 
 What the chip must match is the insertion at which the port delays count. Every input and
 output delay of the constraints counts from the clock at a reference register of the block
 picked next to the mean of its registers (``-reference_pin`` of the port delays). Sign-off
-picked these registers, and gives the mean itself as a figure:
+picks its own at each corner, and the hand-off constraints name one for each clock. Both are
+below, with the arrival at each from sign-off's tables of run d1:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Reference register
+     - Sign-off's reference register
      - Its arrival (ps)
      - Sign-off's mean (ps)
    * - ``clk``
      - SS
-     - ``u_waterfill.table_entry[20][27]``
-     - 357.4
-     - 357.4
+     - ``g_port[0].u_stage.slice_par_fair_rate[21]``
+     - 367.3
+     - 367.3
    * - ``clk``
      - FF
-     - ``u_waterfill.table_entry[28][18]``
-     - 246.9
-     - 246.0
+     - ``g_port[2].u_stage.hist_sum[0]``
+     - 251.7
+     - 251.7
    * - ``hclk``
      - SS
-     - ``u_ahb.u_regs.status[167]``
-     - 215.9
-     - 215.9
+     - ``u_ahb.u_regs.u_request.held[5]``
+     - 216.5
+     - 216.5
    * - ``hclk``
      - FF
-     - ``u_ahb.u_regs.status[114]``
-     - 137.3
-     - 137.3
+     - ``u_ahb.u_regs.error_second``
+     - 135.9
+     - 136.8
 
-The chip's registers at the far end of every port path must therefore be clocked that long
-after the edge at the block's clock pin. A chip register clocked earlier or later moves its
-port budget by the difference. The top's Liberty view should carry the same insertion in its
-clock arcs, which is worth checking once ``make handoff`` has written it. The port registers
-themselves spread around the mean by up to the 35.2 ps above.
+The hand-off constraints of both modes name ``g_port[3].u_stage.slice_time_stamp[6]`` for
+``clk`` and ``u_ahb.u_regs.u_request.held[3]`` for ``hclk``, whose clocks arrive at 366.9 and
+216.6 ps at SS and at 252.7 and 132.2 ps at FF in sign-off's tables. The chip's registers at the
+far end of every port path must therefore be clocked that long after the edge at the block's
+clock pin. A chip register clocked earlier or later moves its port budget by the difference. The
+top's Liberty view holds the insertion in its clock arcs, and the comparison with flat timing in
+Timing model covers it at every data port. The port registers themselves spread around the mean
+by up to the 32.5 ps above.
 
 Port timing
 -----------
@@ -474,17 +465,26 @@ runs both clocks at 10 ns and holds ``scan_en`` and ``test_mode`` at 1.
      - none
      - at most 741 from the pin to every register and output it reaches, no hold check
      -
+   * - ``hresetn`` to ``hreadyout`` and ``hresp``
+     - none
+     - at most 2,000 from the pin to the two outputs, which keep their 900 ps output delay, no
+       hold check
+     -
    * - ``scan_en``, ``test_mode``
      - none
      - at most 5,000 from the pin to every register, clock gate and reset bypass, no hold
        check
      -
 
-The shift mode keeps the same delays against its 10 ns period.
+The shift mode keeps the same delays against its 10 ns period. The bound from ``hresetn`` to
+``hreadyout`` and ``hresp`` is one ``hclk`` period, because the master, which is in the same
+reset, samples them at the next ``hclk`` edge at the earliest.
 
 Sign-off met every port path in both modes at both corners. The worst slack at each group is
 below, in ps. An output counts its own check. An input counts the registers whose worst path
 starts at it, and "none" marks a group whose paths are all beaten by worse ones from inside.
+The rows of ``hreadyout`` and ``hresp`` count their paths from ``hclk`` registers, and their
+paths from ``hresetn`` have a row of their own.
 
 .. list-table::
    :header-rows: 1
@@ -495,182 +495,172 @@ starts at it, and "none" marks a group whose paths are all beaten by worse ones 
      - shift setup SS / FF
      - shift hold SS / FF
    * - ``p<n>_desc_valid``
-     - 37.2 / 205.8
-     - 49.2 / 15.8
-     - 9,296.2 / 9,464.8
-     - 49.2 / 15.8
+     - 25.1 / 189.6
+     - 33.6 / 21.8
+     - 9,284.1 / 9,448.6
+     - 33.6 / 21.8
    * - ``p<n>_desc_data``
-     - 80.3 / none
-     - 40.0 / 8.9
-     - 9,339.3 / none
-     - 40.0 / 8.9
+     - 47.9 / none
+     - 42.8 / 9.2
+     - 9,306.9 / none
+     - 42.8 / 9.2
    * - ``p<n>_desc_ready``
-     - 165.1 / 283.4
-     - 160.7 / 70.9
-     - 266.8 / 357.1
-     - 160.7 / 70.9
+     - 91.4 / 261.2
+     - 215.6 / 101.4
+     - 233.0 / 336.7
+     - 215.6 / 101.4
    * - ``p<n>_dec_valid``
-     - 125.4 / 239.9
-     - 166.7 / 84.0
-     - 9,384.4 / 9,498.9
-     - 166.7 / 84.0
+     - 103.3 / 224.6
+     - 146.6 / 77.5
+     - 9,362.3 / 9,483.6
+     - 146.6 / 77.5
    * - ``p<n>_dec_drop``
-     - 108.9 / 230.2
-     - 157.7 / 80.3
-     - 9,367.9 / 9,489.2
-     - 157.7 / 80.3
+     - 92.4 / 218.5
+     - 155.2 / 79.2
+     - 9,351.4 / 9,477.5
+     - 155.2 / 79.2
    * - ``p<n>_dec_tag``
-     - 93.9 / 223.6
-     - 155.1 / 77.8
-     - 9,352.9 / 9,482.6
-     - 155.1 / 77.8
+     - 89.9 / 214.3
+     - 143.5 / 75.5
+     - 9,348.9 / 9,473.3
+     - 143.5 / 75.5
+   * - ``hsel``
+     - 523.5 / 806.5
+     - none
+     - 8,523.5 / 8,806.5
+     - none
    * - ``haddr``
-     - 539.8 / 824.9
-     - 67.4 / 25.9
-     - 8,539.8 / 8,824.9
-     - 67.4 / 25.9
+     - 645.4 / 867.3
+     - 233.3 / 114.0
+     - 8,645.4 / 8,867.3
+     - 233.3 / 114.0
    * - ``hwdata``
-     - 347.8 / 701.3
-     - 92.4 / 44.3
-     - 8,347.8 / 8,701.3
-     - 92.4 / 44.3
+     - 330.4 / 711.2
+     - 86.8 / 36.7
+     - 8,330.4 / 8,711.2
+     - 86.8 / 36.7
    * - ``htrans``
      - none
-     - 165.2 / 74.4
+     - 54.8 / 25.6
      - none
-     - 165.2 / 74.4
-   * - ``hready``
-     - 590.1 / 834.0
+     - 54.8 / 25.6
+   * - ``hwrite``
      - none
-     - 8,590.1 / 8,834.0
+     - 54.7 / 23.2
      - none
+     - 54.7 / 23.2
    * - ``hrdata``
-     - 196.1 / 660.4
-     - 276.1 / 139.0
-     - 8,196.1 / 8,660.4
-     - 276.1 / 139.0
+     - 213.5 / 657.7
+     - 251.3 / 125.9
+     - 8,213.5 / 8,657.7
+     - 251.3 / 125.9
    * - ``hreadyout``
-     - 35.7 / 93.3
-     - 84.7 / 49.1
-     - 8,035.7 / 8,093.3
-     - 84.7 / 49.1
+     - 400.0 / 756.0
+     - 271.5 / 124.7
+     - 8,400.0 / 8,756.0
+     - 271.5 / 124.7
    * - ``hresp``
-     - 35.0 / 92.4
-     - 83.5 / 48.0
-     - 8,035.0 / 8,092.4
-     - 83.5 / 48.0
+     - 417.7 / 760.6
+     - 266.3 / 126.2
+     - 8,417.7 / 8,760.6
+     - 266.3 / 126.2
    * - ``scan_in``
-     - 167.2 / 345.2
-     - 52.4 / 6.7
-     - 9,426.2 / 9,604.2
-     - 52.4 / 6.7
+     - 138.5 / 326.0
+     - 38.3 / 12.1
+     - 9,397.5 / 9,585.0
+     - 38.3 / 12.1
    * - ``scan_out``
-     - 139.2 / 329.8
-     - 269.4 / 150.4
-     - 9,398.2 / 9,588.8
-     - 269.4 / 150.4
+     - 116.3 / 328.5
+     - 257.2 / 132.6
+     - 9,375.3 / 9,587.5
+     - 257.2 / 132.6
    * - ``rst_n`` (bound of 741 ps)
-     - 270.5 / 477.8
+     - 154.3 / 434.6
      -
-     - 44.0 / 360.0
+     - 7.7 / 333.8
      -
    * - ``hresetn`` (bound of 741 ps)
-     - 599.1 / 667.4
+     - 562.2 / 654.5
      -
-     - 242.0 / 477.9
+     - 484.0 / 618.3
+     -
+   * - ``hresetn`` to ``hreadyout`` and ``hresp`` (bound of 2,000 ps)
+     - 670.0 / 893.1
+     -
+     - 670.0 / 893.1
      -
    * - ``scan_en`` (bound of 5,000 ps)
-     - 2,828.6 / 3,927.3
+     - 2,947.4 / 4,028.2
      -
      - held at 1
      -
 
-The project's flat timing of run b1 links the slices' netlists into the top and reads
-sign-off's extraction of both levels. It passes every mode, and it reads three port paths
-tighter at SS: ``hwdata[12]`` to ``hresp`` at +2.6 ps, to ``hreadyout`` at +3.4 ps, and
-``p0_desc_valid`` into its stamping stage at +17.0 ps. On the first path the gap of 32.4 ps
-matches the spread between the late and the early clock at flat timing's reference register
-(236.8 and 204.5 ps at ``u_ahb.u_regs.u_config.held[0]``), which that path meets once at the
-launch and once at the capture, and sign-off's figure is higher by about that spread. A chip
-budget should start from the flat figures on that path.
+``hsize`` and ``hready`` have no row, because no register's worst path starts at either. The
+``rst_n`` figure in the shift mode (+7.7 ps at SS) is its path, with ``test_mode`` high, to the
+slice stages of the spine (``g_port[1].u_stage.slice_par_fair_rate[16]`` and its neighbours).
+The 741 ps bound covers the wiring inside the block from the pin, not the chip's delay to it.
 
-The gap on ``p0_desc_valid`` has another cause. ``make port-trace`` times the port's worst
-paths twice in the router, once as flat timing reads the design and once as the top's sign-off
-reads it (the slices as their Liberty view, the top's extraction, the parasitics read before
-the constraints). The second reproduces sign-off's figure. Only the launch differs:
+The project's flat timing of run d1 (``make flat-timing``) links the slices' netlists into the
+top and reads sign-off's extraction of both levels. It passes every mode at both corners, and it
+finds no path from an AHB-Lite input to ``hreadyout`` or ``hresp``. It reports the worst paths
+of each clock, and among them three port paths read tighter than sign-off reads them:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``p0_desc_valid`` to ``u_north_skid.out_data[30]``, setup at SS (ps)
-     - As sign-off reads it
-     - Flat timing
-   * - Parasitics
-     - the top's extraction, slices as their view
-     - the top's extraction, and the slice's in each copy
-   * - Reference register of the input delay
-     - ``u_waterfill.table_entry[7][50]``
-     - ``u_slice0/g_lane[0].u_lane.g_header[10].u_header.q[22]``
-   * - Launch clock at the reference (late)
-     - 384.0
-     - 404.2
-   * - Input delay, driving cell
-     - 300.0, 1.2
-     - 300.0, 1.2
-   * - Cells and wires of the data path
-     - 297.6 and 6.4
-     - 297.6 and 6.4
-   * - Data arrival
-     - 989.3
-     - 1,009.5
-   * - Capture clock at ``out_data[30]`` (early), uncertainty, setup time
-     - 1,065.7, 22.0, -17.2
-     - 1,065.7, 22.0, -17.2
-   * - Slack
-     - +37.2
-     - +17.0
+   * - Path
+     - Check
+     - Sign-off (ps)
+     - Flat timing (ps)
+   * - ``p1_desc_data[6]`` to ``g_port[1].u_spine.u_north_skid.skid_data[6]``
+     - hold, FF
+     - +13.8
+     - +3.0
+   * - ``scan_in[45]`` to ``spare_g01_flop_h``
+     - hold, FF
+     - +12.1
+     - +7.9
+   * - ``g_port[1].u_spine.port_dec_tag[7]`` to ``p1_dec_tag[7]``
+     - setup, FF
+     - +214.3
+     - +175.7
 
-The reference register is picked next to the mean clock arrival of the registers that the
-session sees. Sign-off sees the top's own 5,562 registers, whose mean is 357.4 ps, and flat
-timing also sees the 48,848 registers of the four slices, which are clocked later, so its pick
-starts the launch 20.2 ps later. Sign-off's pick (``table_entry[7][50]`` here and
-``table_entry[20][27]`` in its own run, 0.04 ps apart) is the one of the table of reference
-registers above, and the hand-off constraints name ``table_entry[17][50]``, 0.5 ps later on
-sign-off's extraction. So +37.2 ps is the margin the chip has on this path when its register
-is clocked at that reference, and flat timing understates it by the 20.2 ps between the two
-picks. Hold on the same port reads +56.3 ps as
-sign-off reads it and +72.5 ps flat, for the same reason with the early clock.
-
-On the release 1.1 layouts (run s1) the same trace reads this path at +18.6 ps as sign-off
-reads it and +4.8 ps flat. The data path is longer (318.1 ps of cells, 7.5 ps of wire), and
-flat timing's pick starts the launch 13.7 ps later (``u_slice0/g_lane[1].u_lane.g_late[3]``
-against ``u_waterfill.u_divider.remainder[4]``), so +18.6 ps is the chip's margin on it in
-release 1.1. Hold reads +54.9 ps as sign-off reads it and +59.8 ps flat.
+Both count the port delays from a reference register picked next to the mean clock arrival of
+the registers that the session sees. Sign-off sees the top's own registers, and flat timing also
+sees the slices', so it picks another register (at FF
+``u_slice0/g_lane[1].u_lane.u_drop_test.u_outputs.q[0]``) and its port delays start from
+another edge. ``make port-trace`` times one port's worst paths both ways, and the run record
+Timing models traces such a gap on release 1.0's layouts. It was not run on run d1, so the gaps
+above are not split into their causes, and a chip budget on these paths should start from the
+flat figures.
 
 Three port paths need care at the chip level:
 
-* ``hreadyout`` and ``hresp`` come from ``hclk`` registers alone in release 1.2, so no AHB
-  input reaches them in the same cycle (Changes from release 1.1). A CONTROL write takes one
-  wait state, and its range check is registered at the end of it (Interface, Registers). In
-  release 1.1 they depended on ``hwdata`` in the same ``hclk`` cycle, which left the block
-  178 ps of it (2,000 - 900 - 900 - 22) between the two 900 ps port delays. Release 1.1's flat
-  timing met that path by 4.2 ps at SS (``hwdata[12]`` to ``hreadyout``), and a chip that uses
-  release 1.1 must keep to the 900 ps on both sides of it.
+* ``hreadyout`` and ``hresp`` come from ``hclk`` registers, so no AHB input reaches them in the
+  same cycle. A CONTROL write takes one wait state, and its range check is registered at the
+  end of it (Interface, Registers). Both also follow the raw ``hresetn``. When it falls,
+  ``hreadyout`` goes high and ``hresp`` to OKAY at once, without a clock edge (Interface,
+  Resets). The Liberty view has this as combinational arcs from ``hresetn``, and sign-off reads
+  the path at +670.0 ps against its 2,000 ps bound at SS. The chip must not expect the two
+  outputs to follow ``hclk`` at that moment.
 * ``p<n>_desc_ready`` is its ready flop ANDed with the raw ``rst_n``, so it falls as soon as
   ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must not expect it
   to follow ``clk`` at that moment. The shift mode's worst path to it is this one, from
   ``rst_n``.
-* Hold at the fast corner is thin on ``p<n>_desc_data`` (+8.9 ps) and ``scan_in``
-  (+6.7 ps). The constraints let the chip's data change as early as the reference edge
-  itself (a minimum input delay of 0 ps), so a chip register clocked before the reference
-  time uses up these margins unless its own clock-to-output and wire cover the difference.
+* Hold at the fast corner is thin on ``p<n>_desc_data`` (+9.2 ps as sign-off reads it, +3.0 ps
+  flat), ``scan_in`` (+12.1 ps, and +7.9 ps flat on ``scan_in[45]``) and ``p<n>_desc_valid``
+  (+21.8 ps). The constraints let the chip's data change as early as the reference edge itself
+  (a minimum input delay of 0 ps), so a chip register clocked before the reference time uses up
+  these margins unless its own clock-to-output and wire cover the difference.
 
 Resets
 ------
 
 ``rst_n`` resets the core and the four slices, and ``hresetn`` the AHB-Lite register block.
 Both are active low, asserted asynchronously and released through a two-flop synchronizer in
-their own clock domain, so the chip may release them at any time relative to the clocks. Both
+their own clock domain, so the chip may release them at any time relative to the clocks. The
+registers behind the decision outputs and behind the slave's outputs take the reset through
+one more flop of their own clock, so every output of a port clears on the same edge. Both
 clocks must run during either reset. The minimum lengths are derived in Interface (Minimum
 lengths) and Clock-domain crossings (Minimum reset lengths):
 
@@ -687,14 +677,35 @@ lengths) and Clock-domain crossings (Minimum reset lengths):
      - 4 ``hclk`` cycles and 8 ``clk`` cycles, whichever is longer
      - 8.0 ns
 
-After ``rst_n`` rises, the slices clear their SRAMs, and ``p<n>_desc_ready`` rises 256 to 300
-``clk`` cycles later, in the same cycle at all four ports. No descriptor is taken before
-then. A port can still give one whole decision at the second ``clk`` edge after ``rst_n``
-falls, and every other decision in flight at a core reset is lost, so the queue manager must
-treat the tags it has not seen decided as lost. During a core reset alone the register block
-keeps answering and STATUS reads core not ready. After ``hresetn`` rises the register block takes its first transfer at the
-fourth rising ``hclk`` edge. During an AHB reset alone traffic goes on with the configuration
-the core holds. Interface (Resets) gives the outcome of each reset in full.
+At the ports the resets act as follows, with edges counted from the first rising edge of the
+port's clock after the reset falls (Interface, Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - In the reset
+     - After the reset
+   * - ``p<n>_desc_ready``
+     - low at once when ``rst_n`` falls, without a clock edge
+     - rises 256 to 300 ``clk`` cycles after ``rst_n`` rises, in the same cycle at all four
+       ports, once the slices have cleared their SRAMs
+   * - ``p<n>_dec_valid``, ``p<n>_dec_drop``, ``p<n>_dec_tag``
+     - one whole decision can still leave after the first edge, and ``p<n>_dec_valid`` is low
+       from the second edge on
+     - low until the decision of a descriptor taken after the reset
+   * - ``hreadyout``, ``hresp``
+     - high and OKAY at once when ``hresetn`` falls, without a clock edge, and the registers
+       behind them clear at the second edge
+     - the first transfer is taken at the fourth rising ``hclk`` edge at which ``hresetn`` is
+       high, and one offered at the three edges before is ignored
+
+A reset that falls within the setup and hold window of the first edge can act one edge later,
+and one that rises within that window of an edge can add one edge after the reset. Every other
+decision in flight at a core reset is lost, so the queue manager must treat the tags it has not
+seen decided as lost. During a core reset alone the register block keeps answering and STATUS
+reads core not ready. During an AHB reset alone traffic goes on with the configuration the core
+holds. Interface (Resets) gives the outcome of each reset in full.
 
 In ``test_mode`` both synchronizers are bypassed, so the tester drives the resets from the
 pins, through the reset flops of the spines, the slave and the slices' stages.
@@ -719,27 +730,30 @@ flop to shift and opens every clock gate.
    * - 0 to 39 (10n to 10n + 9 in ``u_slice<n>``)
      - ``clk``
      - the slices
-     - 1,233 (1,221 or 1,222 in release 1.0)
+     - 1,237 in 10n to 10n + 7, 1,238 in 10n + 8 and 10n + 9
    * - 40 to 44
      - ``clk``
      - the top
-     - 1,117 or 1,118 (1,110 or 1,111)
+     - 1,203
    * - 45
      - ``hclk``
      - the register block and the spare flops near its registers
-     - 492 (482)
+     - 498
 
-From release 1.1 the chains also pass through the spare scan flops (Spare cells below), 118 in
-each slice and 44 in the top. Each chain stays in one clock domain, so there are no lockup
-latches, and no chain ends on the first flop of a synchronizer. The ASAP7 scan flop has only an inverting output, so a chain
-inverts at every flop, and a bit leaves a chain of odd length inverted. The scan shift
-simulation of run b1 shifted through all 46 chains of the layouts, with the slices' netlist
-in each copy, and passed.
+The lengths are those that the stitcher reported in the placement logs of run d1, and the chains
+pass through the spare scan flops (Spare cells below), 118 in each slice and 47 in the top (35
+on ``clk`` and 12 on ``hclk``). Each chain stays in one clock domain, so there are no lockup
+latches, and no chain ends on the first flop of a synchronizer. The ASAP7 scan flop has only an
+inverting output, so a chain inverts at every flop, and a bit leaves a chain of odd length
+inverted. Chains of 1,237 and 1,203 flops therefore invert, and those of 1,238 and 498 do not.
+The scan shift simulation of run d1 shifted through all 46 chains of the layouts, with the
+slices' netlist in each copy, and found every length and inversion as above with no mismatch.
 
 Only the functional and shift modes were signed off. Capture cycles, with ``scan_en`` low
 and ``test_mode`` high, are timed only by the flow's functional constraints, which leave both
-pins free, at the speed of the functional mode. Flat timing of run b1 in that set reads
-+2.6 ps of setup at SS and +6.3 ps of hold at FF.
+pins free, at the speed of the functional mode. Flat timing of run d1 in that set reads
++7.8 ps of setup at SS, from ``rst_n`` to the spine's slice stages, and +3.0 ps of hold at FF,
+on ``p1_desc_data[6]``.
 
 Power and IR drop
 -----------------
@@ -748,7 +762,8 @@ The specification's static drop limit of 3% a rail is shared between the levels,
 drops add, as 1.0% inside a slice and 2.0% in the top. Sign-off computed power at the typical
 corner (0.7 V) from the testbench's sustained workload (uniform traffic on all four ports at
 741 ps), with each SRAM counted at an estimated 1.5 mW beyond its view's own figure, and the
-drop from that power with every M9 strap held at the supply.
+drop from that power with every supply pin held at the supply (the slice's M6 pins, and the
+top's M9 straps).
 
 .. list-table::
    :header-rows: 1
@@ -760,28 +775,28 @@ drop from that power with every M9 strap held at the supply.
      - ``VDD`` drop
      - ``VSS`` drop
    * - Slice, each of four (16 SRAMs, 84.5 mW of the power)
-     - 107.1
+     - 107.2
      - 153
      - 1.0%
-     - 0.58% (4.0 mV)
-     - 0.94% (6.6 mV)
+     - 0.54% (3.75 mV)
+     - 0.81% (5.64 mV)
    * - Top's own cells
-     - 11.4
-     - 16
+     - 12.5
+     - 18
      - 2.0%
-     - 1.13% (7.9 mV)
-     - 1.02% (7.2 mV)
+     - 1.13% (7.91 mV)
+     - 1.02% (7.17 mV)
    * - Block (top and four slices)
-     - 439.8
-     - 628
+     - 441.4
+     - 631
      - 3.0%
-     - 1.70%
-     - 1.96%
+     - 1.67%
+     - 1.83%
 
 The slice row is the slice's own sign-off, and the top's drop is from its sign-off, which
-counts each slice at the 107.1 mW of its own run and runs from the M9 straps to the slices'
-M6 pins and the top's cells. The block row adds the two levels' drops rail by rail, as the IR
-sum of run b1 gives.
+counts each slice at the 107.2 mW of the slice's run and runs from the M9 straps to the slices'
+M6 pins and the top's cells. The top's own power is its sign-off's total less the four slices.
+The block row adds the two levels' drops rail by rail, as ``make ir-sum`` does.
 
 The current is the power over 0.7 V. Power at SS and FF was not computed. The SRAM's power is
 an estimate (its view and the added 1.5 mW), activity comes from a simulation without cell
@@ -798,19 +813,19 @@ derate of 10% either way on the macro's own delays (0.90 early, 1.10 late), in p
 that every other cell gets, so the read counts as 240 ps late and 196 ps early. The setup and
 hold times are not derated. The kit's cells are 1.96 times slower at SS than at FF, so the true
 read at SS is likely slower than the derate allows, and every path into or out of an SRAM is an
-estimate. In the slice's sign-off of run b1 the paths into the macros kept at least +192.8 ps
-of setup at SS and +10.5 ps of hold at FF (``we_in``). The read kept +329.8 ps at FF, and at SS
-the read registers' worst paths start elsewhere, so the tables give no figure for the read
-alone. No SRAM path reaches the block's ports, so the port figures above do not rest on this
-view, but the slice's internal slack and its power do.
+estimate. In the slice's sign-off of run d1 the paths into the macros kept at least +161.5 ps
+of setup at SS (``addr_in``) and +21.4 ps of hold at FF (``ce_in``). The read kept +338.9 ps at
+FF, and at SS the read registers' worst paths start elsewhere, so the tables give no figure for
+the read alone. No SRAM path reaches the block's ports, so the port figures above do not rest on
+this view, but the slice's internal slack and its power do.
 
 Spare cells
 -----------
 
-From release 1.1 both levels carry spare cells for a later fix in metal and vias alone (Floorplan
-and clocking, Spare cells). They are placed and fixed in the base layers, their inputs held by
-tie cells and their outputs open, so in the functional mode they do nothing, and sign-off, the
-equivalence checks and gate-level simulation pass with them in.
+Both levels carry spare cells for a later fix in metal and vias alone (Floorplan and clocking,
+Spare cells). They are placed and fixed in the base layers, their inputs held by tie cells and
+their outputs open, so in the functional mode they do nothing, and sign-off, the equivalence
+checks and gate-level simulation pass with them in. No spare is connected in release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -826,22 +841,26 @@ equivalence checks and gate-level simulation pass with them in.
        AO22, 118 scan flops on ``clk``, 59 ties
      - the logic area and the SRAM channels
    * - Top
-     - 34 (31 on a 23 by 35 um grid, 3 at the AHB block's two sides and the water-filling
-       unit); 10 of them carry both clocks
-     - 400: 44 inverters, 44 buffers, 34 each of NAND2, NOR2, AOI21, OAI21, XOR2 and AO22,
-       34 scan flops on ``clk`` and 10 on ``hclk``, 20 reset flops (10 on each clock), 44
+     - 35 (32 on a 23 by 35 um grid, 3 at the AHB block's two sides and the water-filling
+       unit); 12 of them carry both clocks
+     - 422: 47 inverters, 47 buffers, 35 each of NAND2, NOR2, AOI21, OAI21, XOR2 and AO22,
+       35 scan flops on ``clk`` and 12 on ``hclk``, 24 reset flops (12 on each clock), 47
        ties
      - the spine, clear of the trunk, and the strip
 
-Every register of either level has a spare scan flop on its own clock and a spare of each gate
-kind within 25 um (straight line between cell centres). The worst case is 17.1 um in the slice
-and 23.4 um in the top (``make check-spares``).
+The counts are those of ``spares.txt`` in each level's build folder of run d1, which lists every
+spare with its place and type. Every register of either level has a spare scan flop on its own
+clock and a spare of each gate kind within 25 um (straight line between cell centres). On the
+placed layouts of run d1 the worst case is 17.1 um in the slice (a scan flop) and 24.3 um in the
+top (a spare flop on ``hclk`` for ``u_ahb.u_regs.data_write``), as ``make check-spares``
+measures them.
 
 A metal change uses a spare like this:
 
 * A gate: cut the wire from the group's tie to the inputs the fix needs, connect them and the
   output, and leave the other inputs on the tie. ``INVx3`` and ``NAND2x1`` are super-low
-  threshold for a fix on a critical path; ``AO22x1`` with a spare inverter makes a 2:1 select.
+  threshold for a fix on a critical path, and ``AO22x1`` with a spare inverter makes a 2:1
+  select.
 * A scan flop: cut D from the tie and connect it, and take the output from ``QN``, which
   already drives the next flop's scan input. The flop stays in its chain and on its leaf of the
   ungated clock tree, so no clock net and no chain changes. The output is inverted, as on every
@@ -849,10 +868,8 @@ A metal change uses a spare like this:
 * A reset flop (top only, for a new synchronizer): cut D, and ``RESETN`` or ``SETN`` from the
   high tie as needed. It is not in a chain, like the synchronizers it would join.
 
-Every spare instance is named ``spare_g<nn>_<role>``, and ``spares.txt`` in each level's build
-folder lists them with their place and type. Release 1.2 (ECO 1) has taken 15 of the top's
-spares from groups g00 and g01 (Changes from release 1.1); the other 385 remain. A fix that adds a load to a scan hop or a clock
-leaf must be timed again at FF for hold.
+Every spare instance is named ``spare_g<nn>_<role>``. A fix that adds a load to a scan hop or a
+clock leaf must be timed again at FF for hold.
 
 Hand-off views
 --------------
@@ -874,9 +891,8 @@ with a manifest that lists every file with its size and hash. The views are thes
        them, so the chip must merge the memory's own layout.
      - Sign-off's drc check of the top, which ran its rule deck on a sample of 317 of the
        die's 1,584 windows and found no marker outside the 16 rules that stock blocks break
-       too, its lvs
-       check, which traces metal and vias to the cell pins because ASAP7 has no LVS deck, and
-       the routing check of the keep-out.
+       too, its lvs check, which traces metal and vias to the cell pins because ASAP7 has no
+       LVS deck, and the routing check of the keep-out.
    * - LEF abstract of the top
      - none
      - Outline, signal and supply pins, and obstructions.
@@ -885,7 +901,7 @@ with a manifest that lists every file with its size and hash. The views are thes
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C), TT (0.7 V, 25 C)
      - Timing model of the block at its ports, one corner written in a session of its own,
        from constraints without a driving cell, so that no driver is counted into its clock
-       arcs. Each input's capacitance range starts at its pins alone (Port timing).
+       arcs. Each input's capacitance range starts at its pins alone (Timing model).
      - Compared with flat timing at every port, in both modes and the flow's functional
        constraints, at all three corners.
    * - Netlist of the top
@@ -908,48 +924,45 @@ with a manifest that lists every file with its size and hash. The views are thes
      - as for the top
      - The slice's GDS, LEF abstract, Liberty at SS, FF and TT, netlist and SPEF, for a chip
        that times the block flat.
-     - Sign-off's rebuilt check compares the slice views kept in ``views/fre_slice``
-       (abstract and Liberty) with the ones just built (not applicable in run b1, which came
-       before they were kept). In
-       run b1 the top's sign-off read the slice through its LEF, Liberty and GDS, and its
-       macros check found them in agreement with each other and with the slice's RTL.
+     - Sign-off's rebuilt check compares the slice views kept in ``views/fre_slice`` (abstract
+       and Liberty) with the ones just built. In run d1 it found the LEF equal and no entry of
+       the three Liberty views different. In the same run the top's sign-off read the slice
+       through its LEF, Liberty and GDS, and its macros check found the LEF, the Liberty and
+       the model in agreement.
    * - Manifest
      -
      - Every file of the hand-off with its size and hash.
      - Written by ``make handoff``.
 
-The manifest below was written by ``make handoff`` in the project's checkout on the working
-tree of commit ``034b807``, on layouts rebuilt from the same sources as run b1 (the slice's
-abstracts came out equal to the kept ones). The GDS files carry no time stamps, so a rebuild
-of the same layout gives the same hash. The release run of commit ``a83b0b8`` (run r1, from a clean
-checkout) gave the same manifest, file for file, so these are the release 1.0 views.
+The manifest below was written by ``make handoff`` on the layouts of run d1. The GDS files
+carry no time stamps, so a rebuild of the same layout gives the same hash.
 
 .. code-block:: text
 
-   fre_slice/fre_slice.gds             85521198  f3c583e57fff3ac982961e1b7d3e7e4544fe28da6edf8e5501374e065579cdee
+   fre_slice/fre_slice.gds             85776946  c33c1d983f27f3773520cd3269646a20aabaab13615877e996c6def4c30ac362
    fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
-   fre_slice/fre_slice.v               18719713  488e459519f83946a3aaf0fd56ee52d8b4a9a7de0f2b7596fb782a5569682e6d
-   fre_slice/fre_slice_FF.lib            938217  048e6283ee85217b060c16e9ff127a21a020688fe2ebaac5126657ffbb18b0ae
-   fre_slice/fre_slice_FF.spef         63555948  19192d45c4d19c548b2deef926e4a488532ed6743d226b2c9f404abdc76a4b5b
-   fre_slice/fre_slice_SS.lib            924456  a014b5f739a6ac40ec09e43276831b4b97b92d7709c81ef84284ce28ef3687ea
-   fre_slice/fre_slice_SS.spef         63555948  b86b98abd2ce5d2417cae3ec74a2a70b55e13b170f1e08bbf3dac7592659ead3
-   fre_slice/fre_slice_TT.lib            933053  f10f40de0752eda70d49a6ccb69715221676cdab20172006e05af3f04d81021a
-   fre_slice/fre_slice_func.sdc          162053  34ab2dcb19318b3c8552502a697d21295ad922bbf24209bf81d95859bcd4de89
-   fre_slice/fre_slice_shift.sdc         162142  c70b99ea85f1efc032c4440d4990fd5d59b49a57a43ded279c015a6654984176
-   fre_top/fre_top.gds                200571556  590dc903587cade7a1d5e8f5ae3f821a29edb9e435e3728973018fae741a532e
+   fre_slice/fre_slice.v               18599140  786c86831e793cdd9863ada3fbb969c36e081eafad58ddf28aff4ca5b9cec75f
+   fre_slice/fre_slice_FF.lib            913711  65111d022c514f8ffddaed600c1760088902d03121360b328dd993021bf93f39
+   fre_slice/fre_slice_FF.spef         62913349  f4b36a3d5288a2ce9bd4bddc01671134476384d792e328a8fbdcc3fcaf86c8cb
+   fre_slice/fre_slice_SS.lib            926908  c117085417502abd88dfe7b536e46081e2e8179cfd37560921f719258a0a0a60
+   fre_slice/fre_slice_SS.spef         62913349  4dc305c4952d5c912807b35ef25fb3b1b356e63da6bbfc682ce5c3c62733227c
+   fre_slice/fre_slice_TT.lib            913845  edcf78bc36735edd47e7d3704a043a4f7b05cc877ded7976cd968a2bc7581b9a
+   fre_slice/fre_slice_func.sdc          162053  7c757767fac6344913bf35c74e6283dfcc348666f5a1ff359370c1c3048658de
+   fre_slice/fre_slice_shift.sdc         162142  27ea95e760c164ee54f893a39dc451556cc86a784430ddd6b433a8b441ee4894
+   fre_top/fre_top.gds                201944818  3603e4fae00402ada785e912cebe0e92c2e1327ae2bf608ebdce6732be105e80
    fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
-   fre_top/fre_top.v                   47887345  16f9ef052052ff3c1589014a1afd2a64e6e2c00c68f01ec29f8ae97517f8b9bc
-   fre_top/fre_top_FF.lib               1400706  343f88511b3816e610143ad3ab8dcb7ac6fd6f2bc296da18f6d6498e8b4fb1fa
-   fre_top/fre_top_FF.spef             33175100  fa971e5f2d63d641ceac0130dc4d9659f7c54092a9935a87aec05aa61ab8413b
-   fre_top/fre_top_SS.lib               1429856  9904f26050799ba11632828f68032c20686f76101ca30b8d9002d086abe70504
-   fre_top/fre_top_SS.spef             33175100  4f2560c05bd8ecd0dd8087e2fe8e1fc7c3203b6dee5d2407f1db43ae9d3926c9
-   fre_top/fre_top_TT.lib               1399439  57bc093057dfd74b898920f53620248d26e101bcc2d6a09e8f362976ed555673
-   fre_top/fre_top_func.sdc              235369  ef67ce51a6f86dfd89b46a07d5d56f1fde3666e115cec4a35b8736fd38c18f7e
-   fre_top/fre_top_shift.sdc             235410  350c5927846b47a1f9f713f9c87ad76dcb4d1a4fccd1a58a6e01999f65ecf5ea
+   fre_top/fre_top.v                   47687153  fa1fd1bc6d3ec322916b7c70d10b120967444dbf9923dc71243a0dcd2d65daaa
+   fre_top/fre_top_FF.lib               1364030  3a5f5b314839e835c7c7aa10a0f629335a4d7f208879a962559360399ff869e9
+   fre_top/fre_top_FF.spef             35055050  60f9d29f9b1540b9d895f1aaaeb0a8acce630dcdab25c682efa6969a12cc727f
+   fre_top/fre_top_SS.lib               1389754  db86f153ffe4dc03d95a343c21f16e01ffb3a36fac3553631aa864559651570d
+   fre_top/fre_top_SS.spef             35055050  cb9aabfa0771bf99198215c88b86bae26c23217263125dd4e649e4bdac5cc1ab
+   fre_top/fre_top_TT.lib               1378248  7897a175e9a891789b2a33b8a092942a9fd69a15b41158217107207ca133f6b3
+   fre_top/fre_top_func.sdc              241112  031c4481302e5733c2ab3fd2792f722b1c80c249384442ab237a5fc55d264f60
+   fre_top/fre_top_shift.sdc             241153  e8d9761ac13e3d58daa52bd1650730fe283bc4921ce72da17404fb4fb437686d
 
-The abstract check found the top's LEF in agreement with the final DEF: the outline of
-325.296 x 479.52 um, 133 north pins on each of M5 and M7, 68 south pins on M5, 91 west pins on
-each of M4 and M6, 15 ``VDD`` and 15 ``VSS`` straps on M9, obstructions on M1 to M8, and the
+The abstract check of run d1 found the top's LEF in agreement with the final DEF: the outline
+of 325.296 x 479.52 um, 133 north pins on each of M5 and M7, 68 south pins on M5, 91 west pins
+on each of M4 and M6, 15 ``VDD`` and 15 ``VSS`` straps on M9, obstructions on M1 to M8, and the
 keep-out open on M1 to M7.
 
 Timing model
@@ -965,19 +978,17 @@ internal path, but their loads count in every other port's figures.
 
 The writer lumps each input's wire and pins into one capacitance, and its arcs also hold the
 delay along that wire. A driver outside then reads a longer delay into the lump than into the
-routed wire, which delays early arrivals. On ``scan_in[1]``, whose wire is 22 fF, the driving
-``BUFx4`` reads 32.4 ps into the lump at SS and 21.8 ps into the wire, so hold read 8.3 ps
-better through the model than flat. On the clock pins the same effect made output hold and input
-setup read up to 2.2 ps better. With an ideal input ramp on both sides the model and flat timing
-agree on hold to 0.01 ps, so the arcs themselves are right. ``make handoff`` therefore sets the
-early end of each input's ``rise_capacitance_range`` and ``fall_capacitance_range`` to the input
-pins alone, which bounds that delay from below for any driver. The late end stays at wire and
-pins. A timer that reads only ``capacitance`` and ignores the ranges would see the model as
-release 1.0 wrote it.
+routed wire, which delays early arrivals and makes hold read better through the model than
+flat. The run record Timing models measured this on ``scan_in[1]`` of release 1.0 (run m1),
+where the ``BUFx4`` read 32.4 ps into the lump at SS against 21.8 ps into the wire. ``make
+handoff`` therefore sets the early end of each input's ``rise_capacitance_range`` and
+``fall_capacitance_range`` to the input pins alone, which bounds that delay from below for any
+driver. The late end stays at wire and pins. A timer that reads only ``capacitance`` and
+ignores the ranges loses that bound.
 
-On the release 1.1 layouts (``make handoff`` after the recorded sign-off, run s1 of the run
-record Release 1.1) the differences are these, model slack minus flat slack in ps, the highest
-and the lowest of each group (release 1.0's are in the run record Timing models, run m1):
+On the layouts of run d1 the differences are these, model slack minus flat slack in ps, the
+highest and the lowest of each group (``build/fre_top/model_ports.txt``, written by ``make
+handoff``, which passed):
 
 .. list-table::
    :header-rows: 1
@@ -990,69 +1001,72 @@ and the lowest of each group (release 1.0's are in the run record Timing models,
      - Setup, TT
      - Hold, TT
    * - Descriptor inputs
-     - -3.8 / -11.8
-     - -0.2 / -27.7
-     - -1.5 / -6.6
-     - -0.2 / -10.8
-     - -2.3 / -8.9
-     - -0.2 / -17.0
+     - -4.9 / -9.8
+     - -0.3 / -28.6
+     - -2.0 / -5.5
+     - -0.3 / -11.1
+     - -3.0 / -7.5
+     - -0.2 / -17.1
    * - ``p<n>_desc_ready``
-     - -0.5 / -0.8
-     - -3.9 / -4.1
-     - -0.3 / -0.4
-     - -1.8 / -1.9
-     - -0.5 / -0.6
-     - -2.5 / -2.7
+     - -0.8 / -0.8
+     - -5.0 / -5.1
+     - -0.5 / -0.5
+     - -2.3 / -2.3
+     - -0.7 / -0.8
+     - -3.2 / -3.3
    * - Decisions
-     - -0.4 / -0.8
-     - -3.9 / -4.1
-     - -0.3 / -0.5
-     - -1.8 / -1.9
-     - -0.4 / -0.7
-     - -2.5 / -2.7
+     - -0.5 / -0.9
+     - -5.0 / -5.4
+     - -0.4 / -0.6
+     - -2.2 / -2.5
+     - -0.5 / -0.8
+     - -3.2 / -3.5
    * - AHB-Lite inputs
-     - -0.4 / -27.0
-     - -12.4 / -32.1
-     - -0.7 / -11.3
-     - -6.9 / -14.5
-     - -0.6 / -16.9
-     - -9.2 / -21.2
+     - -24.7 / -27.5
+     - -14.2 / -28.6
+     - -8.7 / -11.9
+     - -7.8 / -13.3
+     - -14.0 / -17.0
+     - -10.7 / -19.4
    * - AHB-Lite outputs
-     - -0.4 / -2.9
-     - -14.1 / -23.1
-     - -0.6 / -3.3
-     - -5.6 / -8.0
-     - -0.6 / -3.6
-     - -8.3 / -12.9
+     - -2.8 / -3.2
+     - -24.3 / -24.5
+     - -3.4 / -3.5
+     - -8.1 / -8.5
+     - -3.7 / -4.0
+     - -13.4 / -13.7
    * - ``scan_in``
-     - -4.5 / -24.3
-     - -11.0 / -40.5
-     - -2.2 / -10.6
-     - -4.8 / -16.5
-     - -3.0 / -14.3
-     - -7.0 / -24.5
+     - -5.8 / -25.3
+     - -11.2 / -27.0
+     - -2.7 / -9.1
+     - -4.6 / -10.8
+     - -3.9 / -14.6
+     - -6.9 / -16.6
    * - ``scan_out``
-     - -0.1 / -2.8
-     - -4.4 / -23.1
-     - -0.3 / -3.2
-     - -1.7 / -7.9
-     - -0.2 / -3.7
-     - -2.8 / -12.8
+     - -0.2 / -2.8
+     - -5.2 / -24.6
+     - -0.4 / -3.3
+     - -2.2 / -8.3
+     - -0.3 / -3.7
+     - -3.3 / -13.6
 
-These are the ``func`` figures. The ``shift`` mode and the flow's constraints give the same
-figures on every group of this table, within 0.5 ps. Before the early loads were set, the same
-comparison of release 1.0's own models read up to +8.3 ps (``scan_in[1]`` hold at SS), +6.4 ps
-(``p3_desc_data[26]``), +2.7 ps (``hwdata[0]``) and +2.2 ps (``hrdata[14]`` at FF), and refused
-1,425 checks of data ports across the three sets and corners.
+These are the ``func`` figures, and the flow's functional constraints give the same ones. The
+``shift`` mode gives the same figures within 1.1 ps, except the highest setup figure of the
+AHB-Lite outputs, -0.4 or -0.5 ps at ``hreadyout`` or ``hresp`` against -2.8 to -3.7 ps in
+``func``. In ``shift`` the worst setup path to those two outputs is the one from ``hresetn``,
+because their ``hclk`` paths have the 10 ns period.
 
-The model is pessimistic by up to 40.5 ps on hold at SS, on inputs with long wires
-(``scan_in[45]``, ``hwdata``, ``p3_desc_data[26]``), and by up to 27.0 ps on setup. A chip
-that needs these margins back can time those ports flat with the hand-off netlist and SPEF.
+The model is pessimistic by up to 28.6 ps on hold at SS (``p3_desc_data[8]`` and
+``hwdata[3]``) and by up to 27.5 ps on setup (``hwdata[13]``), on inputs with long wires. A
+chip that needs these margins back can time those ports flat with the hand-off netlist and
+SPEF.
 
 The reset and test pins have only a bound of ``set_max_delay -ignore_clock_latency``. The model
 folds the clock insertion at each endpoint into its setup arc, and the option drops only the
 latency at the model's clock pin, so on these pins the model reads better than flat timing by
-about that insertion. The chip must take the margins below from the model's slack on them.
+about that insertion. In ``func`` the figure of ``hresetn`` includes its paths to ``hreadyout``
+and ``hresp``, and in ``shift`` and the flow's constraints the reset bypass of ``test_mode``
+reaches every register. The chip must take the margins below from the model's slack on them.
 ``make handoff`` fails where a port reads better than its margin allows, or where a margin
 matches no port, and the integration notes give the table that it reads:
 
@@ -1062,160 +1076,59 @@ matches no port, and the integration notes give the table that it reads:
 
 A row names the port, the sets of constraints (``func``, ``shift``, and ``func_flow`` for the
 flow's functional ones), the corners, the check and the margin, each the ceiling of the
-measured optimism on the release 1.1 layouts (run s1). ``test_mode`` is held in both sign-off
-modes, and ``scan_en`` in ``shift``, so they have no figure there.
+measured optimism on the layouts of run d1. ``test_mode`` is held in both sign-off modes, and
+``scan_en`` in ``shift``, so they have no figure there.
 
-Changes from release 1.0
+Changes from release 1.2
 ------------------------
 
-Release 1.1 is a new set of base layers for both levels, with the same RTL. For the chip it
-changes this:
+Release 1.3 lays out both levels again from sources that mend three defects of release 1.2 and
+hold release 1.2's one-wait CONTROL write in the RTL itself (README, Release 1.3). AHB-Lite
+transfers are answered as in release 1.2. For the chip it changes this:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 against release 1.0
+     - Release 1.3 against release 1.2
    * - Outline, pins, supply pins and keep-out
-     - unchanged; the top's and the slice's LEF abstracts are the same files, byte for byte
-   * - Cells
-     - spare cells in both levels (Spare cells above)
-   * - Scan chains
-     - the same 46 ports, longer by the spare flops: 1,233 flops in each slice chain (was 1,221
-       or 1,222), 1,117 or 1,118 in chains 40 to 44 (1,110 or 1,111), 492 in chain 45 (482)
-   * - Liberty of the top
-     - the same 516 pins and arc kinds; each input's capacitance range starts at its pins alone
-       (Timing model); the delays and constraints follow the new layout (below)
+     - unchanged. The top's and the slice's LEF abstracts are release 1.2's files, byte for
+       byte (the same SHA-256)
+   * - Decision outputs in a core reset
+     - their registers clear one ``clk`` edge later, all on the same edge. One whole decision
+       can still leave after the first edge, and ``p<n>_dec_valid`` is low from the second
+       edge on (Resets). In release 1.2 they took the reset synchronizer's untimed fall, so a
+       decision could leave split
+   * - ``hreadyout`` and ``hresp`` in an AHB reset
+     - high and OKAY at once when ``hresetn`` falls, without a clock edge, where release 1.2
+       idled them through the slave's registers at an ``hclk`` edge. The slave's registers
+       clear at the second edge
+   * - First AHB-Lite transfer after an AHB reset
+     - at the fourth rising ``hclk`` edge at which ``hresetn`` is high (release 1.2: the
+       third)
+   * - Minimum reset lengths
+     - unchanged, 16 ``clk`` and 4 ``hclk`` cycles for ``rst_n``, and 4 ``hclk`` and 8
+       ``clk`` cycles for ``hresetn``
+   * - Timing paths
+     - a new path from ``hresetn`` to ``hreadyout`` and ``hresp``, bounded by ``set_max_delay
+       2000`` in the top's constraints with the outputs' 900 ps output delay kept (Port
+       timing). Sign-off reads +670.0 ps at SS on it
+   * - Liberty of both levels
+     - new files at every corner. The top's has the same 516 pins and gains combinational arcs
+       from ``hresetn`` to ``hreadyout`` (negative unate) and ``hresp`` (positive unate). Its
+       other arcs, and all of the slice's, follow the new layouts. No arc-by-arc comparison
+       with release 1.2's views was made on run d1
+   * - SDC of both levels
+     - new files. The top's has the bound above and names new reference registers (Clocks)
    * - Timing model margins
-     - new figures for the reset and test pins (Timing model)
-   * - Hand-off files
-     - the same twenty files; all but the two LEF abstracts have new contents
-
-The top's Liberty was compared with release 1.0's by ``scripts/lib_compare.py``, arc by arc,
-at each table's first entry (the least slew and load). The largest changes at SS are on the
-descriptor inputs (setup up to +106 ps, ``p2_desc_data[57]``), ``hrdata`` (clock to output up to
-+180 ps) and the test pins (``scan_en`` setup -332 ps). On the descriptor inputs the change
-comes from repair: the descriptor pins are about 220 um from the spine's input registers, which
-stand where they stood in release 1.0, and release 1.0 drove that net with two cells, one of
-them super-low threshold, where release 1.1 has four ``BUFx3``. The other changes were not
-traced. Every port still meets the top's constraints in sign-off, which are the chip's
-contract, so only the slack beyond them changed; a chip that budgeted from release 1.0's model
-must take the new one.
-
-The manifest of the release 1.1 views, written by ``make handoff`` after the recorded sign-off
-(run s1 of the run record Release 1.1). The release run of commit ``d46f7b6`` (run r2, from a
-clean checkout) gave the same manifest, file for file:
-
-.. code-block:: text
-
-   fre_slice/fre_slice.gds             85943640  eb008b70aac1710606f4dda4bd3a8e6b277d992d55bac0ac7284f630d9e24b8d
-   fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
-   fre_slice/fre_slice.v               18644058  c59622ce1f7620242671fcef6b6b7616c730b07ca694ca2da7b48871a7e6d8ad
-   fre_slice/fre_slice_FF.lib            885854  d16816812b260de7657069b4bf3db9d03745495ab99f0e42036e9c5375795833
-   fre_slice/fre_slice_FF.spef         63296182  a9416276af56d8a0bdd607a4fc39262ae33deefe737ec39c6bdf91b927e2f88c
-   fre_slice/fre_slice_SS.lib            915150  a0f428f80ea6c6dc981d756d696d3c7a620ea5e7c9e5d3cefda82adfa562bc75
-   fre_slice/fre_slice_SS.spef         63296182  ab40b45a51c90bf6e9c0fedd7e9c56634ce057a761ee7cc749110e02cff0ab69
-   fre_slice/fre_slice_TT.lib            887691  6ea82ba376fbd3e69c5c7cb71effb25efb8336e1820f7045c37bebaae203eed7
-   fre_slice/fre_slice_func.sdc          161365  1ee42f869173f0eed0e3082b0e885656f94a413ccf1bbeba102e94885315fee4
-   fre_slice/fre_slice_shift.sdc         161454  f8506f60a6a2e207c2e2bdcfbae64fbe9fefbcb419653d1b3d052ea201c1dda9
-   fre_top/fre_top.gds                200800096  7e513da50df3ba2e0cb5af09db5694b5c53b5664967a9434ef8dfb856846f1a9
-   fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
-   fre_top/fre_top.v                   47876882  ce729370cc7fc19904149140f2849d9083e084f9fd9d5f82ff30b767e7879d38
-   fre_top/fre_top_FF.lib               1390148  3234d362c75bb31cec41e731451de5ed009de2d83c6bd77e10db84e80dbd5e3a
-   fre_top/fre_top_FF.spef             33506478  c60fc3e34805b22f6f65098c251a0fc1677eed8b0653c3f8922a03bb694e737e
-   fre_top/fre_top_SS.lib               1418360  70c8dc86dadea7a193b06363d61db7cf7bb10bd3e1263298b3281145b80b86e3
-   fre_top/fre_top_SS.spef             33506478  24e37deba1acde26bc14556d43ad7fcf5c1b09b325f306bd64bfbc4d2e6bc194
-   fre_top/fre_top_TT.lib               1398882  17837d1e114a57fbf4919675afc0fc78c95ae3a6b14633999af4d910cfa37a7d
-   fre_top/fre_top_func.sdc              236741  1fb4888858de358e80e8abd893e2410e9c719a47d15645ca701faabba9426019
-   fre_top/fre_top_shift.sdc             236782  c1bce2301efd116afa979454df0aadc6c75aa92426def1febebe00de5c1686b0
-
-Changes from release 1.1
-------------------------
-
-Release 1.2 is release 1.1's top changed in metal only (ECO 1), with the same slice. For the
-chip it changes this:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Release 1.2 against release 1.1
-   * - AHB-Lite response
-     - a CONTROL write that no other rule refuses gets one wait state; an out-of-range one then
-       gets the two-cycle ERROR response; every other transfer is answered as before (Interface,
-       Registers and Error responses)
-   * - Outline, pins, supply pins and keep-out
-     - unchanged; the top's LEF abstract is release 1.1's file, byte for byte
-   * - Liberty of the top
-     - ``hreadyout`` and ``hresp`` keep only their arcs from ``hclk``: their combinational arcs
-       from ``hwdata[8]`` to ``hwdata[12]``, five for each pin, are gone. The other arcs follow
-       the few changed wires (below)
-   * - Cells
-     - the same cells in the same places; 15 spares are connected (``eco/eco1/cells.txt``):
-       ``flop_h``, ``nor2``, ``select``, ``oai21``, ``aoi21``, ``nand2``, ``inv_small`` and
-       ``inv_large`` of group g01, and ``flop_h``, ``nor2``, ``select``, ``aoi21``, ``nand2``,
-       ``inv_small`` and ``inv_large`` of group g00. Three pins of release 1.1's cells move to
-       them: the A inputs of the ``hreadyout`` and ``hresp`` port buffers and
-       ``error_second``'s D
+     - new figures for the reset and test pins, and ``hresetn`` gains margins in ``func``
+       (Timing model)
    * - Scan chains
-     - unchanged: 1,233 flops in each slice chain, 1,117 or 1,118 in chains 40 to 44, 492 in
-       chain 45; the two used spare flops keep their places in chain 45
-   * - Masks
-     - M1, V1, M2, V2, M3, V3 and M4 of the top change; every layer from V4 up, the base layers
-       and the slice are unchanged (table below)
+     - the same 46 ports, with 1,237 or 1,238 flops in each slice chain (release 1.2: 1,233),
+       1,203 in chains 40 to 44 (1,117 or 1,118) and 498 in chain 45 (492)
+   * - Cells
+     - a new placement of both levels. No spare cell is connected (release 1.2 used 15 of the
+       top's). The top has 422 spares in 35 groups (400 in 34), and the slice 767 in 59 as
+       before
    * - Hand-off files
-     - the same twenty files; the slice's ten and the top's LEF are release 1.1's, the top's
-       GDS, netlist, Liberty, SPEF and SDC are new
-
-The masks were read from a layer-by-layer comparison of release 1.1's and release 1.2's merged
-GDS (``make eco1-masks``, on the release run r3 of the run record Release 1.2; run e1 gave the
-same table). All 265 cells below the top, the slice's layout among them, are equal, and so is
-every cell placement in the top. In the top cell, seven layers change and 45 do not. The via
-cells add their pads on the metals above and below, which is the only change on M1:
-
-.. include:: eco1_masks.rst
-
-Both outputs now start at ``hclk`` registers, the longest path of each from ``core_ready``'s
-synchronizer through the refusal term, and they meet the 900 ps output delay with room: at SS
-``make port-trace`` on run e1 reads +397.8 ps on ``hreadyout`` and +480.9 ps on ``hresp`` as the
-top's sign-off reads them (+382.0 and +465.2 ps flat), where release 1.1's flat timing read
-+4.2 and +4.7 ps from ``hwdata[12]``. The views' clock-to-output arcs grow with the longer path
-(``scripts/lib_compare.py``, SS, first table entry): ``hreadyout`` 416 and 826 ps for its two
-``hclk`` arcs against 362 and 694 ps, ``hresp`` 353 and 736 ps against 374 and 684 ps.
-
-The SDC of each mode names another reference register for the ``hclk`` ports
-(``u_ahb.u_regs.u_config.held[23]`` in place of ``held[10]``), picked next to the mean clock
-arrival of the registers on the changed layout; the delays are the same. ECO 1's new wires run
-next to or across two nets of the ``hclk`` tree and add 0.24 fF to its root net (+14.5%) and
-0.64 fF to one leaf net (+18.3%), so every ``hclk`` register's clock arrives 0.14 to 0.91 ps
-later at SS and their mean 0.36 ps later; ``held[23]``'s clock arrives 0.08 ps before
-``held[10]``'s and now lies nearer the mean as the constraints read it (``make eco1-arrivals``
-on the layouts of run r3 of the run record Release 1.2).
-
-The manifest of the release 1.2 views, written by ``make handoff`` after the release run of
-commit ``63e5572`` (run r3 of the run record Release 1.2); the development build's run e1 gave
-the same twenty sizes and hashes. The slice's ten files and the top's LEF are release 1.1's,
-byte for byte:
-
-.. code-block:: text
-
-   fre_slice/fre_slice.gds             85943640  eb008b70aac1710606f4dda4bd3a8e6b277d992d55bac0ac7284f630d9e24b8d
-   fre_slice/fre_slice.lef               138133  3ee057a8d83c40e03dac416b917fe7d309485477ad0f3f6bb21399fabf6317fa
-   fre_slice/fre_slice.v               18644058  c59622ce1f7620242671fcef6b6b7616c730b07ca694ca2da7b48871a7e6d8ad
-   fre_slice/fre_slice_FF.lib            885854  d16816812b260de7657069b4bf3db9d03745495ab99f0e42036e9c5375795833
-   fre_slice/fre_slice_FF.spef         63296182  a9416276af56d8a0bdd607a4fc39262ae33deefe737ec39c6bdf91b927e2f88c
-   fre_slice/fre_slice_SS.lib            915150  a0f428f80ea6c6dc981d756d696d3c7a620ea5e7c9e5d3cefda82adfa562bc75
-   fre_slice/fre_slice_SS.spef         63296182  ab40b45a51c90bf6e9c0fedd7e9c56634ce057a761ee7cc749110e02cff0ab69
-   fre_slice/fre_slice_TT.lib            887691  6ea82ba376fbd3e69c5c7cb71effb25efb8336e1820f7045c37bebaae203eed7
-   fre_slice/fre_slice_func.sdc          161365  1ee42f869173f0eed0e3082b0e885656f94a413ccf1bbeba102e94885315fee4
-   fre_slice/fre_slice_shift.sdc         161454  f8506f60a6a2e207c2e2bdcfbae64fbe9fefbcb419653d1b3d052ea201c1dda9
-   fre_top/fre_top.gds                200818864  ba76926062b86a4bb36568c0a59d78ff815e8ae5408a5cb21675fc1bc5ceecfa
-   fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
-   fre_top/fre_top.v                   47877558  b13b048bb9a1971bf0a23cfef5968f66592a65846a4d2ede38c0c5ee3b9933cf
-   fre_top/fre_top_FF.lib               1359799  bf87bf720da3958b838e46fcad4c2828f63aa5e8da4fa98fe6349ba3b029fe86
-   fre_top/fre_top_FF.spef             34110460  4e18f3d890bce2fe2bad0cf6c42c1da9699c09942f5712818a28f4918045983d
-   fre_top/fre_top_SS.lib               1387195  7a365aa74d5d82d481b78162fee63e1c9ae971ef870013dc1d248f4b7d9090b5
-   fre_top/fre_top_SS.spef             34110460  b65a62824b50a965b73e8db7577f71d931a27795891e048fc49482570188fc9f
-   fre_top/fre_top_TT.lib               1371540  70c7d71e908f471f5c3fee2a1924a29ffeace0f31648ec47dbd3d70c9162895e
-   fre_top/fre_top_func.sdc              236741  cf42c131aadf0ce690caa6943fa8d9de956a60ff1ee61f12f7d31114315a6d06
-   fre_top/fre_top_shift.sdc             236782  3a2dc734f3b30e43997f6831f7fbc3ca103740176753eb6b4702f335c228f572
+     - the same twenty files, all but the two LEF abstracts with new contents (Hand-off views)
