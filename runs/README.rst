@@ -609,6 +609,17 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - failed after 3,623 s at the floorplan check (the outline setting)
+   * - `release_1_3 <release_1_3.rst>`_ (CI of ``8fe233d``)
+     - both
+     - CI on a clean clone, beside the sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,515 s, passed
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

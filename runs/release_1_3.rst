@@ -157,7 +157,19 @@ Sign-off and own checks (run d1)
 
 The slice's run was made before the last two changes of the AHB slave, whose sources the
 slice's bench (the top-level testbench) also reads, so the top's ``levels`` check refused its
-report. The slice's layout does not depend on them.
+report. The slice's layout does not depend on them. ``make signoff-slice`` on the same layout
+afterwards (05:20 to 05:55) compared its figures with the record, and ``levels`` alone then
+passed at the top:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 527 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fre_slice: 31 passed; not applicable: frozen, antenna, levels
+   signoff run signoff/fre_top.toml --only levels
+   PASS  levels       1 of 1 items passed, 26 s
+
+A whole run of the top's sign-off after the slice's second run was not made in this session.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +217,10 @@ proofs' bad cases passed; the property proof of the spine's drop flag took 1,466
 
 Not run on this build: the release run, and ``make mutant-proofs`` as a whole (its one
 equivalence entry left the list; the recip property proof passed in 67 s in a run of its own).
+
+CI
+--
+
+A clean-clone CI run of ``8fe233d`` with an empty ``HOME`` on CPUs 8 to 14, beside the top's
+and the slice's sign-off, passed in 3,515 s (``ci: 3515 s, passed``). The earlier clean-clone run
+of ``2e403cd`` failed at the floorplan check after 3,623 s (above).
