@@ -586,6 +586,20 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 3,361 s, passed
+   * - `release_1_3 <release_1_3.rst>`_ (run d0)
+     - fre_top
+     - top built with the response idled by ``slave_rst_n`` (commit ``2cd788d``), then
+       ``make signoff-top RECORD=fre_top`` and the reset timing check
+     - 18,365 (synthesis)
+     - +15.2 (flow)
+     - 0
+     - +9.6 (flow)
+     - n/a
+     - 0
+     - 155,986 (top die)
+     - sign-off failed ``faults`` (``eco1_reset_survives`` no longer caught); the reset timing
+       check failed on ``slave_rst_n`` behind ``hreadyout`` and ``hresp``; the raw ``hresetn``
+       guard followed
    * - `release_1_3 <release_1_3.rst>`_ (run d1)
      - both
      - development build of release 1.3: ``make all``, then ``make signoff-slice

@@ -80,7 +80,9 @@ the rebuilt top::
 
 The top's sign-off of that build also failed one fault: ``eco1_reset_survives`` (the wait
 state's registers without their reset) was no longer caught, because the idle response covers
-them through the reset. The response is now idled by the raw ``hresetn``, as
+them through the reset. Those two results come from run d0, the top built from commit ``2cd788d`` (flow's final
+slack +15.2 / +9.6 ps) and signed off with ``RECORD=fre_top``; its record was overwritten by
+run d1's. The response is now idled by the raw ``hresetn``, as
 ``p<n>_desc_ready`` is by the raw ``rst_n``, with the path bounded by one ``hclk`` period; the
 top's configuration plants that guard's removal instead, which ``+test=reset_ahb`` catches.
 
