@@ -590,7 +590,7 @@ own (signoff_first_pass).
      - fre_top
      - top built with the response idled by ``slave_rst_n`` (commit ``2cd788d``), then
        ``make signoff-top RECORD=fre_top`` and the reset timing check
-     - 18,365 (synthesis)
+     - not kept
      - +15.2 (flow)
      - 0
      - +9.6 (flow)
