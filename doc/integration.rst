@@ -9,15 +9,14 @@ resets and a scan interface of 46 chains. Its only opening is the process monito
 the south edge. What the ports do is in Interface, and this page keeps to what placing and
 connecting the block needs.
 
-This page describes release 1.3 as its development build made it (run d1 of the run record
-Release 1.3), with the slice built from the sources of commit ``d7d3525`` and the top from those
-of ``81a9c47``. The release run of 1.3, one ``make signoff RELEASE=1`` from a clean checkout,
-has not been made, so the views below are the development build's. Unless a table names another
-source, each figure comes from run d1: the final DEFs of both levels, sign-off's reports of both
-levels, the project's own checks on that build and the hand-off that ``make handoff`` wrote from
-it. The slice's sign-off gave SIGNOFF PASS. The top's passed 29 checks and failed its levels
-check, because the slice's report was older than a change to ``rtl/fre_ahb_regs.sv`` and
-``rtl/fre_ahb.sv``, so the top is not signed off on run d1. Pin, supply and keep-out figures
+This page describes release 1.3, commit ``4e01703``, as its release run signed it off (run r4
+of the run record Release 1.3): one ``make signoff RELEASE=1`` from a clean checkout gave
+SIGNOFF PASS for the slice and for the top, passed the project's own checks, and ``make
+handoff`` wrote the views below. Run r4 rebuilt the layouts of the development build (run d1)
+file for file, and its sign-off figures and hand-off equal run d1's, so figures that name run
+d1 hold for the release unchanged. Unless a table names another source, each figure comes from
+those layouts: the final DEFs of both levels, sign-off's reports of both levels, the project's
+own checks on them and the hand-off that ``make handoff`` wrote from them. Pin, supply and keep-out figures
 were read from the top's final DEF by ``scripts/die_figures.py pins``, and the slack at the
 ports from sign-off's timing tables by ``scripts/die_figures.py ports``. Figures that rest on
 the slice's abstract views or on the SRAM's typical-only view are estimates, and the text says
@@ -934,7 +933,8 @@ with a manifest that lists every file with its size and hash. The views are thes
      - Every file of the hand-off with its size and hash.
      - Written by ``make handoff``.
 
-The manifest below was written by ``make handoff`` on the layouts of run d1. The GDS files
+The manifest below was written by ``make handoff`` in run r4, and is the same, file for file, as
+run d1's. The GDS files
 carry no time stamps, so a rebuild of the same layout gives the same hash.
 
 .. code-block:: text

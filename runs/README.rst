@@ -604,7 +604,7 @@ own (signoff_first_pass).
      - both
      - development build of release 1.3: ``make all``, then ``make signoff-slice
        RECORD=fre_slice`` and ``make signoff-top RECORD=fre_top``, own checks, hand-off
-     - 41,683 slice, 18,365 top (synthesis)
+     - 41,683 slice, 18,425 top (sign-off's synthesis)
      - +16.9 slice, +5.7 top (flow); +20.0 slice, +7.7 top (sign-off)
      - 0
      - +8.8 slice, +8.3 top (flow); +8.3 slice, +7.8 top (sign-off)
@@ -634,6 +634,18 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - 3,515 s, passed
+   * - `release_1_3 <release_1_3.rst>`_ (run r4)
+     - both
+     - release run of ``4e01703``: ``make signoff RELEASE=1`` from a clean checkout, then
+       ``make handoff``; layouts equal run d1's file for file
+     - 41,683 slice, 18,425 top (sign-off's synthesis)
+     - +16.9 slice, +5.7 top (flow); +20.0 slice, +7.7 top (sign-off)
+     - 0
+     - +8.8 slice, +8.3 top (flow); +8.3 slice, +7.8 top (sign-off)
+     - 1 track before detailed routing (top)
+     - 0
+     - 29,236 (slice die), 155,986 (top die)
+     - 7 min both levels' flow; sign-off 27 min slice, 40 min top; about 4,560 s in all
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

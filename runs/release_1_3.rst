@@ -3,7 +3,8 @@ Release 1.3
 
 Release 1.3 mends three defects of release 1.2 in the RTL and lays both levels out again from
 sources that hold ECO 1's change. These runs built and checked it. Every run used 8 threads on
-CPUs 0 to 7 unless it says otherwise.
+CPUs 0 to 7 unless it says otherwise. Run d1 is the development build, and run r4 the release
+run of commit ``4e01703``, which rebuilt run d1's layouts file for file.
 
 The defects
 -----------
@@ -217,8 +218,64 @@ once the timing model's margins on the reset and test pins were listed again, MO
 PASS. The equivalence proofs of both levels (``make equiv-slice equiv-top``) and the mutant
 proofs' bad cases passed; the property proof of the spine's drop flag took 1,466 s.
 
-Not run on this build: the release run, and ``make mutant-proofs`` as a whole (its one
+Not run on this build: the release run (run r4, below), and ``make mutant-proofs`` as a whole (its one
 equivalence entry left the list; the recip property proof passed in 67 s in a run of its own).
+
+Release run (run r4)
+--------------------
+
+Release 1.3 is commit ``4e01703``. On 2026-12-26 we cloned it into a fresh checkout beside the
+project's locked limits, with an empty build folder, and ran two commands on eight threads (CPUs
+0 to 7):
+
+.. code-block:: text
+
+   CPUS=0-7 make signoff RELEASE=1     rc 0, 06:53 to 08:09 (about 4,560 s)
+   CPUS=0-7 make handoff               rc 0, 45 s
+
+   SIGNOFF PASS fre_slice: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS fre_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+   fre_slice  PASS lock 2 of 2, rebuilt 4 of 4, mutants 2 of 2, goals 2 of 2,
+              faults 11 of 11 (323 s), record 17 of 17
+   fre_top    PASS lock 2 of 2, mutants 2 of 2, levels 1 of 1, goals 3 of 3,
+              faults 11 of 11 (313 s), record 17 of 17
+   ABSTRACT PASS
+   MODEL PORTS PASS
+
+The command built both levels to GDS in 7 minutes (06:53 to 07:00), signed off the slice (27
+minutes) and then the top (40 minutes, 2,089 s of it the design rule check) with the release
+bars, and ran the project's own checks (2 minutes). Nothing was open under ``--release``: no
+pending list exists, every fault of both configurations was caught (the three defects planted
+back among them: ``count_clamp_8_flows`` in the slice, ``waterfill_no_count_guard``,
+``decision_reset_untimed`` and ``ahb_reset_outputs_unguarded`` at the top), and both levels'
+figures equal the record that run d1 wrote: setup +20.0 ps and hold +8.3 ps in the slice,
++7.7 and +7.8 ps at the top, 1,227.1 M/s in the lowest slice, 30 cycles of latency, 107.2 mW
+for the slice and 441.4 mW for the top at TT. This is the first whole sign-off of the top that
+passed in one run; in run d1 only ``levels`` had failed, which run r4 passed because the slice
+was signed off first.
+
+The layouts are run d1's, file for file: the synthesized netlists, the floorplan and placed
+DEFs, the final DEFs, netlists, SPEF and GDS of both levels have the same content. Sign-off's
+reports of both levels differ from run d1's only in the bench's simulation time, the release
+flag, the faults that only the release bars run, and the top's ``levels`` and ``record``
+results. The hand-off's manifest equals the one that the integration notes list, all twenty
+sizes and hashes, and the timing model's port comparison (``model_ports.txt``) is run d1's.
+
+The project's own checks gave run d1's figures:
+
+.. code-block:: text
+
+   scan-sim          PASS: slice, 10 chains; top, 46 chains
+   fourstate         checks 30704 unknown 0 cycles 3000, PASS
+   flat-timing       func SS +11.3 setup, FF +3.0 hold; shift SS +8.0, FF +3.0;
+                     func_flow SS +7.8, FF +3.0; no path from an AHB input to
+                     hreadyout or hresp; PASS
+   slvt-share        20.26% slice, 10.31% top alone, 19.06% over all; PASS
+   ir-sum            VDD 1.67% (0.54 + 1.13), VSS 1.83% (0.81 + 1.02); PASS
+   reset timing      RESET TIMING PASS: 106 ports, 496 port registers, 0 reached
+                     through an asynchronous clear or preset, 0 not analysed
+   floorplan, slack, routing, spares: passed; port budgets: PORT BUDGETS PASS
 
 CI
 --
