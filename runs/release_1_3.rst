@@ -277,6 +277,10 @@ The project's own checks gave run d1's figures:
                      through an asynchronous clear or preset, 0 not analysed
    floorplan, slack, routing, spares: passed; port budgets: PORT BUDGETS PASS
 
+Beside it, ``CPUS=8-14 make mutant-proofs`` on the same checkout ran the whole list: its
+equivalence list names no mutant, and both property proofs passed (``recip_live1_stuck`` in 56 s,
+``spine_drop_reset`` in 1,158 s; ``mutant-properties: 2 mutants, every one proved``).
+
 CI
 --
 
