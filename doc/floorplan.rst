@@ -916,7 +916,8 @@ runs both checks on bad cases, each of which must fail for its own reason.
 
 On release 1.3's build (run d1) the slice has 767 spare cells in 59 groups (1.5% of its 50,432
 placed cells) and the top 422 in 35 groups (1.5% of its 27,580). Every register is within
-16.7 um of each kind of spare in the slice and within 21.8 um in the top. What the spares cost,
+16.7 um of each kind of spare gate and 17.1 um of a spare flop on its clock in the slice, and
+within 21.8 um and 24.3 um (a spare flop on ``hclk``) in the top (``make check-spares``). What the spares cost,
 against release 1.0, is in the run record Release 1.1.
 
 RTL freeze
