@@ -646,6 +646,19 @@ own (signoff_first_pass).
      - 0
      - 29,236 (slice die), 155,986 (top die)
      - 7 min both levels' flow; sign-off 27 min slice, 40 min top; about 4,560 s in all
+   * - `release_1_3 <release_1_3.rst>`_ (mutant proofs)
+     - top
+     - ``make mutant-proofs`` on the checkout of run r4; then ``make mutant-properties`` and
+       ``make mutant-properties-cases`` with the spine counter harness's outputs asserted one
+       by one
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - both proofs passed (spine 1,158 s, then 1,636 s); three bad edits refuted
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.

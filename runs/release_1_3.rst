@@ -281,6 +281,13 @@ Beside it, ``CPUS=8-14 make mutant-proofs`` on the same checkout ran the whole l
 equivalence list names no mutant, and both property proofs passed (``recip_live1_stuck`` in 56 s,
 ``spine_drop_reset`` in 1,158 s; ``mutant-properties: 2 mutants, every one proved``).
 
+After the release the spine counter proof's harness (``tests/formal/spine_counters.sv``)
+compares each output pair under an assertion of its own instead of one packed vector, so a
+refutation names the output. ``make mutant-properties`` on ``a39bbe8`` with this harness in place proved
+both again (``spine_drop_reset`` in 1,636 s on CPUs 8 to 14, beside the bad cases), and ``make
+mutant-properties-cases`` refuted all three bad edits (``spine_drop_in_reset`` in 106 s, at
+``same_drop_count``).
+
 CI
 --
 

@@ -15,16 +15,10 @@ module spine_counters
   input  logic [PORTS-1:0][TAG_W-1:0]   slice_dec_tag
 );
 
-  // Outputs other than the counts, in port order
-  localparam int PORT_W = 1 + 1 + 64 + STAMP_W + 1 + 1 + TAG_W;
-
-  logic [PORTS-1:0][PORT_W-1:0] ports;
-  logic [PORTS-1:0][31:0]       desc_count;
-  logic [PORTS-1:0][31:0]       drop_count;
-  logic [PORTS-1:0][PORT_W-1:0] edited_ports;
-  logic [PORTS-1:0][31:0]       edited_desc_count;
-  logic [PORTS-1:0][31:0]       edited_drop_count;
-
+  logic [PORTS-1:0][31:0]        desc_count;
+  logic [PORTS-1:0][31:0]        drop_count;
+  logic [PORTS-1:0][31:0]        edited_desc_count;
+  logic [PORTS-1:0][31:0]        edited_drop_count;
   logic [PORTS-1:0]              port_desc_ready;
   logic [PORTS-1:0]              slice_desc_valid;
   logic [PORTS-1:0][63:0]        slice_desc_data;
@@ -86,22 +80,18 @@ module spine_counters
     .drop_count       (edited_drop_count)
   );
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_port
-    assign ports[port] = {port_desc_ready[port], slice_desc_valid[port], slice_desc_data[port],
-                          slice_desc_stamp[port], port_dec_valid[port], port_dec_drop[port],
-                          port_dec_tag[port]};
-    assign edited_ports[port] = {edited_port_desc_ready[port], edited_slice_desc_valid[port],
-                                 edited_slice_desc_data[port], edited_slice_desc_stamp[port],
-                                 edited_port_dec_valid[port], edited_port_dec_drop[port],
-                                 edited_port_dec_tag[port]};
-  end
-
   // Checked in every step, not only at clock edges, because port_desc_ready follows rst_n at once
   always_comb begin
     if (compare) begin
-      same_desc_count: assert (edited_desc_count == desc_count);
-      same_drop_count: assert (edited_drop_count == drop_count);
-      same_ports: assert (edited_ports == ports);
+      same_desc_count:       assert (edited_desc_count == desc_count);
+      same_drop_count:       assert (edited_drop_count == drop_count);
+      same_port_desc_ready:  assert (edited_port_desc_ready == port_desc_ready);
+      same_slice_desc_valid: assert (edited_slice_desc_valid == slice_desc_valid);
+      same_slice_desc_data:  assert (edited_slice_desc_data == slice_desc_data);
+      same_slice_desc_stamp: assert (edited_slice_desc_stamp == slice_desc_stamp);
+      same_port_dec_valid:   assert (edited_port_dec_valid == port_dec_valid);
+      same_port_dec_drop:    assert (edited_port_dec_drop == port_dec_drop);
+      same_port_dec_tag:     assert (edited_port_dec_tag == port_dec_tag);
     end
   end
 
