@@ -797,13 +797,15 @@ above the fair rate, the ratio is 0.508, and about half its descriptors are
 dropped, which leaves about 16 B/cycle per port and 64 in all.
 
 Evaluated with the formulas above from an empty entry at k = 16, with 62 gaps
-of 2 cycles and one of 4 in every 128 cycles, the rate update settles between
-rate' = 31.3223 (2,052,736) and 31.3235 (2,052,816), not 31.5. Rounding leaves
-a dead band of half an LSB per update, which the window turns into
-W / (2 x gap) LSBs of rate (0.25 B/cycle here), and a rate that climbs from 0
-stops near its lower edge. The flow still sits in bin 25 with ``count_inc`` =
-130, so the table, the scan and the fair rate are as above, and the ratio is
-0.511.
+of 2 cycles and one of 4 in every 128 cycles, the rate update climbs slowly
+at the end, by about one LSB every 63 descriptors, and settles after about
+540,000 descriptors between rate' = 31.4047 (2,058,140) and 31.4057
+(2,058,202), not 31.5, wherever the gap of 4 falls in the 128 cycles.
+Rounding leaves a dead band of half an LSB per update, which the window turns
+into W / (2 x gap) LSBs of rate (0.25 B/cycle here), and a rate that climbs
+from 0 stops near its lower edge. The flow still sits in bin 25 with
+``count_inc`` = 130, so the table, the scan and the fair rate are as above,
+and the ratio is 1,048,832 / 2,058,140 = 0.510.
 
 Slow flows are the other case to check. Take 140 flows on each port, each
 sending one 1,500-byte descriptor every 12,288 cycles at its own random phase
