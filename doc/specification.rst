@@ -415,7 +415,8 @@ With the capacity ``C`` held at offset 128::
 
 The scan stops at the first k from 0 upwards with::
 
-    Sbelow(k) * 2^16 + Nge(k) * hi(k) >= C * 2^16
+    S(0) * 2^16 + Nge(1) * hi(0) >= C * 2^16                for k = 0
+    Sbelow(k) * 2^16 + Nge(k) * hi(k) >= C * 2^16           for k above 0
 
 and the fair rate follows from the first of these rules that applies:
 
@@ -428,6 +429,18 @@ and the fair rate follows from the first of these rules that applies:
 The new set carries this fair rate, the window exponent and drop enable held
 at offset 128, and applies from offset 512 of the current epoch.
 
+The test at k asks whether a fair rate of hi(k) would pass C or more. The flows
+below bin k then pass whole and each flow at or above it passes hi(k). A flow
+of bin k or above offers at least lo(k), within a half-octave of hi(k), so the
+histogram's resolution allows taking it at hi(k). Bin 0 has no lower edge,
+though, and its flows can offer far less than hi(0). So at k = 0 they count
+by their sum, which is what they pass at a fair rate of hi(0). Take 8,000 flows
+of 0.0032 B/cycle (25.6 B/cycle in bin 0) and four of 24 B/cycle against
+C = 40. Taken at hi(0), the slow flows alone would count as 46.9 B/cycle and
+the scan would stop at k = 0 with a fair rate of 40 / 8,004 = 0.005 B/cycle.
+Counted by their sum, they leave 14.4 B/cycle, and the scan goes on to bin 19
+with a fair rate of 3.6 B/cycle, the max-min share.
+
 When every flow counts once an epoch, a bin's count already covers its sum,
 because its flows' rates are below hi(b), and the raise changes nothing. It
 takes over when a slice's bin count saturates, and it absorbs the rounding of
@@ -436,18 +449,27 @@ in bin 31, when the flows sit at the top of the bin, so a scan can stop, and a
 few descriptors are dropped, when the flows offer that much less than C. With
 the raise, and C above 0, the rules give the following.
 
-* Rules 3 and 4 never fire. Let k be the bin that stops the scan. For k = 0,
-  Sbelow(0) = 0 is below C, and the stop test gives Nge(0) > 0. For k above 0,
-  bin k - 1 did not stop the scan, so Sbelow(k - 1) x 2^16 + Nge(k - 1) x
-  hi(k - 1) < C x 2^16. Because Nge(k - 1) x hi(k - 1) >= (S(k - 1) x 2^16 +
-  Nge(k) x hi(k - 1)), this gives Sbelow(k) < C, and the stop test at k then
-  needs Nge(k) > 0. The two rules stay in place as guards.
+* Rules 3 and 4 never fire. At k = 0, Sbelow(0) = 0 is below C. The stop test
+  then needs Nge(1) > 0 or S(0) > 0, and S(0) > 0 gives N(0) > 0 through the
+  raise, so Nge(0) > 0. At k = 1, bin 0 did not stop the scan, so S(0) x 2^16
+  + Nge(1) x hi(0) < C x 2^16. This gives Sbelow(1) < C, and the stop test at
+  k = 1 then needs Nge(1) > 0. For k above 1, bin k - 1 did not stop the scan,
+  so Sbelow(k - 1) x 2^16 + Nge(k - 1) x hi(k - 1) < C x 2^16. Because
+  Nge(k - 1) x hi(k - 1) >= S(k - 1) x 2^16 + Nge(k) x hi(k - 1), this gives
+  Sbelow(k) < C, and the stop test at k then needs Nge(k) > 0. The two rules
+  stay in place as guards.
 * Rule 2 fires only when the merged sum of all bins, the rate that the flows
   offered in the epoch, is below C, because the test at bin 31 covers
   Sbelow(31) + S(31).
-* Rule 5 at k above 0 gives a fair rate at or above hi(k - 1) and at most hi(k), by
-  the same two inequalities. At k = 0 it gives floor(C x 2^16 / Nge(0)), which
-  is 0 only when the max-min share is below one LSB of the rate.
+* Rule 5 at k above 0 gives a fair rate at or above hi(k - 1) and at most
+  hi(k), by the same inequalities. So the flows of bin 0 never stop the scan
+  below the level that max-min gives them.
+* The scan stops at k = 0 only when the flows would pass C or more with every
+  flow held to hi(0), so the max-min share is at most hi(0) (0.0059 B/cycle).
+  Rule 5 then gives floor(C x 2^16 / Nge(0)), the share as if every flow
+  offered at least that much. It is at most hi(0), because the raise gives
+  N(0) x hi(0) >= S(0) x 2^16, and it is 0 only when C is below one LSB of
+  the rate for each flow of the table.
 
 The clamp of ``S(b)`` acts only on a bin of 512 B/cycle or more, beyond the
 296 B/cycle that four 800GbE ports can carry. Such a bin fills any capacity
@@ -752,7 +774,7 @@ follows.
      - hi(k) (B/cycle)
      - Sbelow(k)
      - Nge(k) (flows)
-     - Sbelow(k) + Nge(k) x hi(k)
+     - Left side of the stop test (B/cycle)
      - Stops
    * - 0
      - 0.0059
@@ -791,7 +813,8 @@ follows.
      - 95.98
      - yes
 
-The scan stops at k = 24 with Nge = 3.999 flows, and rule 5 gives
+At k = 0 the left side is S(0) + Nge(1) x hi(0), with bin 0 empty. The scan
+stops at k = 24 with Nge = 3.999 flows, and rule 5 gives
 floor(64 x 2^32 / 262,080) = 1,048,832 (16.004 B/cycle). Each flow is then
 above the fair rate, the ratio is 0.508, and about half its descriptors are
 dropped, which leaves about 16 B/cycle per port and 64 in all.
@@ -850,9 +873,22 @@ that are not all ones, bytes passed over the measured epochs).
      - 0.033 to 0.046, median 0.037
      - 0.037
      - 144.3 of 293.1
+   * - 8,000 flows of 64 bytes every 20,000 cycles, and on each port one flow of
+       1,536 bytes every 64 cycles
+     - 8
+     - 40
+     - 20
+     - 3.13 to 4.09, median 3.58
+     - 3.6
+     - 39.0 of 121.6
 
 The one set of 2.87 comes from an epoch in which the slow flows offered less
-than C, so the fast flow got the rest of the capacity.
+than C, so the fast flow got the rest of the capacity. The last population is
+the one of Water-filling, whose slow flows all sit in bin 0. About 410 of their
+descriptors fall in an epoch, with a spread of about 20 from the random phases,
+so the slow flows' sum and with it the fast flows' share (C - S(0)) / 4 move
+from epoch to epoch. Each set lies within 5% of the share of the epoch whose
+histogram made it.
 
 Saturation
 ~~~~~~~~~~
@@ -872,8 +908,9 @@ The following cases reach the saturation rules.
   Nsum(31) = 52,800 (0.81 flows), less than its count. Rule 2 gives the
   all-ones fair rate and nothing is dropped.
 * Rule 5 never reaches its saturation. The stop condition gives
-  (C - Sbelow(k)) x 2^16 <= Nge(k) x hi(k), so the quotient is at most hi(k), and
-  the ``min`` is only a guard. The quotient therefore always fits the
+  (C - Sbelow(k)) x 2^16 <= Nge(k) x hi(k) for k above 0, and so does the
+  raise of N(0) for k = 0 (Water-filling). The quotient is then at most hi(k),
+  and the ``min`` is only a guard. The quotient therefore always fits the
   24-bit rate format.
 * An empty table, as in the first epoch after a reset, gives all ones when the
   capacity is above 0 (rule 2), and 0 when it is 0 (rule 1), and 0 / 0 is not

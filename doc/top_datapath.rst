@@ -183,7 +183,14 @@ constants in carry-save form. A high copy of 2^42 or more always stops the
 scan, so it is flagged from a mask of ``Nge`` instead of being kept in full.
 The mask covers bits 42 - p to 37 of ``Nge``, which is four bits or more,
 because p is at least 8. With the raise in the merge, ``room <= 0`` and ``Nge = 0`` never stop
-the scan while C is above 0, and they stay as guards.
+the scan above bin 0 while C is above 0, and they stay as guards.
+
+Bin 0 is tested with bin 1's ``room`` and ``Nge`` (Specification,
+Water-filling), so the load takes ``room`` = C - S(0) and ``Nge`` = Nge(0) -
+N(0) from the table head, and the scan leaves both as they are when it moves on
+to bin 1. There ``room <= 0`` means S(0) >= C, which stops the scan as the test
+asks. When bin 0 stops the scan, Decide loads C and ``Nge(0)`` again, and the
+rules and the divider take those.
 
 Each bin takes four cycles.
 
@@ -202,7 +209,8 @@ Each bin takes four cycles.
        that the product reaches ``room x 2^16``
    * - Decide
      - stop: apply the rules, or request the divider; otherwise subtract
-       ``S(k)`` from ``room`` and ``N(k)`` from ``Nge`` and shift the table
+       ``S(k)`` from ``room`` and ``N(k)`` from ``Nge`` (above bin 0) and
+       shift the table
 
 For example, with four flows of 32 B/cycle in bin 26 and C = 64, ``room`` stays
 at 64 and ``Nge`` at 4 flows up to bin 23, whose upper edge is 16 B/cycle. There
@@ -226,7 +234,8 @@ With F the cycle of the first beat at the unit's input, the schedule is:
    * - F + 7 to F + 38
      - merged beats of bins 0 to 31 shift into the table
    * - F + 39
-     - ``Nge(0)``, ``room`` = C and the capacity-zero flag are loaded
+     - ``Nge`` = Nge(0) - N(0), ``room`` = C - S(0), and flags for C = 0 and
+       Nge(0) = 0 are loaded
    * - F + 40 + 4k to F + 43 + 4k
      - terms, sum, compare and decide of bin k
    * - F + 167

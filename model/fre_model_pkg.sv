@@ -472,8 +472,12 @@ package fre_model_pkg;
         at_or_above += 80'(flows[bin]);
       limit = 80'(capacity) << 16;
       stopped = 0;
+      // Bin 0 has no lower edge, so its flows weigh in its test by their sum
       for (int bin = 0; bin < BINS && !stopped; bin++) begin
-        demand = (below << 16) + at_or_above * 80'(bin_high(bin));
+        if (bin == 0)
+          demand = (80'(clamped[0]) << 16) + (at_or_above - 80'(flows[0])) * 80'(bin_high(0));
+        else
+          demand = (below << 16) + at_or_above * 80'(bin_high(bin));
         if (demand >= limit)
           stopped = 1;
         else begin

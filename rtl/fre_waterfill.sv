@@ -3,7 +3,8 @@
 // takes one bin every four cycles from the table head (shift, carry-save sum,
 // carry, decide), keeping the capacity left below the bin and the flow count at or
 // above it, and stops at the first bin that fills the capacity. The fair rate
-// follows the rules in order, dividing once when the bin leaves room.
+// follows the rules in order, dividing once when the bin leaves room. Bin 0 has
+// no lower edge, so its test counts its flows by their sum and not at hi(0).
 module fre_waterfill
   import fre_pkg::*;
 (
@@ -182,7 +183,9 @@ module fre_waterfill
   logic                 term_over;
   logic                 below_full;
   logic                 flows_zero;
+  logic                 flows_none;
   logic                 capacity_zero;
+  logic                 first_bin;
 
   assign operand_high = high_copy | OPERAND_W'(last_bin);
   assign operand_low = last_bin ? ~OPERAND_W'(flows_above) : low_used ? high_copy >> 1 : '0;
@@ -202,8 +205,10 @@ module fre_waterfill
   logic              divide_done;
   logic [RATE_W-1:0] quotient;
 
+  assign first_bin = bin == 5'd0;
   assign advance = (state == DECIDE) && !stop && !last_bin;
-  assign divide_start = (state == DECIDE) && stop && !capacity_zero && !flows_zero && !below_full;
+  assign divide_start = (state == DECIDE) && stop && !capacity_zero
+                        && (first_bin ? !flows_none : !flows_zero && !below_full);
 
   fre_divider #(
     .NUM_W (NUM_W),
@@ -256,6 +261,10 @@ module fre_waterfill
   // of the flow count has a select in front of it. room is C - Sbelow(k) as a
   // signed count. It stays above -2^25, because the scan stops at the first
   // bin where it is 0 or less.
+  // Bin 0 is tested with bin 1's room and flows, which the load takes from the
+  // table head, so the scan leaves both as they are when it moves to bin 1.
+  // When the scan stops at bin 0, the rules and the divider take C and
+  // Nge(0) again.
   logic [4:0] beats;
 
   always_ff @(posedge clk) begin
@@ -267,6 +276,7 @@ module fre_waterfill
       flows_above <= '0;
       room <= '0;
       capacity_zero <= 1'b0;
+      flows_none <= 1'b0;
       fair_rate <= '1;
     end else if (start) begin
       state <= MERGE;
@@ -286,9 +296,10 @@ module fre_waterfill
         end
 
         LOAD: begin
-          flows_above <= flows_total;
-          room <= ROOM_W'(capacity_held);
+          flows_above <= flows_total - NGE_W'(head_count);
+          room <= ROOM_W'(capacity_held) - ROOM_W'(head_sum);
           capacity_zero <= capacity_held == '0;
+          flows_none <= flows_total == '0;
           state <= TERMS;
         end
 
@@ -310,14 +321,25 @@ module fre_waterfill
               fair_rate <= '1;
               state <= IDLE;
             end else begin
-              room <= room - ROOM_W'(head_sum);
-              flows_above <= flows_above - NGE_W'(head_count);
+              if (!first_bin) begin
+                room <= room - ROOM_W'(head_sum);
+                flows_above <= flows_above - NGE_W'(head_count);
+              end
               bin <= next_bin;
               state <= TERMS;
             end
           end else if (capacity_zero) begin
             fair_rate <= '0;
             state <= IDLE;
+          end else if (first_bin) begin
+            if (flows_none) begin
+              fair_rate <= '1;
+              state <= IDLE;
+            end else begin
+              room <= ROOM_W'(capacity_held);
+              flows_above <= flows_total;
+              state <= DIVIDE;
+            end
           end else if (flows_zero) begin
             fair_rate <= '1;
             state <= IDLE;
