@@ -64,3 +64,8 @@ patch = "tests/faults/waterfill_no_count_guard.patch"
 command = "env BENCHES=tb_waterfill bash tests/unit/top/run.sh"
 says = "tb_waterfill: FAIL"
 release = true
+
+# Release 1.3's defect, planted back
+[[fault]]
+patch = "tests/faults/waterfill_bin0_at_edge.patch"
+fails = "bench:run/test=waterfill"

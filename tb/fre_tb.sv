@@ -209,6 +209,7 @@ module fre_tb;
     int port;
     longint unsigned stamp;
     bit drop;
+    logic [16:0] length;
   } decision_record_t;
   bit log_decisions = 0;
   decision_record_t decision_log[$];
@@ -359,7 +360,7 @@ module fre_tb;
               bytes_passed += accepted_length[port][tag];
           end
           if (log_decisions)
-            decision_log.push_back('{port, accepted_stamp[port][tag], dec_drop[port]});
+            decision_log.push_back('{port, accepted_stamp[port][tag], dec_drop[port], accepted_length[port][tag]});
         end
       end
     for (int port = 0; port < PORTS; port++) begin
@@ -1035,18 +1036,22 @@ module fre_tb;
   endfunction
 
   // Slow flows. Every port has 'flows' flows, each on an index of its own so that no two share an
-  // entry, and each sends SLOW_LENGTH bytes once a gap. The flows are dealt round the epochs of the
+  // entry, and each sends 'length' bytes once a gap. The flows are dealt round the epochs of the
   // gap in turn, each at a random offset in its epoch, so every epoch holds the same number of
-  // descriptors to within one. A flow opens with a short descriptor whose new-flow rate, length /
-  // W, is its settled rate SLOW_LENGTH / gap, so it holds that rate from its second descriptor on
-  // and a single gap settles the case. From 'fast_start' on, port 0 also sends 1,536 bytes every
-  // 64 cycles as one flow (24 B/cycle).
+  // descriptors to within one. With 'random_phase' each flow starts at a random point of the gap
+  // instead, which needs no whole number of epochs. A flow opens with a short descriptor whose
+  // new-flow rate, opening / W, is its settled rate length / gap, so it holds that rate from its
+  // second descriptor on and a single gap settles the case. From 'fast_start' on, ports 0 to
+  // fast_ports - 1 also send 1,536 bytes every 64 cycles as one flow each (24 B/cycle).
   localparam int unsigned SLOW_LENGTH = 1500;
+  localparam int unsigned FAST_LENGTH = 1536;
 
   task automatic slow_flow_traffic(int unsigned flows, longint unsigned gap, int unsigned window_shift,
-                                   longint unsigned start, longint unsigned stop, longint unsigned fast_start);
+                                   longint unsigned start, longint unsigned stop, longint unsigned fast_start,
+                                   int unsigned length = SLOW_LENGTH, bit random_phase = 0,
+                                   int unsigned fast_ports = 1);
     logic [16:0] opening;
-    opening = 17'(((longint'(SLOW_LENGTH) << window_shift) + gap / 2) / gap);
+    opening = 17'(((longint'(length) << window_shift) + gap / 2) / gap);
     for (int port = 0; port < PORTS; port++) begin
       int unsigned indices[$];
       scripted_desc_t events[$];
@@ -1058,17 +1063,20 @@ module fre_tb;
       indices.shuffle();
       for (int unsigned flow = 0; flow < flows; flow++) begin
         hash = make_hash(12'(indices[flow]), 11'($urandom()), 9'($urandom()));
-        stamp = start + longint'((port * flows + flow) % (gap / EPOCH_CYCLES)) * EPOCH_CYCLES
-                + longint'($urandom_range(int'(EPOCH_CYCLES) - 1));
+        if (random_phase)
+          stamp = start + longint'($urandom_range(int'(gap) - 1));
+        else
+          stamp = start + longint'((port * flows + flow) % (gap / EPOCH_CYCLES)) * EPOCH_CYCLES
+                  + longint'($urandom_range(int'(EPOCH_CYCLES) - 1));
         events.push_back('{stamp, hash, opening});
         for (longint unsigned next = stamp + gap; next < stop; next += gap)
-          events.push_back('{next, hash, 17'(SLOW_LENGTH)});
+          events.push_back('{next, hash, 17'(length)});
       end
 
-      if (port == 0) begin
+      if (port < int'(fast_ports)) begin
         hash = make_hash(12'(indices[flows]), 11'($urandom()), 9'($urandom()));
         for (stamp = fast_start; stamp < stop; stamp += 64)
-          events.push_back('{stamp, hash, 17'd1536});
+          events.push_back('{stamp, hash, 17'(FAST_LENGTH)});
       end
 
       events.sort() with (item.at);
@@ -1076,6 +1084,9 @@ module fre_tb;
       source[port].mode = SOURCE_SCRIPT;
     end
   endtask
+
+  // Fair rates read by the last judgement, one a set
+  real judged_rates[$];
 
   // Fair rate of every set of 'sets' epochs from 'first', and the bytes passed while they apply.
   // The bands come from the spread of descriptors per epoch. An epoch holds n or n + 1 of the
@@ -1086,11 +1097,13 @@ module fre_tb;
   // gap that the sets cover, so the bytes offered are exact. The bytes passed stray by the ratio of
   // successive epochs' n (within 2.2%) and by the random drops, whose standard deviation,
   // sqrt(D p (1 - p)) descriptors for D descriptors each passed with probability p, is 1.6% of the
-  // capacity in both cases. We allow 8%.
+  // capacity in both cases. We allow 8%. With 'share_by_epoch' each set is judged instead against
+  // the share of the epoch whose histogram made it, within 'band'.
   task automatic judge_fair_share(string name, longint unsigned first, int unsigned sets, real share,
-                                  real capacity);
+                                  real capacity, bit share_by_epoch = 0, real band = 0.1);
     logic [31:0] data;
     real fair;
+    real set_share;
     real offered;
     real passed;
     int unsigned outside = 0;
@@ -1100,18 +1113,27 @@ module fre_tb;
     bytes_accepted = 0;
     bytes_decided = 0;
     bytes_passed = 0;
+    judged_rates.delete();
     for (longint unsigned epoch = first; epoch < first + sets; epoch++) begin
       wait_stamp(at(epoch, 600));
       check_epoch_regs();
       read_reg(REG_FAIR_RATE, data);
       fair = real'(data) / 65536.0;
-      $display("%s: set of epoch %0d, fair rate %0.4f B/cycle, max-min share %0.4f", name, epoch, fair, share);
-      if (data == 32'h0 || data == 32'h00FF_FFFF || fair < share * 0.9 || fair > share * 1.1)
+      judged_rates.push_back(fair);
+      set_share = share_by_epoch ? epoch_share(epoch - 1, capacity) : share;
+      $display("%s: set of epoch %0d, fair rate %0.4f B/cycle, max-min share %0.4f", name, epoch, fair, set_share);
+      if (data == 32'h0 || data == 32'h00FF_FFFF || fair < set_share * (1.0 - band)
+          || fair > set_share * (1.0 + band))
         outside++;
     end
-    if (outside != 0)
-      fail($sformatf("%s: %0d of %0d sets have a fair rate outside %0.4f to %0.4f B/cycle", name, outside, sets,
-                     share * 0.9, share * 1.1));
+    if (outside != 0) begin
+      if (share_by_epoch)
+        fail($sformatf("%s: %0d of %0d sets have a fair rate more than %0.0f%% from their epoch's share", name,
+                       outside, sets, 100.0 * band));
+      else
+        fail($sformatf("%s: %0d of %0d sets have a fair rate outside %0.4f to %0.4f B/cycle", name, outside,
+                       sets, share * (1.0 - band), share * (1.0 + band)));
+    end
 
     wait_stamp(bytes_to + 64);
     offered = real'(bytes_accepted) / real'(bytes_to - bytes_from);
@@ -1125,6 +1147,28 @@ module fre_tb;
     bytes_from = 0;
     bytes_to = 0;
   endtask
+
+  // Max-min share among the flows of one epoch, each at the bytes that it sent in the epoch over the
+  // epoch's length. A port's 1,536-byte descriptors are its fast flow, and every other descriptor
+  // stands for a flow of its own, which holds for flows that send at most once an epoch.
+  function automatic real epoch_share(longint unsigned epoch, real capacity);
+    real rates[$];
+    longint unsigned fast_bytes[PORTS];
+
+    foreach (fast_bytes[port])
+      fast_bytes[port] = 0;
+    foreach (decision_log[position])
+      if (decision_log[position].stamp >= at(epoch, 0) && decision_log[position].stamp < at(epoch + 1, 0)) begin
+        if (decision_log[position].length == 17'(FAST_LENGTH))
+          fast_bytes[decision_log[position].port] += FAST_LENGTH;
+        else
+          rates.push_back(real'(decision_log[position].length) / real'(EPOCH_CYCLES));
+      end
+    foreach (fast_bytes[port])
+      if (fast_bytes[port] != 0)
+        rates.push_back(real'(fast_bytes[port]) / real'(EPOCH_CYCLES));
+    return max_min_share(capacity, rates);
+  endfunction
 
   // Flows that send far less than one descriptor an epoch, together above the capacity. The
   // first gap settles the flows, and the sets made from the second gap's histograms are judged
@@ -1158,6 +1202,91 @@ module fre_tb;
       judge_fair_share({name, " and one at 24 B/cycle"}, fast_judged, gap_epochs,
                        max_min_share(real'(capacity), rates), real'(capacity));
     end
+    sources_off();
+    check_counters_quiet();
+  endtask
+
+  // A crowd of slow flows in bin 0 beside one fast flow a port, at k = 8 against 40 B/cycle. Each
+  // port has 2,000 flows of 64 bytes every 20,000 cycles (0.0032 B/cycle each, 25.6 B/cycle in all)
+  // and one of 1,536 bytes every 64 cycles (24 B/cycle). Max-min passes every slow flow and gives
+  // each fast flow (40 - 25.6) / 4 = 3.6 B/cycle.
+  //
+  // Every slow flow opens in the first gap with a descriptor of one byte, whose new-flow rate is
+  // near its settled rate, so the histograms from the first whole epoch after that gap hold
+  // settled rates alone (the fast flows settle within two epochs). The sets made from them are
+  // judged over 20 epochs. An epoch holds a binomial number of slow descriptors, about 410 with a
+  // standard deviation of 20, which moves the share by 9% per standard deviation, so every set is
+  // judged against the share of the epoch whose histogram made it. That histogram's bin 0 sum is exactly
+  // the epoch's slow bytes, and each fast flow counts 16 descriptors of 1/16 flow at its settled
+  // rate, which leaves the fair rate within about 1% of that share. We allow 5%.
+  //
+  // The fast flows pass each descriptor with probability p = fair / 24, so their passes stray from
+  // the sum of p by sqrt(sum of p (1 - p)), about 13 of 1,280 descriptors, and we allow four times
+  // that. In all the bytes passed then stray from C by 2.4% of C per standard deviation, inside the
+  // 8% that judge_fair_share allows.
+  //
+  // The case follows case A in the waterfill run, because sign-off takes at most twelve runs, and
+  // +test=slow_crowd runs it alone after a power-on.
+  task automatic test_slow_crowd();
+    localparam longint unsigned GAP = 20000;
+    localparam int unsigned SETS = 20;
+    localparam real FAST_RATE = 24.0;
+    longint unsigned first;
+    longint unsigned judged;
+    longint unsigned stop;
+    real pass_sum = 0.0;
+    real pass_variance = 0.0;
+    real probability;
+    real spread;
+    real fast_passed;
+    real fast_expected;
+    real average_fair = 0.0;
+    int unsigned passes = 0;
+    int unsigned slow = 0;
+    int unsigned slow_drops = 0;
+    int unsigned set_index;
+
+    log_decisions = 1;
+    decision_log.delete();
+    wait_away_from_latch();
+    configure(1, 8, 40 << 16);
+    first = now / EPOCH_CYCLES + 2;
+    judged = first + (GAP + EPOCH_CYCLES - 1) / EPOCH_CYCLES + 1;
+    stop = at(judged + SETS, 512);
+    slow_flow_traffic(2000, GAP, 8, at(first, 0), stop, at(first, 0), 64, 1, PORTS);
+    judge_fair_share("slow crowd", judged, SETS, (40.0 - 25.6) / 4.0, 40.0, 1, 0.05);
+
+    // Slow flows and fast flows
+    foreach (decision_log[position]) begin
+      if (decision_log[position].length != 17'(FAST_LENGTH)) begin
+        slow++;
+        if (decision_log[position].drop)
+          slow_drops++;
+      end else if (decision_log[position].stamp >= at(judged, 512)
+                   && decision_log[position].stamp < at(judged + SETS, 512)) begin
+        set_index = int'((decision_log[position].stamp - 512) / EPOCH_CYCLES - judged);
+        probability = judged_rates[set_index] / FAST_RATE;
+        if (probability > 1.0)
+          probability = 1.0;
+        pass_sum += probability;
+        pass_variance += probability * (1.0 - probability);
+        if (!decision_log[position].drop)
+          passes++;
+      end
+    end
+    foreach (judged_rates[position])
+      average_fair += judged_rates[position] / real'(SETS);
+    fast_passed = real'(passes) * real'(FAST_LENGTH) / real'(PORTS * SETS * EPOCH_CYCLES);
+    fast_expected = pass_sum * real'(FAST_LENGTH) / real'(PORTS * SETS * EPOCH_CYCLES);
+    $display("slow crowd: %0d slow descriptors, %0d dropped", slow, slow_drops);
+    $display("slow crowd: fast flows pass %0.3f B/cycle each, %0.3f by the sets in force (mean %0.3f), %0d of %0.1f",
+             fast_passed, fast_expected, average_fair, passes, pass_sum);
+    if (slow == 0 || slow_drops != 0)
+      fail($sformatf("slow crowd: %0d of %0d slow descriptors dropped", slow_drops, slow));
+    spread = $sqrt(pass_variance);
+    if (real'(passes) < pass_sum - 4.0 * spread || real'(passes) > pass_sum + 4.0 * spread)
+      fail($sformatf("slow crowd: fast flows passed %0d descriptors, %0.1f expected, standard deviation %0.1f",
+                     passes, pass_sum, spread));
     sources_off();
     check_counters_quiet();
   endtask
@@ -1243,6 +1372,9 @@ module fre_tb;
     // 560 flows of 1,500 bytes every 12 epochs (0.122 B/cycle each, 68.4 in all) at k = 8 against
     // 60 B/cycle, then with a 24 B/cycle flow beside them
     test_slow_flows(140, 12, 8, 60, 1);
+
+    // 8,000 flows of 64 bytes every 20,000 cycles in bin 0 and four of 24 B/cycle against 40
+    test_slow_crowd();
   endtask
 
   // The fair rate changes on the same stamp in all four slices, with every port full around it
@@ -1927,6 +2059,10 @@ module fre_tb;
       "same_flow": test_same_flow();
       "shared_index": test_shared_index();
       "waterfill": test_waterfill();
+      "slow_crowd": begin
+        power_on();
+        test_slow_crowd();
+      end
       "fair_switch": test_fair_switch();
       "config": test_config();
       "probe": test_probe();

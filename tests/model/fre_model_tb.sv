@@ -444,8 +444,11 @@ module fre_model_tb;
       check("four ports: no drops when disabled", dropped, 0);
   endtask
 
-  // Many slow flows against a capacity, every flow on its own index with a random phase. After
-  // three gaps to settle, the fair rate of every set and the bytes passed are measured.
+  // Many slow flows against a capacity, every flow on its own index with a random phase, and on
+  // ports 0 to fast_ports - 1 one flow of 1,536 bytes every 64 cycles. After three gaps to settle,
+  // the fair rate of every set and the bytes passed are measured. With 'set_band' above 0 every
+  // set must also lie within that fraction of the max-min share of the epoch whose histogram made
+  // it, which suits slow flows that send at most once an epoch.
   typedef struct {
     longint unsigned stamp_time;
     int port;
@@ -453,8 +456,42 @@ module fre_model_tb;
     logic [16:0] length;
   } arrival_t;
 
+  // Max-min share of a capacity among flows of the given rates, or -1 without congestion
+  function automatic real max_min_share(real capacity, real rates[$]);
+    real left = capacity;
+    rates.sort();
+    foreach (rates[position]) begin
+      if (rates[position] * real'(rates.size() - position) >= left)
+        return left / real'(rates.size() - position);
+      left -= rates[position];
+    end
+    return -1.0;
+  endfunction
+
+  // Share of one epoch: each port's 1,536-byte descriptors are its fast flow, and every other
+  // descriptor stands for a flow of its own
+  function automatic real epoch_share(arrival_t arrivals[$], longint unsigned epoch, real capacity);
+    real rates[$];
+    longint unsigned fast_bytes[4];
+
+    foreach (fast_bytes[port])
+      fast_bytes[port] = 0;
+    foreach (arrivals[position])
+      if (arrivals[position].stamp_time / 1024 == epoch) begin
+        if (arrivals[position].length == 17'd1536)
+          fast_bytes[arrivals[position].port] += 1536;
+        else
+          rates.push_back(real'(arrivals[position].length) / 1024.0);
+      end
+    foreach (fast_bytes[port])
+      if (fast_bytes[port] != 0)
+        rates.push_back(real'(fast_bytes[port]) / 1024.0);
+    return max_min_share(capacity, rates);
+  endfunction
+
   task automatic test_population(string name, int flows_per_port, int unsigned gap, int unsigned window_shift,
-                                 int unsigned capacity, int epochs, bit elephant, real share);
+                                 int unsigned capacity, int epochs, int fast_ports, real share,
+                                 int unsigned length = 1500, real set_band = 0.0);
     fre_model model;
     arrival_t arrivals[$];
     arrival_t arrival;
@@ -470,6 +507,8 @@ module fre_model_tb;
     real passed_rate;
     longint unsigned epoch_sum;
     int unsigned uncongested;
+    int unsigned outside;
+    real set_share;
     string rates;
 
     model = new();
@@ -485,14 +524,14 @@ module fre_model_tb;
           arrival.stamp_time = now;
           arrival.port = port;
           arrival.hash = 32'(flow);
-          arrival.length = 17'd1500;
+          arrival.length = 17'(length);
           arrivals.push_back(arrival);
         end
       end
-    if (elephant)
+    for (int port = 0; port < fast_ports; port++)
       for (longint unsigned now = 5; now < finish; now += 64) begin
         arrival.stamp_time = now;
-        arrival.port = 0;
+        arrival.port = port;
         arrival.hash = 32'd4095;
         arrival.length = 17'd1536;
         arrivals.push_back(arrival);
@@ -502,6 +541,7 @@ module fre_model_tb;
     passed = 0;
     offered = 0;
     uncongested = 0;
+    outside = 0;
     rates = "";
     next_epoch = int'(start / 1024);
     foreach (arrivals[position]) begin
@@ -523,6 +563,15 @@ module fre_model_tb;
           fairs.push_back(fair);
           rates = {rates, $sformatf(" %0.4f", fair)};
         end
+        if (set_band > 0.0) begin
+          set_share = epoch_share(arrivals, next_epoch - 1, real'(capacity));
+          if (model.fair_rate() == 0 || model.fair_rate() == ALL_ONES || fair < set_share * (1.0 - set_band)
+              || fair > set_share * (1.0 + set_band)) begin
+            outside++;
+            $display("%s: set of epoch %0d, fair rate %0.4f, share of its epoch %0.4f", name, next_epoch, fair,
+                     set_share);
+          end
+        end
         next_epoch++;
       end
       model.descriptor(arrival.port, arrival.stamp_time, make_descriptor(15'(position), arrival.length, arrival.hash),
@@ -538,14 +587,16 @@ module fre_model_tb;
     passed_rate = real'(passed) / real'(finish - start - 512);
     fairs.sort();
     $display("%s: fair rates%s", name, rates);
-    $display("%s: median fair rate %0.4f (%0d sets, %0d uncongested), share %0.4f; %0.1f of %0.1f B/cycle passed, capacity %0d",
-             name, fairs[fairs.size() / 2], fairs.size(), uncongested, share, passed_rate,
-             real'(offered) / real'(finish - start - 512), capacity);
+    $display("%s: fair rate %0.4f to %0.4f, median %0.4f (%0d sets, %0d uncongested), share %0.4f; %0.1f of %0.1f B/cycle passed, capacity %0d",
+             name, fairs[0], fairs[fairs.size() - 1], fairs[fairs.size() / 2], fairs.size(), uncongested, share,
+             passed_rate, real'(offered) / real'(finish - start - 512), capacity);
     check({name, ": sets measured"}, next_epoch - start / 1024, epochs);
     check({name, ": median fair rate within 10% of the share"},
           fairs[fairs.size() / 2] > share * 0.9 && fairs[fairs.size() / 2] < share * 1.1, 1);
     check({name, ": bytes passed within 5% of the capacity"},
           passed_rate > real'(capacity) * 0.95 && passed_rate < real'(capacity) * 1.05, 1);
+    if (set_band > 0.0)
+      check({name, ": sets outside their epoch's share"}, outside, 0);
   endtask
 
   initial begin
@@ -564,6 +615,9 @@ module fre_model_tb;
     test_population("case A", 140, 12288, 8, 60, 12, 0, 60.0 / 560.0);
     test_population("case A with 24 B/cycle", 140, 12288, 8, 60, 12, 1, 60.0 / 561.0);
     test_population("case B", 1000, 20480, 12, 148, 20, 0, 148.0 / 4000.0);
+    // The crowd's bin 0 sum is exactly its epoch's slow bytes, so each set lies within about 1% of
+    // that epoch's share
+    test_population("slow crowd", 2000, 20000, 8, 40, 20, 4, (40.0 - 25.6) / 4.0, 64, 0.05);
     test_count_bound();
 
     if (failures != 0) begin

@@ -59,7 +59,7 @@ run_bench() {
 }
 
 run_bench tb_divider "$rtl/fre_divider.sv"
-# The wide reference arithmetic unrolls into about 140 MB of C++, which builds in about 2 minutes
+# The wide reference arithmetic unrolls into about 180 MB of C++, which builds in about 6 minutes
 # unoptimized on three jobs and in over 15 optimized on one
 run_bench tb_waterfill -j 3 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" "$rtl/fre_pkg.sv" "$root/model/fre_model_pkg.sv" "$rtl/fre_clock_gate.sv" "$here/icg_model.sv" \
   "$rtl/fre_divider.sv" "$rtl/fre_waterfill_merge.sv" "$rtl/fre_waterfill.sv"

@@ -94,6 +94,7 @@ module tb_waterfill;
     logic [127:0] below;
     logic [127:0] above;
     logic [127:0] fair;
+    logic [127:0] demand;
     merged_table(merged_count, merged_sum);
     for (int k = 0; k < BINS; k++) begin
       below = 0;
@@ -104,7 +105,13 @@ module tb_waterfill;
       for (int b = k; b < BINS; b++) begin
         above += merged_count[b];
       end
-      if ((below << 16) + above * upper_edge(k) >= (128'(cap) << 16)) begin
+      // Bin 0 has no lower edge, so its own flows weigh by their sum
+      if (k == 0) begin
+        demand = (merged_sum[0] << 16) + (above - merged_count[0]) * upper_edge(0);
+      end else begin
+        demand = (below << 16) + above * upper_edge(k);
+      end
+      if (demand >= (128'(cap) << 16)) begin
         if (cap == 0) begin
           return '0;
         end
@@ -239,6 +246,144 @@ module tb_waterfill;
     end
   endtask
 
+  // Cases at bin 0, whose own flows weigh in the stop test by their sum. Each case sets up the
+  // histograms, the capacity, the fair rate worked out by hand and, where it has one, the max-min
+  // share. The simulator inlines run_case at every call, so these cases go through one call to
+  // keep the build small.
+  localparam int BIN0_CASES = 12;
+
+  task automatic bin0_case(input int number, output string name, output logic [CAP_W-1:0] cap,
+                           output logic [RATE_W-1:0] expected, output real share);
+    share = 0.0;
+    clear_bins();
+    case (number)
+      // A crowd of slow flows in bin 0 and one flow of 24 B/cycle (bin 25) on each slice, against
+      // 40. Each slice counts 2,000 flows in bin 0, which 102 or 103 descriptors of 64 bytes make
+      // (410 in all, 25.625 B/cycle). The scan passes bin 0 and stops at bin 19 (upper edge 4.0),
+      // where 25.625 + 4 x 4.0 reaches 40, and rule 5 gives (40 - 25.625) x 2^16 / 4 = 235,520
+      // (3.594). Weighed at hi(0), the 8,000 flows alone would come to 46.9 and stop the scan at
+      // bin 0 with 40 / 8,004 flows.
+      0, 1: begin
+        for (int s = 0; s < PORTS; s++) begin
+          count_bins[s][0] = 29'(2000 << 16);
+          sum_bins[s][0] = 36'((102 + s % 2) * 64 * 64);
+          count_bins[s][25] = 29'h1_0000;
+          sum_bins[s][25] = 36'(24 << 16);
+        end
+        cap = 25'(40 << 16);
+        if (number == 0) begin
+          name = "slow crowd";
+          expected = 24'd235520;
+          share = (40.0 - 25.625) / 4.0;
+        end else begin
+          // 40 flows of 0.1 B/cycle in bin 9 as well, which the scan must take off below it:
+          // 29.625 + 4 x 3.0 reaches 40 at bin 18, and rule 5 gives (40 - 29.625) / 4
+          name = "slow crowd and 40 flows of 0.1";
+          for (int s = 0; s < PORTS; s++) begin
+            count_bins[s][9] = 29'(10 << 16);
+            sum_bins[s][9] = 36'(1 << 16);
+          end
+          expected = 24'd169984;
+          share = (40.0 - 29.625) / 4.0;
+        end
+      end
+
+      // Bin 0 alone at or above the capacity stops the scan there, with rule 5 on every flow:
+      // 3,000 flows a slice and 50 B/cycle in all against 40, with no flow above bin 0 or two of
+      // 5.0 B/cycle in bin 20. Rule 5 gives floor(40 x 2^16 / 12,000) = 218 and
+      // floor(40 x 2^16 / 12,002) = 218.
+      2, 3: begin
+        for (int s = 0; s < PORTS; s++) begin
+          count_bins[s][0] = 29'(3000 << 16);
+          sum_bins[s][0] = 36'(25 << 15);
+        end
+        cap = 25'(40 << 16);
+        expected = 24'd218;
+        if (number == 2) begin
+          name = "bin 0 above the capacity, nothing above";
+        end else begin
+          name = "bin 0 above the capacity, two flows above";
+          count_bins[3][20] = 29'(2 << 16);
+          sum_bins[3][20] = 36'(10 << 16);
+        end
+      end
+
+      // Bin 0 with no count, raised to 43 x 2^2 = 172 flows for each B/cycle of its sum: 50
+      // B/cycle makes 8,600 flows, and floor(40 x 2^16 / 8,600) = 304. Equal to the capacity it
+      // stops the scan too, with floor(50 x 2^16 / 8,600) = 381. One LSB below, with nothing
+      // above bin 0, the flows offer less than the capacity and no bin stops the scan (all ones).
+      4, 5, 6: begin
+        sum_bins[0][0] = 36'(50 << 16);
+        case (number)
+          4: begin
+            name = "bin 0 by its sum alone";
+            cap = 25'(40 << 16);
+            expected = 24'd304;
+          end
+          5: begin
+            name = "bin 0 at the capacity";
+            cap = 25'(50 << 16);
+            expected = 24'd381;
+          end
+          default: begin
+            name = "bin 0 one LSB below the capacity";
+            cap = 25'((50 << 16) + 1);
+            expected = '1;
+          end
+        endcase
+      end
+
+      // Exact boundary at bin 0: S(0) = 20 B/cycle (raised to 3,440 flows) and 16 flows of 5.0 in
+      // bin 20, so S(0) x 2^16 + Nge(1) x hi(0) = (1,310,720 + 16 x 384) x 2^16. A capacity of
+      // 1,316,864 stops the scan at bin 0 with floor(1,316,864 x 2^16 / (3,456 x 2^16)) = 381. One
+      // LSB more goes on to bin 1 (upper edge 512), and rule 5 gives floor(6,145 / 16) = 384.
+      7, 8: begin
+        sum_bins[1][0] = 36'(10 << 16);
+        sum_bins[2][0] = 36'(10 << 16);
+        count_bins[0][20] = 29'(16 << 16);
+        sum_bins[0][20] = 36'(80 << 16);
+        if (number == 7) begin
+          name = "bin 0 boundary";
+          cap = 25'd1316864;
+          expected = 24'd381;
+        end else begin
+          name = "bin 0 boundary, one LSB above";
+          cap = 25'd1316865;
+          expected = 24'd384;
+        end
+      end
+
+      // Counts saturated in bin 0 only, 32,768 flows with 20 B/cycle against 40. Weighed by their
+      // sum they offer less than the capacity (all ones), where hi(0) made them 192 B/cycle.
+      9: begin
+        for (int s = 0; s < PORTS; s++) begin
+          count_bins[s][0] = '1;
+          sum_bins[s][0] = 36'(5 << 16);
+        end
+        name = "saturated counts in bin 0 below the capacity";
+        cap = 25'(40 << 16);
+        expected = '1;
+      end
+
+      // Rule 1 comes before the stop at bin 0, with and without a flow above it
+      default: begin
+        for (int s = 0; s < PORTS; s++) begin
+          count_bins[s][0] = '1;
+          sum_bins[s][0] = 36'(5 << 16);
+        end
+        if (number == 10) begin
+          name = "capacity 0, bin 0 only";
+        end else begin
+          name = "capacity 0, bin 0 and a flow above";
+          count_bins[2][20] = 29'h1_0000;
+          sum_bins[2][20] = 36'(5 << 16);
+        end
+        cap = '0;
+        expected = '0;
+      end
+    endcase
+  endtask
+
   task automatic random_case(input int index);
     int used;
     logic [CAP_W-1:0] cap;
@@ -271,6 +416,11 @@ module tb_waterfill;
   endtask
 
   initial begin
+    string name;
+    logic [CAP_W-1:0] cap;
+    logic [RATE_W-1:0] expected;
+    real share;
+
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
@@ -386,6 +536,21 @@ module tb_waterfill;
     end
     run_case("saturated counts", 25'(200 << 16), reference(25'(200 << 16)));
     check_share("saturated counts", 200.0 / 48000.0, 0.2);
+
+    // Cases at bin 0, each built and checked by the same code
+    for (int number = 0; number < BIN0_CASES; number++) begin
+      bin0_case(number, name, cap, expected, share);
+      run_case(name, cap, expected);
+      if (reference(cap) == expected) begin
+        passed++;
+      end else begin
+        failed++;
+        $display("FAIL %s: reference %h, expected %h", name, reference(cap), expected);
+      end
+      if (share > 0.0) begin
+        check_share(name, share, 0.01);
+      end
+    end
 
     // Saturated slice sums
     clear_bins();
