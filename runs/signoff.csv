@@ -16,19 +16,19 @@ fre_slice,timed_endpoints,64834
 fre_slice,wire_length_um,377124
 fre_top,bench_latency_cycles,30
 fre_top,bench_slice_mpps,1227.1
-fre_top,cell_area_um2,4260.47
+fre_top,cell_area_um2,4351.39
 fre_top,core_area_um2,155986
 fre_top,die_area_um2,155986
-fre_top,excepted_endpoints,16786
+fre_top,excepted_endpoints,16788
 fre_top,exceptions,12
-fre_top,hold_slack_ns,0.007794
+fre_top,hold_slack_ns,0.009276
 fre_top,max_delays_ns,7.741
 fre_top,period_ns,0.741
-fre_top,power_mw,441.372
-fre_top,setup_slack_ns,0.007725
-fre_top,synth_cells,18425
-fre_top,timed_endpoints,34213
-fre_top,wire_length_um,298958
+fre_top,power_mw,441.669
+fre_top,setup_slack_ns,0.029473
+fre_top,synth_cells,18600
+fre_top,timed_endpoints,34218
+fre_top,wire_length_um,302836
 fre_top_eco1,bench_latency_cycles,30
 fre_top_eco1,bench_slice_mpps,1227.1
 fre_top_eco1,cell_area_um2,3975.48
