@@ -659,6 +659,80 @@ own (signoff_first_pass).
      - n/a
      - n/a
      - both proofs passed (spine 1,158 s, then 1,636 s); three bad edits refuted
+   * - `release_1_4 <release_1_4.rst>`_ (run d2)
+     - both
+     - development build of release 1.4: ``make top`` (the slice not redone), then
+       ``make signoff-slice RECORD=fre_slice``, ``make signoff-top RECORD=fre_top`` and
+       ``make checks``
+     - 41,683 slice, 18,600 top (sign-off's synthesis)
+     - +16.9 slice, +25.1 top (flow); +20.0 slice, +29.5 top (sign-off)
+     - 0
+     - +8.8 slice, +9.7 top (flow); +8.3 slice, +9.3 top (sign-off)
+     - 1 track before detailed routing (top)
+     - 0
+     - 29,236 (slice die), 155,986 (top die)
+     - 8 min the top's flow; sign-off 27 min slice, 50 min top; flat timing failed hold at
+       FF by 3.3 ps (``scan_in[40]``)
+   * - `release_1_4 <release_1_4.rst>`_ (run d3)
+     - top
+     - the top's ECO, final and GDS stages again on run d2's routed database, with the top
+       chains' scan inputs repaired 16 ps early; the flow's checks and flat timing on the
+       flow's extraction
+     - 18,600 top
+     - +13.9 (ECO), +25.1 (final)
+     - 0
+     - +9.7 (flow); flat +8.4 at FF
+     - n/a
+     - 0
+     - 155,986 (top die)
+     - 2 min; not signed off on its own (run r6 is its sign-off)
+   * - `release_1_4 <release_1_4.rst>`_ (CI of ``dde5848``)
+     - both
+     - CI on a clean clone, beside the sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,122 s, passed
+   * - `release_1_4 <release_1_4.rst>`_ (run r5)
+     - both
+     - release run of ``ccc0873``: ``make signoff RELEASE=1`` from a clean checkout, then
+       ``make handoff``; layouts equal run d3's file for file
+     - 41,683 slice, 18,600 top (sign-off's synthesis)
+     - +20.0 slice, +29.5 top (sign-off)
+     - 0
+     - +8.3 slice, +9.3 top (sign-off)
+     - 1 track before detailed routing (top)
+     - 0
+     - 29,236 (slice die), 155,986 (top die)
+     - 4,464 s; top sign-off failed ``faults`` (``zero_divide`` did not apply), hand-off
+       failed MODEL PORTS (margins); everything else passed
+   * - `release_1_4 <release_1_4.rst>`_ (CI of ``ccc0873``)
+     - both
+     - CI on a clean clone, beside run r5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,680 s, passed
+   * - `release_1_4 <release_1_4.rst>`_ (run r6)
+     - both
+     - release run of ``9b25da1``: ``make signoff RELEASE=1`` from a clean checkout, then
+       ``make handoff``; layouts equal runs d3 and r5 file for file
+     - 41,683 slice, 18,600 top (sign-off's synthesis)
+     - +16.9 slice, +25.1 top (flow); +20.0 slice, +29.5 top (sign-off)
+     - 0
+     - +8.8 slice, +9.7 top (flow); +8.3 slice, +9.3 top (sign-off)
+     - 1 track before detailed routing (top)
+     - 0
+     - 29,236 (slice die), 155,986 (top die)
+     - 5 min both levels' flow; sign-off 23 min slice, 47 min top; 4,680 s in all
 
 Cells at synthesis count the netlist as written, SRAMs included. Cells at placement count the
 DEF's components, so they include scan flops, taps, endcaps and the buffers that repair added.
