@@ -9,18 +9,17 @@ resets and a scan interface of 46 chains. Its only opening is the process monito
 the south edge. What the ports do is in Interface, and this page keeps to what placing and
 connecting the block needs.
 
-This page describes release 1.3, commit ``4e01703``, as its release run signed it off (run r4
-of the run record Release 1.3): one ``make signoff RELEASE=1`` from a clean checkout gave
-SIGNOFF PASS for the slice and for the top, passed the project's own checks, and ``make
-handoff`` wrote the views below. Run r4 rebuilt the layouts of the development build (run d1)
-file for file, and its sign-off figures and hand-off equal run d1's, so figures that name run
-d1 hold for the release unchanged. Unless a table names another source, each figure comes from
-those layouts: the final DEFs of both levels, sign-off's reports of both levels, the project's
-own checks on them and the hand-off that ``make handoff`` wrote from them. Pin, supply and keep-out figures
-were read from the top's final DEF by ``scripts/die_figures.py pins``, and the slack at the
-ports from sign-off's timing tables by ``scripts/die_figures.py ports``. Figures that rest on
-the slice's abstract views or on the SRAM's typical-only view are estimates, and the text says
-so. What release 1.3 changes for the chip is in Changes from release 1.2 at the end.
+This page describes release 1.4, commit ``9b25da1``, on the layouts of its release run
+(run r6 of the run record Release 1.4), one ``make signoff RELEASE=1`` from a clean checkout
+followed by ``make handoff``. Those layouts equal the development build's (run d3) file for
+file, and the slice in both is release 1.3's layout file for file. Unless a table names another
+source, each figure comes from those layouts: the final DEFs of both levels, sign-off's reports
+of both levels, the project's own checks on them and the hand-off that ``make handoff`` wrote
+from them. Pin, supply and keep-out figures were read from the top's final DEF by
+``scripts/die_figures.py pins``, and the slack at the ports from sign-off's timing tables by
+``scripts/die_figures.py ports``. Figures that rest on the slice's abstract views or on the
+SRAM's typical-only view are estimates, and the text says so. What release 1.4 changes for the
+chip is in Changes from release 1.3 at the end.
 
 Outline and orientation
 -----------------------
@@ -310,8 +309,8 @@ on its west, north and east sides, so those wires must enter it across the die e
 between x 162.648 and 202.648. Whether the monitor takes its supply from the straps above it
 is for the chip to decide.
 
-The routing check (``scripts/check_route.py --keepout``) read 1,371,598 shapes on M1 to M7 and
-V1 to V7 from the final DEF of run d1 (wires, vias, fill and cells) and 826,009 from its merged
+The routing check (``scripts/check_route.py --keepout``) read 1,412,424 shapes on M1 to M7 and
+V1 to V7 from the final DEF of run r6 (wires, vias, fill and cells) and 837,827 from its merged
 GDS, and none of them lies inside the area. The LEF abstract leaves M1 to M7 open over the area
 too, so that the chip's router can reach the monitor. Its obstructions go around the final
 DEF's blockages there, and ``make handoff`` fails on an abstract whose obstruction closes the
@@ -327,7 +326,7 @@ trees for the top's own registers, and ``hclk`` reaches only the register block 
 and clocking, Clocking). The constraints drive both pins, like every input, through
 ``BUFx4_ASAP7_75t_R``. In the scan shift both clocks run at 10 ns on the same trees.
 
-The figures below are sign-off's clock arrivals in run d1, read from its timing tables of the
+The figures below are sign-off's clock arrivals in run r6, read from its timing tables of the
 functional mode at each corner (propagated clocks on its own extraction, with 5% OCV). They
 count every register of the top's own cells, spare flops included, and are measured from the
 block's clock pin.
@@ -342,41 +341,41 @@ block's clock pin.
      - FF min
      - FF mean
      - FF max
-   * - ``clk``, the top's 6,035 registers
-     - 358.8
-     - 367.3
-     - 400.5
-     - 241.8
-     - 251.7
-     - 277.6
-   * - ``hclk``, the register block's 519 registers
-     - 208.9
-     - 216.5
-     - 220.5
-     - 128.8
-     - 136.8
-     - 142.1
+   * - ``clk``, the top's 6,036 registers
+     - 365.5
+     - 377.5
+     - 407.7
+     - 245.8
+     - 260.1
+     - 286.5
+   * - ``hclk``, the register block's 517 registers
+     - 206.8
+     - 209.6
+     - 214.8
+     - 126.5
+     - 131.0
+     - 136.7
 
-Across the top's own registers ``clk`` thus spreads over 41.7 ps at SS and 35.8 ps at FF, and
-``hclk`` over 11.6 ps and 13.3 ps. The slices' registers do not appear in the top's tables.
+Across the top's own registers ``clk`` thus spreads over 42.2 ps at SS and 40.7 ps at FF, and
+``hclk`` over 8.0 ps and 10.2 ps. The slices' registers do not appear in the top's tables.
 ``make port-clocks`` on the same layouts, with the flow's extraction and each register at the
-mean of its early and late arrival, puts the four slice clock pins at 169.7 to 170.1 ps at SS
-and 116.1 to 116.6 ps at FF. With the tree of the slice's timing view added, the slices'
-registers come to 356.2 to 356.6 ps at SS and 233.1 to 233.7 ps at FF, which is 2.3 to 2.8 ps
-after the spine's registers at SS and 3.5 to 4.1 ps before them at FF. These slice figures are
-estimates from an abstract.
+mean of its early and late arrival, puts the four slice clock pins at 170.3 to 171.1 ps at SS
+and 116.4 to 117.3 ps at FF. With the tree of the slice's timing view added, the slices'
+registers come to 356.7 to 357.6 ps at SS and 233.4 to 234.4 ps at FF, which is 1.9 to 2.8 ps
+before the spine's registers at SS and 10.5 to 11.5 ps before them at FF. These slice figures
+are estimates from an abstract.
 
-Sign-off judges the skew only where it meets the ports: the 763 registers on ``clk`` paths to or
-from the ports lie within 32.5 ps of sign-off's mean at SS and 24.8 ps at FF (limit 37.05 ps, 5%
-of the period), and the 430 on ``hclk`` within 7.6 ps and 8.0 ps (limit 100 ps). Its skew figure
-is 41.7 ps, the spread of the top's own registers at SS in the table above, and the clock slew
-at typical is at most 30.5 ps (limit 60).
+Sign-off judges the skew only where it meets the ports: the 762 registers on ``clk`` paths to or
+from the ports lie within 28.8 ps of sign-off's mean at SS and 25.0 ps at FF (limit 37.05 ps, 5%
+of the period), and the 431 on ``hclk`` within 4.7 ps and 4.5 ps (limit 100 ps). Its skew figure
+is 42.2 ps, the spread of the top's own registers at SS in the table above, and the clock slew
+at typical is at most 25.5 ps (limit 60).
 
 What the chip must match is the insertion at which the port delays count. Every input and
 output delay of the constraints counts from the clock at a reference register of the block
 picked next to the mean of its registers (``-reference_pin`` of the port delays). Sign-off
 picks its own at each corner, and the hand-off constraints name one for each clock. Both are
-below, with the arrival at each from sign-off's tables of run d1:
+below, with the arrival at each from sign-off's tables of run r6:
 
 .. list-table::
    :header-rows: 1
@@ -388,33 +387,33 @@ below, with the arrival at each from sign-off's tables of run d1:
      - Sign-off's mean (ps)
    * - ``clk``
      - SS
-     - ``g_port[0].u_stage.slice_par_fair_rate[21]``
-     - 367.3
-     - 367.3
+     - ``u_waterfill.u_merge.in_count[49]``
+     - 377.6
+     - 377.5
    * - ``clk``
      - FF
-     - ``g_port[2].u_stage.hist_sum[0]``
-     - 251.7
-     - 251.7
+     - ``g_port[3].u_spine.spine_tag[9]``
+     - 260.1
+     - 260.1
    * - ``hclk``
      - SS
-     - ``u_ahb.u_regs.u_request.held[5]``
-     - 216.5
-     - 216.5
+     - ``u_ahb.u_regs.capacity[0]``
+     - 209.1
+     - 209.6
    * - ``hclk``
      - FF
-     - ``u_ahb.u_regs.error_second``
-     - 135.9
-     - 136.8
+     - ``u_ahb.u_regs.status[68]``
+     - 131.1
+     - 131.0
 
-The hand-off constraints of both modes name ``g_port[3].u_stage.slice_time_stamp[6]`` for
-``clk`` and ``u_ahb.u_regs.u_request.held[3]`` for ``hclk``, whose clocks arrive at 366.9 and
-216.6 ps at SS and at 252.7 and 132.2 ps at FF in sign-off's tables. The chip's registers at the
+The hand-off constraints of both modes name ``g_port[2].u_spine.u_slice_skid.skid_data[39]``
+for ``clk`` and ``u_ahb.u_regs.status[203]`` for ``hclk``, whose clocks arrive at 377.3 and
+208.7 ps at SS and at 262.5 and 131.6 ps at FF in sign-off's tables. The chip's registers at the
 far end of every port path must therefore be clocked that long after the edge at the block's
 clock pin. A chip register clocked earlier or later moves its port budget by the difference. The
 top's Liberty view holds the insertion in its clock arcs, and the comparison with flat timing in
 Timing model covers it at every data port. The port registers themselves spread around the mean
-by up to the 32.5 ps above.
+by up to the 28.8 ps above.
 
 Port timing
 -----------
@@ -482,8 +481,8 @@ reset, samples them at the next ``hclk`` edge at the earliest.
 Sign-off met every port path in both modes at both corners. The worst slack at each group is
 below, in ps. An output counts its own check. An input counts the registers whose worst path
 starts at it, and "none" marks a group whose paths are all beaten by worse ones from inside.
-The rows of ``hreadyout`` and ``hresp`` count their paths from ``hclk`` registers, and their
-paths from ``hresetn`` have a row of their own.
+The rows of ``p<n>_desc_ready``, ``hreadyout`` and ``hresp`` count their paths from registers,
+and their paths from ``rst_n`` and ``hresetn`` have rows of their own.
 
 .. list-table::
    :header-rows: 1
@@ -494,115 +493,123 @@ paths from ``hresetn`` have a row of their own.
      - shift setup SS / FF
      - shift hold SS / FF
    * - ``p<n>_desc_valid``
-     - 25.1 / 189.6
-     - 33.6 / 21.8
-     - 9,284.1 / 9,448.6
-     - 33.6 / 21.8
+     - 29.5 / 192.4
+     - 71.2 / 30.9
+     - 9,288.5 / 9,451.4
+     - 71.2 / 30.9
    * - ``p<n>_desc_data``
-     - 47.9 / none
-     - 42.8 / 9.2
-     - 9,306.9 / none
-     - 42.8 / 9.2
+     - 82.6 / none
+     - 68.2 / 26.7
+     - 9,341.6 / none
+     - 68.2 / 26.7
    * - ``p<n>_desc_ready``
-     - 91.4 / 261.2
-     - 215.6 / 101.4
-     - 233.0 / 336.7
-     - 215.6 / 101.4
+     - 168.3 / 290.6
+     - 174.1 / 78.1
+     - 9,427.3 / 9,549.6
+     - 174.1 / 78.1
    * - ``p<n>_dec_valid``
-     - 103.3 / 224.6
-     - 146.6 / 77.5
-     - 9,362.3 / 9,483.6
-     - 146.6 / 77.5
+     - 120.0 / 236.9
+     - 149.2 / 72.4
+     - 9,379.0 / 9,495.9
+     - 149.2 / 72.4
    * - ``p<n>_dec_drop``
-     - 92.4 / 218.5
-     - 155.2 / 79.2
-     - 9,351.4 / 9,477.5
-     - 155.2 / 79.2
+     - 125.5 / 244.6
+     - 141.6 / 68.8
+     - 9,384.5 / 9,503.6
+     - 141.6 / 68.8
    * - ``p<n>_dec_tag``
-     - 89.9 / 214.3
-     - 143.5 / 75.5
-     - 9,348.9 / 9,473.3
-     - 143.5 / 75.5
+     - 124.9 / 220.3
+     - 131.0 / 62.7
+     - 9,383.9 / 9,479.3
+     - 131.0 / 62.7
    * - ``hsel``
-     - 523.5 / 806.5
-     - none
-     - 8,523.5 / 8,806.5
-     - none
+     - none / none
+     - 53.1 / 17.9
+     - none / none
+     - 53.1 / 17.9
    * - ``haddr``
-     - 645.4 / 867.3
-     - 233.3 / 114.0
-     - 8,645.4 / 8,867.3
-     - 233.3 / 114.0
+     - 654.3 / 874.4
+     - 161.0 / 28.9
+     - 8,654.3 / 8,874.4
+     - 161.0 / 28.9
    * - ``hwdata``
-     - 330.4 / 711.2
-     - 86.8 / 36.7
-     - 8,330.4 / 8,711.2
-     - 86.8 / 36.7
-   * - ``htrans``
-     - none
-     - 54.8 / 25.6
-     - none
-     - 54.8 / 25.6
+     - 349.6 / 709.5
+     - 75.9 / 25.4
+     - 8,349.6 / 8,709.5
+     - 75.9 / 25.4
    * - ``hwrite``
-     - none
-     - 54.7 / 23.2
-     - none
-     - 54.7 / 23.2
+     - none / none
+     - 58.9 / 17.4
+     - none / none
+     - 58.9 / 17.4
+   * - ``hready``
+     - 615.2 / 851.2
+     - none / none
+     - 8,615.2 / 8,851.2
+     - none / none
    * - ``hrdata``
-     - 213.5 / 657.7
-     - 251.3 / 125.9
-     - 8,213.5 / 8,657.7
-     - 251.3 / 125.9
+     - 300.4 / 703.4
+     - 239.0 / 120.8
+     - 8,300.4 / 8,703.4
+     - 239.0 / 120.8
    * - ``hreadyout``
-     - 400.0 / 756.0
-     - 271.5 / 124.7
-     - 8,400.0 / 8,756.0
-     - 271.5 / 124.7
+     - 519.5 / 814.8
+     - 209.5 / 99.4
+     - 8,519.5 / 8,814.8
+     - 209.5 / 99.4
    * - ``hresp``
-     - 417.7 / 760.6
-     - 266.3 / 126.2
-     - 8,417.7 / 8,760.6
-     - 266.3 / 126.2
+     - 516.1 / 810.4
+     - 203.5 / 98.7
+     - 8,516.1 / 8,810.4
+     - 203.5 / 98.7
    * - ``scan_in``
-     - 138.5 / 326.0
-     - 38.3 / 12.1
-     - 9,397.5 / 9,585.0
-     - 38.3 / 12.1
+     - 175.9 / 334.3
+     - 81.6 / 26.8
+     - 9,434.9 / 9,593.3
+     - 81.6 / 26.8
    * - ``scan_out``
-     - 116.3 / 328.5
-     - 257.2 / 132.6
-     - 9,375.3 / 9,587.5
-     - 257.2 / 132.6
+     - 149.3 / 350.1
+     - 264.3 / 135.0
+     - 9,408.3 / 9,609.1
+     - 264.3 / 135.0
    * - ``rst_n`` (bound of 741 ps)
-     - 154.3 / 434.6
+     - 298.6 / 481.4
      -
-     - 7.7 / 333.8
+     - 48.1 / 355.0
+     -
+   * - ``rst_n`` to ``p<n>_desc_ready`` (bound of 741 ps)
+     - 158.3 / 301.4
+     -
+     - 158.3 / 301.4
      -
    * - ``hresetn`` (bound of 741 ps)
-     - 562.2 / 654.5
+     - 605.8 / 675.0
      -
-     - 484.0 / 618.3
+     - 532.3 / 640.0
      -
    * - ``hresetn`` to ``hreadyout`` and ``hresp`` (bound of 2,000 ps)
-     - 670.0 / 893.1
+     - 773.4 / 946.7
      -
-     - 670.0 / 893.1
+     - 773.4 / 946.7
      -
    * - ``scan_en`` (bound of 5,000 ps)
-     - 2,947.4 / 4,028.2
+     - 3,379.9 / 4,230.7
      -
      - held at 1
      -
 
-``hsize`` and ``hready`` have no row, because no register's worst path starts at either. The
-``rst_n`` figure in the shift mode (+7.7 ps at SS) is its path, with ``test_mode`` high, to the
-slice stages of the spine (``g_port[1].u_stage.slice_par_fair_rate[16]`` and its neighbours).
-The 741 ps bound covers the wiring inside the block from the pin, not the chip's delay to it.
+``htrans`` and ``hsize`` have no row, because no register's worst path starts at either, and
+``hsel`` and ``hwrite`` show only hold for the same reason. The ``rst_n`` figure in the shift
+mode (+48.1 ps at SS) is its path, with ``test_mode`` high, to the slice stages of the spine
+(``g_port[2].u_stage.hist_sum[25]`` and its neighbours). The 741 ps bound covers the wiring
+inside the block from the pin, not the chip's delay to it.
 
-The project's flat timing of run d1 (``make flat-timing``) links the slices' netlists into the
-top and reads sign-off's extraction of both levels. It passes every mode at both corners, and it
-finds no path from an AHB-Lite input to ``hreadyout`` or ``hresp``. It reports the worst paths
-of each clock, and among them three port paths read tighter than sign-off reads them:
+The project's flat timing of run r6 (``make flat-timing``) links the slices' netlists into the
+top and reads sign-off's extraction of both levels. It passes every mode at both corners, with
+at least +19.6 ps of setup at SS and +8.4 ps of hold at FF, both on paths inside the slices, and
+it finds no path from an AHB-Lite input to ``hreadyout`` or ``hresp``. It reports the worst
+paths of each clock. None of its worst hold paths touches a port, and among the setup paths two
+port paths read tighter than sign-off reads them:
 
 .. list-table::
    :header-rows: 1
@@ -611,27 +618,23 @@ of each clock, and among them three port paths read tighter than sign-off reads 
      - Check
      - Sign-off (ps)
      - Flat timing (ps)
-   * - ``p1_desc_data[6]`` to ``g_port[1].u_spine.u_north_skid.skid_data[6]``
-     - hold, FF
-     - +13.8
-     - +3.0
-   * - ``scan_in[45]`` to ``spare_g01_flop_h``
-     - hold, FF
-     - +12.1
-     - +7.9
-   * - ``g_port[1].u_spine.port_dec_tag[7]`` to ``p1_dec_tag[7]``
+   * - ``g_port[1].u_spine.port_dec_tag[14]`` to ``p1_dec_tag[14]``
      - setup, FF
-     - +214.3
-     - +175.7
+     - +220.3
+     - +172.2
+   * - ``u_ahb.u_regs.data_word[1]`` to ``hrdata[20]``
+     - setup, SS
+     - +300.4
+     - +287.4
 
 Both count the port delays from a reference register picked next to the mean clock arrival of
 the registers that the session sees. Sign-off sees the top's own registers, and flat timing also
-sees the slices', so it picks another register (at FF
-``u_slice0/g_lane[1].u_lane.u_drop_test.u_outputs.q[0]``) and its port delays start from
-another edge. ``make port-trace`` times one port's worst paths both ways, and the run record
-Timing models traces such a gap on release 1.0's layouts. It was not run on run d1, so the gaps
-above are not split into their causes, and a chip budget on these paths should start from the
-flat figures.
+sees the slices', whose registers are clocked about 11 ps ahead of the spine's at FF (Clocks),
+so it picks another register (at FF ``u_slice0/g_lane[1].u_lane.g_header[4].u_header.q[11]``)
+and its port delays start from another edge. ``make port-trace`` times one port's worst paths
+both ways, and the run record Timing models traces such a gap on release 1.0's layouts. It was
+not run on run r6, so the gaps above are not split into their causes, and a chip budget on
+these paths should start from the flat figures.
 
 Three port paths need care at the chip level:
 
@@ -640,17 +643,18 @@ Three port paths need care at the chip level:
   end of it (Interface, Registers). Both also follow the raw ``hresetn``. When it falls,
   ``hreadyout`` goes high and ``hresp`` to OKAY at once, without a clock edge (Interface,
   Resets). The Liberty view has this as combinational arcs from ``hresetn``, and sign-off reads
-  the path at +670.0 ps against its 2,000 ps bound at SS. The chip must not expect the two
+  the path at +773.4 ps against its 2,000 ps bound at SS. The chip must not expect the two
   outputs to follow ``hclk`` at that moment.
 * ``p<n>_desc_ready`` is its ready flop ANDed with the raw ``rst_n``, so it falls as soon as
   ``rst_n`` falls, without a clock edge (Top datapath, Spine). The chip must not expect it
-  to follow ``clk`` at that moment. The shift mode's worst path to it is this one, from
-  ``rst_n``.
-* Hold at the fast corner is thin on ``p<n>_desc_data`` (+9.2 ps as sign-off reads it, +3.0 ps
-  flat), ``scan_in`` (+12.1 ps, and +7.9 ps flat on ``scan_in[45]``) and ``p<n>_desc_valid``
-  (+21.8 ps). The constraints let the chip's data change as early as the reference edge itself
-  (a minimum input delay of 0 ps), so a chip register clocked before the reference time uses up
-  these margins unless its own clock-to-output and wire cover the difference.
+  to follow ``clk`` at that moment. At SS the worst setup path to it in both modes is this one,
+  from ``rst_n`` (+158.3 ps).
+* Hold at the fast corner is thinnest on ``hwrite`` (+17.4 ps as sign-off reads it) and ``hsel``
+  (+17.9 ps), and below +31 ps on ``hwdata``, ``p<n>_desc_data``, ``scan_in``, ``haddr`` and
+  ``p<n>_desc_valid`` (the table above). The constraints let the chip's data change as early
+  as the reference edge itself (a minimum input delay of 0 ps), so a chip register clocked
+  before the reference time uses up these margins unless its own clock-to-output and wire cover
+  the difference.
 
 Resets
 ------
@@ -733,26 +737,27 @@ flop to shift and opens every clock gate.
    * - 40 to 44
      - ``clk``
      - the top
-     - 1,203
+     - 1,203 in 40 to 42, 1,204 in 43 and 44
    * - 45
      - ``hclk``
      - the register block and the spare flops near its registers
-     - 498
+     - 497
 
-The lengths are those that the stitcher reported in the placement logs of run d1, and the chains
-pass through the spare scan flops (Spare cells below), 118 in each slice and 47 in the top (35
-on ``clk`` and 12 on ``hclk``). Each chain stays in one clock domain, so there are no lockup
+The lengths are those that the stitcher reported in the placement logs of run r6, and the chains
+pass through the spare scan flops (Spare cells below), 118 in each slice and 47 in the top (36
+on ``clk`` and 11 on ``hclk``). Each chain stays in one clock domain, so there are no lockup
 latches, and no chain ends on the first flop of a synchronizer. The ASAP7 scan flop has only an
 inverting output, so a chain inverts at every flop, and a bit leaves a chain of odd length
-inverted. Chains of 1,237 and 1,203 flops therefore invert, and those of 1,238 and 498 do not.
-The scan shift simulation of run d1 shifted through all 46 chains of the layouts, with the
-slices' netlist in each copy, and found every length and inversion as above with no mismatch.
+inverted. Chains of 1,237, 1,203 and 497 flops therefore invert, and those of 1,238 and 1,204
+do not. The scan shift simulation of run r6 shifted through all 46 chains of the layouts, with
+the slices' netlist in each copy, and found every length and inversion as above with no
+mismatch.
 
 Only the functional and shift modes were signed off. Capture cycles, with ``scan_en`` low
 and ``test_mode`` high, are timed only by the flow's functional constraints, which leave both
-pins free, at the speed of the functional mode. Flat timing of run d1 in that set reads
-+7.8 ps of setup at SS, from ``rst_n`` to the spine's slice stages, and +3.0 ps of hold at FF,
-on ``p1_desc_data[6]``.
+pins free, at the speed of the functional mode. Flat timing of run r6 in that set reads +19.6 ps
+of setup at SS on a path inside the slices and +48.1 ps from ``rst_n`` to the spine's slice
+stages, and +8.4 ps of hold at FF inside the slices.
 
 Power and IR drop
 -----------------
@@ -780,13 +785,13 @@ top's M9 straps).
      - 0.54% (3.75 mV)
      - 0.81% (5.64 mV)
    * - Top's own cells
-     - 12.5
+     - 12.8
      - 18
      - 2.0%
      - 1.13% (7.91 mV)
      - 1.02% (7.17 mV)
    * - Block (top and four slices)
-     - 441.4
+     - 441.7
      - 631
      - 3.0%
      - 1.67%
@@ -812,7 +817,7 @@ derate of 10% either way on the macro's own delays (0.90 early, 1.10 late), in p
 that every other cell gets, so the read counts as 240 ps late and 196 ps early. The setup and
 hold times are not derated. The kit's cells are 1.96 times slower at SS than at FF, so the true
 read at SS is likely slower than the derate allows, and every path into or out of an SRAM is an
-estimate. In the slice's sign-off of run d1 the paths into the macros kept at least +161.5 ps
+estimate. In the slice's sign-off of run r6 the paths into the macros kept at least +161.5 ps
 of setup at SS (``addr_in``) and +21.4 ps of hold at FF (``ce_in``). The read kept +338.9 ps at
 FF, and at SS the read registers' worst paths start elsewhere, so the tables give no figure for
 the read alone. No SRAM path reaches the block's ports, so the port figures above do not rest on
@@ -824,7 +829,7 @@ Spare cells
 Both levels carry spare cells for a later fix in metal and vias alone (Floorplan and clocking,
 Spare cells). They are placed and fixed in the base layers, their inputs held by tie cells and
 their outputs open, so in the functional mode they do nothing, and sign-off, the equivalence
-checks and gate-level simulation pass with them in. No spare is connected in release 1.3.
+checks and gate-level simulation pass with them in. No spare is connected in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -840,19 +845,20 @@ checks and gate-level simulation pass with them in. No spare is connected in rel
        AO22, 118 scan flops on ``clk``, 59 ties
      - the logic area and the SRAM channels
    * - Top
-     - 35 (32 on a 23 by 35 um grid, 3 at the AHB block's two sides and the water-filling
-       unit); 12 of them carry both clocks
-     - 422: 47 inverters, 47 buffers, 35 each of NAND2, NOR2, AOI21, OAI21, XOR2 and AO22,
-       35 scan flops on ``clk`` and 12 on ``hclk``, 24 reset flops (12 on each clock), 47
+     - 36 (33 on a 23 by 35 um grid, 3 at the AHB block's two sides and the water-filling
+       unit); 11 of them carry both clocks
+     - 426: 47 inverters, 47 buffers, 36 each of NAND2, NOR2, AOI21, OAI21, XOR2 and AO22,
+       36 scan flops on ``clk`` and 11 on ``hclk``, 22 reset flops (11 on each clock), 47
        ties
      - the spine, clear of the trunk, and the strip
 
-The counts are those of ``spares.txt`` in each level's build folder of run d1, which lists every
+The counts are those of ``spares.txt`` in each level's build folder of run r6, which lists every
 spare with its place and type. Every register of either level has a spare scan flop on its own
 clock and a spare of each gate kind within 25 um (straight line between cell centres). On the
-placed layouts of run d1 the worst case is 17.1 um in the slice (a scan flop) and 24.3 um in the
-top (a spare flop on ``hclk`` for ``u_ahb.u_regs.data_write``), as ``make check-spares``
-measures them.
+placed layouts of run r6 the worst case is 17.1 um in the slice (a scan flop) and 21.6 um in
+the top (a buffer for ``u_waterfill.table_entry[28][4]`` and an OAI21 for
+``u_waterfill.table_entry[11][13]``), and the registers on ``hclk`` are within 20.6 um of a
+spare flop on ``hclk``, as ``make check-spares`` measures them.
 
 A metal change uses a spare like this:
 
@@ -924,7 +930,7 @@ with a manifest that lists every file with its size and hash. The views are thes
      - The slice's GDS, LEF abstract, Liberty at SS, FF and TT, netlist and SPEF, for a chip
        that times the block flat.
      - Sign-off's rebuilt check compares the slice views kept in ``views/fre_slice`` (abstract
-       and Liberty) with the ones just built. In run d1 it found the LEF equal and no entry of
+       and Liberty) with the ones just built. In run r6 it found the LEF equal and no entry of
        the three Liberty views different. In the same run the top's sign-off read the slice
        through its LEF, Liberty and GDS, and its macros check found the LEF, the Liberty and
        the model in agreement.
@@ -933,9 +939,8 @@ with a manifest that lists every file with its size and hash. The views are thes
      - Every file of the hand-off with its size and hash.
      - Written by ``make handoff``.
 
-The manifest below was written by ``make handoff`` in run r4, and is the same, file for file, as
-run d1's. The GDS files
-carry no time stamps, so a rebuild of the same layout gives the same hash.
+The manifest below was written by ``make handoff`` in run r6. The GDS files carry no time
+stamps, so a rebuild of the same layout gives the same hash.
 
 .. code-block:: text
 
@@ -949,18 +954,18 @@ carry no time stamps, so a rebuild of the same layout gives the same hash.
    fre_slice/fre_slice_TT.lib            913845  edcf78bc36735edd47e7d3704a043a4f7b05cc877ded7976cd968a2bc7581b9a
    fre_slice/fre_slice_func.sdc          162053  7c757767fac6344913bf35c74e6283dfcc348666f5a1ff359370c1c3048658de
    fre_slice/fre_slice_shift.sdc         162142  27ea95e760c164ee54f893a39dc451556cc86a784430ddd6b433a8b441ee4894
-   fre_top/fre_top.gds                201944818  3603e4fae00402ada785e912cebe0e92c2e1327ae2bf608ebdce6732be105e80
+   fre_top/fre_top.gds                202953048  9b96b8856463f3746ee536d992a98fc12e6154bedc1403f4b9587ee5058f72de
    fre_top/fre_top.lef                    83568  37cc2e69d93e561dc5628b398fabd6b5ee328106011c6ce102595fc6fa728850
-   fre_top/fre_top.v                   47687153  fa1fd1bc6d3ec322916b7c70d10b120967444dbf9923dc71243a0dcd2d65daaa
-   fre_top/fre_top_FF.lib               1364030  3a5f5b314839e835c7c7aa10a0f629335a4d7f208879a962559360399ff869e9
-   fre_top/fre_top_FF.spef             35055050  60f9d29f9b1540b9d895f1aaaeb0a8acce630dcdab25c682efa6969a12cc727f
-   fre_top/fre_top_SS.lib               1389754  db86f153ffe4dc03d95a343c21f16e01ffb3a36fac3553631aa864559651570d
-   fre_top/fre_top_SS.spef             35055050  cb9aabfa0771bf99198215c88b86bae26c23217263125dd4e649e4bdac5cc1ab
-   fre_top/fre_top_TT.lib               1378248  7897a175e9a891789b2a33b8a092942a9fd69a15b41158217107207ca133f6b3
-   fre_top/fre_top_func.sdc              241112  031c4481302e5733c2ab3fd2792f722b1c80c249384442ab237a5fc55d264f60
-   fre_top/fre_top_shift.sdc             241153  e8d9761ac13e3d58daa52bd1650730fe283bc4921ce72da17404fb4fb437686d
+   fre_top/fre_top.v                   47613396  22c642ad01da3b8448b725d327d6e4fd3a80aedaca163419d9d55e97a399bc96
+   fre_top/fre_top_FF.lib               1372639  5934c186871ec8e91d4c4f7cb95133f2526c234db98e84c78f4934ff703f43c9
+   fre_top/fre_top_FF.spef             35425360  194603a0748f51cd6045d09cbfb242365683b5e006a794484955079c4578b8c1
+   fre_top/fre_top_SS.lib               1385000  1686bfbe171da14ff7c9203e725a7d283821e48e669af85d4cc4eac23f0a1500
+   fre_top/fre_top_SS.spef             35425360  8e1ff3e49179df677dde7f5deca72e7f68680910f49f0b5af9a3a5cbd0fc698d
+   fre_top/fre_top_TT.lib               1375933  56f28c38f970e0225ec416277f9e571cdd7845713d09b0d480cadbf35f5177ff
+   fre_top/fre_top_func.sdc              247652  2842a49c1861c0fc1faa2c11ec53747902509383d1c280e5f704caa3bae6d349
+   fre_top/fre_top_shift.sdc             247693  a4dd837545bfd09e1ba7447a8698a1f51d4268cbbbd97cfc58cf55c57395e59b
 
-The abstract check of run d1 found the top's LEF in agreement with the final DEF: the outline
+The abstract check of run r6 found the top's LEF in agreement with the final DEF: the outline
 of 325.296 x 479.52 um, 133 north pins on each of M5 and M7, 68 south pins on M5, 91 west pins
 on each of M4 and M6, 15 ``VDD`` and 15 ``VSS`` straps on M9, obstructions on M1 to M8, and the
 keep-out open on M1 to M7.
@@ -986,7 +991,7 @@ handoff`` therefore sets the early end of each input's ``rise_capacitance_range`
 driver. The late end stays at wire and pins. A timer that reads only ``capacitance`` and
 ignores the ranges loses that bound.
 
-On the layouts of run d1 the differences are these, model slack minus flat slack in ps, the
+On the layouts of run r6 the differences are these, model slack minus flat slack in ps, the
 highest and the lowest of each group (``build/fre_top/model_ports.txt``, written by ``make
 handoff``, which passed):
 
@@ -1001,65 +1006,65 @@ handoff``, which passed):
      - Setup, TT
      - Hold, TT
    * - Descriptor inputs
-     - -4.9 / -9.8
-     - -0.3 / -28.6
-     - -2.0 / -5.5
-     - -0.3 / -11.1
-     - -3.0 / -7.5
-     - -0.2 / -17.1
+     - -5.3 / -12.6
+     - -0.3 / -32.6
+     - -2.1 / -6.9
+     - -0.3 / -12.8
+     - -3.2 / -9.5
+     - -0.3 / -19.9
    * - ``p<n>_desc_ready``
-     - -0.8 / -0.8
-     - -5.0 / -5.1
-     - -0.5 / -0.5
-     - -2.3 / -2.3
-     - -0.7 / -0.8
-     - -3.2 / -3.3
+     - -0.8 / -0.9
+     - -5.4 / -5.5
+     - -0.5 / -0.6
+     - -2.4 / -2.4
+     - -0.7 / -0.7
+     - -3.5 / -3.5
    * - Decisions
-     - -0.5 / -0.9
-     - -5.0 / -5.4
+     - -0.5 / -1.0
+     - -5.4 / -5.7
      - -0.4 / -0.6
-     - -2.2 / -2.5
+     - -2.3 / -2.5
      - -0.5 / -0.8
-     - -3.2 / -3.5
+     - -3.5 / -3.6
    * - AHB-Lite inputs
-     - -24.7 / -27.5
-     - -14.2 / -28.6
-     - -8.7 / -11.9
-     - -7.8 / -13.3
-     - -14.0 / -17.0
-     - -10.7 / -19.4
+     - -23.2 / -25.6
+     - -14.4 / -25.6
+     - -8.2 / -10.5
+     - -7.6 / -11.9
+     - -13.3 / -15.3
+     - -10.4 / -17.4
    * - AHB-Lite outputs
-     - -2.8 / -3.2
-     - -24.3 / -24.5
-     - -3.4 / -3.5
-     - -8.1 / -8.5
-     - -3.7 / -4.0
-     - -13.4 / -13.7
+     - -2.7 / -2.9
+     - -22.4 / -22.9
+     - -3.1 / -3.3
+     - -7.6 / -7.9
+     - -3.4 / -3.7
+     - -12.4 / -12.8
    * - ``scan_in``
-     - -5.8 / -25.3
-     - -11.2 / -27.0
-     - -2.7 / -9.1
-     - -4.6 / -10.8
-     - -3.9 / -14.6
-     - -6.9 / -16.6
+     - -6.1 / -23.3
+     - -12.1 / -23.8
+     - -2.8 / -8.3
+     - -5.1 / -9.8
+     - -4.2 / -13.4
+     - -7.7 / -14.8
    * - ``scan_out``
-     - -0.2 / -2.8
-     - -5.2 / -24.6
-     - -0.4 / -3.3
-     - -2.2 / -8.3
-     - -0.3 / -3.7
-     - -3.3 / -13.6
+     - -0.3 / -2.8
+     - -5.6 / -22.9
+     - -0.4 / -3.2
+     - -2.4 / -7.7
+     - -0.3 / -3.5
+     - -3.6 / -12.7
 
 These are the ``func`` figures, and the flow's functional constraints give the same ones. The
-``shift`` mode gives the same figures within 1.1 ps, except the highest setup figure of the
-AHB-Lite outputs, -0.4 or -0.5 ps at ``hreadyout`` or ``hresp`` against -2.8 to -3.7 ps in
-``func``. In ``shift`` the worst setup path to those two outputs is the one from ``hresetn``,
-because their ``hclk`` paths have the 10 ns period.
+``shift`` mode gives the same figures within 0.8 ps, except the highest setup figure of the
+AHB-Lite outputs, -0.6 or -0.7 ps at ``hreadyout`` against -2.7 to -3.4 ps in ``func``, and the
+lowest setup figure of ``scan_in`` at TT, -15.4 ps against -13.4 ps. In ``shift`` the worst
+setup path to ``hreadyout`` and ``hresp`` is the one from ``hresetn``, because their ``hclk``
+paths have the 10 ns period.
 
-The model is pessimistic by up to 28.6 ps on hold at SS (``p3_desc_data[8]`` and
-``hwdata[3]``) and by up to 27.5 ps on setup (``hwdata[13]``), on inputs with long wires. A
-chip that needs these margins back can time those ports flat with the hand-off netlist and
-SPEF.
+The model is pessimistic by up to 32.6 ps on hold at SS (``p3_desc_data[14]``) and by up to
+25.6 ps on setup (``hwdata[3]``), on inputs with long wires. A chip that needs these margins
+back can time those ports flat with the hand-off netlist and SPEF.
 
 The reset and test pins have only a bound of ``set_max_delay -ignore_clock_latency``. The model
 folds the clock insertion at each endpoint into its setup arc, and the option drops only the
@@ -1075,60 +1080,52 @@ matches no port, and the integration notes give the table that it reads:
    :header-rows: 1
 
 A row names the port, the sets of constraints (``func``, ``shift``, and ``func_flow`` for the
-flow's functional ones), the corners, the check and the margin, each the ceiling of the
-measured optimism on the layouts of run d1. ``test_mode`` is held in both sign-off modes, and
+flow's functional ones), the corners, the check and the margin, each covering the optimism
+measured on the layouts of run r6. The rows of ``rst_n`` in ``func`` at SS and in ``shift`` and
+``func_flow`` at TT are not needed on these layouts, where the model reads within the 1 ps
+tolerance, and ``make handoff`` notes both. ``test_mode`` is held in both sign-off modes, and
 ``scan_en`` in ``shift``, so they have no figure there.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 lays out both levels again from sources that mend three defects of release 1.2 and
-hold release 1.2's one-wait CONTROL write in the RTL itself (README, Release 1.3). AHB-Lite
-transfers are answered as in release 1.2. For the chip it changes this:
+Release 1.4 changes one rule of the water-filling unit. In the scan's stop test the flows of
+bin 0 now count by their summed rate, where release 1.3 took each of them at the bin's upper
+edge (Sardonyx-FRE specification, Water-filling). The fair rate differs from release 1.3's only
+when thousands of flows sit below 0.0059 B/cycle (about 63 Mb/s). Release 1.3 then stopped the
+scan at bin 0 and gave every flow about the share of the slowest ones, so faster flows were
+dropped almost entirely. Ports, registers, resets and AHB-Lite transfers behave as in release
+1.3 (Interface). The slice is release 1.3's layout file for file, and the top is synthesized,
+placed and routed again. For the chip this changes the following:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3 against release 1.2
+     - Release 1.4 against release 1.3
    * - Outline, pins, supply pins and keep-out
-     - unchanged. The top's and the slice's LEF abstracts are release 1.2's files, byte for
-       byte (the same SHA-256)
-   * - Decision outputs in a core reset
-     - their registers clear one ``clk`` edge later, all on the same edge. One whole decision
-       can still leave after the first edge, and ``p<n>_dec_valid`` is low from the second
-       edge on (Resets). In release 1.2 they took the reset synchronizer's untimed fall, so a
-       decision could leave split
-   * - ``hreadyout`` and ``hresp`` in an AHB reset
-     - high and OKAY at once when ``hresetn`` falls, without a clock edge, where release 1.2
-       idled them through the slave's registers at an ``hclk`` edge. The slave's registers
-       clear at the second edge
-   * - First AHB-Lite transfer after an AHB reset
-     - at the fourth rising ``hclk`` edge at which ``hresetn`` is high (release 1.2: the
-       third)
-   * - Minimum reset lengths
-     - unchanged, 16 ``clk`` and 4 ``hclk`` cycles for ``rst_n``, and 4 ``hclk`` and 8
-       ``clk`` cycles for ``hresetn``
-   * - Timing paths
-     - a new path from ``hresetn`` to ``hreadyout`` and ``hresp``, bounded by ``set_max_delay
-       2000`` in the top's constraints with the outputs' 900 ps output delay kept (Port
-       timing). Sign-off reads +670.0 ps at SS on it
-   * - Liberty of both levels
-     - new files at every corner. The top's has the same 516 pins and gains combinational arcs
-       from ``hresetn`` to ``hreadyout`` (negative unate) and ``hresp`` (positive unate). Its
-       other arcs, and all of the slice's, follow the new layouts. No arc-by-arc comparison
-       with release 1.2's views was made on run d1
-   * - SDC of both levels
-     - new files. The top's has the bound above and names new reference registers (Clocks)
+     - unchanged. The top's final DEF has release 1.3's pins, grid and blockages, and the
+       top's LEF abstract is release 1.3's file, byte for byte
+   * - Slice views
+     - unchanged, all ten files with release 1.3's sizes and SHA-256
+   * - GDS, netlist, SPEF, Liberty and SDC of the top
+     - new files with new hashes (Hand-off views). The chip must read them again, check them
+       against the manifest, and run its own DRC, LVS and timing on them
+   * - Reference registers and clock insertion
+     - new reference registers in the hand-off constraints, whose ``clk`` arrives 10.4 ps
+       later at SS and 9.8 ps later at FF, and whose ``hclk`` arrives 7.9 ps earlier at SS
+       and 0.6 ps earlier at FF (Clocks). Chip budgets on the port paths must be set again
+       from these
+   * - Port timing
+     - every port path met again with new slacks (Port timing). Hold at FF is now thinnest on
+       ``hwrite`` and ``hsel``
    * - Timing model margins
-     - new figures for the reset and test pins, and ``hresetn`` gains margins in ``func``
-       (Timing model)
+     - new figures for ``test_mode`` and ``hresetn`` (Timing model)
    * - Scan chains
-     - the same 46 ports, with 1,237 or 1,238 flops in each slice chain (release 1.2: 1,233),
-       1,203 in chains 40 to 44 (1,117 or 1,118) and 498 in chain 45 (492)
-   * - Cells
-     - a new placement of both levels. No spare cell is connected (release 1.2 used 15 of the
-       top's). The top has 422 spares in 35 groups (400 in 34), and the slice 767 in 59 as
-       before
-   * - Hand-off files
-     - the same twenty files, all but the two LEF abstracts with new contents (Hand-off views)
+     - chains 43 and 44 hold 1,204 flops and no longer invert, and chain 45 holds 497 and now
+       inverts. The other chains are as before. Scan patterns for chains 43 to 45 must be
+       generated again
+   * - Spare cells
+     - a new placement in the top, with 426 spares in 36 groups (release 1.3: 422 in 35) and
+       other names and places. A metal fix planned on release 1.3's list must be planned again
+       on the new ``spares.txt``
