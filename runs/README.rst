@@ -673,6 +673,19 @@ own (signoff_first_pass).
      - 29,236 (slice die), 155,986 (top die)
      - 8 min the top's flow; sign-off 27 min slice, 50 min top; flat timing failed hold at
        FF by 3.3 ps (``scan_in[40]``)
+   * - `release_1_4 <release_1_4.rst>`_ (ECO try)
+     - top
+     - the top's ECO stage on run d2's routed database with the descriptor inputs and the
+       top chains' scan inputs repaired 16 ps early; not kept
+     - 18,600 top
+     - +1.4 (ECO), +1.5 (final)
+     - 0
+     - +9.7 (flow)
+     - n/a
+     - 0
+     - 155,986 (top die)
+     - 2 min; hold buffers at the north skid's data pins cost the setup of
+       ``p0_desc_valid`` through the skid's select, so the descriptor inputs were left out
    * - `release_1_4 <release_1_4.rst>`_ (run d3)
      - top
      - the top's ECO, final and GDS stages again on run d2's routed database, with the top
